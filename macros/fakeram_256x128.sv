@@ -1,0 +1,24 @@
+// Behavioural model of the 256x128 single-port SRAM macro fakeram_256x128.
+module fakeram_256x128 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [127:0]   wd_in,
+  output logic [127:0]   rd_out
+);
+
+  logic [127:0] memory [0:255];
+
+  // A write replaces the whole row and returns the old row on rd_out.
+  // With ce_in low the output keeps its last value.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
