@@ -1,0 +1,548 @@
+Interface specification
+=======================
+
+This is what ``hxe`` shows at its ports and registers. It is written so that the block can be verified from
+it. Cycle numbers count ``core_clk`` cycles, and cycle 0 is the handshake named in each rule.
+
+Ports
+-----
+
+All signal ports are on ``core_clk`` except the APB group, which is on ``apb_clk``. Outputs are driven from
+flip-flops, except ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``, which are decoded from APB-domain
+registers and the address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     - north
+     - 1.125 GHz (888.889 ps), the link PHYs' word clock
+   * - ``apb_clk``
+     - in
+     - 1
+     - north
+     - 200 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - core reset, active low, synchronous, retimed by two flops
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - north
+     - APB reset, active low, synchronous, retimed by two flops
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17
+     - north
+     - chains 0 to 15 on ``core_clk``, chain 16 on ``apb_clk``
+   * - ``sp_in_valid``, ``sp_in_ready``
+     - in, out
+     - 1
+     - west
+     - spinor in, one beat a handshake
+   * - ``sp_in_data``
+     - in
+     - 224
+     - west
+     - spinor beat
+   * - ``sp_out_valid``, ``sp_out_ready``
+     - out, in
+     - 1
+     - west
+     - rebuilt spinor out
+   * - ``sp_out_data``
+     - out
+     - 224
+     - west
+     - spinor beat
+   * - ``dem_valid``, ``dem_ready``
+     - in, out
+     - 1
+     - west
+     - demand for a received half-spinor
+   * - ``dem_face``
+     - in
+     - 3
+     - west
+     - local face of the demand
+   * - ``dem_site``
+     - in
+     - 8
+     - west
+     - local site of the demand
+   * - ``tx_valid``
+     - out
+     - 8
+     - east
+     - bit n: a word of link n is on ``tx_data``
+   * - ``tx_data``
+     - out
+     - 128
+     - east
+     - link n in bits [16n+15:16n]
+   * - ``tx_credit``
+     - in
+     - 8
+     - east
+     - bit n: a one-cycle pulse returns one packet credit of transmit link n
+   * - ``rx_valid``
+     - in
+     - 8
+     - east
+     - bit n: a word of receive link n is on ``rx_data``
+   * - ``rx_data``
+     - in
+     - 128
+     - east
+     - link n in bits [16n+15:16n]
+   * - ``rx_credit``
+     - out
+     - 8
+     - east
+     - bit n: a one-cycle pulse gives the link layer one packet credit of receive link n
+   * - ``ld_valid``, ``ld_ready``
+     - in, out
+     - 1
+     - north
+     - link load stream
+   * - ``ld_data``
+     - in
+     - 64
+     - north
+     - load beat
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - north
+     - APB (AMBA APB3 transfers with wait states and error response)
+   * - ``apb_paddr``
+     - in
+     - 12
+     - north
+     - byte address; bits [1:0] are ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - north
+     - write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - north
+     - transfer end and error
+
+Valid/ready ports follow the usual rule: a transfer happens in a cycle in which both are high, the sender
+keeps valid and data steady until then, and ready may depend on nothing that the sender drives in the same
+cycle.
+
+Formats
+-------
+
+Numbers
+~~~~~~~
+
+A component is Q1.15, a signed 16-bit two's complement number with 15 fraction bits, so 0x7FFF is
+32767/32768 and 0x8000 is -1.0. A complex number is 32 bits, ``{im[31:16], re[15:0]}``. A spin holds three
+colours, colour c in bits [32c+31:32c]. The site scale is an IEEE 754 binary32 number.
+
+Spinor beats
+~~~~~~~~~~~~
+
+A spinor crosses the west edge in two beats, beat 0 first. Beats carry no mark.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - [223:192]
+     - [191:96]
+     - [95:0]
+   * - 0
+     - header
+     - spin 1
+     - spin 0
+   * - 1
+     - scale
+     - spin 3
+     - spin 2
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - On ``sp_in``
+     - On ``sp_out``
+   * - [2:0]
+     - face
+     - read
+     - the demand's face
+   * - [15:8]
+     - site
+     - read
+     - the demand's site
+   * - [16]
+     - parity
+     - ignored
+     - the demand's parity
+   * - [17]
+     - error
+     - ignored
+     - the packet arrived with a wrong face field
+   * - others
+     - zero
+     - ignored
+     - zero
+
+Faces and sites
+~~~~~~~~~~~~~~~
+
+The face code is ``f = {mu[1:0], backward}``, with mu = 0, 1, 2, 3 for x, y, z, t; odd codes are the backward
+faces. Transmit link n and receive link n serve face n. The site is ``s = {t, z, y, x}``, two bits each
+(x = s[1:0]). The face-site index ``fs[5:0]`` is the site with the two bits of coordinate mu removed, in
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mu
+     - fs
+   * - 0 (x)
+     - s[7:2]
+   * - 1 (y)
+     - {s[7:4], s[1:0]}
+   * - 2 (z)
+     - {s[7:6], s[3:0]}
+   * - 3 (t)
+     - s[5:0]
+
+The mu coordinate itself is never checked or used, so any site may be sent on any face.
+
+Packets and link words
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Packet, 256 bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [95:0]
+     - spin 0 of the half-spinor
+   * - [191:96]
+     - spin 1 of the half-spinor
+   * - [223:192]
+     - scale
+   * - [226:224]
+     - sender's face
+   * - [234:227]
+     - sender's site
+   * - [235]
+     - parity
+   * - [255:236]
+     - zero
+
+A packet crosses its link as 16 words, word k = packet[16k+15:16k], word 0 first, one word a cycle. On the
+transmit side ``tx_valid[n]`` is high for exactly the 16 cycles of a packet, and the words of a packet are
+back to back.
+
+The gauge link of a site is a 3x3 complex matrix U of 288 bits, entry e = U[e/3][e%3] in bits
+[32e+31:32e]. It is stored at address ``{mu[1:0], fs[5:0]}``.
+
+Load stream
+~~~~~~~~~~~
+
+A link word is loaded as five 64-bit beats. Beat b (0 to 3) carries link bits [64b+63:64b], which are
+entries 2b and 2b+1; the low half of beat 4 carries entry 8 and its high half is ignored. Link words come
+in address order 0, 1, ..., 255 from the end of a core reset or from a load restart, and the address then
+wraps to 0.
+
+Arithmetic
+----------
+
+We use the DeGrand-Rossi basis:
+
+.. code-block:: text
+
+   gamma_x = [[0,0,0,i],[0,0,i,0],[0,-i,0,0],[-i,0,0,0]]
+   gamma_y = [[0,0,0,-1],[0,0,1,0],[0,1,0,0],[-1,0,0,0]]
+   gamma_z = [[0,0,i,0],[0,0,0,-i],[-i,0,0,0],[0,i,0,0]]
+   gamma_t = [[0,0,1,0],[0,0,0,1],[1,0,0,0],[0,1,0,0]]
+
+Backward faces use the projector (1 + gamma_mu), s = +1, and forward faces (1 - gamma_mu), s = -1. The
+half-spinor is the first two spins of the projected spinor, and the receiver rebuilds the other two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mu
+     - h0
+     - h1
+     - spin 2
+     - spin 3
+   * - x
+     - psi0 + s i psi3
+     - psi1 + s i psi2
+     - -s i h1
+     - -s i h0
+   * - y
+     - psi0 - s psi3
+     - psi1 + s psi2
+     - s h1
+     - -s h0
+   * - z
+     - psi0 + s i psi2
+     - psi1 - s i psi3
+     - -s i h0
+     - s i h1
+   * - t
+     - psi0 + s psi2
+     - psi1 + s psi3
+     - s h0
+     - s h1
+
+Projection
+   Each real and imaginary part of h is the exact 17-bit sum of two components, halved with round-half-even
+   and saturated to [-32768, 32767]. So 0x7FFF - 0x8000 gives 32767.5, which rounds to 32768 and saturates
+   to 0x7FFF. Multiplying by i maps (re, im) to (-im, re) before the sum, exactly.
+
+Scale
+   The scale is doubled exactly. Zero keeps its sign. A subnormal has its exponent and fraction fields
+   shifted left by one. A normal number with exponent field below 254 gets one more. Exponent 254 becomes
+   infinity of the same sign. Infinity and NaN pass with their bits unchanged.
+
+Pre-multiply
+   On backward faces each spin j becomes ``out_j[r] = sum over c of U[r][c] * h_j[c]``. The 18 real products
+   of a row and spin are exact, the six-term sums are exact, and each sum is rounded once to Q1.15: divided
+   by 2^15 with round-half-even and saturated to [-32768, 32767]. Forward faces pass unchanged. Scale, face,
+   site and parity pass unchanged.
+
+Rebuild
+   For receive link n the sender's face is n xor 1, taken from the link and not from the packet's face
+   field. Its mu and s select the row of the table. A negation saturates, so -(0x8000) gives 0x7FFF, and a
+   product with i or -i is a swap of the parts with one saturating negation. The scale passes unchanged.
+
+Transmit
+--------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The stencil engine sends a spinor as two beats on ``sp_in``. When beat 0 is accepted, the header's face and
+site are read and the applied sweep parity is stamped on the spinor. If the face is enabled, the spinor is
+projected for that face. A backward-face half-spinor is then pre-multiplied by the link at ``{mu, fs}``,
+which the link fetch reads from the link store as soon as beat 0 is accepted. The packet is written to the
+staging memory of its link and sent as 16 words once its link holds a credit.
+
+``sp_in_ready`` is low while the core is in reset, while no configuration with ``cfg_valid`` set is applied,
+while a parity change waits, and while the input queue (two spinors) is full.
+
+A spinor whose face is disabled when its beat 0 is accepted is taken in full, dropped, and counted in
+DROPPED. A face enable applies to spinors whose beat 0 is accepted after the new value has arrived in the
+core.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With K complex multipliers (``NUM_CMUL``, 3 or 6), the pre-multiplier takes one row of U for one spin each
+cycle at K = 3 and for both spins at K = 6. A sustained stream of backward-face spinors gives one packet
+every 18/K cycles. The transmit latency from the handshake of the last beat of a spinor (cycle 0) to the
+first word of its packet on ``tx_data`` is at most 17 cycles when the pipeline and the link are idle and the
+link holds a credit.
+
+Credits
+~~~~~~~
+
+Each transmit link keeps a count of outstanding packets: one more when a packet's first word is sent, one
+fewer for each ``tx_credit`` pulse. A packet starts only while the count is below the link's field of
+CREDIT_LIMIT. A new limit applies from the cycle it arrives in the core and does not change the count, so
+lowering a limit below the count stops the link until enough credits return. A core reset clears the
+counts, since the link layer is reset with the core.
+
+Link store
+~~~~~~~~~~
+
+The link store is one single-port memory, shared by the fetch and the load stream with fixed priority: a
+fetch is granted over a load write. A fetch and a load write of the same address that are both pending in
+one cycle give the fetch the old word; the load is written in the next cycle in which no fetch is pending.
+The link buffer holds three words, one in use by the multipliers and two ahead, and a fetch waits for a
+free word.
+
+Receive
+-------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The packet sent on the neighbour's transmit link n xor 1 arrives on receive link n. The link layer sends a
+word only while it holds a credit of that link. Each deframer holds two packets: the one being assembled and
+one finished. It gives two credits on ``rx_credit`` after its reset has ended and one more each time a
+packet moves into the reorder buffer, so the link layer holds zero credits after a core reset until the
+deframer can take words. A word is taken in each cycle in which ``rx_valid[n]`` is high; 16 words make a
+packet.
+
+A finished packet is filed under local face n, in set ``{n, fs[2:0]}`` (fs from the packet's site field and
+mu = n[2:1]), with tag ``{parity, fs[5:3]}``. A packet whose face field is not n xor 1 is filed all the same
+with its error flag set, and is counted in FACE_ERRORS. The reorder buffer has 64 sets of four ways, so one
+checkerboard sweep of a face fills its eight sets exactly. A packet goes into the lowest-numbered free way
+of its set. A packet whose set is full waits in its deframer and holds back that link's credits.
+
+The stencil engine asks for a half-spinor with a demand: its own face and site. The applied sweep parity
+is stamped on the demand when it is accepted. A demand hits a way whose valid flag is set and whose tag is
+``{parity, fs[5:3]}``; the way is freed, and the rebuilt spinor is returned as two beats on ``sp_out``. A
+demand that misses waits, and is looked up again after every arrival into its set, including an arrival
+granted in the cycle of its own compare. Demands are answered in the order they are accepted. MISSES counts
+demands whose first lookup missed.
+
+``dem_ready`` is low while the core is in reset, while no configuration with ``cfg_valid`` set is applied,
+while a parity change waits, and while the demand queue is full.
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+The tag and data memories take one grant a cycle, which serves both: the tag memory in the grant cycle and
+the data memories in the next. A demand is granted over an arrival. Arrivals from different links are
+granted round-robin among those whose set has a free way. An arrival and a demand of the same set and tag in
+one cycle: the demand is granted first, misses, and is retried after the arrival. A demand and an arrival in
+adjacent cycles give the same outcome as in either order, because the retry counts an arrival granted in the
+compare cycle.
+
+Latency
+~~~~~~~
+
+The receive hit latency, from the demand handshake (cycle 0) to the first beat on ``sp_out`` with
+``sp_out_ready`` high, is at most 8 cycles. Sustained hits are answered at one demand every two cycles.
+
+Sweeps and parity
+-----------------
+
+Sweeps are checkerboard sweeps: one sweep sends the 32 sites of one parity of each face. A node sends sweep
+k+1 only after it has sent all of sweep k, and demands a halo of sweep k+1 only after all demands of sweep k.
+Full sweeps of 64 sites a face are not supported. Under these rules no set is ever asked to hold more than
+four packets of one sweep, and the exchange cannot deadlock.
+
+Software writes the sweep parity only between sweeps. When a new value arrives in the core, ``sp_in_ready``
+and ``dem_ready`` go low; the value is applied once the transmit pipeline is empty (input queue, projection,
+multipliers and framing up to the last staging row) and no demand is outstanding, and the ports then reopen.
+STATUS reads back the applied value and whether a change waits.
+
+Registers
+---------
+
+The APB registers are on ``apb_clk``. Reads and writes of APB-domain registers end without wait states.
+Reads of core-domain registers and writes that arrive while a configuration copy is in flight end with wait
+states. An unmapped address ends with ``apb_pslverr`` high and ``apb_prdata`` zero, and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 36 12 26
+
+   * - Address
+     - Name
+     - Fields
+     - Access
+     - Reset
+   * - 0x000
+     - CTRL
+     - [0] cfg_valid, [8] sweep_parity
+     - RW
+     - 0 at APB reset
+   * - 0x004
+     - FACE_EN
+     - [7:0] face n enabled
+     - RW
+     - 0xFF at APB reset
+   * - 0x008
+     - CREDIT_LIMIT
+     - [4n+3:4n] limit of transmit link n
+     - RW
+     - 0x22222222 at APB reset
+   * - 0x00C
+     - LOAD_CTRL
+     - [0] write 1 to restart the load stream; reads 0
+     - W
+     -
+   * - 0x010
+     - STATUS
+     - [0] configured, [1] parity change waits, [2] applied parity, [10:8] load beat, [23:16] load address
+     - RO, core
+     - 0 at core reset
+   * - 0x040 + 4n
+     - TX_PACKETS n
+     - [15:0] packets started on transmit link n
+     - RO, core
+     - 0 at core reset
+   * - 0x060 + 4n
+     - RX_PACKETS n
+     - [15:0] packets moved into the reorder buffer from receive link n
+     - RO, core
+     - 0 at core reset
+   * - 0x080
+     - DROPPED
+     - [15:0] spinors of disabled faces
+     - RO, core
+     - 0 at core reset
+   * - 0x084
+     - FACE_ERRORS
+     - [15:0] packets with a wrong face field
+     - RO, core
+     - 0 at core reset
+   * - 0x088
+     - MISSES
+     - [15:0] demands whose first lookup missed
+     - RO, core
+     - 0 at core reset
+
+Counters are 16 bits and wrap. Unused bits read as zero.
+
+Configuration copy
+~~~~~~~~~~~~~~~~~~
+
+The configuration is CTRL, FACE_EN and CREDIT_LIMIT. The APB side sends a copy of it to the core after every
+write to one of them, and again after the end of a reset of either domain. The core applies a copy whose
+cfg_valid is 1 in full (the parity by the rule above). A copy whose cfg_valid is 0 only clears the core's
+configured flag: the core keeps its other values and holds ``sp_in_ready``, ``dem_ready`` and ``ld_ready``
+low.
+
+Load restart
+~~~~~~~~~~~~
+
+Writing 1 to LOAD_CTRL[0] clears the core's load beat and address counters. ``ld_ready`` is low until they
+are clear. The load source must be idle at a restart.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset, and each reset is held for at least four
+cycles of its own clock.
+
+Core reset alone
+   The core reset is a link reset: the link layer and the far ends of all eight links are reset with it,
+   and so is the stencil engine's west interface, which discards a partial spinor and any outstanding demand
+   and restarts with beat 0. The load source is idle. During the reset ``tx_valid`` and ``rx_credit`` are
+   low and words on ``rx_data`` are ignored. It clears the datapath, queues, buffers, the reorder buffer's
+   valid flags, the credit counts and the counters, and leaves the APB registers as they are. The core is
+   then not configured until the APB side's copy arrives, which it sends when it sees the core leave reset.
+   The deframers give their initial credits once their own reset has ended.
+
+APB reset alone
+   The APB registers return to their reset values and a copy with cfg_valid = 0 is sent. The core keeps its
+   applied configuration and traffic in flight continues, but the west ports and the load stream stay closed
+   until software has written the registers again and set cfg_valid.
+
+A read of a core register that is pending when either domain is reset ends, after the reset, with a read
+value of zero.

@@ -1,0 +1,274 @@
+Tarragona-HXE implementation plan
+=================================
+
+Tarragona-HXE (``hxe``) is the halo exchange engine of the lattice-QCD node ASIC. It takes full spinors from
+the stencil engine on its west edge, projects each to a half-spinor for its face, pre-multiplies those of
+the four backward faces by the site's gauge link, and sends them as 256-bit packets on eight 16-bit torus
+links on its east edge. In the other direction it deframes the eight receive links, holds the packets in a
+reorder buffer and returns rebuilt full spinors to the stencil engine on demand. It is one flat block in
+ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and a planned 52,000 placed cells.
+
+What the block shows at its ports and registers is in the interface specification; this plan covers how it
+is built, and derives its sizes and margins. The review of the plan is kept in the design review.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   sp_in ─► tx_in ─► project ─► premul (K cmul) ─► tx_frame ─► staging (4 x 64x64) ─► tx_data[8]
+               │                    ▲
+               └─► link_fetch ──────┘ ◄── link store (256x256 + 256x32) ◄── link_load ◄── ld_*
+   rx_data[8] ─► rx_deframe ─► reorder (tag 64x28, data 2 x 256x128) ─► rx_rebuild ─► sp_out
+                                   ▲
+                           dem_* ──┘
+   apb_* ─► apb_regs ─► configuration to every unit; counters back
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``hxe_tx_in``
+     - two-beat capture, input queue of two spinors, header decode, drop and count of a disabled face, fetch
+       request at beat 0
+   * - ``hxe_project``
+     - (1 +- gamma_mu) projection, halving with round-half-even, scale doubling
+   * - ``hxe_link_fetch``
+     - link buffer of three words, link store arbiter (fetch over load)
+   * - ``hxe_link_load``
+     - load beat assembly and address counter, restart
+   * - ``hxe_premul``, ``hxe_cmul``
+     - K complex multipliers, exact products and sums, one rounding; forward faces bypass
+   * - ``hxe_tx_frame``
+     - packet rows into staging, slot reservation, eight serializers, outstanding-packet credit counts
+   * - ``hxe_rx_deframe``
+     - eight deframers of two packets each, face check, round-robin arrivals, receive credits
+   * - ``hxe_reorder``
+     - tag store and flops, data store, lookup and allocate pipeline, miss wait, demand queue
+   * - ``hxe_rx_rebuild``
+     - full spinor from half-spinor, two output beats
+   * - ``hxe_apb_regs``
+     - APB registers, configuration copy, counters, core-register reads
+   * - ``hxe_sram_*``, ``hxe_clock_gate``, ``hxe_sync``, ``hxe_reset_sync``
+     - wrappers of the macros, the ICG cell, two-flop synchronisers and reset synchronisers
+
+``NUM_CMUL`` (K) sets the number of complex multipliers. The RTL builds K = 3, one row of U for one spin a
+cycle, and K = 6, both spins a cycle. K = 4 or 5 would split a row of U across cycles and gain nothing.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 888.889 ps (1.125 GHz)
+     - the link PHYs' 16-bit word clock
+     - everything but the APB registers
+   * - ``apb_clk``
+     - 5 ns (200 MHz)
+     - the chip's peripheral clock, asynchronous
+     - APB registers and their side of the handshakes
+
+Two modes are signed off: ``func``, and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en`` = 1).
+Every crossing between the clocks is a two-flop synchroniser on a toggle or level, and the data that it
+qualifies is held steady from the toggle until the acknowledge. The constraints bound each crossing path
+with a maximum delay of one ``core_clk`` period and take hold off it.
+
+Pipeline and budgets
+--------------------
+
+Transmit
+~~~~~~~~
+
+Cycle 0 is the handshake of the last west beat. The link fetch starts one cycle before, on the header in
+beat 0, so the link word waits in the link buffer when the half-spinor reaches the multipliers. The limit
+is 17 cycles to the first word on an idle link, and the stages are placed so that each fits one period at
+SS with room for the wires across the die.
+
+Throughput
+~~~~~~~~~~
+
+A half-spinor needs 18 complex products (3 rows x 3 colours x 2 spins). With K multipliers the
+pre-multiplier takes one half-spinor every 18/K cycles: 6 at K = 3, 3 at K = 6. The four backward links
+together drain one packet every 16/4 = 4 cycles, so at K = 3 the multipliers bind. At K = 6 the links bind,
+and 3 cycles is reached only in bursts that staging (eight packets a link) absorbs. The input port takes a
+spinor every two cycles and never binds.
+
+Receive
+~~~~~~~
+
+Cycle 0 is the demand handshake. The demand is registered in cycle 1, reads the tag macro, compares the
+four ways against the tag and the valid flops in the next cycle (one cycle, fixed), reads the data macros,
+and is rebuilt and returned. The limit is 8 cycles to the first beat.
+
+Credit loop
+~~~~~~~~~~~
+
+A receive link runs at full rate when its buffering covers the credit loop: R x 16 cycles must be at least
+the time from the last word of a packet to the next word that its credit allows, which is about 23 cycles
+inside the block plus twice the link layer's delay d. With R = 2 this holds for d up to 4 cycles. At K = 3
+a backward link carries on average one packet in 24 cycles, so a longer link layer delay costs throughput
+only in bursts. The integration notes state d and the credit limits as assumptions.
+
+Reorder capacity
+~~~~~~~~~~~~~~~~
+
+The reorder buffer holds 256 packets: 8 faces x 8 sets x 4 ways. One checkerboard sweep sends 32 sites a
+face, and the face-site index spreads them four to a set, because the set index ``fs[2:0]`` leaves the low
+bit of one further coordinate in the tag, which splits the eight sites of a set by parity. So one sweep
+fills the buffer exactly, and the next sweep's packets wait in the deframers, holding back credits, until
+demands free their ways.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - link store, entries 0 to 7
+     - fakeram7_256x256
+     - 1
+     - 33.25 x 84.0
+     - 2,793
+   * - link store, entry 8
+     - fakeram7_256x32
+     - 1
+     - 8.36 x 42.0
+     - 351
+   * - reorder data
+     - fakeram_256x128
+     - 2
+     - 16.72 x 84.0
+     - 2,809
+   * - reorder tags
+     - fakeram7_64x28
+     - 1
+     - 14.63 x 6.0
+     - 88
+   * - outbound staging
+     - fakeregfile_64x64
+     - 4
+     - 8.36 x 28.0
+     - 936
+   * - total
+     -
+     - 9
+     -
+     - 6,977
+
+The kit's views of these macros are abstracts with typical timing only (clock to read data 218 ps, setup
+50 ps), so they are timed with a 10% derate and every figure that depends on them is an estimate. The
+project's own simulation models stand in ``macros/``, because the kit ships an empty stub for the 64x28 and
+a model with the wrong ports for the register file.
+
+The reorder buffer follows *The architecture of the 32-bit digital signal processor cache*, sections 3 to
+6: tags and data are stored apart, the set-associative compare comes before the data read, and one
+single-port memory is shared among requesters by fixed priority. The link store is shared the same way
+between the fetch and the load stream.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 2:1 with the long side east-west, sized for 52% utilisation from the cell area of the first
+synthesis: core area = (cell area + 6,977 um2) / 0.52, width = sqrt(2 x core area), height = width / 2. The
+floorplan stage computes it from the netlist and prints it; the figures of each run are in ``runs/``.
+
+Placement of the macros follows the data flow:
+
+- West edge: ``sp_in_*`` on the northern half, ``sp_out_*`` and ``dem_*`` on the southern half, in bit
+  order. North-west: the input queue and projection. South-west: the rebuild, the output registers and the
+  demand side of the lookup.
+- The reorder data macros stand against the south edge, west of the centre, pins facing west, with the tag
+  macro above them beside their address pins.
+- The 256x256 link store stands against the north edge, east of the centre, pins facing west, with the
+  multiplier array in the bay west of it and the 256x32 beside the array, pins facing it.
+- The staging register files stand north-east in two pairs facing a channel that holds the serializers;
+  the transmit links leave on the northern half of the east edge.
+- The deframers sit south-east, with the receive links on the southern half of the east edge; received
+  packets travel west in the band south of the link store.
+- Macros are placed R0 or MY only, and flush with the core edge where they meet it, since rows shorter than
+  14 um beside a macro get no taps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Signal pins
+   * - west
+     - spinor in (226), spinor out (226), demand (13)
+     - 465
+   * - east
+     - transmit (144), receive (144)
+     - 288
+   * - north
+     - load (66), APB (81), clocks, resets and scan (39)
+     - 186
+
+The west edge carries 465 pins. On the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) an edge of
+about 130 um has over 4,000 tracks, so the pins take about one track in nine and the edge is not the
+limit; the crowding is in the logic behind it, which is why the input and output registers of the west
+ports sit against the edge. West and east pin orders are hand-off files, in bit order.
+
+Slices
+~~~~~~
+
+The datapath registers between the west and east ports (operands ``opnd_*``, products ``prod_*``, sums
+``sum_*`` and packet registers ``pkt_*``) are placed by the slice script in bit slices, in the order of the
+pins that they serve, before the rest of the logic is placed around them. They keep their slice bands
+through final placement, which the floorplan check confirms.
+
+Power
+~~~~~
+
+M1 and M2 carry the followpin rails, M8 and M9 the straps, joined down by stacked vias; signals use M1 to
+M7. The static drop limit is 3% of 0.63 V, 18.9 mV on each rail. The SRAM powers are taken as 4 mW for the
+256x256, 2.5 mW for each 256x128, 1.5 mW for each 64x64, 1 mW for the 256x32 and 0.5 mW for the 64x28,
+16.5 mW in all.
+
+Clocking, reset and test
+------------------------
+
+Every register bank with a common enable is clocked through an ``hxe_clock_gate`` (the ICGx1 cell), whose
+test enable is ``scan_en``. The SRAMs are clocked from the register tree, not from a macro tree of their
+own, so that their clock arrives with that of the registers that they talk to.
+
+Both resets are synchronous, each retimed into its own domain by ``hxe_reset_sync``. A reset of one domain
+alone is specified in the interface specification: a core reset is a link reset, and an APB reset leaves the
+core running but closes its ports until software restores the configuration.
+
+Scan is full: 16 chains on ``core_clk`` and one on ``apb_clk``, stitched by location after a first global
+placement, none ending on a synchroniser's first stage. ASAP7's scan flop has only an inverted output, so
+the chains invert between flops, and the scan-shift check accounts for it.
+
+Verification
+------------
+
+The Python reference model (``model/hxe_model.py``) and the interface specification came before the RTL.
+The self-checking testbench (``tb/``) is written from the specification, not from the RTL, and checks every
+packet and every returned spinor bit for bit. Its runs are listed in ``design.json``; the sustained workload
+measures the throughput and gives the activity for power. Two Murphi models, of the receive messages and of
+the lookup pipeline, run under ``make model``.
+
+Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``. The project's own scripts cover
+what it does not: a scan shift through every chain, a four-state simulation in which no control output is
+unknown after reset, utilisation, the SLVT share, slice bands, pin sides and orders, and the bench's latency
+and throughput figures.
