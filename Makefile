@@ -1,0 +1,156 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CMUL ?= 3
+FLOW_THREADS ?= 8
+SIGNOFF_CORES ?= 4
+
+TOP := hxe
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/hxe_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.DELETE_ON_ERROR:
+.PHONY: all test synth floorplan place cts route eco final gds eqcheck eqcheck-synth model bench early check \
+	signoff clean FORCE
+
+all: test
+
+# CONTENT STAMPS
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so a target that depends on
+# it is redone after a change of content, never after a mere change of date.
+define record_hash
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# LIBERTY
+# Slow corner cells of three thresholds, uncompressed under build/ for the tools that need plain files, and
+# the typical-only views of the macros last.
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+CELL_LIBERTY := $(patsubst %.gz,%,$(addprefix build/lib/,$(notdir $(KIT_SLOW))))
+MACROS := fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64
+LIBERTY := $(CELL_LIBERTY) $(MACROS:%=$(KIT_LIB)/%.lib)
+LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+build/lib/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+build/lib/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SYNTHESIS
+synth: build/synth/$(TOP).v
+
+build/synth/inputs.sha256: tools/synth.tcl tools/tools.mk design.json $(RTL) $(SDC_FILES) $(LIBERTY) FORCE
+	$(call record_hash,NUM_CMUL=$(NUM_CMUL))
+
+build/synth/$(TOP).v: build/synth/inputs.sha256
+	rm -rf build/synth/stages
+	@echo "synthesis of $(TOP), NUM_CMUL=$(NUM_CMUL), log in build/synth/synth.log"
+	@HXE_SYNTH_OUT=build/synth HXE_TOP=$(TOP) HXE_NUM_CMUL=$(NUM_CMUL) HXE_THREADS=$(SYNTHESIS_THREADS) \
+	HXE_SDC=$(SDC_FUNC) HXE_RTL="$(RTL)" HXE_LIBERTY="$(LIBERTY)" HXE_LEF="$(LEF)" \
+	$(SYNTHESIS) > build/synth/synth.log 2>&1 || { tail -30 build/synth/synth.log; exit 1; }
+	@cat build/synth/summary.txt
+
+# LAYOUT STAGES
+# Each stage is one script, flow/N_STAGE.tcl, run from the repository root in one process of the router. It
+# reads the netlist, the constraints and the previous stage's database, and writes build/flow/N_STAGE.odb and
+# .def. Every other file in flow/ counts as an input of every stage.
+FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
+	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
+STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*))
+
+# stage, previous stage
+define stage
+build/flow/$(1).sha256: $(wildcard flow/$(1).tcl) $$(FLOW_SHARED) build/synth/$(TOP).v $(SDC_FILES) \
+	$(CELL_LIBERTY) $(if $(2),build/flow/$(2).odb) FORCE
+	$$(call record_hash,NUM_CMUL=$(NUM_CMUL))
+
+build/flow/$(1).odb: build/flow/$(1).sha256
+	@test -f flow/$(1).tcl || { echo "$(1): the stage script flow/$(1).tcl is not written yet" >&2; exit 1; }
+	@echo "$(1): flow/$(1).tcl, log in build/flow/$(1).log"
+	@$$(FLOW_ENV) $$(ROUTER) flow/$(1).tcl > build/flow/$(1).log 2>&1 || { tail -30 build/flow/$(1).log; exit 1; }
+	@test -f build/flow/$(1).def || { echo "$(1): build/flow/$(1).def was not written" >&2; exit 1; }
+endef
+
+$(eval $(call stage,1_floorplan,))
+$(eval $(call stage,2_place,1_floorplan))
+$(eval $(call stage,3_cts,2_place))
+$(eval $(call stage,4_route,3_cts))
+$(eval $(call stage,5_eco,4_route))
+$(eval $(call stage,6_final,5_eco))
+
+floorplan: build/flow/1_floorplan.odb
+place: build/flow/2_place.odb
+cts: build/flow/3_cts.odb
+route: build/flow/4_route.odb
+eco: build/flow/5_eco.odb
+final: build/flow/6_final.odb
+
+gds: build/flow/6_final.odb
+	@echo "gds: the GDS merge is not written yet" >&2
+	@exit 1
+
+# EQUIVALENCE
+# The synthesized netlist, and the placed one with its scan chains, each proved against the RTL.
+EQUIVALENCE_INPUTS = tools/eqcheck.py tools/tools.mk design.json $(RTL) $(LIBERTY)
+
+eqcheck-synth: build/eqcheck/synth/passed
+
+eqcheck: build/eqcheck/place/passed
+
+build/eqcheck/synth/passed: build/synth/$(TOP).v $(EQUIVALENCE_INPUTS)
+	$(EQUIVALENCE) --work build/eqcheck/synth --netlist build/synth/$(TOP).v --top $(TOP) \
+	--parameter NUM_CMUL=$(NUM_CMUL) --stages build/synth/stages --liberty $(LIBERTY) --rtl $(RTL)
+	touch $@
+
+build/eqcheck/2_place.v: build/flow/2_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	HXE_DATABASE=build/flow/2_place.odb HXE_VERILOG=$@ $(ROUTER) scripts/write_netlist.tcl > $@.log 2>&1 \
+	|| { tail -20 $@.log; exit 1; }
+
+build/eqcheck/place/passed: build/eqcheck/2_place.v $(EQUIVALENCE_INPUTS)
+	$(EQUIVALENCE) --work build/eqcheck/place --netlist build/eqcheck/2_place.v --top $(TOP) \
+	--parameter NUM_CMUL=$(NUM_CMUL) --stages build/synth/stages --liberty $(LIBERTY) --rtl $(RTL)
+	touch $@
+
+# MODEL CHECKING
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is not written yet" >&2
+	@exit 1
+endif
+
+# SIGN-OFF
+bench:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+early: build/flow/2_place.odb
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early build/flow/2_place.def --out build/signoff/early
+
+check: build/flow/2_place.odb
+	@test -f scripts/check_floorplan.py || { echo "check: scripts/check_floorplan.py is not written yet" >&2; exit 1; }
+	HXE_OUT=build/flow PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
+
+# CONTINUOUS INTEGRATION
+test: bench synth floorplan place eqcheck early check
+
+signoff: gds eqcheck check
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/synth build/flow build/eqcheck build/signoff
+
+FORCE:
