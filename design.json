@@ -4,7 +4,8 @@
     "rtl/hxe_clock_gate.sv",
     "rtl/hxe_sync.sv",
     "rtl/hxe_reset_sync.sv",
-    "rtl/hxe_sram_link.sv",
+    "rtl/hxe_sram_link_data.sv",
+    "rtl/hxe_sram_link_last.sv",
     "rtl/hxe_sram_reorder_data.sv",
     "rtl/hxe_sram_reorder_tag.sv",
     "rtl/hxe_sram_staging.sv",
