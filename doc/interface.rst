@@ -507,7 +507,13 @@ states. An unmapped address ends with ``apb_pslverr`` high and ``apb_prdata`` ze
      - RO, core
      - 0 at core reset
 
-Counters are 16 bits and wrap. Unused bits read as zero.
+Counters are 16 bits and wrap, and an event shows in its counter two cycles after it happens. Unused bits
+read as zero. An address whose bits [1:0] are not zero is unmapped. A write to STATUS or a counter ends with
+``apb_pslverr`` high and has no effect. Writing 0 to LOAD_CTRL does nothing.
+
+A read or write of an APB-domain register takes two ``apb_clk`` cycles (setup and access). A read of a core
+register takes five, that is three wait states. A configuration write is applied in the core about 8 ns
+later, and a further configuration write that arrives while the copy is in flight waits for it.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
@@ -540,9 +546,16 @@ Core reset alone
    The deframers give their initial credits once their own reset has ended.
 
 APB reset alone
-   The APB registers return to their reset values and a copy with cfg_valid = 0 is sent. The core keeps its
-   applied configuration and traffic in flight continues, but the west ports and the load stream stay closed
-   until software has written the registers again and set cfg_valid.
+   The APB registers return to their reset values. The core sees the APB domain in reset through a
+   synchroniser and clears its configured flag within three ``core_clk`` cycles, so the west ports and the
+   load stream close. It keeps its other applied values, and traffic in flight continues. After the reset a
+   copy with cfg_valid = 0 is sent, and the ports stay closed until software has written the registers again
+   and set cfg_valid.
 
-A read of a core register that is pending when either domain is reset ends, after the reset, with a read
-value of zero.
+A read of a core register that is pending when either domain enters reset ends at once with a read value of
+zero.
+
+The core side of the handshakes is held in reset for 24 ``core_clk`` cycles after the core reset ends, which
+is longer than an ``apb_clk`` period. A core reset of a few cycles is therefore always seen by the APB side,
+which then sends the configuration again. The copy starts three ``apb_clk`` cycles after both domains are out
+of reset.

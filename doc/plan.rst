@@ -171,7 +171,9 @@ Memories
 The kit's views of these macros are abstracts with typical timing only (clock to read data 218 ps, setup
 50 ps), so they are timed with a 10% derate and every figure that depends on them is an estimate. The
 project's own simulation models stand in ``macros/``, because the kit ships an empty stub for the 64x28 and
-a model with the wrong ports for the register file.
+a model with the wrong ports for the register file. In these models a write replaces the whole row and the
+read data of that edge is the old row; with the chip enable (or read enable) low the read data keeps its last
+value; the register file's write mask is per bit and active high.
 
 The reorder buffer follows *The architecture of the 32-bit digital signal processor cache*, sections 3 to
 6: tags and data are stored apart, the set-associative compare comes before the data read, and one
