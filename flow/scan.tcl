@@ -1,0 +1,385 @@
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm == "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm == "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  if {$net != "NULL"} {
+    $iterm connect $net
+  }
+}
+
+proc scan_pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm == "NULL"} {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+# The only driver of a net, or NULL.
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# An inverter that is the only load of a net, or NULL.
+proc scan_lone_inverter_load {net} {
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# An inverter that drives a net with no other load than the flop, or NULL.
+proc scan_lone_inverter_driver {net} {
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+    return "NULL"
+  }
+  set driver [scan_net_driver $net]
+  if {$driver == "NULL" || ![regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+    return "NULL"
+  }
+  return [$driver getInst]
+}
+
+# FLOP SWAP
+# Plain flops become mux-scan flops of the same edge, drive and threshold voltage. DFFHQN
+# gives QN = !D, but SDFH gives QN = D in function (and SI in shift), so a QN flop loses
+# the inverter that is the only load of its output or the only driver of its input, or
+# else takes a new inverter in front of D.
+proc scan_swap_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [scan_port_net $block scan_en]
+  set swapped 0
+  set inverters 0
+  set absorbed 0
+  set unknown {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFF(H|L)Q(N?)x(\d)_ASAP7_75t_(R|L|SL)$} $master_name -> edge inverted drive flavour]} {
+      if {[regexp {^DFF} $master_name]} {
+        lappend unknown "[$inst getName] ($master_name)"
+      }
+      continue
+    }
+    set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${flavour}"]
+    if {$scan_master == "NULL"} {
+      error "no scan flop for $master_name"
+    }
+    set name [$inst getName]
+    set data [scan_pin_net $inst D]
+    set clock [scan_pin_net $inst CLK]
+    set output [scan_pin_net $inst [expr {$inverted eq "N" ? "QN" : "Q"}]]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $scan_master $name]
+
+    if {$inverted eq "N"} {
+      set load [scan_lone_inverter_load $output]
+      set driver [scan_lone_inverter_driver $data]
+      if {$load != "NULL"} {
+        set output_true [scan_pin_net $load Y]
+        odb::dbInst_destroy $load
+        odb::dbNet_destroy $output
+        set output $output_true
+        incr absorbed
+      } elseif {$driver != "NULL"} {
+        set data_true [scan_pin_net $driver A]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $data
+        set data $data_true
+        incr absorbed
+      } else {
+        set inverter [odb::dbInst_create $block [$db findMaster "INVx1_ASAP7_75t_${flavour}"] "scan_invert_$swapped"]
+        set data_inverted [odb::dbNet_create $block "scan_invert_$swapped"]
+        scan_connect $inverter A $data
+        scan_connect $inverter Y $data_inverted
+        set data $data_inverted
+        incr inverters
+      }
+    }
+    scan_connect $flop D $data
+    scan_connect $flop CLK $clock
+    scan_connect $flop QN $output
+    scan_connect $flop SE $scan_enable
+    incr swapped
+  }
+  if {[llength $unknown] > 0} {
+    error "flops without a scan twin: [lrange $unknown 0 9]"
+  }
+  puts "scan: $swapped flops swapped, $inverters inverters added, $absorbed absorbed"
+  return $swapped
+}
+
+# STITCHING
+# The clock port that reaches a clock pin through buffers, inverters and clock gates.
+proc scan_clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [scan_net_driver $net]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master_name]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One chain that leaves the north edge on the west half of its strip and comes back on the
+# east half, so both of its ports sit on the north edge above it.
+proc scan_order_strip {flops} {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set up [lsort -integer -increasing -index 2 [lrange $by_x $half end]]
+  set chain {}
+  foreach item [concat $down $up] {
+    lappend chain [lindex $item 0]
+  }
+  return $chain
+}
+
+# No chain ends on the first flop of a synchroniser: such a flop moves to the chain's start.
+proc scan_fix_chain_end {chain pattern} {
+  set moved 0
+  while {[regexp $pattern [[lindex $chain end] getName]] && $moved < [llength $chain]} {
+    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    incr moved
+  }
+  if {$moved == [llength $chain]} {
+    error "scan chain holds synchroniser flops only"
+  }
+  return $chain
+}
+
+proc scan_output_net {block flop index} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block "scan_link_$index"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The scan output port was tied low; its driver now takes the chain's last flop.
+proc scan_drive_port {block port_name net} {
+  set port_net [scan_port_net $block $port_name]
+  set driver [scan_net_driver $port_net]
+  if {$driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    [[$driver getInst] findITerm A] connect $net
+    return
+  }
+  if {$driver != "NULL"} {
+    $driver disconnect
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "${port_name}_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+}
+
+proc scan_remove_idle_ties {block} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+    set net [$output getNet]
+    if {$net == "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net != "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+proc scan_move_port {block name x layer} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  place_pin -pin_name $name -layer $layer -location "[expr {double($x) / $dbu}] [expr {double([$die yMax]) / $dbu}]" \
+    -force_to_die_boundary
+}
+
+proc scan_stitch {core_chains apb_chains sync_pattern} {
+  set block [ord::get_db_block]
+  set core {}
+  set apb {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [scan_clock_root [$inst findITerm CLK]]
+    lassign [scan_centre $inst] x y
+    switch $root {
+      core_clk {lappend core [list $inst $x $y]}
+      apb_clk {lappend apb [list $inst $x $y]}
+      default {error "scan flop [$inst getName] is clocked from '$root'"}
+    }
+  }
+
+  # Strips of equal flop count, west to east.
+  set chains {}
+  set core [lsort -integer -index 1 $core]
+  set count [llength $core]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend chains [scan_order_strip [lrange $core $first $last]]
+  }
+  if {$apb_chains != 1} {
+    error "one chain on apb_clk is supported"
+  }
+  lappend chains [scan_order_strip $apb]
+
+  set index 0
+  set link 0
+  foreach chain $chains {
+    set chain [scan_fix_chain_end $chain $sync_pattern]
+    set net [scan_port_net $block "scan_in\[$index\]"]
+    foreach flop $chain {
+      [$flop findITerm SI] connect $net
+      set net [scan_output_net $block $flop $link]
+      incr link
+    }
+    scan_drive_port $block "scan_out\[$index\]" $net
+    scan_move_port $block "scan_in\[$index\]" [lindex [scan_centre [lindex $chain 0]] 0] M7
+    scan_move_port $block "scan_out\[$index\]" [lindex [scan_centre [lindex $chain end]] 0] M7
+    puts "scan: chain $index, [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    incr index
+  }
+  scan_remove_idle_ties $block
+}
+
+# SCAN ENABLE TREE
+# Splits items {iterm x y} in halves across their wider extent until each group is small.
+proc scan_cluster {items fanout} {
+  if {[llength $items] <= $fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_cluster [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+                 [scan_cluster [lrange $sorted $half end] $fanout]]
+}
+
+proc scan_enable_tree {fanout buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set root [scan_port_net $block scan_en]
+
+  # Loads through any buffers or inverter pairs that repair put in, which are taken out.
+  set items {}
+  set buffers {}
+  set nets [list $root 0]
+  while {[llength $nets] > 0} {
+    lassign $nets net parity
+    set nets [lrange $nets 2 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master_name kind]} {
+        lappend nets [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+        lappend buffers $inst
+        continue
+      }
+      if {$parity} {
+        error "scan enable reaches [$inst getName] inverted"
+      }
+      lassign [scan_centre $inst] x y
+      lappend items [list $iterm $x $y]
+    }
+  }
+  foreach item $items {
+    [lindex $item 0] disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+
+  set level 0
+  set loads [llength $items]
+  while {[llength $items] > $fanout} {
+    set next {}
+    set group 0
+    foreach cluster [scan_cluster $items $fanout] {
+      set name "scan_enable_${level}_$group"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm Y] connect $net
+      set x 0
+      set y 0
+      foreach item $cluster {
+        [lindex $item 0] connect $net
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+      }
+      set x [expr {$x / [llength $cluster]}]
+      set y [expr {$y / [llength $cluster]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr group
+    }
+    puts "scan: enable tree level $level, $group buffers"
+    set items $next
+    incr level
+  }
+  foreach item $items {
+    [lindex $item 0] connect $root
+  }
+  puts "scan: enable tree of $level levels over $loads loads"
+}

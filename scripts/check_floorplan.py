@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
+CLOCK_PORTS = ("core_clk", "apb_clk")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# SETTINGS
+def read_settings(path):
+    text = Path(path).read_text()
+    settings = {}
+    for match in re.finditer(r"^set\s+([A-Z][A-Z0-9_]*)\s+", text, re.M):
+        start = match.end()
+        if text[start] == "{":
+            depth = 0
+            for end in range(start, len(text)):
+                depth += {"{": 1, "}": -1}.get(text[end], 0)
+                if depth == 0:
+                    break
+            value = text[start + 1:end]
+        else:
+            value = text[start:text.index("\n", start)]
+        settings[match.group(1)] = value.strip()
+    for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+                 "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CORE_MARGIN", "MACRO_CELLS", "PDN_LAYERS", "SCAN_CHAINS_CORE", "SCAN_CHAINS_APB",
+                 "SCAN_SYNC_FIRST_STAGE", "SLICE_COUNT", "SLICE_PREFIXES", "SLICE_REGIONS", "UTILIZATION_GROWTH",
+                 "PIN_ORDER_WEST", "PIN_ORDER_EAST"):
+        if name not in settings:
+            raise Unreadable(f"{path}: no setting {name}")
+    regions = []
+    words = re.findall(r"\{[^{}]*\}|\S+", settings["SLICE_REGIONS"])
+    if len(words) % 2:
+        raise Unreadable(f"{path}: SLICE_REGIONS is not pattern and box pairs")
+    for pattern, box in zip(words[0::2], words[1::2]):
+        regions.append((pattern, [float(value) for value in box.strip("{}").split()]))
+    settings["SLICE_REGIONS"] = regions
+    return settings
+
+
+# LEF
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "class": "", "pins": {}}
+            elif name and words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "CLASS" and pin is None:
+                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                macros[name]["pins"][pin] = words[1]
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    if not macros:
+        raise Unreadable("no LEF macros read")
+    return macros
+
+
+# DEF
+def def_sections(text):
+    sections = {}
+    for match in re.finditer(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES)\s+\d+\s*;(.*?)^END \1", text, re.M | re.S):
+        sections[match.group(1)] = match.group(2)
+    return sections
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not units or not die:
+        raise Unreadable(f"{path}: no UNITS or DIEAREA")
+    sections = def_sections(text)
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in sections:
+            raise Unreadable(f"{path}: no {name} section")
+    design = {"dbu": int(units.group(1)), "die": [int(value) for value in die.groups()]}
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        rows.append((x, y, x + count_x * step_x, y + max(count_y, 1) * max(step_y, 1)))
+    if not rows:
+        raise Unreadable(f"{path}: no rows")
+    design["rows"] = rows
+
+    components = {}
+    for entry in sections["COMPONENTS"].split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        components[name] = {"master": master, "status": place.group(1) if place else "UNPLACED",
+                            "x": int(place.group(2)) if place else None, "y": int(place.group(3)) if place else None,
+                            "orient": place.group(4) if place else None}
+    design["components"] = components
+
+    pins = {}
+    for entry in sections["PINS"].split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", rest):
+            design.setdefault("supply_pins", {})[name] = layer.group(1) if layer else None
+            continue
+        pins[name.replace("\\", "")] = {"net": net, "layer": layer.group(1) if layer else None,
+                                        "x": int(place.group(2)) if place else None,
+                                        "y": int(place.group(3)) if place else None}
+    design["pins"] = pins
+
+    nets = {}
+    for entry in sections["NETS"].split(";\n"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
+        nets[name] = {"connections": connections, "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", rest))}
+    design["nets"] = nets
+
+    # Supply wires, leaving out the metal of via stacks (their fill and via references).
+    design["special_layers"] = set(re.findall(
+        r"(?:ROUTED|NEW)\s+(\w+)\s+[1-9]\d*\s+\+\s+SHAPE\s+(?:STRIPE|RING|FOLLOWPIN|COREWIRE|BLOCKWIRE)\s+"
+        r"\(\s*-?\d+\s+-?\d+\s*\)\s+\(", sections.get("SPECIALNETS", "")))
+    blockages = []
+    for match in re.finditer(r"-\s+PLACEMENT(\s+\+\s+SOFT)?[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             sections.get("BLOCKAGES", "")):
+        blockages.append((bool(match.group(1)), [int(value) for value in match.groups()[1:]]))
+    design["blockages"] = blockages
+    return design
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+
+def box_of(component, lefs, dbu):
+    width, height = lefs[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + round(width * dbu), component["y"] + round(height * dbu))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def check_outline(design, lefs, settings, stage, report):
+    dbu = design["dbu"]
+    die = design["die"]
+    margin = round(float(settings["CORE_MARGIN"]) * dbu)
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    rows = design["rows"]
+    report.check(min(row[0] for row in rows) >= core[0] and max(row[2] for row in rows) <= core[2]
+                 and min(row[1] for row in rows) >= core[1] and max(row[3] for row in rows) <= core[3],
+                 "rows reach beyond the core")
+    width = (core[2] - core[0]) / dbu
+    height = (core[3] - core[1]) / dbu
+    ratio = float(settings["CORE_ASPECT_RATIO"])
+    report.check(width > height and abs(height / width - ratio) <= 0.02 * ratio,
+                 f"core {width:.2f} x {height:.2f} um is not {1 / ratio:.0f}:1 with the long side east-west")
+
+    cells = 0.0
+    macros = 0.0
+    for name, component in design["components"].items():
+        if component["master"] not in lefs:
+            raise Unreadable(f"no LEF for {component['master']} of {name}")
+        if component["status"] == "UNPLACED":
+            report.check(stage == "floorplan", f"{name} is not placed")
+        size = lefs[component["master"]]["size"]
+        area = size[0] * size[1]
+        if lefs[component["master"]]["class"].startswith("BLOCK"):
+            macros += area
+        else:
+            cells += area
+    utilisation = 100.0 * (cells + macros) / (width * height)
+    planned = float(settings["CORE_UTILIZATION"])
+    growth = float(settings["UTILIZATION_GROWTH"])
+    print(f"outline: core {width:.3f} x {height:.3f} um, cells {cells:.1f} um2, macros {macros:.1f} um2, "
+          f"utilisation {utilisation:.1f}%")
+    report.check(planned - 1.0 <= utilisation <= planned + growth,
+                 f"utilisation {utilisation:.1f}% outside {planned:.0f}% to {planned + growth:.0f}%")
+    return core
+
+
+def check_macros(design, lefs, settings, report):
+    dbu = design["dbu"]
+    halo_x = round(float(settings["MACRO_ROWS_HALO_X"]) * dbu)
+    halo_y = round(float(settings["MACRO_ROWS_HALO_Y"]) * dbu)
+    macros = {name: component for name, component in design["components"].items()
+              if lefs[component["master"]]["class"].startswith("BLOCK")}
+    report.check(len(macros) == 9, f"{len(macros)} macros, not 9")
+    boxes = {}
+    for name, component in macros.items():
+        report.check(component["orient"] in ("N", "FN"), f"macro {name} in orientation {component['orient']}, not R0 or MY")
+        report.check(component["status"] in ("FIXED", "FIRM", "PLACED"), f"macro {name} is not placed")
+        if component["master"] in ("fakeram7_256x256", "fakeram_256x128"):
+            report.check(component["orient"] == "N", f"macro {name} does not face west")
+        boxes[name] = box_of(component, lefs, dbu)
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            report.check(not overlaps(boxes[first], boxes[second]), f"macros {first} and {second} overlap")
+
+    # Keep-outs: no cell in a halo or a hard placement blockage.
+    keepouts = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y) for box in boxes.values()]
+    keepouts += [box for soft, box in design["blockages"] if not soft]
+    inside = 0
+    for name, component in design["components"].items():
+        if name in macros or component["status"] == "UNPLACED":
+            continue
+        box = box_of(component, lefs, dbu)
+        if any(overlaps(box, keepout) for keepout in keepouts):
+            inside += 1
+            if inside <= 5:
+                report.check(False, f"cell {name} lies in a macro halo or a placement blockage")
+    report.check(inside <= 5, f"{inside} cells in all lie in macro halos or placement blockages")
+
+
+def read_pin_order(path):
+    pins = [line.strip() for line in Path(path).read_text().splitlines() if line.strip()]
+    if not pins:
+        raise Unreadable(f"{path}: no pins")
+    return pins
+
+
+def check_pins(design, settings, root, report):
+    pins = design["pins"]
+    die = design["die"]
+    middle = (die[1] + die[3]) / 2
+    west = read_pin_order(root / settings["PIN_ORDER_WEST"])
+    east = read_pin_order(root / settings["PIN_ORDER_EAST"])
+    for name, pin in pins.items():
+        report.check(pin["x"] is not None, f"pin {name} is not placed")
+        report.check(pin["layer"] in SIGNAL_LAYERS, f"pin {name} on layer {pin['layer']}")
+    listed = set(west) | set(east)
+    report.check(len(listed) == len(west) + len(east), "a pin is listed twice in the pin orders")
+
+    for side, order, x_edge, north_pattern, south_pattern in (
+            ("west", west, die[0], r"^sp_in_", r"^(sp_out_|dem_)"),
+            ("east", east, die[2], r"^tx_", r"^rx_")):
+        previous = None
+        for name in order:
+            pin = pins.get(name)
+            if not report.check(pin is not None and pin["x"] is not None, f"{side} pin {name} is missing"):
+                continue
+            report.check(abs(pin["x"] - x_edge) <= design["dbu"], f"pin {name} is not on the {side} edge")
+            if re.match(north_pattern, name):
+                report.check(pin["y"] > middle, f"pin {name} is not on the northern half of the {side} edge")
+            elif re.match(south_pattern, name):
+                report.check(pin["y"] < middle, f"pin {name} is not on the southern half of the {side} edge")
+            else:
+                report.check(False, f"pin {name} does not belong on the {side} edge")
+            if previous is not None:
+                report.check(pin["y"] < previous[1], f"pin {name} is not south of {previous[0]}: order broken")
+            previous = (name, pin["y"])
+
+    for name, pin in pins.items():
+        if name in listed or pin["x"] is None:
+            continue
+        report.check(re.match(r"^(ld_|apb_|core_|scan_)", name) is not None, f"pin {name} belongs to no edge")
+        report.check(abs(pin["y"] - die[3]) <= design["dbu"], f"pin {name} is not on the north edge")
+
+
+def check_layers(design, settings, report):
+    low = settings["MIN_ROUTING_LAYER"]
+    high = settings["MAX_ROUTING_LAYER"]
+    report.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and SIGNAL_LAYERS.index(low) <= SIGNAL_LAYERS.index(high),
+                 f"signal routing layers {low} to {high} leave M1 to M7")
+    supply = set(settings["PDN_LAYERS"].split())
+    for name, layer in design.get("supply_pins", {}).items():
+        report.check(layer in supply, f"supply pin {name} on {layer}")
+    for layer in design["special_layers"]:
+        report.check(layer in supply, f"supply wire on {layer}, outside {sorted(supply)}")
+    for name, net in design["nets"].items():
+        for layer in net["layers"]:
+            report.check(layer in SIGNAL_LAYERS, f"net {name} routed on {layer}")
+
+
+# SCAN CHAINS
+def pin_index(design):
+    pins_of_net = design["nets"]
+    by_pin = {}
+    for net, data in pins_of_net.items():
+        for instance, pin in data["connections"]:
+            by_pin[(instance, pin)] = net
+    return by_pin
+
+
+def clock_root(design, lefs, by_pin, drivers, instance):
+    for _ in range(32):
+        net = by_pin.get((instance, "CLK"))
+        if net is None:
+            return None
+        port = [pin for owner, pin in design["nets"][net]["connections"] if owner == "PIN"]
+        if port:
+            return port[0]
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        master = design["components"][driver]["master"]
+        if master.startswith("ICG"):
+            instance = driver
+        elif re.match(r"^(BUF|INV|CKINV|HB)", master):
+            net = by_pin.get((driver, "A"))
+            port = [pin for owner, pin in design["nets"].get(net, {"connections": []})["connections"] if owner == "PIN"]
+            if port:
+                return port[0]
+            instance = None
+            for owner, pin in design["nets"][net]["connections"]:
+                if owner != "PIN" and owner in design["components"] and \
+                        lefs[design["components"][owner]["master"]]["pins"].get(pin) == "OUTPUT":
+                    instance = owner
+            if instance is None:
+                return None
+            if design["components"][instance]["master"].startswith("ICG"):
+                continue
+            by_pin[(instance, "CLK")] = by_pin.get((instance, "A"))
+        else:
+            return None
+    return None
+
+
+# Scan inputs on a net, also behind buffers and inverters that repair put in.
+def scan_loads(design, loads, by_pin, net):
+    found = []
+    nets = [net]
+    for _ in range(64):
+        if not nets:
+            break
+        current = nets.pop()
+        for owner, pin in loads.get(current, []):
+            master = design["components"][owner]["master"]
+            if pin == "SI":
+                found.append(owner)
+            elif pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+                output = by_pin.get((owner, "Y"))
+                if output is not None:
+                    nets.append(output)
+    return found
+
+
+def check_chains(design, lefs, settings, report):
+    by_pin = pin_index(design)
+    drivers = {}
+    loads = {}
+    for net, data in design["nets"].items():
+        for owner, pin in data["connections"]:
+            if owner == "PIN":
+                continue
+            direction = lefs[design["components"][owner]["master"]]["pins"].get(pin)
+            if direction == "OUTPUT":
+                drivers[net] = owner
+            else:
+                loads.setdefault(net, []).append((owner, pin))
+    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    core_count = int(settings["SCAN_CHAINS_CORE"])
+    total = core_count + int(settings["SCAN_CHAINS_APB"])
+    sync = re.compile(settings["SCAN_SYNC_FIRST_STAGE"])
+    seen = set()
+    lengths = {"core_clk": [], "apb_clk": []}
+    for index in range(total):
+        port_net = design["pins"].get(f"scan_in[{index}]", {}).get("net")
+        out_net = design["pins"].get(f"scan_out[{index}]", {}).get("net")
+        if not report.check(port_net is not None and out_net is not None, f"scan ports of chain {index} are missing"):
+            continue
+        chain = []
+        net = port_net
+        while True:
+            following = scan_loads(design, loads, by_pin, net)
+            if not following:
+                break
+            if not report.check(len(following) == 1, f"chain {index} forks at net {net}"):
+                break
+            flop = following[0]
+            if not report.check(flop not in seen, f"chain {index} meets {flop} twice"):
+                break
+            seen.add(flop)
+            chain.append(flop)
+            net = by_pin.get((flop, "QN"))
+            if net is None:
+                break
+        if not report.check(chain, f"chain {index} holds no flop"):
+            continue
+        ends = False
+        reached = [net]
+        for _ in range(16):
+            if out_net in reached:
+                ends = True
+                break
+            reached = [by_pin.get((owner, "Y")) for current in reached for owner, pin in loads.get(current, [])
+                       if pin == "A" and re.match(r"^(BUF|INV|HB)", design["components"][owner]["master"])]
+        report.check(ends, f"chain {index} does not end on scan_out[{index}]")
+        report.check(not sync.search(chain[-1].replace("\\", "")), f"chain {index} ends on synchroniser flop {chain[-1]}")
+        domains = {clock_root(design, lefs, by_pin, drivers, flop) for flop in chain}
+        wanted = "core_clk" if index < core_count else "apb_clk"
+        report.check(domains == {wanted}, f"chain {index} is clocked by {sorted(map(str, domains))}, not {wanted}")
+        lengths[wanted].append(len(chain))
+    report.check(seen == flops, f"{len(flops - seen)} scan flops are on no chain")
+    core_lengths = lengths["core_clk"]
+    if core_lengths:
+        report.check(max(core_lengths) - min(core_lengths) <= 1,
+                     f"core chains are not balanced: {min(core_lengths)} to {max(core_lengths)} flops")
+    print(f"chains: {len(core_lengths)} on core_clk of {min(core_lengths, default=0)} to {max(core_lengths, default=0)} flops, "
+          f"{len(lengths['apb_clk'])} on apb_clk of {sum(lengths['apb_clk'])} flops")
+
+
+# SLICE BANDS
+def check_slices(design, lefs, settings, core, report):
+    prefixes = "|".join(prefix.rstrip("_") for prefix in settings["SLICE_PREFIXES"].split())
+    pattern = re.compile(r"^(.*?)((?:" + prefixes + r")_[A-Za-z0-9_]*?)((?:\[\d+\])+)[^\[]*$")
+    count = int(settings["SLICE_COUNT"])
+    banks = {}
+    for name, component in design["components"].items():
+        master = lefs[component["master"]]
+        if not component["master"].startswith(("SDF", "DFF")):
+            continue
+        match = pattern.match(name.replace("\\", ""))
+        if not match or (match.group(1) and not match.group(1)[-1] in "./"):
+            continue
+        numbers = [int(number) for number in re.findall(r"\d+", match.group(3))]
+        banks.setdefault(match.group(1) + match.group(2), []).append((name, numbers))
+    placed = 0
+    for bank, members in banks.items():
+        dimensions = [max(numbers[axis] for _, numbers in members) + 1 for axis in range(len(members[0][1]))]
+        width = math.prod(dimensions)
+        for pattern_text, box in settings["SLICE_REGIONS"]:
+            if pattern_text == "*" or re.match(re.escape(pattern_text) + r"[./]", bank):
+                break
+        else:
+            report.check(False, f"no slice region for {bank}")
+            continue
+        x0 = round(core[0] + box[0] * (core[2] - core[0]))
+        y0 = round(core[1] + box[1] * (core[3] - core[1]))
+        x1 = round(core[0] + box[2] * (core[2] - core[0]))
+        y1 = round(core[1] + box[3] * (core[3] - core[1]))
+        for name, numbers in members:
+            flat = 0
+            for number, size in zip(numbers, dimensions):
+                flat = flat * size + number
+            band = flat * count // width
+            top = y1 - band * (y1 - y0) // count
+            bottom = y1 - (band + 1) * (y1 - y0) // count
+            component = design["components"][name]
+            cell = box_of(component, lefs, design["dbu"])
+            inside = bottom <= cell[1] and cell[3] <= top and x0 <= cell[0] and cell[2] <= x1
+            if report.check(inside, f"register {name} lies outside band {band} of {bank}"):
+                placed += 1
+    print(f"slices: {placed} registers of {len(banks)} banks inside their bands")
+    report.check(placed > 0, "no datapath register found")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--stage", choices=("floorplan", "place"), required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    arguments = parser.parse_args()
+    root = Path(arguments.settings).resolve().parent.parent
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        if not arguments.platform:
+            raise Unreadable("no platform folder: set PLATFORM_DIR or give --platform")
+        lef_folder = Path(arguments.platform) / "lef"
+        lefs = read_lefs(sorted(lef_folder.glob("asap7sc7p5t_28_*_1x_*.lef"))
+                         + [lef_folder / f"{macro}.lef" for macro in settings["MACRO_CELLS"].split()])
+        design = read_def(arguments.def_file)
+        core = check_outline(design, lefs, settings, arguments.stage, report)
+        check_macros(design, lefs, settings, report)
+        check_pins(design, settings, root, report)
+        check_layers(design, settings, report)
+        if arguments.stage == "place":
+            check_chains(design, lefs, settings, report)
+            check_slices(design, lefs, settings, core, report)
+    except (Unreadable, OSError, KeyError, ValueError, TypeError) as error:
+        print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
+        return 2
+    for failure in report.failures[:50]:
+        print(f"FAIL {failure}")
+    if report.failures:
+        print(f"FLOORPLAN CHECK FAIL: {len(report.failures)} findings")
+        return 1
+    print("FLOORPLAN CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
