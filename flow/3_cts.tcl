@@ -1,0 +1,186 @@
+source flow/settings.tcl
+set_thread_count $::env(HXE_THREADS)
+set platform $::env(PLATFORM_DIR)
+set out $::env(HXE_OUT)
+set stage_start [clock seconds]
+
+# DESIGN AND TIMING
+read_db $out/2_place.odb
+source flow/corners.tcl
+read_sdc $::env(HXE_SDC)
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder puts macros on a tree of their own, clocked well ahead of the registers, which
+# costs hold buffers on every macro input. Their clock pins are taken off before the tree is built
+# and joined to the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $MACRO_CLOCK_PINS {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
+
+# CLOCK TREES
+set start [clock seconds]
+clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW \
+  -balance_levels -sink_clustering_enable
+puts "cts: clock tree synthesis [expr {[clock seconds] - $start}] s"
+
+# MACRO CLOCK PINS ON THE REGISTER TREE
+# A macro clock pin loads as much as sixty flops, so each macro gets a buffer of its own beside its
+# pins, driven from the net that feeds the register leaf buffer nearest to it. The macro is then
+# clocked at the same level of the tree as the registers around it.
+# Leaf nets: nets reached from the root through buffers and an even number of inverters, with a
+# register among their loads. Clock gates end the walk, so a macro stays on its ungated clock.
+proc library_cell {inst} {
+  return [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc register_leaf_nets {root} {
+  set leaves {}
+  set front [list [list $root 0]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net inverted
+      set has_register 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set cell [library_cell $inst]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+          set onward [output_net $inst]
+          if {$onward ne "NULL"} {
+            lappend next [list $onward [expr {$inverted ^ [get_property $cell is_inverter]}]]
+          }
+        } elseif {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+          set has_register 1
+        }
+      }
+      if {$has_register && !$inverted && $net ne $root} {
+        lappend leaves $net
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+set macro_buffer [[ord::get_db] findMaster $CTS_ROOT_BUFFER]
+set dbu [$block getDbUnitsPerMicron]
+set macro_pins_by_inst [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root_name
+  dict lappend macro_pins_by_inst [[$iterm getInst] getName] $entry
+}
+set index 0
+dict for {name entries} $macro_pins_by_inst {
+  lassign [lindex $entries 0] first_pin root_name
+  set pin_box [$first_pin getBBox]
+  set pin_x [$pin_box xCenter]
+  set pin_y [$pin_box yCenter]
+  set leaves [register_leaf_nets [$block findNet $root_name]]
+  if {[llength $leaves] == 0} {
+    error "cts: no register leaf net under $root_name for $name"
+  }
+  set nearest {}
+  foreach leaf $leaves {
+    lassign [[driver_of $leaf] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq {} || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set feed [input_net [driver_of $nearest]]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
+  set clock_net [odb::dbNet_create $block clknet_macro_$index]
+  $clock_net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $clock_net
+    }
+  }
+  foreach entry $entries {
+    [lindex $entry 0] connect $clock_net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on clkbuf_macro_%d, fed from %s beside the leaf buffer %.1f um away" $name $index \
+    [$feed getName] [expr {double($nearest_distance) / $dbu}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+estimate_parasitics -placement
+report_stage "cts before repair"
+
+# PORT BUDGETS FROM THE TREE
+# The constraints count port delays from the mean clock arrival at the registers once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(HXE_SDC)
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at the slow corner and hold at both, with a margin for
+# the detours and coupling that routing adds.
+set start [clock seconds]
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+puts "cts: timing repair [expr {[clock seconds] - $start}] s"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage cts
+report_cts
+
+write_db $out/3_cts.odb
+write_def $out/3_cts.def
+puts "cts: stage [expr {[clock seconds] - $stage_start}] s"

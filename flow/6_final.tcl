@@ -1,0 +1,67 @@
+source flow/settings.tcl
+set_thread_count $::env(HXE_THREADS)
+set platform $::env(PLATFORM_DIR)
+set out $::env(HXE_OUT)
+set stage_start [clock seconds]
+
+# DESIGN AND TIMING
+read_db $out/5_eco.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(HXE_SDC)
+
+# CHECKS
+check_placement
+set antenna_violations [check_antennas]
+detailed_route -check_only -output_drc $out/6_final_drc.rpt
+puts "final: [count_markers $out/6_final_drc.rpt] router violations, $antenna_violations antenna violations"
+
+# NETLIST, DEF AND DATABASE
+# The netlist leaves out the cells without logic, which have no timing or simulation view.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    foreach pattern [concat $TAP_CELL_NAME $FILL_CELLS] {
+      if {[string match $pattern $name]} {
+        lappend physical_cells $name
+      }
+    }
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical_cells] $out/6_final.v
+
+# GDS
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+set cell_gds {}
+foreach flavour $VT_FLAVOURS {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+foreach macro $MACRO_CELLS {
+  lappend lef_files $platform/lef/$macro.lef
+}
+set start [clock seconds]
+exec klayout -zz -r flow/gds.py -rd def_file=$out/6_final.def -rd gds_file=$out/6_final.gds \
+  -rd tech_file=$platform/KLayout/asap7.lyt -rd lef_files=[join $lef_files] -rd cell_gds=[join $cell_gds] \
+  -rd empty_cells=[join $GDS_EMPTY_CELLS |] -rd design=$DESIGN_NAME >& $out/6_final_gds.log
+puts "final: GDS merge [expr {[clock seconds] - $start}] s"
+puts [exec grep {^gds:} $out/6_final_gds.log]
+
+# PICTURE
+set picture [expr {[info exists ::env(HXE_PICTURE_PNG)] ? $::env(HXE_PICTURE_PNG) : $LAYOUT_PICTURE}]
+file mkdir [file dirname $picture]
+set start [clock seconds]
+exec env QT_QPA_PLATFORM=offscreen HXE_PICTURE_DEF=$out/6_final.def HXE_PICTURE_PNG=$picture \
+  openroad -no_init -no_splash -exit flow/picture.tcl >& $out/6_final_picture.log
+puts "final: picture $picture in [expr {[clock seconds] - $start}] s"
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -corner slow -path_delay max -format full_clock_expanded
+report_checks -corner fast -path_delay min -format full_clock_expanded
+puts "final: stage [expr {[clock seconds] - $stage_start}] s"

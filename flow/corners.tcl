@@ -1,0 +1,69 @@
+# TIMING CORNERS
+# Setup is judged at the slow corner and hold at both. The macros have only a typical view, which
+# serves both corners; the constraints derate it.
+define_corners slow fast
+foreach flavour $VT_FLAVOURS {
+  foreach {group date} $CELL_LIBRARIES {
+    read_liberty -corner slow $LIB_DIR/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_${date}.lib
+    read_liberty -corner fast [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_FF_nldm_${date}.lib*]
+  }
+}
+foreach macro $MACRO_CELLS {
+  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
+  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+}
+set_dont_use $DONT_USE_CELLS
+
+# WIRE RESISTANCE AND CAPACITANCE
+# The platform estimates clock wires at the mean of all layers; the tree is routed on M5 and above,
+# so its wires take M5's values. M8 and M9 carry only the grid, and get the extraction rules' values
+# so that the drop analysis can run.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $M8_RESISTANCE -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $M9_RESISTANCE -capacitance 1e-10
+set_wire_rc -clock -layer $CTS_WIRE_LAYER
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# ROUTER MARKERS
+# The router writes one marker a violation, each with its box.
+proc count_markers {file} {
+  set handle [open $file]
+  set count [regexp -all -line {bbox} [read $handle]]
+  close $handle
+  return $count
+}
+
+# FIGURES OF A STAGE
+# Worst setup slack at the slow corner, hold at both, clock skew, Vt shares and area. Hold is judged
+# again in a session for each corner, as sign-off does, since one session with both corners can mix
+# their clock latencies.
+proc report_stage {stage} {
+  set slow_setup [worst_slack -max -corner slow]
+  set slow_tns [total_negative_slack -max -corner slow]
+  set slow_hold [worst_slack -min -corner slow]
+  set fast_hold [worst_slack -min -corner fast]
+  set hold_tns [total_negative_slack -min]
+  set counts [dict create L 0 R 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+      incr total
+    }
+  }
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps (slow); hold %.1f ps (slow), %.1f ps (fast), TNS %.1f ps" \
+    $stage $slow_setup $slow_tns $slow_hold $fast_hold $hold_tns]
+  puts [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $stage $total \
+    [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
+    [expr {100.0 * [dict get $counts SL] / $total}]]
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner
+    report_clock_skew -setup -corner $corner
+    report_clock_skew -hold -corner $corner
+  }
+  report_design_area
+}
