@@ -12,8 +12,8 @@ SDC_FUNC := constraints/hxe_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth floorplan place cts route eco final gds eqcheck eqcheck-synth model bench early check \
-	signoff clean FORCE
+.PHONY: all test synth floorplan place cts route eco final gds eqcheck eqcheck-synth eqcheck-final model bench \
+	early check signoff clean FORCE
 
 all: test
 
@@ -27,14 +27,14 @@ define record_hash
 endef
 
 # LIBERTY
-# Slow corner cells of three thresholds, uncompressed under build/ for the tools that need plain files, and
-# the typical-only views of the macros last.
+# Slow corner cells of three thresholds and the typical-only views of the macros, last, copied uncompressed
+# under build/ for the tools that need plain files.
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 CELL_LIBERTY := $(patsubst %.gz,%,$(addprefix build/lib/,$(notdir $(KIT_SLOW))))
 MACROS := fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64
-LIBERTY := $(CELL_LIBERTY) $(MACROS:%=$(KIT_LIB)/%.lib)
+LIBERTY := $(CELL_LIBERTY) $(MACROS:%=build/lib/%.lib)
 LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
@@ -73,7 +73,7 @@ FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*))
 # stage, previous stage
 define stage
 build/flow/$(1).sha256: $(wildcard flow/$(1).tcl) $$(FLOW_SHARED) build/synth/$(TOP).v $(SDC_FILES) \
-	$(CELL_LIBERTY) $(if $(2),build/flow/$(2).odb) FORCE
+	$(LIBERTY) $(if $(2),build/flow/$(2).odb) FORCE
 	$$(call record_hash,NUM_CMUL=$(NUM_CMUL))
 
 build/flow/$(1).odb: build/flow/$(1).sha256
@@ -97,32 +97,36 @@ route: build/flow/4_route.odb
 eco: build/flow/5_eco.odb
 final: build/flow/6_final.odb
 
+# The final stage also merges the GDS and writes the netlist.
 gds: build/flow/6_final.odb
-	@echo "gds: the GDS merge is not written yet" >&2
-	@exit 1
+	@test -f build/flow/6_final.gds || { echo "gds: build/flow/6_final.gds was not written" >&2; exit 1; }
 
 # EQUIVALENCE
-# The synthesized netlist, and the placed one with its scan chains, each proved against the RTL.
+# The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.
 EQUIVALENCE_INPUTS = tools/eqcheck.py tools/tools.mk design.json $(RTL) $(LIBERTY)
 
+# check name, netlist
+define equivalence
+build/eqcheck/$(1)/passed: $(2) $$(EQUIVALENCE_INPUTS)
+	$$(EQUIVALENCE) --work build/eqcheck/$(1) --netlist $(2) --top $(TOP) --parameter NUM_CMUL=$(NUM_CMUL) \
+	--stages build/synth/stages --liberty $$(LIBERTY) --rtl $$(RTL)
+	touch $$@
+endef
+
+$(eval $(call equivalence,synth,build/synth/$(TOP).v))
+$(eval $(call equivalence,place,build/eqcheck/2_place.v))
+$(eval $(call equivalence,final,build/flow/6_final.v))
+
 eqcheck-synth: build/eqcheck/synth/passed
-
 eqcheck: build/eqcheck/place/passed
-
-build/eqcheck/synth/passed: build/synth/$(TOP).v $(EQUIVALENCE_INPUTS)
-	$(EQUIVALENCE) --work build/eqcheck/synth --netlist build/synth/$(TOP).v --top $(TOP) \
-	--parameter NUM_CMUL=$(NUM_CMUL) --stages build/synth/stages --liberty $(LIBERTY) --rtl $(RTL)
-	touch $@
+eqcheck-final: build/eqcheck/final/passed
 
 build/eqcheck/2_place.v: build/flow/2_place.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	HXE_DATABASE=build/flow/2_place.odb HXE_VERILOG=$@ $(ROUTER) scripts/write_netlist.tcl > $@.log 2>&1 \
 	|| { tail -20 $@.log; exit 1; }
 
-build/eqcheck/place/passed: build/eqcheck/2_place.v $(EQUIVALENCE_INPUTS)
-	$(EQUIVALENCE) --work build/eqcheck/place --netlist build/eqcheck/2_place.v --top $(TOP) \
-	--parameter NUM_CMUL=$(NUM_CMUL) --stages build/synth/stages --liberty $(LIBERTY) --rtl $(RTL)
-	touch $@
+build/flow/6_final.v: build/flow/6_final.odb
 
 # MODEL CHECKING
 ifneq ($(wildcard model/model.mk),)
@@ -142,12 +146,12 @@ early: build/flow/2_place.odb
 
 check: build/flow/2_place.odb
 	@test -f scripts/check_floorplan.py || { echo "check: scripts/check_floorplan.py is not written yet" >&2; exit 1; }
-	HXE_OUT=build/flow PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py build/flow/2_place.def --stage place --platform $(PLATFORM_DIR)
 
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place eqcheck early check
 
-signoff: gds eqcheck check
+signoff: gds eqcheck-final check
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
 clean:
