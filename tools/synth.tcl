@@ -45,6 +45,7 @@ write_netlist $out/$top.v
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -path_count 20 -group_path_count 5 > $out/paths.rpt
 report_wns > $out/wns.rpt
 report_tns >> $out/wns.rpt
