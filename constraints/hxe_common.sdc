@@ -25,6 +25,8 @@ foreach macro {fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeram7_64x28 f
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+# The neighbour's input sees the slew at each port, so repair must buffer long wires to the edge.
+set_max_transition 100 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
