@@ -1,16 +1,25 @@
 # TIMING CORNERS
 # Setup is judged at the slow corner and hold at both. The macros have only a typical view, which
-# serves both corners; the constraints derate it.
-define_corners slow fast
+# serves both corners; the constraints derate it. A script that judges one corner alone sets
+# timing_corners before it reads this file.
+if {![info exists timing_corners]} {
+  set timing_corners {slow fast}
+}
+define_corners {*}$timing_corners
 foreach flavour $VT_FLAVOURS {
   foreach {group date} $CELL_LIBRARIES {
-    read_liberty -corner slow $LIB_DIR/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_${date}.lib
-    read_liberty -corner fast [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_FF_nldm_${date}.lib*]
+    if {"slow" in $timing_corners} {
+      read_liberty -corner slow $LIB_DIR/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_${date}.lib
+    }
+    if {"fast" in $timing_corners} {
+      read_liberty -corner fast [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_FF_nldm_${date}.lib*]
+    }
   }
 }
 foreach macro $MACRO_CELLS {
-  read_liberty -corner slow $platform/lib/NLDM/$macro.lib
-  read_liberty -corner fast $platform/lib/NLDM/$macro.lib
+  foreach corner $timing_corners {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 set_dont_use $DONT_USE_CELLS
 
@@ -38,11 +47,17 @@ proc count_markers {file} {
 # again in a session for each corner, as sign-off does, since one session with both corners can mix
 # their clock latencies.
 proc report_stage {stage} {
-  set slow_setup [worst_slack -max -corner slow]
-  set slow_tns [total_negative_slack -max -corner slow]
-  set slow_hold [worst_slack -min -corner slow]
-  set fast_hold [worst_slack -min -corner fast]
-  set hold_tns [total_negative_slack -min]
+  global timing_corners
+  set line "$stage:"
+  if {"slow" in $timing_corners} {
+    append line [format " setup WNS %.1f ps, TNS %.1f ps (slow);" [worst_slack -max -corner slow] \
+      [total_negative_slack -max -corner slow]]
+  }
+  foreach corner $timing_corners {
+    append line [format " hold %.1f ps, TNS %.1f ps (%s);" [worst_slack -min -corner $corner] \
+      [total_negative_slack -min -corner $corner] $corner]
+  }
+  puts [string trimright $line ";"]
   set counts [dict create L 0 R 0 SL 0]
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -55,12 +70,10 @@ proc report_stage {stage} {
       incr total
     }
   }
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps (slow); hold %.1f ps (slow), %.1f ps (fast), TNS %.1f ps" \
-    $stage $slow_setup $slow_tns $slow_hold $fast_hold $hold_tns]
   puts [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $stage $total \
     [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
     [expr {100.0 * [dict get $counts SL] / $total}]]
-  foreach corner {slow fast} {
+  foreach corner $timing_corners {
     report_clock_latency -corner $corner
     report_clock_skew -setup -corner $corner
     report_clock_skew -hold -corner $corner
