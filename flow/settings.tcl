@@ -100,6 +100,11 @@ set ECO_SPEF_DIR build/signoff/hxe/parasitics
 set ECO_SPEF_CORNERS {slow SS fast FF}
 set ECO_EDITS {}
 
+# SUPPLY FEED POINTS
+set BUMP_PITCH 40.0
+set BUMP_PAD 16.0
+set BUMP_POINTS_ALONG 3
+
 # GDS AND PICTURE
 set GDS_EMPTY_CELLS {fake.*}
 set LAYOUT_PICTURE runs/layout.png
