@@ -39,7 +39,9 @@ puts "cts: clock tree synthesis [expr {[clock seconds] - $start}] s"
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # A macro clock pin loads as much as sixty flops, so each macro gets a buffer of its own beside its
 # pins, driven from the net that feeds the register leaf buffer nearest to it. The macro is then
-# clocked at the same level of the tree as the registers around it.
+# clocked at the same level of the tree as the registers around it, about 25 ps after them. Each
+# of MACRO_CLOCK_LEVELS_UP moves the feed one level towards the root, about 70 ps earlier, which
+# would give a macro's read path time at the cost of its address and write paths.
 # Leaf nets: nets reached from the root through buffers and an even number of inverters, with a
 # register among their loads. Clock gates end the walk, so a macro stays on its ungated clock.
 proc library_cell {inst} {
@@ -135,6 +137,13 @@ dict for {name entries} $macro_pins_by_inst {
     }
   }
   set feed [input_net [driver_of $nearest]]
+  for {set level 0} {$level < $MACRO_CLOCK_LEVELS_UP} {incr level} {
+    set parent [input_net [driver_of $feed]]
+    if {$parent eq "NULL" || $parent eq [$block findNet $root_name]} {
+      break
+    }
+    set feed $parent
+  }
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set clock_net [odb::dbNet_create $block clknet_macro_$index]
   $clock_net setSigType CLOCK
