@@ -7,7 +7,8 @@ set stage [expr {[info exists ::env(HXE_STAGE)] ? $::env(HXE_STAGE) : "2_place"}
 # VDD and VSS alternating like a chessboard, so each rail has a bump every 2 x BUMP_PITCH along a
 # row and its nearest bumps of the same rail lie on the diagonals. A bump of BUMP_PAD lands on the
 # M9 straps below it, and each strap of its rail under the pad is a feed point at BUMP_POINTS_ALONG
-# places spread over the pad. The lines printed are the [power] sources for sign-off.
+# places spread over the pad. The lines printed are the [power] sources for sign-off, each bump
+# with a comment that names its rail and place.
 read_db $out/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,10 +60,11 @@ for {set row 0} {$row < $rows} {incr row} {
         }
       }
     }
-    puts [format "bump %s at (%.1f, %.1f) um: %d feed points" $name $bump_x $bump_y $found]
+    puts [format "# %s bump at (%.1f, %.1f) um: %d feed points on its straps" $name $bump_x $bump_y $found]
   }
 }
-puts [format "die %.3f x %.3f um, %d x %d bumps at %.1f um" $width $height $columns $rows $BUMP_PITCH]
+puts [format "# die %.3f x %.3f um, %d x %d bumps at %.1f um, pads of %.1f um" $width $height $columns $rows \
+  $BUMP_PITCH $BUMP_PAD]
 foreach name {VDD VSS} {
   puts "sources.$name = \[[join $points($name) {, }]\]"
 }
