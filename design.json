@@ -33,11 +33,25 @@
   ],
   "bench": {
     "top": "hxe_tb",
-    "files": ["tb/hxe_tb.sv"],
+    "files": ["tb/hxe_tb_reference.sv", "tb/hxe_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=misses",
+      "+test=loads",
+      "+test=parity",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=limits"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hxe_model.py",
