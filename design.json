@@ -24,16 +24,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.88889, "target_ns": 0.88889},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": true}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "hxe_tb",
-    "files": ["tb/hxe_tb_reference.sv", "tb/hxe_tb.sv"],
+    "files": [
+      "tb/hxe_tb_reference.sv",
+      "tb/hxe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
@@ -55,9 +74,26 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/hxe_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/hxe_func.sdc", "constraints/hxe_shift.sdc"]},
-  "goal": {"figure": "bench_premul_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/hxe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_premul_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

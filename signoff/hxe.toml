@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/hxe.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # MODES
 [[mode]]
@@ -14,6 +14,21 @@ sdc = ["constraints/hxe_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hxe_shift.sdc"]
+
+# PORT BUDGETS IN SCAN SHIFT AND OF THE SCAN PORTS
+# Shift keeps the functional budgets of the west edge on every port; the scan ports enter on the north edge
+# and take its 480 ps budget in functional mode, where they are held or unused.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
 
 # MACROS
 [[macro]]
