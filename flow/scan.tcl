@@ -39,48 +39,19 @@ proc scan_net_driver {net} {
   return "NULL"
 }
 
-# An inverter that is the only load of a net, or NULL.
-proc scan_lone_inverter_load {net} {
-  if {$net == "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
-    return "NULL"
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-  }
-  return "NULL"
-}
-
-# An inverter that drives a net with no other load than the flop, or NULL.
-proc scan_lone_inverter_driver {net} {
-  if {$net == "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
-    return "NULL"
-  }
-  set driver [scan_net_driver $net]
-  if {$driver == "NULL" || ![regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
-    return "NULL"
-  }
-  return [$driver getInst]
-}
-
 # FLOP SWAP
-# Plain flops become mux-scan flops of the same edge, drive and threshold voltage. DFFHQN
-# gives QN = !D, but SDFH gives QN = D in function (and SI in shift), so a QN flop loses
-# the inverter that is the only load of its output or the only driver of its input, or
-# else takes a new inverter in front of D.
+# Plain flops become mux-scan flops of the same edge, drive and threshold voltage. SDFH
+# has only QN, which is !D with SE low as DFFHQN's QN is, so D and QN keep their nets.
+# In shift QN is !SI, so a chain inverts at every flop.
 proc scan_swap_flops {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_enable [scan_port_net $block scan_en]
   set swapped 0
-  set inverters 0
-  set absorbed 0
   set unknown {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFF(H|L)Q(N?)x(\d)_ASAP7_75t_(R|L|SL)$} $master_name -> edge inverted drive flavour]} {
+    if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(R|L|SL)$} $master_name -> edge drive flavour]} {
       if {[regexp {^DFF} $master_name]} {
         lappend unknown "[$inst getName] ($master_name)"
       }
@@ -93,34 +64,9 @@ proc scan_swap_flops {} {
     set name [$inst getName]
     set data [scan_pin_net $inst D]
     set clock [scan_pin_net $inst CLK]
-    set output [scan_pin_net $inst [expr {$inverted eq "N" ? "QN" : "Q"}]]
+    set output [scan_pin_net $inst QN]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $scan_master $name]
-
-    if {$inverted eq "N"} {
-      set load [scan_lone_inverter_load $output]
-      set driver [scan_lone_inverter_driver $data]
-      if {$load != "NULL"} {
-        set output_true [scan_pin_net $load Y]
-        odb::dbInst_destroy $load
-        odb::dbNet_destroy $output
-        set output $output_true
-        incr absorbed
-      } elseif {$driver != "NULL"} {
-        set data_true [scan_pin_net $driver A]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $data
-        set data $data_true
-        incr absorbed
-      } else {
-        set inverter [odb::dbInst_create $block [$db findMaster "INVx1_ASAP7_75t_${flavour}"] "scan_invert_$swapped"]
-        set data_inverted [odb::dbNet_create $block "scan_invert_$swapped"]
-        scan_connect $inverter A $data
-        scan_connect $inverter Y $data_inverted
-        set data $data_inverted
-        incr inverters
-      }
-    }
     scan_connect $flop D $data
     scan_connect $flop CLK $clock
     scan_connect $flop QN $output
@@ -130,7 +76,7 @@ proc scan_swap_flops {} {
   if {[llength $unknown] > 0} {
     error "flops without a scan twin: [lrange $unknown 0 9]"
   }
-  puts "scan: $swapped flops swapped, $inverters inverters added, $absorbed absorbed"
+  puts "scan: $swapped flops swapped"
   return $swapped
 }
 
