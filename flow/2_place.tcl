@@ -23,27 +23,44 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 # GLOBAL PLACEMENT
-# The scan enable tree is built by location after placement, so repair leaves it alone here.
+# A first placement without slices shows where each register bank wants to be. The scan
+# enable tree is built by location later, so repair leaves that net alone until then.
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
 set start [clock seconds]
 global_placement -timing_driven -density $PLACE_DENSITY
 puts "place: global placement [expr {[clock seconds] - $start}] s"
 
+# DATAPATH SLICES
+place_slices $SLICE_PREFIXES $SLICE_DENSITY $SLICE_BAND_ROWS $SLICE_PIN_DEPTH $SLICE_PATH_DEPTH \
+  $out/2_place_slices.tsv
+
+# LOGIC AROUND THE SLICES
+# The logic is placed around the slices, the flops then move along their bands to the
+# columns of their shortest wires, and the logic follows them.
+set start [clock seconds]
+global_placement -incremental -density $PLACE_DENSITY
+for {set pass 0} {$pass < $SLICE_PASSES} {incr pass} {
+  refine_slices $SLICE_DENSITY $out/2_place_slices.tsv
+  global_placement -incremental -density $PLACE_DENSITY
+}
+puts "place: incremental placement [expr {[clock seconds] - $start}] s"
+
 # SCAN CHAINS BY LOCATION
+# Stitched once the slice registers have their sites, so that each link is short.
 scan_stitch $SCAN_CHAINS_CORE $SCAN_CHAINS_APB $SCAN_SYNC_FIRST_STAGE
 unset_dont_touch $scan_enable
 scan_enable_tree $SCAN_EN_FANOUT $SCAN_EN_BUFFER
-
-# DATAPATH SLICES
-place_slices $SLICE_PREFIXES $SLICE_COUNT $SLICE_REGIONS $SLICE_DENSITY
-
-# LOGIC AROUND THE SLICES
-set start [clock seconds]
 global_placement -incremental -density $PLACE_DENSITY
-puts "place: incremental placement [expr {[clock seconds] - $start}] s"
+
+# REPAIR AND LEGAL SITES
+# Timing is repaired here on the placement's wire estimates, so that the clock tree starts
+# from a placement that meets the clock; the slice registers keep their sites.
 estimate_parasitics -placement
 repair_design
+set start [clock seconds]
+repair_timing -setup -setup_margin $SETUP_MARGIN_PLACE
+puts "place: timing repair [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement
 
@@ -51,9 +68,21 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# Cells by threshold voltage, taps left out
+set counts [dict create L 0 R 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(?!TAPCELL).*_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr counts $flavour
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "place: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+  [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
+  [expr {100.0 * [dict get $counts SL] / $cells}]]
+
 write_db $out/2_place.odb
 write_def $out/2_place.def
 
 # CONGESTION ESTIMATE
 # Global routing only for its report; nothing of it is kept in the files above.
-global_route -congestion_report_file $out/2_place_congestion.rpt -allow_congestion
+global_route -congestion_report_file $out/2_place_congestion.rpt -allow_congestion -verbose

@@ -58,15 +58,13 @@ set SCAN_EN_BUFFER BUFx4_ASAP7_75t_R
 # PLACEMENT
 set PLACE_DENSITY 0.62
 set GPL_TIMING_DRIVEN 1
-set SLICE_COUNT 16
 set SLICE_DENSITY 0.6
+set SLICE_BAND_ROWS 2
+set SLICE_PIN_DEPTH 3
+set SLICE_PATH_DEPTH 5
+set SLICE_PASSES 2
+set SETUP_MARGIN_PLACE 0
 set SLICE_PREFIXES {opnd_ prod_ sum_ pkt_}
-set SLICE_REGIONS {
-  u_premul     {0.10 0.40 0.60 1.00}
-  u_tx_frame   {0.60 0.40 1.00 1.00}
-  u_rx_deframe {0.40 0.00 1.00 0.45}
-  *            {0.00 0.00 1.00 1.00}
-}
 
 # STAGES 3_CTS TO 6_FINAL
 # Everything below is read by the clock tree, routing, ECO and final stages only.

@@ -1,10 +1,3 @@
-# Datapath registers (operand, product, sum and packet) are placed here in bit slices.
-# A register bank's bits, flattened over its indices in declaration order, are spread in
-# order over SLICE_COUNT horizontal bands of its unit's region, bit 0 in the northern band
-# as the pin orders run north to south. Each flop goes to the free site of its band that
-# lies nearest to where global placement put the bank, and stays there as FIRM. Each flop
-# keeps free room beside it (SLICE_DENSITY), so the logic between them still fits.
-
 proc slice_name_parts {name prefixes} {
   set alternatives [join [lmap prefix $prefixes {string map {_ {}} $prefix}] |]
   if {![regexp "^(.*?)((?:$alternatives)_\[A-Za-z0-9_\]*?)((?:\\\\?\\\[\[0-9\]+\\\\?\\\])+)\[^\\\[\]*\$" $name -> path base indices]} {
@@ -15,18 +8,6 @@ proc slice_name_parts {name prefixes} {
   }
   set numbers [regexp -all -inline {[0-9]+} $indices]
   return [list "$path$base" $numbers]
-}
-
-proc slice_region {path regions core} {
-  lassign $core x0 y0 x1 y1
-  foreach {pattern box} $regions {
-    if {$pattern eq "*" || [string match "${pattern}\[./\]*" $path]} {
-      lassign $box fx0 fy0 fx1 fy1
-      return [list [expr {round($x0 + $fx0 * ($x1 - $x0))}] [expr {round($y0 + $fy0 * ($y1 - $y0))}] \
-                   [expr {round($x0 + $fx1 * ($x1 - $x0))}] [expr {round($y0 + $fy1 * ($y1 - $y0))}]]
-    }
-  }
-  error "no slice region for $path"
 }
 
 # Free stretches of each row, as {x_start x_end} lists, outside fixed cells and blockages.
@@ -69,18 +50,222 @@ proc slice_free_rows {block} {
     }
     lappend rows [list [$box yMin] [$row getOrient] [$row getOrigin] [[$row getSite] getWidth] $free]
   }
-  return $rows
+  return [lsort -integer -index 0 $rows]
 }
 
-proc place_slices {prefixes slice_count regions density} {
-  set block [ord::get_db_block]
-  set core_box [$block getCoreArea]
-  set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+# Ports and macro pins that a net reaches through buffers and inverters, as
+# {height bus} pairs, the bus named by the port or by the macro and pin.
+proc slice_pins {net depth {from ""}} {
+  set found {}
+  if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    regsub {\[[0-9]+\]$} [$bterm getName] {} bus
+    lappend found [list [expr {([$box yMin] + [$box yMax]) / 2}] "port $bus"]
+  }
+  if {[llength [$net getITerms]] > 8} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$inst eq $from} {
+      continue
+    }
+    if {[$master isBlock]} {
+      lassign [$iterm getAvgXY] placed x y
+      regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {} bus
+      if {$placed} {
+        lappend found [list $y "[$master getName] $bus"]
+      }
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach other [$inst getITerms] {
+        if {$other ne $iterm && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend found {*}[slice_pins [$other getNet] [expr {$depth - 1}] $inst]
+        }
+      }
+    }
+  }
+  return $found
+}
 
-  # Banks and their bits
+# Mean height of the pins of the most frequent bus, as {height bus}, or "".
+proc slice_mean_key {pairs} {
+  if {[llength $pairs] == 0} {
+    return ""
+  }
+  set counts {}
+  foreach pair $pairs {
+    dict incr counts [lindex $pair 1]
+  }
+  set bus [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set heights [lmap pair $pairs {expr {[lindex $pair 1] eq $bus ? [lindex $pair 0] : [continue]}}]
+  return [list [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] $bus]
+}
+
+# Registers that a flop feeds, or is fed by, through a few levels of logic. Only nets
+# of one or two loads are followed, so the path runs bit by bit and leaves out enables,
+# selects and fanout trees; the scan path is no data path.
+proc slice_neighbours {inst depth} {
+  set found {}
+  set nets {}
+  foreach {pin forward} {QN 1 D 0} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      lappend nets [list [$iterm getNet] $depth $forward]
+    }
+  }
+  set visited 0
+  while {[llength $nets] > 0 && $visited < 256} {
+    lassign [lindex $nets 0] net left forward
+    set nets [lrange $nets 1 end]
+    incr visited
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set data [lmap other [$net getITerms] {
+      expr {[[$other getMTerm] getName] in {SI SE} ? [continue] : $other}
+    }]
+    if {[llength $data] > 3} {
+      continue
+    }
+    foreach other $data {
+      set cell [$other getInst]
+      set master [$cell getMaster]
+      if {$cell eq $inst || [$master isBlock]} {
+        continue
+      }
+      set toward [expr {$forward ? [$other isInputSignal] : [$other isOutputSignal]}]
+      if {!$toward} {
+        continue
+      }
+      if {[$master isSequential]} {
+        lappend found $cell
+      } elseif {$left > 0} {
+        foreach next [$cell getITerms] {
+          if {$next eq $other || [$next getNet] == "NULL"} {
+            continue
+          }
+          if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend nets [list [$next getNet] [expr {$left - 1}] $forward]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Keys of the bank registers: from pins where they reach some, else from the registers
+# next to them along the data path, over a few rounds. Each key is {height bus source}.
+proc slice_keys {flops pin_depth path_depth rounds} {
+  set keys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pairs {}
+    foreach pin {D QN} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm != "NULL"} {
+        lappend pairs {*}[slice_pins [$iterm getNet] $pin_depth]
+      }
+    }
+    set key [slice_mean_key $pairs]
+    if {$key ne ""} {
+      dict set keys $inst [concat $key pins]
+    }
+  }
+  set neighbours {}
+  foreach inst $flops {
+    if {![dict exists $keys $inst]} {
+      dict set neighbours $inst [slice_neighbours $inst $path_depth]
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added {}
+    dict for {inst others} $neighbours {
+      if {[dict exists $keys $inst]} {
+        continue
+      }
+      set pairs {}
+      foreach other $others {
+        if {[dict exists $keys $other]} {
+          lappend pairs [lrange [dict get $keys $other] 0 1]
+        }
+      }
+      set key [slice_mean_key $pairs]
+      if {$key ne ""} {
+        dict set added $inst [concat $key path]
+      }
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+    set keys [dict merge $keys $added]
+  }
+  return $keys
+}
+
+# Bits of a bank as {inst flat}, flattened over its indices in declaration order.
+proc slice_flatten {members} {
+  set dimensions {}
+  foreach member $members {
+    set index 0
+    foreach number [lindex $member 1] {
+      if {[llength $dimensions] <= $index} {
+        lappend dimensions 0
+      }
+      lset dimensions $index [expr {max([lindex $dimensions $index], $number + 1)}]
+      incr index
+    }
+  }
+  set bits {}
+  foreach member $members {
+    set flat 0
+    foreach number [lindex $member 1] size $dimensions {
+      set flat [expr {$flat * $size + $number}]
+    }
+    lappend bits [list [lindex $member 0] $flat]
+  }
+  return [lsort -integer -index 1 $bits]
+}
+
+# Covariance of bit index and placed height, for the direction of a bank without keys.
+proc slice_lean {bits} {
+  set count [llength $bits]
+  set mean_flat [expr {[tcl::mathop::+ {*}[lmap bit $bits {lindex $bit 1}]] / double($count)}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap bit $bits {lindex [[lindex $bit 0] getLocation] 1}]] / double($count)}]
+  set covariance 0.0
+  foreach bit $bits {
+    set covariance [expr {$covariance + ([lindex $bit 1] - $mean_flat) * ([lindex [[lindex $bit 0] getLocation] 1] - $mean_y)}]
+  }
+  return $covariance
+}
+
+# SLICE PLACEMENT
+# Datapath registers (operand, product, sum and packet) are placed in bit slices, each
+# bank in the order of the pins it is wired to. A bit that reaches a port or a macro pin
+# through buffers takes that pin's height as its key, and a bit a few gates further
+# along the data path takes the keys of the registers there, so the deframer follows the
+# reorder data macros' write pins (bit 0 south, both macros interleaved) as the arrival
+# register does, and a transmit word follows its port pins (bit 0 north). The heights
+# that the first global placement gave the bits of one pin bus are dealt out in key
+# order, so equal bits of connected banks share a band, and each bit keeps its column.
+# A bank with no keys keeps its bit order in the direction that placement leaned to.
+# Each flop then stays FIRM at the nearest free site of its band, with free room beside
+# it for the logic; the bands are written to the record for the floorplan check.
+proc place_slices {prefixes density band_rows pin_depth path_depth record} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # BANKS
   set banks {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       continue
     }
     set parts [slice_name_parts [$inst getName] $prefixes]
@@ -90,96 +275,277 @@ proc place_slices {prefixes slice_count regions density} {
     lassign $parts bank numbers
     dict lappend banks $bank [list $inst $numbers]
   }
+  set flops {}
+  dict for {bank members} $banks {
+    lappend flops {*}[lmap member $members {lindex $member 0}]
+  }
+  set keys [slice_keys $flops $pin_depth $path_depth 6]
 
-  set rows [slice_free_rows $block]
-  set placed 0
+  # ORDER AND TARGET HEIGHTS
+  # Pools of bits that share one map from order to height: one for each pin bus, and
+  # one for each bank without keys. A bank follows the bus that most of its bits reach,
+  # when most of them reach one, and its other bits take the key of the nearest bit on
+  # that bus, so that every bank lies in one pool.
+  set pools {}
+  set kinds {}
+  set bank_of {}
   foreach bank [lsort [dict keys $banks]] {
-    set members [dict get $banks $bank]
-    set dimensions {}
-    foreach member $members {
-      set index 0
-      foreach number [lindex $member 1] {
-        if {[llength $dimensions] <= $index} {
-          lappend dimensions 0
-        }
-        lset dimensions $index [expr {max([lindex $dimensions $index], $number + 1)}]
-        incr index
+    set bits [slice_flatten [dict get $banks $bank]]
+    set buses {}
+    foreach bit $bits {
+      if {[dict exists $keys [lindex $bit 0]]} {
+        dict incr buses [lindex [dict get $keys [lindex $bit 0]] 1]
       }
     }
-    set width 1
-    foreach size $dimensions {
-      set width [expr {$width * $size}]
+    set bus ""
+    if {[dict size $buses] > 0} {
+      lassign [lsort -stride 2 -index 1 -integer -decreasing $buses] bus count
     }
-    lassign [slice_region $bank $regions $core] rx0 ry0 rx1 ry1
-
-    # Column where global placement wanted the bank
-    set sum 0
-    foreach member $members {
-      set sum [expr {$sum + [lindex [[lindex $member 0] getLocation] 0]}]
-    }
-    set column [expr {min(max($sum / [llength $members], $rx0), $rx1)}]
-
-    foreach member [lsort -integer -index 2 [lmap member $members {
-      set flat 0
-      foreach number [lindex $member 1] size $dimensions {
-        set flat [expr {$flat * $size + $number}]
-      }
-      list [lindex $member 0] [lindex $member 1] $flat
-    }]] {
-      lassign $member inst numbers flat
-      set band [expr {$flat * $slice_count / $width}]
-      set top [expr {$ry1 - $band * ($ry1 - $ry0) / $slice_count}]
-      set bottom [expr {$ry1 - ($band + 1) * ($ry1 - $ry0) / $slice_count}]
-      set cell_width [[$inst getMaster] getWidth]
-      set room [expr {round($cell_width / $density)}]
-      set cell_height [[$inst getMaster] getHeight]
-      set best {}
-      set row_index 0
-      foreach row $rows {
-        lassign $row y orient origin site_width free
-        if {$y >= $bottom && $y + $cell_height <= $top} {
-          set stretch_index 0
-          foreach stretch $free {
-            lassign $stretch fx0 fx1
-            set low [expr {max($fx0, $rx0)}]
-            set high [expr {min($fx1, $rx1) - $room}]
-            if {$high >= $low} {
-              set x [expr {min(max($column, $low), $high)}]
-              set x [expr {[lindex $origin 0] + (($x - [lindex $origin 0]) / $site_width) * $site_width}]
-              if {$x < $low} {
-                incr x $site_width
-              }
-              if {$x >= $low && $x <= $high} {
-                set cost [expr {abs($x - $column) + abs($y - ($top + $bottom) / 2)}]
-                if {$best eq {} || $cost < [lindex $best 0]} {
-                  set best [list $cost $row_index $stretch_index $x]
-                }
-              }
+    if {$bus ne "" && 2 * $count >= [llength $bits]} {
+      set keyed {}
+      set kind pins
+      foreach bit $bits {
+        if {[dict exists $keys [lindex $bit 0]]} {
+          lassign [dict get $keys [lindex $bit 0]] height bit_bus source
+          if {$bit_bus eq $bus} {
+            lappend keyed [list {*}$bit $height]
+            if {$source eq "path"} {
+              set kind path
             }
-            incr stretch_index
           }
         }
-        incr row_index
       }
-      if {$best eq {}} {
-        error "no free site for [$inst getName] in band $band of $bank"
+      foreach bit $bits {
+        lassign $bit inst flat
+        set nearest [lindex $keyed 0]
+        foreach other $keyed {
+          if {abs([lindex $other 1] - $flat) < abs([lindex $nearest 1] - $flat)} {
+            set nearest $other
+          }
+        }
+        dict lappend pools "bus $bus" [list $inst [lindex $nearest 2] $flat]
       }
-      lassign $best cost row_index stretch_index x
-      lassign [lindex $rows $row_index] y orient origin site_width free
-      lassign [lindex $free $stretch_index] fx0 fx1
-      set free [lreplace $free $stretch_index $stretch_index]
-      if {$x + $room < $fx1} {
-        set free [linsert $free $stretch_index [list [expr {$x + $room}] $fx1]]
+    } else {
+      set kind index
+      set sign [expr {[slice_lean $bits] < 0 ? -1 : 1}]
+      foreach bit $bits {
+        lassign $bit inst flat
+        dict lappend pools "bank $bank" [list $inst [expr {$sign * $flat}] $flat]
       }
-      if {$x > $fx0} {
-        set free [linsert $free $stretch_index [list $fx0 $x]]
-      }
-      lset rows $row_index 4 $free
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      incr placed
+    }
+    dict incr kinds $kind
+    foreach bit $bits {
+      dict set bank_of [lindex $bit 0] [list $bank $kind]
     }
   }
-  puts "slices: $placed registers of [dict size $banks] banks placed in $slice_count bands"
+
+  # Within a pool the placed heights are dealt out in key order, so that equal keys get
+  # equal heights; each band holds a bit's share of the pool's span, at least band_rows
+  # rows either side.
+  set targets {}
+  dict for {pool members} $pools {
+    set ordered [lsort -real -index 1 [lsort -integer -index 2 $members]]
+    set heights [lsort -integer [lmap member $members {lindex [[lindex $member 0] getLocation] 1}]]
+    set distinct [llength [lsort -unique -real [lmap member $members {lindex $member 1}]]]
+    set half [expr {max($band_rows * $row_height, ([lindex $heights end] - [lindex $heights 0]) / (2 * $distinct))}]
+    set xs [lsort -integer [lmap member $members {lindex [[lindex $member 0] getLocation] 0}]]
+    set slice 0
+    set previous ""
+    foreach member $ordered height $heights {
+      if {$previous ne "" && [lindex $member 1] != $previous} {
+        incr slice
+      }
+      set previous [lindex $member 1]
+      set inst [lindex $member 0]
+      lappend targets [list $inst [lindex [$inst getLocation] 0] $height $half [lindex $xs 0] [lindex $xs end] $slice]
+    }
+  }
+
+  set bands [slice_legalize $targets $density]
+  slice_write_record $record $bands $bank_of
+  puts "slices: [llength $bands] registers of [dict size $banks] banks placed in bit slices, banks by order: $kinds"
+}
+
+# One line a register: its bank, the kind of order, its slice and its band.
+proc slice_write_record {record bands bank_of} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set handle [open $record w]
+  puts $handle "register\tbank\torder\tslice\tband_x0\tband_y0\tband_x1\tband_y1"
+  foreach band $bands {
+    lassign $band inst low_x bottom high_x top slice
+    lassign [dict get $bank_of $inst] bank kind
+    puts $handle [format "%s\t%s\t%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f" [$inst getName] $bank $kind $slice \
+      [expr {double($low_x) / $dbu}] [expr {double($bottom) / $dbu}] \
+      [expr {double($high_x) / $dbu}] [expr {double($top) / $dbu}]]
+  }
+  close $handle
+}
+
+# Puts each flop at the nearest free site of its band to its wanted column, searching
+# from its pool's own columns outwards. Targets are {inst column height half pool_x0
+# pool_x1 slice}; returns {inst band_x0 band_y0 band_x1 band_y1 slice} for the record.
+proc slice_legalize {targets density} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Row pieces by row number, since macros split a row into several
+  set rows [slice_free_rows $block]
+  set core_width [[$block getCoreArea] dx]
+  set margin_step [expr {2 * $dbu}]
+  set row_base [lindex $rows 0 0]
+  set row_count [expr {([lindex $rows end 0] - $row_base) / $row_height + 1}]
+  set pieces [lrepeat $row_count {}]
+  set row_index 0
+  foreach row $rows {
+    set number [expr {([lindex $row 0] - $row_base) / $row_height}]
+    lset pieces $number [concat [lindex $pieces $number] $row_index]
+    incr row_index
+  }
+
+  set bands {}
+  foreach target $targets {
+    lassign $target inst column height half pool_x0 pool_x1 slice
+    set cell_width [[$inst getMaster] getWidth]
+    set cell_height [[$inst getMaster] getHeight]
+    set room [expr {round($cell_width / $density)}]
+    set bottom [expr {$height - $half}]
+    set top [expr {$height + $half + $cell_height}]
+    set first [expr {max(0, int(floor(($bottom - $row_base) / double($row_height))))}]
+    set last [expr {min($row_count - 1, int(ceil(($top - $row_base) / double($row_height))))}]
+    set best {}
+    set margin $margin_step
+    while {$best eq {} && $margin <= $core_width} {
+      set low_x [expr {min($pool_x0, $column) - $margin}]
+      set high_x [expr {max($pool_x1, $column) + $margin}]
+      foreach row_index [concat {*}[lrange $pieces $first $last]] {
+        lassign [lindex $rows $row_index] y orient origin site_width free
+        if {$y < $bottom || $y + $cell_height > $top} {
+          continue
+        }
+        set stretch_index 0
+        foreach stretch $free {
+          lassign $stretch fx0 fx1
+          set low [expr {max($fx0, $low_x)}]
+          set high [expr {min($fx1, $high_x) - $room}]
+          if {$high >= $low} {
+            set x [expr {min(max($column, $low), $high)}]
+            set x [expr {[lindex $origin 0] + (($x - [lindex $origin 0]) / $site_width) * $site_width}]
+            if {$x < $low} {
+              incr x $site_width
+            }
+            if {$x >= $low && $x <= $high} {
+              set cost [expr {abs($x - $column) + abs($y - $height)}]
+              if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $row_index $stretch_index $x]
+              }
+            }
+          }
+          incr stretch_index
+        }
+      }
+      set margin [expr {2 * $margin}]
+    }
+    if {$best eq {}} {
+      error "no free site for [$inst getName] in its slice band"
+    }
+    lassign $best cost row_index stretch_index x
+    lassign [lindex $rows $row_index] y orient origin site_width free
+    lassign [lindex $free $stretch_index] fx0 fx1
+    set free [lreplace $free $stretch_index $stretch_index]
+    if {$x + $room < $fx1} {
+      set free [linsert $free $stretch_index [list [expr {$x + $room}] $fx1]]
+    }
+    if {$x > $fx0} {
+      set free [linsert $free $stretch_index [list $fx0 $x]]
+    }
+    lset rows $row_index 4 $free
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend bands [list $inst $low_x $bottom $high_x $top $slice]
+  }
+  return $bands
+}
+
+# Column that gives a flop the shortest wires: the median of the ends of its data nets,
+# leaving out its scan path and nets of many loads.
+proc slice_best_column {inst} {
+  set ends {}
+  foreach pin {D QN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > 32} {
+      continue
+    }
+    set xs {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst || [[$other getMTerm] getName] in {SI SE}} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[llength $xs] > 0} {
+      set xs [lsort -integer $xs]
+      lappend ends [lindex $xs 0] [lindex $xs end]
+    }
+  }
+  if {[llength $ends] == 0} {
+    return [lindex [$inst getLocation] 0]
+  }
+  set ends [lsort -integer $ends]
+  set middle [expr {[llength $ends] / 2}]
+  set column [expr {([lindex $ends [expr {$middle - 1}]] + [lindex $ends $middle]) / 2}]
+  return [expr {$column - [[$inst getMaster] getWidth] / 2}]
+}
+
+# Once the logic is placed around the slices, each flop moves along its own band to the
+# column of its shortest wires.
+proc refine_slices {density record} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $record]
+  gets $handle
+  set targets {}
+  set bank_of {}
+  while {[gets $handle line] >= 0} {
+    lassign [split $line "\t"] name bank kind slice x0 y0 x1 y1
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      error "slice register $name is gone"
+    }
+    set bottom [expr {round($y0 * $dbu)}]
+    set top [expr {round($y1 * $dbu)}]
+    set cell_height [[$inst getMaster] getHeight]
+    set half [expr {($top - $bottom - $cell_height) / 2}]
+    lappend targets [list $inst [slice_best_column $inst] [expr {$bottom + $half}] $half \
+      [expr {round($x0 * $dbu)}] [expr {round($x1 * $dbu)}] $slice]
+    dict set bank_of $inst [list $bank $kind]
+  }
+  close $handle
+  set moved 0
+  foreach target $targets {
+    [lindex $target 0] setPlacementStatus PLACED
+  }
+  set before {}
+  foreach target $targets {
+    lappend before [[lindex $target 0] getLocation]
+  }
+  slice_write_record $record [slice_legalize $targets $density] $bank_of
+  foreach target $targets location $before {
+    if {[[lindex $target 0] getLocation] ne $location} {
+      incr moved
+    }
+  }
+  puts "slices: $moved of [llength $targets] registers moved along their bands"
 }
