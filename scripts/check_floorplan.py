@@ -32,17 +32,10 @@ def read_settings(path):
         settings[match.group(1)] = value.strip()
     for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
                  "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CORE_MARGIN", "MACRO_CELLS", "PDN_LAYERS", "SCAN_CHAINS_CORE", "SCAN_CHAINS_APB",
-                 "SCAN_SYNC_FIRST_STAGE", "SLICE_COUNT", "SLICE_PREFIXES", "SLICE_REGIONS", "UTILIZATION_GROWTH",
+                 "SCAN_SYNC_FIRST_STAGE", "SLICE_PREFIXES", "UTILIZATION_GROWTH",
                  "PIN_ORDER_WEST", "PIN_ORDER_EAST"):
         if name not in settings:
             raise Unreadable(f"{path}: no setting {name}")
-    regions = []
-    words = re.findall(r"\{[^{}]*\}|\S+", settings["SLICE_REGIONS"])
-    if len(words) % 2:
-        raise Unreadable(f"{path}: SLICE_REGIONS is not pattern and box pairs")
-    for pattern, box in zip(words[0::2], words[1::2]):
-        regions.append((pattern, [float(value) for value in box.strip("{}").split()]))
-    settings["SLICE_REGIONS"] = regions
     return settings
 
 
@@ -437,48 +430,41 @@ def check_chains(design, lefs, settings, report):
 
 
 # SLICE BANDS
-def check_slices(design, lefs, settings, core, report):
+# The placement records each datapath register's band beside its DEF. Every register of a
+# bank must be listed, lie inside its band, and the slices of a bank must run in order.
+def check_slices(design, lefs, settings, def_path, report):
     prefixes = "|".join(prefix.rstrip("_") for prefix in settings["SLICE_PREFIXES"].split())
     pattern = re.compile(r"^(.*?)((?:" + prefixes + r")_[A-Za-z0-9_]*?)((?:\[\d+\])+)[^\[]*$")
-    count = int(settings["SLICE_COUNT"])
-    banks = {}
+    record = Path(def_path).with_name(Path(def_path).stem + "_slices.tsv")
+    if not record.exists():
+        raise Unreadable(f"no slice record {record}")
+    bands = {}
+    for line in record.read_text().splitlines()[1:]:
+        name, bank, kind, slice_number, x0, y0, x1, y1 = line.split("\t")
+        bands[name] = (bank, int(slice_number), float(x0), float(y0), float(x1), float(y1))
+    dbu = design["dbu"]
+    inside = 0
+    heights = {}
     for name, component in design["components"].items():
-        master = lefs[component["master"]]
         if not component["master"].startswith(("SDF", "DFF")):
             continue
         match = pattern.match(name.replace("\\", ""))
-        if not match or (match.group(1) and not match.group(1)[-1] in "./"):
+        if not match or (match.group(1) and match.group(1)[-1] not in "./"):
             continue
-        numbers = [int(number) for number in re.findall(r"\d+", match.group(3))]
-        banks.setdefault(match.group(1) + match.group(2), []).append((name, numbers))
-    placed = 0
-    for bank, members in banks.items():
-        dimensions = [max(numbers[axis] for _, numbers in members) + 1 for axis in range(len(members[0][1]))]
-        width = math.prod(dimensions)
-        for pattern_text, box in settings["SLICE_REGIONS"]:
-            if pattern_text == "*" or re.match(re.escape(pattern_text) + r"[./]", bank):
-                break
-        else:
-            report.check(False, f"no slice region for {bank}")
+        if not report.check(name in bands, f"register {name} has no slice band"):
             continue
-        x0 = round(core[0] + box[0] * (core[2] - core[0]))
-        y0 = round(core[1] + box[1] * (core[3] - core[1]))
-        x1 = round(core[0] + box[2] * (core[2] - core[0]))
-        y1 = round(core[1] + box[3] * (core[3] - core[1]))
-        for name, numbers in members:
-            flat = 0
-            for number, size in zip(numbers, dimensions):
-                flat = flat * size + number
-            band = flat * count // width
-            top = y1 - band * (y1 - y0) // count
-            bottom = y1 - (band + 1) * (y1 - y0) // count
-            component = design["components"][name]
-            cell = box_of(component, lefs, design["dbu"])
-            inside = bottom <= cell[1] and cell[3] <= top and x0 <= cell[0] and cell[2] <= x1
-            if report.check(inside, f"register {name} lies outside band {band} of {bank}"):
-                placed += 1
-    print(f"slices: {placed} registers of {len(banks)} banks inside their bands")
-    report.check(placed > 0, "no datapath register found")
+        bank, slice_number, x0, y0, x1, y1 = bands[name]
+        cell = box_of(component, lefs, dbu)
+        if report.check(round(x0 * dbu) <= cell[0] and cell[2] <= round(x1 * dbu) and round(y0 * dbu) <= cell[1]
+                        and cell[3] <= round(y1 * dbu), f"register {name} lies outside its band"):
+            inside += 1
+        heights.setdefault(bank, []).append((slice_number, (y0 + y1) / 2))
+    for bank, items in heights.items():
+        items.sort()
+        report.check(all(first[1] <= second[1] for first, second in zip(items, items[1:])),
+                     f"slices of {bank} are not in order")
+    print(f"slices: {inside} registers of {len(heights)} banks inside their bands")
+    report.check(inside > 0, "no datapath register found")
 
 
 def main():
@@ -504,7 +490,7 @@ def main():
         check_layers(design, settings, report)
         if arguments.stage == "place":
             check_chains(design, lefs, settings, report)
-            check_slices(design, lefs, settings, core, report)
+            check_slices(design, lefs, settings, arguments.def_file, report)
     except (Unreadable, OSError, KeyError, ValueError, TypeError) as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
         return 2
