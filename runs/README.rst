@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner unless a column says
+otherwise; WNS and TNS at placement are estimates without a clock tree. The record of each run is in the file
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-k3
+     - 7dc356b
+     - synthesis, NUM_CMUL = 3
+     - +10 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,213 (38,987 cells)
+     - ``synthesis.rst``
+   * - synth-k6
+     - 7dc356b
+     - synthesis, NUM_CMUL = 6
+     - +2 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,442 (47,568 cells)
+     - ``synthesis.rst``
+   * - place base
+     - afb1b30 (parent)
+     - placement, NUM_CMUL = 3
+     - -260.5
+     - -32,518
+     - not run
+     - 11.0%
+     - not run
+     - 44,055 cells
+     - ``place_slices.rst``
+   * - place r9
+     - afb1b30
+     - placement, NUM_CMUL = 3
+     - +25.7
+     - 0
+     - not run
+     - 1.0%
+     - not run
+     - 7,465 (42,172 cells)
+     - ``place_slices.rst``
+   * - place k6
+     - afb1b30
+     - placement, NUM_CMUL = 6
+     - +17.8
+     - 0
+     - not run
+     - 0.3%
+     - not run
+     - 51,363 cells
+     - ``place_slices.rst``
