@@ -115,7 +115,8 @@ def random_spinor(generator):
 def transmit_case(face, site, spinor, scale, parity, store):
     beat0, beat1 = model.spinor_beats(spinor, scale, model.header_bits(face, site))
     packet = model.transmit(beat0, beat1, parity, store)
-    return {"face": face, "site": site, "parity": parity, "beats": (beat0, beat1), "packet": packet}
+    return {"face": face, "site": site, "parity": parity, "beats": (beat0, beat1),
+            "link": store[model.link_address(face, site)], "packet": packet}
 
 
 def transmit_cases(generator, store):
@@ -205,7 +206,7 @@ def receive_cases(generator, sent):
 
 def transmit_line(case):
     beat0, beat1 = case["beats"]
-    return f"{(case['packet'] << 448) | (beat1 << 224) | beat0:0176x}"
+    return f"{(case['packet'] << 736) | (case['link'] << 448) | (beat1 << 224) | beat0:0248x}"
 
 
 def receive_line(case):

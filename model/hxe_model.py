@@ -344,6 +344,46 @@ def answer_beats(link, stored_packet, demand_face, demand_site, demand_parity):
     return spinor_beats(spinor, fields["scale"], header)
 
 
+class ReorderBuffer:
+    """64 sets of four ways; valid and tag fields as the flops hold them, data by {set, way}."""
+
+    WAYS = 4
+
+    def __init__(self):
+        self.valid = [[False] * self.WAYS for _ in range(64)]
+        self.tag = [[0] * self.WAYS for _ in range(64)]
+        self.data = {}
+
+    def set_full(self, link, packet):
+        set_index = receive(link, packet)["set"]
+        return all(self.valid[set_index])
+
+    def arrive(self, link, packet):
+        """File a packet into the lowest free way of its set; returns (set, way), or None when full."""
+        filed = receive(link, packet)
+        set_index = filed["set"]
+        for way in range(self.WAYS):
+            if not self.valid[set_index][way]:
+                self.valid[set_index][way] = True
+                self.tag[set_index][way] = filed["tag"]
+                self.data[(set_index, way)] = filed["stored"]
+                return set_index, way
+        return None
+
+    def demand(self, face, site, parity):
+        """Look a demand up; on a hit the way is freed and (way, stored packet) returned, else None."""
+        set_index, fs_high = reorder_set(face, site)
+        tag = (parity << 3) | fs_high
+        hits = [way for way in range(self.WAYS) if self.valid[set_index][way] and self.tag[set_index][way] == tag]
+        if len(hits) > 1:
+            raise AssertionError(f"set {set_index}: ways {hits} hold one tag")
+        if not hits:
+            return None
+        way = hits[0]
+        self.valid[set_index][way] = False
+        return way, self.data.pop((set_index, way))
+
+
 def receiver_site(sender_face, sender_site):
     """The neighbour's site facing a sender's site: coordinate mu c becomes 3 - c."""
     mu = face_mu(sender_face)
@@ -388,6 +428,11 @@ def exact_projector(face, spinor):
     for source, factor in REBUILD[mu]:
         spins.append(spin_map(lambda value: apply_factor(factor, sign, value), top[source]))
     return tuple(spins)
+
+
+def boundary_site_x_backward(fs):
+    """Site x = 0 with face-site index fs on the x faces."""
+    return fs << 2
 
 
 def random_spinor(generator, limit):
@@ -463,6 +508,25 @@ def self_check():
     packet = packet_bits(spinor[:2], 0x89ABCDEF, 3, 0x5C, 1)
     expect("words round trip", packet_from_words(packet_words(packet)), packet)
     expect("packet reserved bits", packet >> 236, 0)
+
+    # REORDER BUFFER: FOUR WAYS OF ONE SET, DEMANDED IN ANOTHER ORDER
+    buffer = ReorderBuffer()
+    packets = []
+    for fs_high in range(4):
+        site = boundary_site_x_backward(fs_high << 3 | 5)
+        packets.append(packet_bits((zero, zero), fs_high, 1, site, 1))
+    ways = [buffer.arrive(0, packet) for packet in packets]
+    expect("lowest free ways", ways, [(5, 0), (5, 1), (5, 2), (5, 3)])
+    expect("fifth packet waits", buffer.set_full(0, packet_bits((zero, zero), 0, 1, boundary_site_x_backward(5), 0)), True)
+    expect("other parity misses", buffer.demand(0, receiver_site(1, packets[2] >> 227 & 0xFF), 0), None)
+    for index in (2, 0, 3, 1):
+        site = receiver_site(1, (packets[index] >> 227) & 0xFF)
+        answer = buffer.demand(0, site, 1)
+        expect(f"way {index} answered", answer, (index, packets[index]))
+        expect(f"way {index} answered once", buffer.demand(0, site, 1), None)
+    error_packet = packet_bits((zero, zero), 0, 4, 0x01, 0)
+    expect("face check flag", receive(0, error_packet)["error"], 1)
+    expect("refilled from way 0", buffer.arrive(0, error_packet), (0, 0))
 
     # PROJECTION THEN REBUILD OF (1 + s gamma) phi
     for face in range(8):
