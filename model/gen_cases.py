@@ -1,9 +1,3 @@
-"""Write the test inputs and expected outputs of tests/cases/ from the reference model.
-
-Usage: gen_cases.py [--check]. With --check nothing is written; the script exits with status 1 when a
-committed file differs from what the model gives now.
-"""
-
 import argparse
 import pathlib
 import random
@@ -230,8 +224,8 @@ def contents():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="tests/cases/ from the reference model")
-    parser.add_argument("--check", action="store_true", help="compare with the committed files, write nothing")
+    parser = argparse.ArgumentParser(description="write tests/cases/ from the reference model")
+    parser.add_argument("--check", action="store_true", help="write nothing; exit 1 if a committed file differs from the model")
     arguments = parser.parse_args()
 
     problems = model.self_check()

@@ -1,11 +1,3 @@
-"""Reference model of the hxe halo exchange engine's datapath.
-
-Values are plain integers: a Q1.15 value is a signed int in [-32768, 32767], a complex value is a
-(re, im) pair, a spin is three complex values (colours 0 to 2), a spinor four spins and a half-spinor two.
-Bit fields follow the interface specification (Formats and Arithmetic). Running the file checks the model
-against itself and exits with status 1 on a fault.
-"""
-
 import random
 import sys
 
