@@ -149,10 +149,57 @@ check: build/flow/2_place.odb
 	@test -f scripts/check_floorplan.py || { echo "check: scripts/check_floorplan.py is not written yet" >&2; exit 1; }
 	python3 scripts/check_floorplan.py build/flow/2_place.def --stage place --platform $(PLATFORM_DIR)
 
+# OWN CHECKS
+# What the sign-off command does not measure: a shift through every scan chain of the stitched netlist, no
+# unknown control output after both resets (RTL and synthesized netlist), and the SLVT share of the cells.
+# The scan and threshold checks read the final stage unless CHECK_STAGE names another (2_place, say).
+include tools/reset_check.mk
+
+CHECK_STAGE ?= 6_final
+MACRO_MODELS := $(wildcard macros/*.sv)
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+CELL_MODELS := $(foreach vt,R L SL,$(CELL_GROUPS:%=build/checks/cells/%_$(vt).v))
+
+.PHONY: check-scan check-reset check-threshold
+
+build/checks/%.v: build/flow/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	HXE_DATABASE=$< HXE_VERILOG=$@ $(ROUTER) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# The kit models only the RVT cells; the other flavours are copies under their own names.
+# group, flavour
+define cell_model
+build/checks/cells/$(1)_$(2).v: $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(1)_RVT_TT_*.v)
+	@test -n "$$<" || { echo "no kit model of the $(1) cells" >&2; exit 1; }
+	@mkdir -p $$(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(2)/g' $$< > $$@
+endef
+
+$(foreach vt,R L SL,$(foreach group,$(CELL_GROUPS),$(eval $(call cell_model,$(group),$(vt)))))
+
+check-scan: build/checks/$(CHECK_STAGE).v $(CELL_LIBERTY)
+	python3 scripts/scan_shift.py $< --liberty $(CELL_LIBERTY) --models $(MACRO_MODELS) \
+	--work build/checks/scan_$(CHECK_STAGE) --jobs 4
+
+# design name, files
+define reset_check
+	@mkdir -p build/checks/reset
+	@$(RESET_CHECK) tests/reset_check_tb.sv $(2) $(MACRO_MODELS) $(call reset_check_library,$(CELL_MODELS)) \
+	> build/checks/reset/$(1).log 2>&1; status=$$?; echo "reset check, $(1):"; tail -4 build/checks/reset/$(1).log; \
+	test $$status -eq 0 && grep -q '^RESET CHECK PASS' build/checks/reset/$(1).log
+endef
+
+check-reset: tests/reset_check_tb.sv build/synth/$(TOP).v $(CELL_MODELS)
+	$(call reset_check,rtl,$(RTL))
+	$(call reset_check,synth,build/synth/$(TOP).v)
+
+check-threshold: build/flow/$(CHECK_STAGE).odb
+	python3 scripts/check_threshold.py build/flow/$(CHECK_STAGE).def
+
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place eqcheck early check
 
-signoff: gds eqcheck-final check
+signoff: gds eqcheck-final check check-scan check-reset check-threshold
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
 clean:
