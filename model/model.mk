@@ -17,7 +17,7 @@ $(MODEL_OUT)/$(2).done: model/$(1).m model/model.mk
 	@rm -f $$@
 	sed -e '$(if $(3),s/^  $(3): true;/  $(3): false;/)' $$< > $(MODEL_OUT)/$(2).m
 	$(if $(3),@grep -q '^  $(3): false;' $(MODEL_OUT)/$(2).m || { echo "$(2): no constant $(3)" >&2; exit 1; })
-	rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_OUT)/$(2).c $(MODEL_OUT)/$(2).m
+	rumur --quiet --threads $(MODEL_THREADS) $(RUMUR_OPTIONS_$(1)) --output $(MODEL_OUT)/$(2).c $(MODEL_OUT)/$(2).m
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_OUT)/$(2) $(MODEL_OUT)/$(2).c -lpthread
 	@echo "$(2): checking, log in $(MODEL_OUT)/$(2).log"
 	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$(2) > $(MODEL_OUT)/$(2).log 2>&1 || status=$$$$?; \
@@ -36,6 +36,7 @@ model: $(MODEL_OUT)/$(2).done
 endef
 
 # LOOKUP AND ALLOCATE PIPELINE
+# A cycle model always has an idle move, so a deadlock is a state whose every move leaves it unchanged.
 $(eval $(call model_run,hxe_lookup,hxe_lookup,,))
 $(eval $(call model_run,hxe_lookup,hxe_lookup_late_clear,CLEAR_IN_COMPARE_CYCLE,))
 $(eval $(call model_run,hxe_lookup,hxe_lookup_no_compare_retry,RETRY_IN_COMPARE_CYCLE,deadlock))
@@ -43,3 +44,12 @@ $(eval $(call model_run,hxe_lookup,hxe_lookup_macro_valid,COMPARE_VALID_FROM_FLO
 $(eval $(call model_run,hxe_lookup,hxe_lookup_unmerged_row,WRITE_MERGED_ROW,two ways hit))
 $(eval $(call model_run,hxe_lookup,hxe_lookup_late_valid,VALID_AT_GRANT,way allocated twice))
 $(eval $(call model_run,hxe_lookup,hxe_lookup_no_reserve,OUTPUT_RESERVED,result with no output entry))
+
+# RECEIVE PROTOCOL
+# Here every move changes the state but the last, so a deadlock is a state with no move at all.
+RUMUR_OPTIONS_hxe_messages := --deadlock-detection stuck
+
+$(eval $(call model_run,hxe_messages,hxe_messages,,))
+$(eval $(call model_run,hxe_messages,hxe_messages_full_sweeps,CHECKERBOARD_SWEEPS,deadlock))
+$(eval $(call model_run,hxe_messages,hxe_messages_early_credits,LINK_STARTS_WITHOUT_CREDITS,packet arrives while the deframer is in reset))
+$(eval $(call model_run,hxe_messages,hxe_messages_relayed_credits,LINK_LAYER_BUFFERS,tx_credit with no packet outstanding))
