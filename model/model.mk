@@ -53,3 +53,11 @@ $(eval $(call model_run,hxe_messages,hxe_messages,,))
 $(eval $(call model_run,hxe_messages,hxe_messages_full_sweeps,CHECKERBOARD_SWEEPS,deadlock))
 $(eval $(call model_run,hxe_messages,hxe_messages_early_credits,LINK_STARTS_WITHOUT_CREDITS,packet arrives while the deframer is in reset))
 $(eval $(call model_run,hxe_messages,hxe_messages_relayed_credits,LINK_LAYER_BUFFERS,tx_credit with no packet outstanding))
+
+# REFERENCE MODEL
+# Its self-check, then the committed cases against what the model gives now.
+.PHONY: reference
+
+reference:
+	python3 model/hxe_model.py
+	python3 model/gen_cases.py --check
