@@ -5,7 +5,9 @@
 -- credits (a packet may enter the free deframer entry in any cycle), the
 -- rebuild and output registers (one output queue whose entry is taken in
 -- one cycle instead of two beats), counters and resets other than the
--- power-up contents of the tag macro.
+-- power-up contents of the tag macro, and sizes: one demand queue entry in
+-- front of the demand register, two output entries, two sets of two ways
+-- (64 sets of four in the design).
 
 const
   NUM_SETS: 2;
