@@ -359,10 +359,20 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With K complex multipliers (``NUM_CMUL``, 3 or 6), the pre-multiplier takes one row of U for one spin each
-cycle at K = 3 and for both spins at K = 6. A sustained stream of backward-face spinors gives one packet
-every 18/K cycles. The transmit latency from the handshake of the last beat of a spinor (cycle 0) to the
-first word of its packet on ``tx_data`` is at most 17 cycles when the pipeline and the link are idle and the
-link holds a credit.
+cycle at K = 3 and for both spins at K = 6, so it takes a backward-face half-spinor every 18/K cycles: 6 at
+K = 3 and 3 at K = 6.
+
+A packet is written to staging as four 64-bit rows. Transmit links 2m and 2m+1 share staging memory m,
+which takes one row a cycle, and rows for two different staging memories can be written in the same cycle.
+At K = 6 a packet therefore follows the one before it by 3 cycles when the two go to different staging
+memories (faces 1, 3, 5, 7 in turn, for example), and by 4 cycles when they go to the same one. At K = 3
+packets are 6 cycles apart in either case. The four backward links together send one packet every 4
+cycles, so at K = 6 the rate of 3 cycles holds for bursts that the eight staging slots of each link absorb,
+and a longer stream settles at the rate of the links.
+
+The transmit latency from the handshake of the last beat of a spinor (cycle 0) to the first word of its
+packet on ``tx_data`` is at most 17 cycles when the pipeline and the link are idle and the link holds a
+credit.
 
 Credits
 ~~~~~~~
