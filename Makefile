@@ -2,7 +2,7 @@ include tools/tools.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_CMUL ?= 3
+NUM_CMUL ?= 6
 FLOW_THREADS ?= 8
 SIGNOFF_CORES ?= 4
 
