@@ -55,7 +55,9 @@ Data flow
      - wrappers of the macros, the ICG cell, two-flop synchronisers and reset synchronisers
 
 ``NUM_CMUL`` (K) sets the number of complex multipliers. The RTL builds K = 3, one row of U for one spin a
-cycle, and K = 6, both spins a cycle. K = 4 or 5 would split a row of U across cycles and gain nothing.
+cycle, and K = 6, both spins a cycle. K = 4 or 5 would split a row of U across cycles and gain nothing. The
+design is built at K = 6, which comes nearest the planned cell count: 51,363 placed cells against 42,172 at
+K = 3 (runs ``place k6`` and ``place r9``).
 
 Clocks and modes
 ----------------
@@ -98,8 +100,10 @@ Throughput
 A half-spinor needs 18 complex products (3 rows x 3 colours x 2 spins). With K multipliers the
 pre-multiplier takes one half-spinor every 18/K cycles: 6 at K = 3, 3 at K = 6. The four backward links
 together drain one packet every 16/4 = 4 cycles, so at K = 3 the multipliers bind. At K = 6 the links bind,
-and 3 cycles is reached only in bursts that staging (eight packets a link) absorbs. The input port takes a
-spinor every two cycles and never binds.
+and 3 cycles is reached only in bursts that staging (eight packets a link) absorbs. A packet is four rows of a
+staging memory with one write port, so at K = 6 the rows leave the pre-multiplier on two lanes, and two
+successive packets for different staging memories overlap their writes; two for the same memory are 4 cycles
+apart. The input port takes a spinor every two cycles and never binds.
 
 Receive
 ~~~~~~~
