@@ -19,8 +19,9 @@
 -- pipeline (model hxe_lookup), round-robin among deframers (any may move
 -- first), face enables, the face check, resets in mid-traffic, and sizes:
 -- one staging slot a link (eight in the design), credit limit 1 (reset
--- value 2), one demand queue entry. With the input queue of two and a
--- credit limit of 2 the check ran past five minutes.
+-- value 2), one demand queue entry. With the credit limit of 2 the same
+-- check passed once, by hand, in 70 million states and about eight minutes,
+-- too long for make model.
 
 const
   CHECKERBOARD_SWEEPS: true;
