@@ -415,8 +415,10 @@ The stencil engine asks for a half-spinor with a demand: its own face and site. 
 is stamped on the demand when it is accepted. A demand hits a way whose valid flag is set and whose tag is
 ``{parity, fs[5:3]}``; the way is freed, and the rebuilt spinor is returned as two beats on ``sp_out``. A
 demand that misses waits, and is looked up again after every arrival into its set, including an arrival
-granted in the cycle of its own compare. Demands are answered in the order they are accepted. MISSES counts
-demands whose first lookup missed.
+granted in the cycle of its own compare. Demands are answered in the order they are accepted. A demand starts
+its lookup only when there is room for its answer in the two-entry answer buffer, and keeps that room through
+misses and retries, so a stalled ``sp_out`` never loses an answer. MISSES counts demands whose first lookup
+missed.
 
 ``dem_ready`` is low while the core is in reset, while no configuration with ``cfg_valid`` set is applied,
 while a parity change waits, and while the demand queue is full.
