@@ -10,3 +10,8 @@ SIMULATOR = poppy sim
 
 # EQUIVALENCE
 EQUIVALENCE = python3 tools/eqcheck.py --threads 4 --budget 1200
+
+# STAGE LOG FAULTS
+# Messages of the router's timer that mean a constraint matched nothing or did nothing; a stage whose log
+# holds one fails.
+CONSTRAINT_FAULTS = STA-036[0-9]|STA-0471
