@@ -81,6 +81,8 @@ build/flow/$(1).odb: build/flow/$(1).sha256
 	@echo "$(1): flow/$(1).tcl, log in build/flow/$(1).log"
 	@$$(FLOW_ENV) $$(ROUTER) flow/$(1).tcl > build/flow/$(1).log 2>&1 || { tail -30 build/flow/$(1).log; exit 1; }
 	@test -f build/flow/$(1).def || { echo "$(1): build/flow/$(1).def was not written" >&2; exit 1; }
+	@! grep -E '$$(CONSTRAINT_FAULTS)' build/flow/$(1).log || { echo "$(1): a constraint matches nothing" >&2; \
+	rm -f build/flow/$(1).odb; exit 1; }
 endef
 
 $(eval $(call stage,1_floorplan,))

@@ -80,6 +80,50 @@ puts [format "place: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
   [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
   [expr {100.0 * [dict get $counts SL] / $cells}]]
 
+# STAGE CHECKS
+# The stage stops on a macro off the core, off its orientations or overlapping another, and on a supply net
+# in pieces. A constraint that matches nothing fails the stage through its log. The setup check is printed
+# for the record; the reset inputs show there as unconstrained, because their bound has no clock, and the
+# early constraints check judges endpoints instead.
+set core [[ord::get_db_block] getCoreArea]
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "macro $name is placed [$inst getOrient]"
+  }
+  if {![$inst isFixed]} {
+    error "macro $name is not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set next [$other getBBox]
+    set width [expr {min([$box xMax], [$next xMax]) - max([$box xMin], [$next xMin])}]
+    set height [expr {min([$box yMax], [$next yMax]) - max([$box yMin], [$next yMin])}]
+    if {$width > 0 && $height > 0} {
+      error "macros $name and [$other getName] overlap"
+    }
+  }
+}
+puts "place: [llength $macros] macros inside the core, fixed, R0 or MY, apart"
+foreach supply {VDD VSS} {
+  if {![check_power_grid -net $supply]} {
+    error "supply net $supply is in pieces"
+  }
+}
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+
 write_db $out/2_place.odb
 write_def $out/2_place.def
 
