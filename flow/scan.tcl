@@ -303,7 +303,7 @@ proc scan_enable_tree {fanout buffer_name} {
     set group 0
     foreach cluster [scan_cluster $items $fanout] {
       set name "scan_enable_${level}_$group"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set x 0
