@@ -372,16 +372,24 @@ and a longer stream settles at the rate of the links.
 
 The transmit latency from the handshake of the last beat of a spinor (cycle 0) to the first word of its
 packet on ``tx_data`` is at most 17 cycles when the pipeline and the link are idle and the link holds a
-credit.
+credit. The design gives 12 cycles at K = 6 and 14 at K = 3, counted from the handshake edge to the edge at
+which ``tx_valid`` is first seen high. A packet's first word follows its last staging row by 3 cycles, or by
+4 when the other link of its staging memory holds the read cycle: a running link owns one read cycle in
+four, and an idle link starts in a cycle that its partner does not own.
+
+``tx_data`` is not reset and keeps its last word while ``tx_valid`` is low. TX_PACKETS counts in the cycle of
+word 0.
 
 Credits
 ~~~~~~~
 
-Each transmit link keeps a count of outstanding packets: one more when a packet's first word is sent, one
-fewer for each ``tx_credit`` pulse. A packet starts only while the count is below the link's field of
-CREDIT_LIMIT. A new limit applies from the cycle it arrives in the core and does not change the count, so
-lowering a limit below the count stops the link until enough credits return. A core reset clears the
-counts, since the link layer is reset with the core.
+Each transmit link keeps a count of outstanding packets: one more when a packet is committed to the link
+(its row 0 is read from staging, two cycles before its first word), one fewer for each ``tx_credit`` pulse.
+A packet starts only while the count is below the link's field of CREDIT_LIMIT. ``tx_credit`` is registered
+first, so a credit in cycle c can let a packet start in cycle c+2. A new limit applies to starts from the
+cycle after it arrives in the core and does not change the count, so lowering a limit below the count stops
+the link until enough credits return, and a limit of 0 stops it. A credit that arrives with nothing
+outstanding is ignored. A core reset clears the counts, since the link layer is reset with the core.
 
 Link store
 ~~~~~~~~~~
@@ -390,7 +398,12 @@ The link store is one single-port memory, shared by the fetch and the load strea
 fetch is granted over a load write. A fetch and a load write of the same address that are both pending in
 one cycle give the fetch the old word; the load is written in the next cycle in which no fetch is pending.
 The link buffer holds three words, one in use by the multipliers and two ahead, and a fetch waits for a
-free word.
+free word. Fetch requests wait in a queue of two, and beat 0 of a spinor is not accepted while a request
+would still be waiting after it.
+
+The load stream assembles five beats into a link word, and ``ld_ready`` is low while an assembled word waits
+for its write, so a word takes six cycles when no fetch is pending. The STATUS load address counts written
+words. A restart drops a partly assembled word and a word waiting for its write.
 
 Receive
 -------
@@ -418,7 +431,13 @@ demand that misses waits, and is looked up again after every arrival into its se
 granted in the cycle of its own compare. Demands are answered in the order they are accepted. A demand starts
 its lookup only when there is room for its answer in the two-entry answer buffer, and keeps that room through
 misses and retries, so a stalled ``sp_out`` never loses an answer. MISSES counts demands whose first lookup
-missed.
+missed. Up to four demands wait in the demand queue behind the one being looked up; one demand at a time is
+looked up, the next in the cycle after the compare of the one before, and a demand behind a waiting miss is
+looked up only when it reaches the head. ``sp_out_data`` is not reset and is undefined while
+``sp_out_valid`` is low.
+
+The reserved bits [254:236] of a received packet are not stored; the reorder buffer keeps the error flag in
+bit 255 of its data.
 
 ``dem_ready`` is low while the core is in reset, while no configuration with ``cfg_valid`` set is applied,
 while a parity change waits, and while the demand queue is full.
