@@ -96,7 +96,56 @@ proc snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-proc put_macro {inst x y orientation} {
+# A macro's pins are on M4, so its y is moved onto the M4 track grid: down for a macro that hangs from the
+# north edge or from another macro, up for one that stands on the south edge or on another macro.
+proc on_track {inst y direction} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tracks [lsort -integer -unique [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set offset ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+    }
+    if {$offset ne ""} {
+      break
+    }
+  }
+  if {$offset eq ""} {
+    error "macro [$inst getName] has no signal pin on M4"
+  }
+  set y_dbu [expr {round($y * $dbu)}]
+  set remainder [expr {($y_dbu + $offset - $origin) % $pitch}]
+  if {$remainder != 0} {
+    if {$direction eq "down"} {
+      set y_dbu [expr {$y_dbu - $remainder}]
+    } else {
+      set y_dbu [expr {$y_dbu + $pitch - $remainder}]
+    }
+  }
+  return [expr {double($y_dbu) / $dbu}]
+}
+
+proc top_of {inst} {
+  return [expr {double([[$inst getBBox] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc bottom_of {inst} {
+  return [expr {double([[$inst getBBox] yMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc put_macro {inst x y orientation direction} {
+  set y [on_track $inst $y $direction]
   place_macro -macro_name [$inst getName] -location "$x $y" -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   lassign [macro_size $inst] width height
@@ -119,21 +168,21 @@ set centre [expr {($core_x0 + $core_x1) / 2}]
 set reorder_east [snap [expr {$centre - $LINK_STORE_BAY_MIN / 2}] $site_width]
 set reorder_x1 [expr {$reorder_east - $reorder_width}]
 set reorder_x0 [snap [expr {$reorder_x1 - $REORDER_CHANNEL - $reorder_width}] $site_width]
-put_macro $reorder_data_0 $reorder_x0 $core_y0 R0
-put_macro $reorder_data_1 $reorder_x1 $core_y0 R0
+put_macro $reorder_data_0 $reorder_x0 $core_y0 R0 up
+put_macro $reorder_data_1 $reorder_x1 $core_y0 R0 up
 
 # Tag store on top of the first data macro, its pins beside the data macros' address pins.
-put_macro $reorder_tag $reorder_x0 [expr {$core_y0 + $reorder_height}] R0
+put_macro $reorder_tag $reorder_x0 [expr {[top_of $reorder_data_0] + $MACRO_TRACK_GAP}] R0 up
 
 # Link store on the north edge east of centre, pins facing west into the multiplier bay
 # that lies north of the reorder macros.
 set link_x [expr {$reorder_east + $LINK_STORE_BAY_MIN}]
-put_macro $link_data $link_x [expr {$core_y1 - $link_height}] R0
+put_macro $link_data $link_x [expr {$core_y1 - $link_height}] R0 down
 
 # Entry 8 of the link word: on the north edge west of the reorder column, mirrored so that
 # its pins face east across a channel into the same bay.
 set last_x [snap [expr {$reorder_x0 - $REORDER_CHANNEL - $last_width}] $site_width]
-put_macro $link_last $last_x [expr {$core_y1 - $last_height}] MY
+put_macro $link_last $last_x [expr {$core_y1 - $last_height}] MY down
 
 # Staging: two columns of two behind the link store, the west column mirrored, both facing
 # the serializer channel between them. Macro m serves links 2m and 2m+1, so links 0 to 3
@@ -141,11 +190,11 @@ put_macro $link_last $last_x [expr {$core_y1 - $last_height}] MY
 set staging_west [expr {$link_x + $link_width}]
 set staging_east [snap [expr {$staging_west + $staging_width + $STAGING_CHANNEL}] $site_width]
 set staging_top [expr {$core_y1 - $staging_height}]
-set staging_low [expr {$core_y1 - 2 * $staging_height}]
-put_macro $staging_0 $staging_east $staging_top R0
-put_macro $staging_1 $staging_west $staging_top MY
-put_macro $staging_2 $staging_east $staging_low R0
-put_macro $staging_3 $staging_west $staging_low MY
+put_macro $staging_0 $staging_east $staging_top R0 down
+put_macro $staging_1 $staging_west $staging_top MY down
+set staging_low [expr {[bottom_of $staging_0] - $MACRO_TRACK_GAP - $staging_height}]
+put_macro $staging_2 $staging_east $staging_low R0 down
+put_macro $staging_3 $staging_west $staging_low MY down
 set east_strip [expr {$core_x1 - $staging_east - $staging_width}]
 if {$east_strip < $ROW_MIN_WIDTH || $last_x - $core_x0 < $ROW_MIN_WIDTH} {
   error "core too narrow for the macro columns: east strip [format %.2f $east_strip] um"

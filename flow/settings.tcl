@@ -18,6 +18,8 @@ set REORDER_CHANNEL 17.28
 set LINK_STORE_BAY_MIN 20.52
 set STAGING_CHANNEL 24.84
 set MACRO_PIN_KEEPOUT 2.16
+# Space between stacked macros, two M4 tracks, so that their pins on the track grid keep M4 spacing
+set MACRO_TRACK_GAP 0.096
 
 # TAPS
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
