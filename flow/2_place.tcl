@@ -53,6 +53,10 @@ unset_dont_touch $scan_enable
 scan_enable_tree $SCAN_EN_FANOUT $SCAN_EN_BUFFER
 global_placement -incremental -density $PLACE_DENSITY
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so the block's pins see one known load and drive.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGAL SITES
 # Timing is repaired here on the placement's wire estimates, so that the clock tree starts
 # from a placement that meets the clock; the slice registers keep their sites.
