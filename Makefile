@@ -140,9 +140,9 @@ model:
 endif
 
 # SIGN-OFF
-# The bench passes, so its mutants run with it.
+# The bench passes, so its mutants and its coverage of the RTL run with it.
 bench:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: build/flow/2_place.odb
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early build/flow/2_place.def --out build/signoff/early
