@@ -89,6 +89,8 @@ pattern unchanged; the scan-shift check in ``make signoff`` confirms each chain.
 Power
 -----
 
-The block's supplies are VDD and VSS on the M8 ring and M9 straps. The static drop limit of 3% per rail
-is the block's share; the top level's own drop adds to it, so the top must feed the M9 straps at the
-points that the sign-off configuration names as sources.
+The block's supplies are VDD and VSS. They reach the top level on the M9 straps, which run the full height
+of the core, and on the M8 and M9 ring in the die margin. The static drop check assumes bumps 40 um apart in a
+VDD and VSS chessboard with 16 um pads, centred on the die, each feeding the M9 straps of its rail under its
+pad; the feed points are listed in ``signoff/hxe.power.toml``. The 3% limit per rail is the block's share; a
+top level whose own grid drops on the way to these points adds to it.

@@ -245,10 +245,27 @@ through final placement, which the floorplan check confirms.
 Power
 ~~~~~
 
-M1 and M2 carry the followpin rails, M8 and M9 the straps, joined down by stacked vias; signals use M1 to
-M7. The static drop limit is 3% of 0.63 V, 18.9 mV on each rail. The SRAM powers are taken as 4 mW for the
-256x256, 2.5 mW for each 256x128, 1.5 mW for each 64x64, 1 mW for the 256x32 and 0.5 mW for the 64x28,
-16.5 mW in all.
+M1 and M2 carry the followpin rails. M9 carries vertical straps 0.96 um wide, VDD and VSS alternating every
+1.5 um, joined down to the rails by via stacks. M8 carries horizontal straps 0.144 um wide, one of each net
+every eight rows, joined to M9 and a ring of M8 and M9 in the die margin. An M8 strap runs parallel to the
+rails, so one that lay over a rail would cut that rail's via stacks off; the M8 straps therefore lie in the
+gaps between rails, centred and narrow enough to keep their spacing to the stack pads on both sides. The
+macros' M4 supply pins get stacks of their own up to M9, built after the core grid so that the core's M8
+straps over the macros stay. Signals use M2 to M7 and the cells' pins M1.
+
+The static drop limit is 3% of the supply on each rail. The block is taken to sit under the chip's bump
+array, 40 um apart, VDD and VSS alternating like a chessboard, with 16 um pads centred on the die. Each pad
+feeds the M9 straps of its rail that lie wholly under it, along the whole overlap. These feed points are
+written by ``flow/supply_sources.tcl`` into ``signoff/hxe.power.toml``, which the sign-off configuration
+includes. A bump array of another pitch or offset is a change of that file and of the settings it is
+written from.
+
+The SRAM powers are taken as the specification gives them: 4 mW for the 256x256, 2.5 mW for each 256x128,
+1.5 mW for each 64x64, 1 mW for the 256x32 and 0.5 mW for the 64x28, 16.5 mW in all. Sign-off adds each
+figure to the power that the macro's Liberty view states, and the kit's fake views state power of their own
+(about 3 mW for each fakeram and 6 mW for each register file at the workload). Sign-off therefore reads the
+macros' timing from copies of the views without power, so that the specification's figure is each macro's
+whole power.
 
 Clocking, reset and test
 ------------------------
