@@ -2,6 +2,7 @@ source flow/settings.tcl
 set platform $::env(PLATFORM_DIR)
 set def [expr {[info exists ::env(HXE_PICTURE_DEF)] ? $::env(HXE_PICTURE_DEF) : "$::env(HXE_OUT)/2_place.def"}]
 set png [expr {[info exists ::env(HXE_PICTURE_PNG)] ? $::env(HXE_PICTURE_PNG) : "runs/layout.png"}]
+set resolution [expr {[info exists ::env(HXE_PICTURE_RESOLUTION)] ? $::env(HXE_PICTURE_RESOLUTION) : 0.25}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour $VT_FLAVOURS {
@@ -25,4 +26,4 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.1 {*}$options $png
+save_image -resolution $resolution {*}$options $png
