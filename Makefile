@@ -33,6 +33,8 @@ KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 KIT_SLOW := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 CELL_LIBERTY := $(patsubst %.gz,%,$(addprefix build/lib/,$(notdir $(KIT_SLOW))))
+# Fast corner copies of the same cells, for the hand-off views only.
+FAST_LIBERTY := $(subst _SS_,_FF_,$(CELL_LIBERTY))
 MACROS := fakeram7_256x256 fakeram7_256x32 fakeram_256x128 fakeram7_64x28 fakeregfile_64x64
 LIBERTY := $(CELL_LIBERTY) $(MACROS:%=build/lib/%.lib)
 LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -102,6 +104,34 @@ final: build/flow/6_final.odb
 # The final stage also merges the GDS and writes the netlist.
 gds: build/flow/6_final.odb
 	@test -f build/flow/6_final.gds || { echo "gds: build/flow/6_final.gds was not written" >&2; exit 1; }
+
+# HAND-OFF VIEWS
+# One session of the router a corner writes that corner's timing model and parasitics; the slow corner's
+# session also writes the abstract, the constraints and copies of the final netlist and GDS.
+HANDOFF_ENV = HXE_OUT=build/flow HXE_HANDOFF=build/handoff HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
+	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
+HANDOFF_INPUTS = build/flow/6_final.odb flow/handoff.tcl flow/settings.tcl $(SDC_FILES)
+HANDOFF_VIEWS := $(addprefix build/handoff/,$(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v \
+	$(TOP)_ss.spef $(TOP)_ff.spef $(TOP)_func.sdc)
+
+build/handoff/$(TOP)_ss.lib build/handoff/$(TOP)_ss.spef build/handoff/$(TOP).lef build/handoff/$(TOP).v \
+build/handoff/$(TOP).gds build/handoff/$(TOP)_func.sdc &: $(HANDOFF_INPUTS) $(LIBERTY)
+	@mkdir -p build/handoff
+	@echo "handoff, SS: flow/handoff.tcl, log in build/handoff/handoff_ss.log"
+	@$(HANDOFF_ENV) HXE_CORNER=SS $(ROUTER) flow/handoff.tcl > build/handoff/handoff_ss.log 2>&1 \
+	|| { tail -30 build/handoff/handoff_ss.log; exit 1; }
+
+build/handoff/$(TOP)_ff.lib build/handoff/$(TOP)_ff.spef &: $(HANDOFF_INPUTS) $(FAST_LIBERTY) $(LIBERTY)
+	@mkdir -p build/handoff
+	@echo "handoff, FF: flow/handoff.tcl, log in build/handoff/handoff_ff.log"
+	@$(HANDOFF_ENV) HXE_CORNER=FF $(ROUTER) flow/handoff.tcl > build/handoff/handoff_ff.log 2>&1 \
+	|| { tail -30 build/handoff/handoff_ff.log; exit 1; }
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
+	python3 scripts/check_handoff.py --dir build/handoff --top $(TOP) --settings flow/settings.tcl \
+	--placement build/flow/6_final.def
 
 # EQUIVALENCE
 # The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.
