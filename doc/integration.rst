@@ -28,9 +28,9 @@ Hand-off views
      - ``build/handoff/hxe.v``
    * - SPEF
      - extraction of the final layout, one file a corner
-     - ``build/handoff/hxe_*.spef``
+     - ``build/handoff/hxe_ss.spef``, ``build/handoff/hxe_ff.spef``
    * - SDC
-     - the functional constraints as signed off
+     - the functional constraints as signed off, written out in one file
      - ``build/handoff/hxe_func.sdc``
    * - pin orders
      - committed, in bit order, north to south
@@ -41,6 +41,13 @@ Hand-off views
 
 The west pin order is shared with the stencil engine and the east pin order with the link layer, so both
 sides can place their port registers in the same order.
+
+ASAP7 has one set of extraction rules, so both SPEF files carry the same resistance and capacitance. The
+corners differ in their cell libraries alone: SS at 0.63 V and 100 C, FF at 0.77 V and 0 C. Each Liberty model
+is timed on its corner's SPEF. The models are written from the functional constraints without their driving
+cells, so the top level's own drivers set the input slews. They leave out the bounds on paths between the two
+clocks, which lie inside the block. The hand-off SDC sources the sign-off command's sdc.tcl, which places the
+port budgets at the mean clock arrival, as the committed constraints do.
 
 Neighbours
 ----------
