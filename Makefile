@@ -66,11 +66,12 @@ build/synth/$(TOP).v: build/synth/inputs.sha256
 # LAYOUT STAGES
 # Each stage is one script, flow/N_STAGE.tcl, run from the repository root in one process of the router. It
 # reads the netlist, the constraints and the previous stage's database, and writes build/flow/N_STAGE.odb and
-# .def. Every other file in flow/ counts as an input of every stage.
+# .def. Every other file in flow/ counts as an input of every stage, but the hand-off and feed-point scripts,
+# which read the final stage and feed none.
 FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
 	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
 STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl,$(wildcard flow/*))
 
 # stage, previous stage
 define stage
