@@ -398,8 +398,10 @@ The link store is one single-port memory, shared by the fetch and the load strea
 fetch is granted over a load write. A fetch and a load write of the same address that are both pending in
 one cycle give the fetch the old word; the load is written in the next cycle in which no fetch is pending.
 The link buffer holds three words, one in use by the multipliers and two ahead, and a fetch waits for a
-free word. Fetch requests wait in a queue of two, and beat 0 of a spinor is not accepted while a request
-would still be waiting after it.
+free word. A fetch request is taken only while a word is free for it and goes to the store at once, and
+beat 0 of a spinor is not accepted while a request would still be waiting after it. With the input queue of
+two spinors and the half-spinor register ahead of the multipliers, a fourth request can never meet three held
+words, so every request is fetched in the cycle it is made.
 
 The load stream assembles five beats into a link word, and ``ld_ready`` is low while an assembled word waits
 for its write, so a word takes six cycles when no fetch is pending. The STATUS load address counts written
@@ -467,9 +469,11 @@ Full sweeps of 64 sites a face are not supported. Under these rules no set is ev
 four packets of one sweep, and the exchange cannot deadlock.
 
 Software writes the sweep parity only between sweeps. When a new value arrives in the core, ``sp_in_ready``
-and ``dem_ready`` go low; the value is applied once the transmit pipeline is empty (input queue, projection,
-multipliers and framing up to the last staging row) and no demand is outstanding, and the ports then reopen.
-STATUS reads back the applied value and whether a change waits.
+stops taking beat 0 of a new spinor and ``dem_ready`` goes low; beat 1 of a spinor already begun is still
+taken. The value is applied once the transmit pipeline is empty (input queue, projection, multipliers and
+framing up to the last staging row) and no demand is outstanding, and both ports reopen in the same cycle,
+four cycles after the last staging row was written. STATUS reads back the applied value and whether a change
+waits.
 
 Registers
 ---------
@@ -544,7 +548,8 @@ read as zero. An address whose bits [1:0] are not zero is unmapped. A write to S
 
 A read or write of an APB-domain register takes two ``apb_clk`` cycles (setup and access). A read of a core
 register takes five, that is three wait states. A configuration write is applied in the core about 8 ns
-later, and a further configuration write that arrives while the copy is in flight waits for it.
+later. Its copy starts in the write's access cycle, so a further configuration write whose setup cycle
+follows directly ends with wait states (two in this design) until the copy has been acknowledged.
 
 Configuration copy
 ~~~~~~~~~~~~~~~~~~
