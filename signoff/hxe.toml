@@ -111,7 +111,7 @@ reason = "request toggles of the configuration copy, the load restart and the co
 scheme = "synchroniser"
 from = ["u_apb_regs.cfg_acknowledge", "u_apb_regs.restart_acknowledge", "u_apb_regs.read_acknowledge"]
 to = ["u_apb_regs.u_cfg_acknowledge_sync.meta", "u_apb_regs.u_restart_acknowledge_sync.meta", "u_apb_regs.u_read_acknowledge_sync.meta"]
-gated_by = ["u_apb_reset_sync.rst_out_n", "u_apb_regs.core_side_apb_rst_n"]
+gated_by = ["u_apb_reset_sync.rst_out_n", "u_apb_regs.u_core_reset_to_apb.rst_out_n"]
 reason = "acknowledge toggles of the same three handshakes, core_clk to apb_clk"
 
 # Data held steady from a request toggle until its acknowledge returns.
