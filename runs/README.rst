@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Figures are at the slow corner unless a column says
 otherwise; WNS and TNS at placement are estimates without a clock tree. The record of each run is in the file
-named in the last column.
+named in the last column. ``signoff.csv`` holds the figures of the last recorded sign-off run, and the pictures
+``place.png`` and ``layout.png`` are drawn by ``flow/picture.tcl`` from the placed and the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +69,33 @@ named in the last column.
      - not run
      - 51,363 cells
      - ``place_slices.rst``
+   * - place k6b
+     - 5348452
+     - placement, NUM_CMUL = 6, port buffers, macros on track
+     - +18.7
+     - 0
+     - not run
+     - 0.6%
+     - not run
+     - 54,621 cells
+     - ``place_slices.rst``
+   * - signoff-1
+     - 82d5fd8
+     - whole sign-off
+     - +44.8
+     - 0
+     - +8.3
+     - 0 (global route)
+     - 0
+     - 9,887 (63,817 cells)
+     - ``signoff_1.rst``
+   * - signoff-2
+     - 09d0cf9
+     - whole sign-off
+     - +11.7
+     - 0
+     - +13.0
+     - 0 (global route)
+     - 137
+     - 10,190 (67,263 cells)
+     - ``signoff_2.rst``
