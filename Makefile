@@ -68,8 +68,10 @@ build/synth/$(TOP).v: build/synth/inputs.sha256
 # reads the netlist, the constraints and the previous stage's database, and writes build/flow/N_STAGE.odb and
 # .def. Every other file in flow/ counts as an input of every stage, but the hand-off and feed-point scripts,
 # which read the final stage and feed none.
+# ECO_SPEF_DIR names sign-off's parasitics of the final layout for the ECO stage to repair against; give it
+# only when that run was made on the layout that the ECO starts from.
 FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
-	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
+	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) $(if $(ECO_SPEF_DIR),HXE_ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl,$(wildcard flow/*))
 
@@ -77,7 +79,7 @@ FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_s
 define stage
 build/flow/$(1).sha256: $(wildcard flow/$(1).tcl) $$(FLOW_SHARED) build/synth/$(TOP).v $(SDC_FILES) \
 	$(LIBERTY) $(if $(2),build/flow/$(2).odb) FORCE
-	$$(call record_hash,NUM_CMUL=$(NUM_CMUL))
+	$$(call record_hash,NUM_CMUL=$(NUM_CMUL) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 
 build/flow/$(1).odb: build/flow/$(1).sha256
 	@test -f flow/$(1).tcl || { echo "$(1): the stage script flow/$(1).tcl is not written yet" >&2; exit 1; }

@@ -12,17 +12,20 @@ read_sdc $::env(HXE_SDC)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction of the routed design, a file per corner, where a run has left it;
-# else an extraction of our own.
+# Sign-off's own extraction, a file per corner, only where HXE_ECO_SPEF_DIR names it: its parasitics are
+# those of the final layout of the run that wrote them, and after any change upstream they belong to another
+# layout, which once made this stage repair 11,000 nets against wires that no longer existed. Else an
+# extraction of our own.
+set spef_dir [expr {[info exists ::env(HXE_ECO_SPEF_DIR)] ? $::env(HXE_ECO_SPEF_DIR) : ""}]
 set spef_found 0
 foreach {corner name} $ECO_SPEF_CORNERS {
-  if {[file exists $ECO_SPEF_DIR/$name.spef]} {
-    read_spef -corner $corner $ECO_SPEF_DIR/$name.spef
+  if {$spef_dir ne "" && [file exists $spef_dir/$name.spef]} {
+    read_spef -corner $corner $spef_dir/$name.spef
     incr spef_found
   }
 }
 if {$spef_found < [llength $ECO_SPEF_CORNERS] / 2} {
-  puts "eco: no sign-off parasitics in $ECO_SPEF_DIR, extracting our own"
+  puts "eco: no sign-off parasitics named, extracting our own"
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 report_stage "eco before"

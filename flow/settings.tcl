@@ -101,7 +101,6 @@ set FILL_CELLS {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-set ECO_SPEF_DIR build/signoff/hxe/parasitics
 set ECO_SPEF_CORNERS {slow SS fast FF}
 set ECO_EDITS {}
 
