@@ -10,6 +10,7 @@ SIMULATOR = poppy sim
 
 # EQUIVALENCE
 EQUIVALENCE = python3 tools/eqcheck.py --threads 4 --budget 1200
+EQUIVALENCE_FILES = tools/eqcheck.py
 
 # STAGE LOG FAULTS
 # Messages of the router's timer that mean a constraint matched nothing or did nothing; a stage whose log
