@@ -12,7 +12,7 @@ SDC_FUNC := constraints/hxe_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all test synth floorplan place cts route eco final gds eqcheck eqcheck-synth eqcheck-final model bench \
+.PHONY: all test synth floorplan place cts route eco final gds equivalence equivalence-synth equivalence-final model bench \
 	early check signoff clean FORCE power-views power-sources power-sources-check
 
 all: test
@@ -138,25 +138,25 @@ handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
 
 # EQUIVALENCE
 # The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.
-EQUIVALENCE_INPUTS = tools/eqcheck.py tools/tools.mk design.json $(RTL) $(LIBERTY)
+EQUIVALENCE_INPUTS = $(EQUIVALENCE_FILES) tools/tools.mk design.json $(RTL) $(LIBERTY)
 
 # check name, netlist
 define equivalence
-build/eqcheck/$(1)/passed: $(2) $$(EQUIVALENCE_INPUTS)
-	$$(EQUIVALENCE) --work build/eqcheck/$(1) --netlist $(2) --top $(TOP) --parameter NUM_CMUL=$(NUM_CMUL) \
+build/equivalence/$(1)/passed: $(2) $$(EQUIVALENCE_INPUTS)
+	$$(EQUIVALENCE) --work build/equivalence/$(1) --netlist $(2) --top $(TOP) --parameter NUM_CMUL=$(NUM_CMUL) \
 	--stages build/synth/stages --liberty $$(LIBERTY) --rtl $$(RTL)
 	touch $$@
 endef
 
 $(eval $(call equivalence,synth,build/synth/$(TOP).v))
-$(eval $(call equivalence,place,build/eqcheck/2_place.v))
+$(eval $(call equivalence,place,build/equivalence/2_place.v))
 $(eval $(call equivalence,final,build/flow/6_final.v))
 
-eqcheck-synth: build/eqcheck/synth/passed
-eqcheck: build/eqcheck/place/passed
-eqcheck-final: build/eqcheck/final/passed
+equivalence-synth: build/equivalence/synth/passed
+equivalence: build/equivalence/place/passed
+equivalence-final: build/equivalence/final/passed
 
-build/eqcheck/2_place.v: build/flow/2_place.odb scripts/write_netlist.tcl
+build/equivalence/2_place.v: build/flow/2_place.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	HXE_DATABASE=build/flow/2_place.odb HXE_VERILOG=$@ $(ROUTER) scripts/write_netlist.tcl > $@.log 2>&1 \
 	|| { tail -20 $@.log; exit 1; }
@@ -262,12 +262,12 @@ check-threshold: build/flow/$(CHECK_STAGE).odb
 	python3 scripts/check_threshold.py build/flow/$(CHECK_STAGE).def
 
 # CONTINUOUS INTEGRATION
-test: bench synth floorplan place eqcheck early check
+test: bench synth floorplan place equivalence early check
 
-signoff: gds eqcheck-final check check-scan check-reset check-threshold power-sources-check $(POWER_VIEWS)
+signoff: gds equivalence-final check check-scan check-reset check-threshold power-sources-check $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff
+	rm -rf build/synth build/flow build/equivalence build/signoff
 
 FORCE:
