@@ -40,7 +40,7 @@ First round
      - serious
      - A core reset is a link reset. After either reset the whole configuration is sent again and the ports
        stay closed until it arrives.
-     - ``test=core_reset``, ``test=apb_reset``
+     - ``test=reset_core``, ``test=reset_apb``
    * - R4
      - With full 64-site sweeps the 33rd packet of a face finds its set full, the shared in-order ``sp_in``
        stops, and the receiver waits for packets behind it.
@@ -120,24 +120,25 @@ Second round
      - serious
      - The link layer holds no credits after a core reset. Each deframer gives its two credits only after its
        own reset has ended.
-     - ``test=core_reset`` (words offered in the first cycle after reset)
+     - ``test=reset_core`` (words offered in the first cycle after reset)
    * - S2
      - A core reset clears the valid flops but not the tag macro, so a stale or random macro row can hit a
        demand before its packet arrives.
      - serious
      - Each way's compare is qualified by its valid flop; the macro's valid bit is not used.
-     - ``test=core_reset`` (same site and parity demanded again after reset); gate-level runs from random starts
+     - ``test=reset_core`` (same site and parity demanded again after reset); the reorder unit's own random-tag
+       case; gate-level runs from random starts and from all ones
    * - S3
      - A core reset between the two beats of a spinor leaves the west ports out of step, since beats carry no
        mark.
      - serious
      - The stencil engine's west interface is reset with the core: it discards partial spinors and outstanding
        demands and restarts with beat 0. Stated in the integration notes.
-     - ``test=core_reset``
+     - ``test=reset_core``
    * - S4
      - An APB reset in mid-sweep reopens the ports under reset values of parity and face enables before
        software has restored them.
      - serious
      - After an APB reset the core keeps its applied configuration and holds ``sp_in_ready``, ``dem_ready``
        and ``ld_ready`` low until software has rewritten the registers and set ``cfg_valid``.
-     - ``test=apb_reset``
+     - ``test=reset_apb``
