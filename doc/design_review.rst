@@ -126,7 +126,7 @@ Second round
        demand before its packet arrives.
      - serious
      - Each way's compare is qualified by its valid flop; the macro's valid bit is not used.
-     - ``test=reset_core`` (same site and parity demanded again after reset); the reorder unit's own random-tag
+     - ``test=reset_core`` (same site and parity demanded again after reset); the lookup model, whose tag
        memory starts random; gate-level runs from random starts and from all ones
    * - S3
      - A core reset between the two beats of a spinor leaves the west ports out of step, since beats carry no
