@@ -345,11 +345,12 @@ def clock_root(design, lefs, by_pin, drivers, instance):
     return None
 
 
-# Scan inputs on a net, also behind buffers and inverters that repair put in.
+# Scan inputs on a net, also behind buffers and inverters that repair put in. A flop that drives a wide
+# control net can reach its successor through a buffer tree of hundreds of nets.
 def scan_loads(design, loads, by_pin, net):
     found = []
     nets = [net]
-    for _ in range(64):
+    for _ in range(4096):
         if not nets:
             break
         current = nets.pop()
