@@ -40,8 +40,9 @@ set PDN_M8_WIDTH 0.144
 set PDN_M8_ROWS 8
 set PDN_CUT_PITCH 0.114
 set PDN_STACK_CUTS 2
-# Five cut columns into a macro bar keep each stack's M7 pad under M7's 0.64 um limit on horizontal width.
-set PDN_MACRO_CUTS 5
+# Four cut columns into a macro bar keep each stack's M7 pad under M7's 0.64 um limit on horizontal width,
+# and its M5 pad (0.366 um) off the even multiples of M5's minimum width that M5.W.3 forbids; five gave 0.48.
+set PDN_MACRO_CUTS 4
 set PDN_RING_WIDTH 0.96
 set PDN_RING_SPACING 0.5
 set PDN_RING_OFFSET 1.2
