@@ -99,3 +99,13 @@ named in the last column. ``signoff.csv`` holds the figures of the last recorded
      - 137
      - 10,190 (67,263 cells)
      - ``signoff_2.rst``
+   * - signoff-3
+     - 9f5a3eb
+     - whole sign-off
+     - +61.9
+     - 0
+     - +12.1
+     - 0 (global route)
+     - 345
+     - 9,874 (63,370 cells)
+     - ``signoff_3.rst``
