@@ -295,3 +295,12 @@ Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``. The pro
 what it does not: a scan shift through every chain, a four-state simulation in which no control output is
 unknown after reset, utilisation, the SLVT share, slice bands, pin sides and orders, and the bench's latency
 and throughput figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e0fc5f5. The last changes before it each answered a report: the two row lanes
+(the K = 6 rate), the arrival rule's assertion (a simulation from all ones), and the link fetch without a
+request queue (a proof, made for a surviving mutant, that the queue could never hold an entry). Coverage is
+checked in CI from then on. A later RTL change needs a reason from a report, a review or a failing test, and
+is recorded with it.
