@@ -358,7 +358,7 @@ def scan_loads(design, loads, by_pin, net):
             master = design["components"][owner]["master"]
             if pin == "SI":
                 found.append(owner)
-            elif pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+            elif pin == "A" and re.match(r"^(BUF|INV|CKINV|HB)", master):
                 output = by_pin.get((owner, "Y"))
                 if output is not None:
                     nets.append(output)
@@ -414,7 +414,7 @@ def check_chains(design, lefs, settings, report):
                 ends = True
                 break
             reached = [by_pin.get((owner, "Y")) for current in reached for owner, pin in loads.get(current, [])
-                       if pin == "A" and re.match(r"^(BUF|INV|HB)", design["components"][owner]["master"])]
+                       if pin == "A" and re.match(r"^(BUF|INV|CKINV|HB)", design["components"][owner]["master"])]
         report.check(ends, f"chain {index} does not end on scan_out[{index}]")
         report.check(not sync.search(chain[-1].replace("\\", "")), f"chain {index} ends on synchroniser flop {chain[-1]}")
         domains = {clock_root(design, lefs, by_pin, drivers, flop) for flop in chain}

@@ -11,7 +11,7 @@ CHAINS = 17
 CORE_CHAINS = 16
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 
 # The ICG cell has a latch, which cell models read from Liberty leave out. The enable is caught while the
