@@ -90,8 +90,9 @@ Test
 
 Scan has 16 chains on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``apb_clk``
 (``scan_in[16]`` to ``scan_out[16]``). Shift runs at 100 MHz with ``scan_en`` high. The ASAP7 scan flop
-has an inverted output, and the swap adds an inverter where a flop drove true data, so a chain carries its
-pattern unchanged; the scan-shift check in ``make signoff`` confirms each chain.
+has only an inverted output, so each flop of a chain inverts the data that it passes on, and repair can add
+inverters between flops. The tester must count the inversions of each chain; the scan-shift check in
+``make signoff`` counts them from the final netlist and shifts a pattern through every chain.
 
 Power
 -----
