@@ -109,3 +109,23 @@ named in the last column. ``signoff.csv`` holds the figures of the last recorded
      - 345
      - 9,874 (63,370 cells)
      - ``signoff_3.rst``
+   * - signoff-4
+     - 034813e
+     - make signoff, clean checkout
+     - +23.8
+     - 0
+     - +10.1
+     - 0 (global route)
+     - 0
+     - 9,858 (63,428 cells)
+     - ``signoff_4.rst``
+   * - signoff-5
+     - 034813e
+     - whole sign-off, SIGNOFF PASS
+     - +23.8
+     - 0
+     - +10.1
+     - 0 (global route)
+     - 0
+     - 9,858 (63,428 cells)
+     - ``signoff_5.rst``
