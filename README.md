@@ -9,27 +9,30 @@ multipliers.
 
 ![Final layout](runs/layout.png)
 
-The block is **not signed off**. The whole `signoff` run on the routed layout passes every check but the
-ones listed as open below; `signoff/pending` holds each with its figure.
+The block is **signed off**: the whole `signoff` run on the layout that `make signoff` builds from a clean
+checkout gives SIGNOFF PASS (run signoff-5), and the project's own checks pass on it (run signoff-4).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +44.8 ps | signoff-1 |
-| Hold, func and shift, FF, routed, 10 ps uncertainty | >= 0 | +8.3 ps | signoff-1 |
-| Pre-multiply interval (burst) | 18/K = 3 cycles at K = 6 (goal <= 6) | 3 | signoff-1 |
-| Transmit latency, idle link | <= 17 cycles | 12 | signoff-1 |
-| Receive hit latency | <= 8 cycles | 5 | signoff-1 |
-| Placed cells | about 52,000 | 54,621 after placement, 63,817 with clock and hold buffers | place k6b, signoff-1 |
-| Utilisation | 52% at the floorplan | 52.0% from synthesis, 60.5% final | signoff-1 |
-| SLVT share of cells | <= 28% | 10.3% | route of signoff-2's layout |
-| Static IR drop per rail | <= 3% | see signoff-2 | signoff-2 |
-| Signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7, cell pins M1 | signoff-1 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 violations | signoff-1 |
+| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +23.8 ps (func), +590 ps (shift) | signoff-4, signoff-5 |
+| Hold, func and shift, FF, routed, 10 ps uncertainty | >= 0 | +10.1 ps | signoff-4 |
+| Pre-multiply interval (burst of backward spinors) | 18/K = 3 cycles at K = 6 (goal <= 6) | 3 | signoff-4 |
+| Transmit latency, idle link | <= 17 cycles | 12 | signoff-4 |
+| Receive hit latency | <= 8 cycles | 5 | signoff-4 |
+| Placed cells | about 52,000 | 54,621 after placement, 63,428 with clock and hold buffers | place k6b, signoff-4 |
+| Utilisation | 52% at the floorplan | 52.0% from synthesis, 57.2% placed, 60.6% final | signoff-4 |
+| SLVT share of cells | <= 28% | 9.9% | signoff-4 |
+| Static IR drop per rail | <= 3% | 1.02% (7.2 mV) | signoff-4 |
+| Outline | 2:1, long side east-west | 236.79 x 118.26 um core | signoff-4 |
+| Signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7, cell pins M1 | signoff-4 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 | signoff-4 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 | signoff-4 |
 
-Run records are in `runs/`, with the table of runs in `runs/README.rst`. Closed: the specification and its
-review, the reference model, the two protocol models, the RTL, the testbench (coverage 99.7% of lines and
-99.2% of branches, 28 of 30 and 19 of 20 mutants caught), synthesis, floorplan, slice placement, scan,
-clock trees, routing, GDS, equivalence, timing at every corner in both modes, DRC and LVS.
+The RTL is frozen at commit e0fc5f5 (see the plan). Run records are in `runs/`, with the table of runs in
+`runs/README.rst`; the figures above come from `make signoff` on a clean checkout at commit 034813e.
+Where a figure rests on the fake SRAM views, which have typical timing only and no real power, it is an
+estimate. The placed cell count is above the planned 52,000 because hold repair adds about 8,000 buffers,
+most of them on the scan inputs of neighbouring flops.
 
 ## Building and testing
 
