@@ -40,6 +40,7 @@ most of them on the scan inputs of neighbouring flops.
 make test        # what CI runs: bench, mutants and coverage, synthesis, floorplan, placement,
                  # equivalence, the early constraints check, the floorplan and scan check
 make gds         # the layout stages to build/flow/6_final.gds
+make handoff     # GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in build/handoff/
 make signoff     # everything to GDS, the project's own checks, then the whole sign-off run
 make model       # the two Murphi models (needs Debian's rumur), outside CI
 make reference   # the reference model's self-check and the committed test cases
