@@ -129,3 +129,13 @@ named in the last column. ``signoff.csv`` holds the figures of the last recorded
      - 0
      - 9,858 (63,428 cells)
      - ``signoff_5.rst``
+   * - signoff-6
+     - a543828
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +23.8
+     - 0
+     - +10.1
+     - 0 (global route)
+     - 0
+     - 9,858 (63,428 cells)
+     - ``signoff_6.rst``

@@ -9,8 +9,8 @@ multipliers.
 
 ![Final layout](runs/layout.png)
 
-The block is **signed off**: the whole `signoff` run on the layout that `make signoff` builds from a clean
-checkout gives SIGNOFF PASS (run signoff-5), and the project's own checks pass on it (run signoff-4).
+The block is **signed off**: `make signoff` on a clean checkout at commit a543828 builds the layout, passes
+the project's own checks and ends with SIGNOFF PASS from the whole `signoff` run (run signoff-6).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,8 @@ checkout gives SIGNOFF PASS (run signoff-5), and the project's own checks pass o
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 | signoff-4 |
 
 The RTL is frozen at commit e0fc5f5 (see the plan). Run records are in `runs/`, with the table of runs in
-`runs/README.rst`; the figures above come from `make signoff` on a clean checkout at commit 034813e.
+`runs/README.rst`; the figures above come from `make signoff` on a clean checkout (runs signoff-4 to signoff-6, whose layouts are
+the same).
 Where a figure rests on the fake SRAM views, which have typical timing only and no real power, it is an
 estimate. The placed cell count is above the planned 52,000 because hold repair adds about 8,000 buffers,
 most of them on the scan inputs of neighbouring flops.
