@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
+REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLOCK_PORTS = ("core_clk", "apb_clk")
 
 
@@ -325,7 +326,7 @@ def clock_root(design, lefs, by_pin, drivers, instance):
         master = design["components"][driver]["master"]
         if master.startswith("ICG"):
             instance = driver
-        elif re.match(r"^(BUF|INV|CKINV|HB)", master):
+        elif REPEATER.match(master):
             net = by_pin.get((driver, "A"))
             port = [pin for owner, pin in design["nets"].get(net, {"connections": []})["connections"] if owner == "PIN"]
             if port:
@@ -358,7 +359,7 @@ def scan_loads(design, loads, by_pin, net):
             master = design["components"][owner]["master"]
             if pin == "SI":
                 found.append(owner)
-            elif pin == "A" and re.match(r"^(BUF|INV|CKINV|HB)", master):
+            elif pin == "A" and REPEATER.match(master):
                 output = by_pin.get((owner, "Y"))
                 if output is not None:
                     nets.append(output)
@@ -414,7 +415,7 @@ def check_chains(design, lefs, settings, report):
                 ends = True
                 break
             reached = [by_pin.get((owner, "Y")) for current in reached for owner, pin in loads.get(current, [])
-                       if pin == "A" and re.match(r"^(BUF|INV|CKINV|HB)", design["components"][owner]["master"])]
+                       if pin == "A" and REPEATER.match(design["components"][owner]["master"])]
         report.check(ends, f"chain {index} does not end on scan_out[{index}]")
         report.check(not sync.search(chain[-1].replace("\\", "")), f"chain {index} ends on synchroniser flop {chain[-1]}")
         domains = {clock_root(design, lefs, by_pin, drivers, flop) for flop in chain}
