@@ -16,3 +16,10 @@ EQUIVALENCE_FILES = tools/eqcheck.py
 # Messages of the router's timer that mean a constraint matched nothing or did nothing; a stage whose log
 # holds one fails.
 CONSTRAINT_FAULTS = STA-036[0-9]|STA-0471
+
+# BENCH AT ANOTHER SIZE
+# The bench and tests/cases/hxe_tb_size.sv are both tops, and the parameter option sets NUM_CMUL in each.
+# Files given as a library only supply the cells that the design names.
+BENCH_SIZE_SIMULATOR = $(SIMULATOR) --top hxe_tb --top hxe_tb_size --seed 1 --threads 4 --timescale 1ns/1ps
+bench_size_parameter = -GNUM_CMUL=$(1)
+bench_size_library = $(foreach file,$(1),-v $(file))
