@@ -214,6 +214,15 @@ check: build/flow/2_place.odb
 	@test -f scripts/check_floorplan.py || { echo "check: scripts/check_floorplan.py is not written yet" >&2; exit 1; }
 	python3 scripts/check_floorplan.py build/flow/2_place.def --stage place --platform $(PLATFORM_DIR)
 
+# The same targets on the ECO stage's output and the final layout, with the slice bands that placement set.
+.PHONY: check-layout
+
+check-layout: build/flow/5_eco.odb build/flow/6_final.odb
+	python3 scripts/check_floorplan.py build/flow/5_eco.def --stage final --slices build/flow/2_place_slices.tsv \
+	--platform $(PLATFORM_DIR)
+	python3 scripts/check_floorplan.py build/flow/6_final.def --stage final --slices build/flow/2_place_slices.tsv \
+	--platform $(PLATFORM_DIR)
+
 # OWN CHECKS
 # What the sign-off command does not measure: a shift through every scan chain of the stitched netlist, no
 # unknown control output after both resets (RTL and synthesized netlist), and the SLVT share of the cells.
