@@ -66,14 +66,14 @@ build/synth/$(TOP).v: build/synth/inputs.sha256
 # LAYOUT STAGES
 # Each stage is one script, flow/N_STAGE.tcl, run from the repository root in one process of the router. It
 # reads the netlist, the constraints and the previous stage's database, and writes build/flow/N_STAGE.odb and
-# .def. Every other file in flow/ counts as an input of every stage, but the hand-off and feed-point scripts,
-# which read the final stage and feed none.
+# .def. Every other file in flow/ counts as an input of every stage, but the hand-off, feed-point and picture
+# scripts, which read the stages' results and feed none.
 # ECO_SPEF_DIR names sign-off's parasitics of the final layout for the ECO stage to repair against; give it
 # only when that run was made on the layout that the ECO starts from.
 FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
 	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) $(if $(ECO_SPEF_DIR),HXE_ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl,$(wildcard flow/*))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl flow/picture.py,$(wildcard flow/*))
 
 # stage, previous stage
 define stage
@@ -107,6 +107,16 @@ final: build/flow/6_final.odb
 # The final stage also merges the GDS and writes the netlist.
 gds: build/flow/6_final.odb
 	@test -f build/flow/6_final.gds || { echo "gds: build/flow/6_final.gds was not written" >&2; exit 1; }
+
+# PICTURES
+# The placed and the final layout with the cells coloured by unit, drawn again on every call.
+PICTURE = python3 flow/picture.py --lef $(LEF) --slices build/flow/2_place_slices.tsv
+
+.PHONY: pictures
+
+pictures: build/flow/2_place.odb build/flow/6_final.odb
+	$(PICTURE) --def build/flow/2_place.def --title "Placed layout" --out runs/place.png
+	$(PICTURE) --def build/flow/6_final.def --title "Final layout" --out runs/layout.png
 
 # HAND-OFF VIEWS
 # One session of the router a corner writes that corner's timing model and parasitics; the slow corner's

@@ -50,14 +50,6 @@ exec klayout -zz -r flow/gds.py -rd def_file=$out/6_final.def -rd gds_file=$out/
 puts "final: GDS merge [expr {[clock seconds] - $start}] s"
 puts [exec grep {^gds:} $out/6_final_gds.log]
 
-# PICTURE
-set picture [expr {[info exists ::env(HXE_PICTURE_PNG)] ? $::env(HXE_PICTURE_PNG) : $LAYOUT_PICTURE}]
-file mkdir [file dirname $picture]
-set start [clock seconds]
-exec env QT_QPA_PLATFORM=offscreen HXE_PICTURE_DEF=$out/6_final.def HXE_PICTURE_PNG=$picture \
-  openroad -no_init -no_splash -exit flow/picture.tcl >& $out/6_final_picture.log
-puts "final: picture $picture in [expr {[clock seconds] - $start}] s"
-
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage final

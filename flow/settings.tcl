@@ -111,6 +111,5 @@ set BUMP_PAD 16.0
 set BUMP_SHIFT_X 0.0
 set BUMP_SHIFT_Y 0.0
 
-# GDS AND PICTURE
+# GDS
 set GDS_EMPTY_CELLS {fake.*}
-set LAYOUT_PICTURE runs/layout.png
