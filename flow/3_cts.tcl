@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/scan.tcl
 set_thread_count $::env(HXE_THREADS)
 set platform $::env(PLATFORM_DIR)
 set out $::env(HXE_OUT)
@@ -163,6 +164,9 @@ dict for {name entries} $macro_pins_by_inst {
     [$feed getName] [expr {double($nearest_distance) / $dbu}]]
   incr index
 }
+
+# SCAN CHAINS ALONG THE TREE
+scan_restitch_by_tree $SCAN_CHAINS_CORE $SCAN_CHAINS_APB $SCAN_SYNC_FIRST_STAGE
 global_connect
 detailed_placement
 
@@ -176,12 +180,16 @@ read_sdc $::env(HXE_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Both corners are loaded, so setup is repaired at the slow corner and hold at both, with a margin for
-# the detours and coupling that routing adds.
+# Both corners are loaded, so setup is repaired at the slow corner and hold at both, with the margin
+# derived in the settings. Hold repair alone may use the kit's delay cells.
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
+unset_dont_use $HOLD_DELAY_CELLS
 repair_timing -hold -hold_margin $HOLD_MARGIN
+set_dont_use $HOLD_DELAY_CELLS
+# A delay cell put beside a driver can be left with a long wire to its load.
+repair_design
 puts "cts: timing repair [expr {[clock seconds] - $start}] s"
 
 detailed_placement

@@ -31,10 +31,11 @@ if {$spef_found < [llength $ECO_SPEF_CORNERS] / 2} {
 report_stage "eco before"
 
 # WHAT IS LEFT TO FIX
+# On extracted wires, hold keeps only the top level's margin.
 set setup_miss [expr {[worst_slack -max -corner slow] < 0}]
-set hold_miss [expr {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0}]
+set hold_miss [expr {[worst_slack -min -corner slow] < $HOLD_MARGIN_TOP || [worst_slack -min -corner fast] < $HOLD_MARGIN_TOP}]
 if {!$setup_miss && !$hold_miss && [llength $ECO_EDITS] == 0} {
-  puts "eco: setup and hold met at both corners and no edits listed; the routed database is copied through unchanged"
+  puts "eco: setup met and hold within its margin at both corners, no edits listed; the routed database is copied through unchanged"
   write_db $out/5_eco.odb
   write_def $out/5_eco.def
   puts "eco: stage [expr {[clock seconds] - $stage_start}] s"
@@ -64,7 +65,10 @@ if {$setup_miss} {
   repair_timing -setup -setup_margin $SETUP_MARGIN
 }
 if {$hold_miss} {
-  repair_timing -hold -hold_margin $HOLD_MARGIN
+  unset_dont_use $HOLD_DELAY_CELLS
+  repair_timing -hold -hold_margin $HOLD_MARGIN_TOP
+  set_dont_use $HOLD_DELAY_CELLS
+  repair_design
 }
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.

@@ -329,3 +329,208 @@ proc scan_enable_tree {fanout buffer_name} {
   }
   puts "scan: enable tree of $level levels over $loads loads"
 }
+
+# RESTITCHING ALONG THE CLOCK TREE
+# Chains stitched by location link flops on different leaf buffers, whose clock paths part near the root,
+# so every link carries the derate of two whole clock paths and needs a hold buffer. Once the tree is built,
+# each domain's flops are taken in the tree's depth-first order, which puts neighbours on one leaf buffer or
+# on two leaves of one parent, and cut into chains of equal length.
+proc scan_is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc scan_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Buffers and inverters whose loads are all scan inputs, scan output ports or other such cells.
+proc scan_only_repeaters {block} {
+  set candidates [dict create]
+  foreach inst [$block getInsts] {
+    if {[scan_is_repeater $inst]} {
+      set output [scan_output_iterm $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $candidates {
+      set net [[scan_output_iterm $inst] getNet]
+      set loads 0
+      set scan_only 1
+      foreach bterm [$net getBTerms] {
+        incr loads
+        if {![string match {scan_out*} [$bterm getName]]} {
+          set scan_only 0
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {!($pin eq "SI" && [regexp {^SDF} [[$load getMaster] getName]]) && ![dict exists $candidates [$load getName]]} {
+          set scan_only 0
+        }
+      }
+      if {!$scan_only || $loads == 0} {
+        dict unset candidates $name
+        set changed 1
+      }
+    }
+  }
+  return [dict values $candidates]
+}
+
+proc scan_distance {x0 y0 x1 y1} {
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# Depth-first walk of a clock net: scan flops on the net, then the subtrees of its buffers and clock
+# gates, each time the nearest of what is left, so that a chain's links stay short. Returns the flops
+# in order and the position where the walk ended.
+proc scan_tree_order {net x y} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    lassign [scan_centre $inst] item_x item_y
+    if {[regexp {^SDF} $master] && $pin eq "CLK"} {
+      lappend items [list flop $inst $item_x $item_y]
+    } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      set output [scan_output_iterm $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend items [list subtree [$output getNet] $item_x $item_y]
+      }
+    }
+  }
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach item $items {
+      set distance [scan_distance $x $y [lindex $item 2] [lindex $item 3]]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind object x y
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend order $object
+    } else {
+      lassign [scan_tree_order $object $x $y] below x y
+      lappend order {*}$below
+    }
+  }
+  return [list $order $x $y]
+}
+
+proc scan_restitch_by_tree {core_chains apb_chains sync_pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  if {$apb_chains != 1} {
+    error "one chain on apb_clk is supported"
+  }
+
+  # Old links, with the repeaters that repair put on them, and the scan port buffers
+  set removed 0
+  foreach inst [scan_only_repeaters $block] {
+    set net [[scan_output_iterm $inst] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SI]
+    set net [$iterm getNet]
+    $iterm disconnect
+    incr flops
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads 0
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "scan: $flops scan inputs and $removed scan-only repeaters taken off"
+
+  # Flops in the order of each tree
+  set chains {}
+  foreach {clock count} [list core_clk $core_chains apb_clk $apb_chains] {
+    set root [[$block findBTerm $clock] getNet]
+    set order [lindex [scan_tree_order $root [expr {[$die xMax] / 2}] [$die yMax]] 0]
+    set total [llength $order]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set first [expr {$chain * $total / $count}]
+      set last [expr {($chain + 1) * $total / $count - 1}]
+      lappend chains [lrange $order $first $last]
+    }
+    puts "scan: $total flops in the order of the $clock tree"
+  }
+  set listed [tcl::mathop::+ {*}[lmap chain $chains {llength $chain}]]
+  if {$listed != $flops} {
+    error "scan: the clock trees reach $listed of $flops scan flops"
+  }
+
+  # New links, a buffer at each scan port
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set top [expr {[$die yMax] - round(6 * $dbu)}]
+  set index 0
+  set link 0
+  foreach chain $chains {
+    set chain [scan_fix_chain_end $chain $sync_pattern]
+    set first_x [lindex [scan_centre [lindex $chain 0]] 0]
+    set last_x [lindex [scan_centre [lindex $chain end]] 0]
+    scan_move_port $block "scan_in\[$index\]" $first_x M7
+    scan_move_port $block "scan_out\[$index\]" $last_x M7
+
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_${index}_buffer"]
+    [$buffer findITerm A] connect [scan_port_net $block "scan_in\[$index\]"]
+    set net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $first_x $top
+    $buffer setPlacementStatus PLACED
+
+    foreach flop $chain {
+      [$flop findITerm SI] connect $net
+      set net [scan_output_net $block $flop "tree_$link"]
+      incr link
+    }
+    scan_drive_port $block "scan_out\[$index\]" $net
+    set driver [scan_net_driver [scan_port_net $block "scan_out\[$index\]"]]
+    [$driver getInst] setLocation $last_x $top
+    [$driver getInst] setPlacementStatus PLACED
+    puts "scan: chain $index, [llength $chain] flops, [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    incr index
+  }
+}

@@ -89,8 +89,15 @@ set MACRO_CLOCK_PINS {clk wclk rclk}
 set MACRO_CLOCK_LEVELS_UP 0
 
 # TIMING REPAIR
+# Hold is repaired to the top level's margin plus the error of the wire estimates before extraction.
+# The top level's flat timing reads hold inside a block a few ps worse than the block alone; of the
+# endpoints that the placement estimate put within 10 ps of the margin, 99% lost at most 4 ps at
+# sign-off and the worst 9 ps, which the ECO stage repairs on extracted wires.
 set SETUP_MARGIN 0
-set HOLD_MARGIN 15
+set HOLD_MARGIN_TOP 5
+set HOLD_ESTIMATE_ERROR 4
+set HOLD_MARGIN [expr {$HOLD_MARGIN_TOP + $HOLD_ESTIMATE_ERROR}]
+set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # GLOBAL ROUTING
 set ROUTING_ADJUSTMENT 0.25
