@@ -119,32 +119,65 @@ pictures: build/flow/2_place.odb build/flow/6_final.odb
 	$(PICTURE) --def build/flow/6_final.def --title "Final layout" --out runs/layout.png
 
 # HAND-OFF VIEWS
-# One session of the router a corner writes that corner's timing model and parasitics; the slow corner's
-# session also writes the abstract, the constraints and copies of the final netlist and GDS.
-HANDOFF_ENV = HXE_OUT=build/flow HXE_HANDOFF=build/handoff HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
-	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
-HANDOFF_INPUTS = build/flow/6_final.odb flow/handoff.tcl flow/settings.tcl $(SDC_FILES)
-HANDOFF_VIEWS := $(addprefix build/handoff/,$(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).v \
-	$(TOP)_ss.spef $(TOP)_ff.spef $(TOP)_func.sdc)
+# One session of the router a corner extracts that corner's parasitics; the slow corner's session also writes
+# the abstract and copies of the final netlist and GDS. The timer then writes each mode's constraints as plain
+# SDC, resolved on the final clock tree with both corners loaded, and a second session of the router a corner
+# writes that corner's timing model from the functional ones. HANDOFF_FROM, HANDOFF_DIR and HANDOFF_LIB_DIR
+# let the views be made from a copy of the final layout.
+HANDOFF_FROM ?= build/flow
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LIB_DIR ?= build/lib
+HANDOFF_STA = sta -no_init -no_splash -exit
+HANDOFF_ENV = HXE_OUT=$(HANDOFF_FROM) HXE_HANDOFF=$(HANDOFF_DIR) HXE_THREADS=$(FLOW_THREADS) \
+	HXE_LIB_DIR=$(HANDOFF_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
+HANDOFF_INPUTS = $(HANDOFF_FROM)/6_final.odb flow/handoff.tcl flow/settings.tcl
+HANDOFF := $(HANDOFF_DIR)/$(TOP)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
-build/handoff/$(TOP)_ss.lib build/handoff/$(TOP)_ss.spef build/handoff/$(TOP).lef build/handoff/$(TOP).v \
-build/handoff/$(TOP).gds build/handoff/$(TOP)_func.sdc &: $(HANDOFF_INPUTS) $(LIBERTY)
-	@mkdir -p build/handoff
-	@echo "handoff, SS: flow/handoff.tcl, log in build/handoff/handoff_ss.log"
-	@$(HANDOFF_ENV) HXE_CORNER=SS $(ROUTER) flow/handoff.tcl > build/handoff/handoff_ss.log 2>&1 \
-	|| { tail -30 build/handoff/handoff_ss.log; exit 1; }
+# corner, step
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)
+	@echo "handoff, $(1) $(2): flow/handoff.tcl, log in $(HANDOFF_DIR)/$(2)_$(1).log"
+	@$(HANDOFF_ENV) HXE_CORNER=$(1) HXE_STEP=$(2) $(ROUTER) flow/handoff.tcl > $(HANDOFF_DIR)/$(2)_$(1).log 2>&1 \
+	|| { tail -30 $(HANDOFF_DIR)/$(2)_$(1).log; exit 1; }
+endef
 
-build/handoff/$(TOP)_ff.lib build/handoff/$(TOP)_ff.spef &: $(HANDOFF_INPUTS) $(FAST_LIBERTY) $(LIBERTY)
-	@mkdir -p build/handoff
-	@echo "handoff, FF: flow/handoff.tcl, log in build/handoff/handoff_ff.log"
-	@$(HANDOFF_ENV) HXE_CORNER=FF $(ROUTER) flow/handoff.tcl > build/handoff/handoff_ff.log 2>&1 \
-	|| { tail -30 build/handoff/handoff_ff.log; exit 1; }
+$(HANDOFF)_ss.spef $(HANDOFF).lef $(HANDOFF).v $(HANDOFF).gds &: $(HANDOFF_INPUTS) $(LIBERTY)
+	$(call handoff_session,SS,parasitics)
 
-.PHONY: handoff
+$(HANDOFF)_ff.spef: $(HANDOFF_INPUTS) $(FAST_LIBERTY) $(LIBERTY)
+	$(call handoff_session,FF,parasitics)
 
-handoff: $(HANDOFF_VIEWS) scripts/check_handoff.py
-	python3 scripts/check_handoff.py --dir build/handoff --top $(TOP) --settings flow/settings.tcl \
-	--placement build/flow/6_final.def
+$(HANDOFF)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES) scripts/handoff_sdc.tcl flow/settings.tcl $(HANDOFF).v \
+	$(HANDOFF)_ss.spef $(HANDOFF)_ff.spef $(LIBERTY) $(FAST_LIBERTY)
+	@echo "handoff, $* constraints: scripts/handoff_sdc.tcl, log in $@.log"
+	@HXE_HANDOFF=$(HANDOFF_DIR) HXE_LIB_DIR=$(HANDOFF_LIB_DIR) HXE_SDC=$< HXE_HANDOFF_SDC=$@ \
+	$(HANDOFF_STA) scripts/handoff_sdc.tcl > $@.log 2>&1 || { tail -30 $@.log; rm -f $@; exit 1; }
+
+$(HANDOFF)_ss.lib: $(HANDOFF)_func.sdc $(HANDOFF)_ss.spef $(HANDOFF_INPUTS) $(LIBERTY)
+	$(call handoff_session,SS,model)
+
+$(HANDOFF)_ff.lib: $(HANDOFF)_func.sdc $(HANDOFF)_ff.spef $(HANDOFF_INPUTS) $(FAST_LIBERTY) $(LIBERTY)
+	$(call handoff_session,FF,model)
+
+# The views as a top level reads them: the LEF in the layout tool, the GDS in KLayout, the Liberty models under a
+# top module in the timer, each against the final layout, the pin orders and the block's own timing; and the
+# hand-off constraints in the timer against the project's own. handoff-selftest makes bad views from the good ones
+# and passes only if the check fails on each as tests/cases/handoff_bad_views.toml says.
+HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) --settings flow/settings.tcl \
+	--placement $(HANDOFF_FROM)/6_final.def --database $(HANDOFF_FROM)/6_final.odb --tech-lef $(firstword $(LEF)) \
+	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lib-dir $(HANDOFF_LIB_DIR) --router "$(ROUTER)" \
+	--sta "$(HANDOFF_STA)" --jobs 4
+HANDOFF_SCRIPTS = scripts/check_handoff.py scripts/handoff_timing.tcl
+
+.PHONY: handoff handoff-selftest
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)
+	$(HANDOFF_CHECK)
+
+handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scripts/handoff_selftest.py tests/cases/handoff_bad_views.toml
+	python3 scripts/handoff_selftest.py --dir $(HANDOFF_DIR) --top $(TOP) --cases tests/cases/handoff_bad_views.toml \
+	--out $(HANDOFF_DIR)/selftest --check '$(HANDOFF_CHECK)'
 
 # EQUIVALENCE
 # The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.
@@ -217,6 +250,35 @@ power-sources-check: build/flow/power_sources.toml
 bench: $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
+# BENCH AT THE OTHER SIZE
+# The bench's runs from design.json in the simulator, with the bench and the design built at
+# BENCH_SIZE_CMUL complex multipliers. Outside CI. A run passes when it exits 0 and its last line is BENCH
+# PASS. The simulator's input is /dev/null, so that it cannot read from the list of runs.
+BENCH_SIZE_CMUL ?= 3
+BENCH_SIZE_OUT = build/bench_k$(BENCH_SIZE_CMUL)
+BENCH_SIZE_CELLS = build/checks/cells/SEQ_R.v
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: bench-size
+
+bench-size: tests/cases/hxe_tb_size.sv $(BENCH_SIZE_CELLS)
+	@rm -rf $(BENCH_SIZE_OUT)
+	@mkdir -p $(BENCH_SIZE_OUT)
+	@python3 -c 'import json; design = json.load(open("design.json")); period = design["clocks"][0]["period_ns"]; \
+	print("\n".join(runs + " +period_ns=%s" % period for runs in design["bench"]["plusargs"]))' > $(BENCH_SIZE_OUT)/runs.txt
+	@test -s $(BENCH_SIZE_OUT)/runs.txt || { echo "bench-size: design.json lists no run" >&2; exit 1; }
+	@failed=0; while read -r plusargs; do \
+	name=$$(echo "$$plusargs" | sed -e 's/ +period_ns=.*//' -e 's/+//g' -e 's/ /,/g'); \
+	log=$(BENCH_SIZE_OUT)/$$name.log; \
+	$(BENCH_SIZE_SIMULATOR) $(call bench_size_parameter,$(BENCH_SIZE_CMUL)) $(wildcard macros/*.sv) $(RTL) \
+	$(BENCH_FILES) tests/cases/hxe_tb_size.sv $(call bench_size_library,$(BENCH_SIZE_CELLS)) $$plusargs \
+	< /dev/null > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$name"; \
+	else echo "FAIL  $$name, $$log"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_SIZE_OUT)/runs.txt; \
+	grep -h -E '^(FIGURE|INFO) ' $(BENCH_SIZE_OUT)/*.log; \
+	test $$failed -eq 0 || { echo "bench-size: $$failed runs failed at NUM_CMUL=$(BENCH_SIZE_CMUL)" >&2; exit 1; }
+
 early: build/flow/2_place.odb $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early build/flow/2_place.def --out build/signoff/early
 
@@ -283,7 +345,7 @@ check-threshold: build/flow/$(CHECK_STAGE).odb
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place equivalence early check
 
-signoff: gds equivalence-final check check-scan check-reset check-threshold power-sources-check $(POWER_VIEWS)
+signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
 clean:

@@ -8,6 +8,7 @@ from pathlib import Path
 
 SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
+FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CLOCK_PORTS = ("core_clk", "apb_clk")
 
 
@@ -192,6 +193,8 @@ def check_outline(design, lefs, settings, stage, report):
             raise Unreadable(f"no LEF for {component['master']} of {name}")
         if component["status"] == "UNPLACED":
             report.check(stage == "floorplan", f"{name} is not placed")
+        if stage == "final" and FILL.match(component["master"]):
+            continue
         size = lefs[component["master"]]["size"]
         area = size[0] * size[1]
         if lefs[component["master"]]["class"].startswith("BLOCK"):
@@ -203,8 +206,11 @@ def check_outline(design, lefs, settings, stage, report):
     growth = float(settings["UTILIZATION_GROWTH"])
     print(f"outline: core {width:.3f} x {height:.3f} um, cells {cells:.1f} um2, macros {macros:.1f} um2, "
           f"utilisation {utilisation:.1f}%")
-    report.check(planned - 1.0 <= utilisation <= planned + growth,
-                 f"utilisation {utilisation:.1f}% outside {planned:.0f}% to {planned + growth:.0f}%")
+    # The utilisation target holds at the floorplan and placement; the final figure, without filler,
+    # decap and tap cells, is printed for the record.
+    if stage != "final":
+        report.check(planned - 1.0 <= utilisation <= planned + growth,
+                     f"utilisation {utilisation:.1f}% outside {planned:.0f}% to {planned + growth:.0f}%")
     return core
 
 
@@ -434,10 +440,9 @@ def check_chains(design, lefs, settings, report):
 # SLICE BANDS
 # The placement records each datapath register's band beside its DEF. Every register of a
 # bank must be listed, lie inside its band, and the slices of a bank must run in order.
-def check_slices(design, lefs, settings, def_path, report):
+def check_slices(design, lefs, settings, record, report):
     prefixes = "|".join(prefix.rstrip("_") for prefix in settings["SLICE_PREFIXES"].split())
     pattern = re.compile(r"^(.*?)((?:" + prefixes + r")_[A-Za-z0-9_]*?)((?:\[\d+\])+)[^\[]*$")
-    record = Path(def_path).with_name(Path(def_path).stem + "_slices.tsv")
     if not record.exists():
         raise Unreadable(f"no slice record {record}")
     bands = {}
@@ -472,7 +477,8 @@ def check_slices(design, lefs, settings, def_path, report):
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed design to the floorplan and scan targets.")
     parser.add_argument("def_file")
-    parser.add_argument("--stage", choices=("floorplan", "place"), required=True)
+    parser.add_argument("--stage", choices=("floorplan", "place", "final"), required=True)
+    parser.add_argument("--slices", help="the placement's record of slice bands (default: beside the DEF)")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     arguments = parser.parse_args()
@@ -490,14 +496,21 @@ def main():
         check_macros(design, lefs, settings, report)
         check_pins(design, settings, root, report)
         check_layers(design, settings, report)
-        if arguments.stage == "place":
+        if arguments.stage in ("place", "final"):
+            record = Path(arguments.slices) if arguments.slices else \
+                Path(arguments.def_file).with_name(Path(arguments.def_file).stem + "_slices.tsv")
             check_chains(design, lefs, settings, report)
-            check_slices(design, lefs, settings, arguments.def_file, report)
+            check_slices(design, lefs, settings, record, report)
     except (Unreadable, OSError, KeyError, ValueError, TypeError) as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
         return 2
-    for failure in report.failures[:50]:
-        print(f"FAIL {failure}")
+    # At most five findings of each kind, so that one kind does not hide the others
+    shown = {}
+    for failure in report.failures:
+        kind = re.sub(r"\S*[\[\]._]\S*|\d+(\.\d+)?", "#", failure)
+        shown[kind] = shown.get(kind, 0) + 1
+        if shown[kind] <= 5:
+            print(f"FAIL {failure}")
     if report.failures:
         print(f"FLOORPLAN CHECK FAIL: {len(report.failures)} findings")
         return 1
