@@ -162,7 +162,8 @@ proc scan_drive_port {block port_name net} {
     $driver disconnect
   }
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set buffer [odb::dbInst_create $block $master "${port_name}_buffer"]
+  # Brackets in an instance name come out unescaped in the parasitics, where they no longer match.
+  set buffer [odb::dbInst_create $block $master "[string map {\[ _ \] {}} $port_name]_buffer"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
 }
