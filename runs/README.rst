@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Figures are at the slow corner unless a column says
 otherwise; WNS and TNS at placement are estimates without a clock tree. The record of each run is in the file
 named in the last column. ``signoff.csv`` holds the figures of the last recorded sign-off run, and the pictures
-``place.png`` and ``layout.png`` are drawn by ``flow/picture.tcl`` from the placed and the final DEF.
+``place.png`` and ``layout.png`` are drawn by ``make pictures`` (``flow/picture.py``) from the placed and the
+final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,83 @@ named in the last column. ``signoff.csv`` holds the figures of the last recorded
      - 0
      - 9,858 (63,428 cells)
      - ``signoff_6.rst``
+   * - hold-diag
+     - a543828
+     - clock tree of signoff-6's placement, before repair
+     - not judged
+     - not judged
+     - -43.3 (FF, before repair)
+     - not run
+     - not run
+     - 5,272 scan inputs under 15 ps at FF
+     - ``hold_buffers.rst``
+   * - hold-a
+     - 5528f7c
+     - final stage: chains along the tree, 9 ps margin, delay cells
+     - +25.2 (flow)
+     - 0
+     - +8.1 (FF, flow)
+     - 0 (global route)
+     - 0 (router)
+     - 9,244 (56,585 cells)
+     - ``hold_buffers.rst``
+   * - hold-b
+     - 5528f7c + scan-enable groups
+     - final stage
+     - +54.2 (flow)
+     - 0
+     - +9.8 (FF, flow)
+     - 0 (global route)
+     - 0 (router)
+     - 55,786 cells (flow), SLVT 18.4%
+     - ``hold_buffers.rst``
+   * - hold-c
+     - hold-b + delay cells at inputs
+     - final stage
+     - +25.9 (flow)
+     - 0
+     - +7.6 (FF, flow)
+     - 0 (global route)
+     - 0 (router)
+     - 56,134 cells (flow)
+     - ``hold_buffers.rst``
+   * - signoff-7a
+     - 5528f7c (parent)
+     - whole sign-off, FAIL: parasitics on 34 scan nets
+     - +28.8
+     - 0
+     - +7.7
+     - 0 (global route)
+     - not run
+     - 9,244
+     - ``signoff_7.rst``
+   * - signoff-7
+     - 5528f7c
+     - whole sign-off, --record, SIGNOFF PASS
+     - +28.8
+     - 0
+     - +7.7
+     - 0 (global route)
+     - 0
+     - 9,244 (56,585 cells)
+     - ``signoff_7.rst``
+   * - bench-k6, bench-k3
+     - 17ab13d
+     - bench at NUM_CMUL = 6 (sign-off) and 3 (make bench-size)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - interval 3 and 6 cycles
+     - ``bench_size.rst``
+   * - handoff-1, handoff-2
+     - d1f2b25
+     - make handoff and make handoff-selftest
+     - +25.4 (hand-off SDC)
+     - 0
+     - +8.1 (FF)
+     - not run
+     - not run
+     - models within 3.0 ps of the block
+     - ``handoff.rst``
