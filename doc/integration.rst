@@ -8,6 +8,9 @@ interface specification.
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff/`` from the final layout and then reads them back as a
+top-level flow would (``scripts/check_handoff.py``; results in ``runs/handoff.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -21,7 +24,8 @@ Hand-off views
      - the router's abstract writer on the final database
      - ``build/handoff/hxe.lef``
    * - Liberty, SS and FF
-     - the router's timing-model writer, one session a corner, from constraints without driving cells
+     - the router's timing-model writer, one session a corner, from the plain functional SDC without driving
+       cells
      - ``build/handoff/hxe_ss.lib``, ``build/handoff/hxe_ff.lib``
    * - netlist
      - the final stage
@@ -29,9 +33,10 @@ Hand-off views
    * - SPEF
      - extraction of the final layout, one file a corner
      - ``build/handoff/hxe_ss.spef``, ``build/handoff/hxe_ff.spef``
-   * - SDC
-     - the functional constraints as signed off, written out in one file
-     - ``build/handoff/hxe_func.sdc``
+   * - SDC, one file a mode
+     - ``scripts/handoff_sdc.tcl``: each mode's constraints run in the timer on the final netlist and written
+       back as plain SDC
+     - ``build/handoff/hxe_func.sdc``, ``build/handoff/hxe_shift.sdc``
    * - pin orders
      - committed, in bit order, north to south
      - ``flow/pins_west.txt``, ``flow/pins_east.txt``
@@ -39,15 +44,34 @@ Hand-off views
      - committed
      - ``flow/slices.tcl``
 
-The west pin order is shared with the stencil engine and the east pin order with the link layer, so both
-sides can place their port registers in the same order.
-
 ASAP7 has one set of extraction rules, so both SPEF files carry the same resistance and capacitance. The
 corners differ in their cell libraries alone: SS at 0.63 V and 100 C, FF at 0.77 V and 0 C. Each Liberty model
-is timed on its corner's SPEF. The models are written from the functional constraints without their driving
-cells, so the top level's own drivers set the input slews. They leave out the bounds on paths between the two
-clocks, which lie inside the block. The hand-off SDC sources the sign-off command's sdc.tcl, which places the
-port budgets at the mean clock arrival, as the committed constraints do.
+is timed on its corner's SPEF. The models are written without driving cells, so the top level's own drivers
+set the input slews, and they leave out the bounds on paths between the two clocks, which lie inside the block.
+The models time ``core_rst_n`` and ``apb_rst_n`` as ordinary inputs; the top level must keep the block's own
+bound on them, 888.889 ps from the port to the reset synchroniser.
+
+The hand-off SDC needs no helper. Its port budgets keep ``-reference_pin`` with the register clock pin nearest
+the mean clock arrival, since that arrival is 231 ps at SS and 140 ps at FF and no single number serves both
+corners; the two arrivals are given in a comment above each clock's first budget. Every exception is written
+with its reason.
+
+Pin orders and slices
+~~~~~~~~~~~~~~~~~~~~~
+
+The west pin order is shared with the stencil engine and the east pin order with the link layer. Each file
+lists one port bit a line, north to south, and the LEF places the pins in that order, evenly spaced and
+alternating between M4 and M6 along their edge. A neighbour places its port registers in the same order, so that the abutted wires run
+straight across the boundary without crossing.
+
+``flow/slices.tcl`` places every datapath register (operand, product, sum, packet) in a bit slice of its
+bank, in pin order, and records each register's band in ``2_place_slices.tsv`` beside the placed DEF. The
+block's layout is final, so the top level does not run it on ``hxe``. It is handed over so that a top level
+that rebuilds the block, or places a neighbour's registers against the same pin order, can run the same
+slicing: source it after a first global placement and call ``place_slices`` with the register prefixes, then
+``refine_slices`` after each incremental placement, as ``flow/2_place.tcl`` does. The slice registers are
+placed FIRM, so later legalisation moves the logic around them; ``make check-layout`` shows that every one
+stays inside its band in the final layout.
 
 Neighbours
 ----------
@@ -81,18 +105,54 @@ Clocks and resets
 -----------------
 
 ``core_clk`` is the link PHYs' word clock at 1.125 GHz and ``apb_clk`` is 200 MHz, asynchronous to it.
-Both enter on the north edge. Each reset is synchronous to its own clock, retimed inside, and held for at
-least four cycles of that clock. The port timing budgets count from the mean clock arrival at the port
-registers, so the top level's clock tree must arrive at the block's clock pin as its Liberty view states.
+Both enter on the north edge and drive the block's own clock trees, which start at the clock pins. The
+port timing budgets count from the mean clock arrival at the port registers, so the top level must time the
+ports with the Liberty views, which include the trees' insertion delay, and balance its own tree to the
+block's clock pins accordingly.
+
+Each reset is asynchronous at its port and held for at least four cycles of its clock. ``core_rst_n`` feeds
+only the two-flop reset synchroniser ``u_core_reset_sync`` and ``apb_rst_n`` only ``u_apb_reset_sync``; every
+register of a domain then sees a synchronous reset. Each domain learns that the other is in reset through a
+two-flop synchroniser, and the configuration copy, the load restart and the read of core registers cross
+between the domains by toggle handshakes, each toggle through a two-flop synchroniser, with the data held
+steady until the acknowledge returns. No other signal crosses.
+
+Hold at the ports
+-----------------
+
+Every input and output budget allows a minimum delay of 0 from the mean clock arrival, so an input may change
+as early as that arrival. The block meets hold at every port at both corners with the specification's 10 ps
+of uncertainty and a further margin: its repair aims at 9 ps before extraction and keeps at least 5 ps on
+the extracted layout, for the top level's flat timing, which reads hold inside a block a few ps worse than
+the block alone. The worst hold slack at sign-off is +7.7 ps, at FF (run signoff-7). The top level should keep
+the same 10 ps of uncertainty at the block's ports and at least 5 ps of hold margin of its own, and must not
+count on the block's margin for skew between its tree and the block's clock pins.
 
 Test
 ----
 
 Scan has 16 chains on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``apb_clk``
-(``scan_in[16]`` to ``scan_out[16]``). Shift runs at 100 MHz with ``scan_en`` high. The ASAP7 scan flop
-has only an inverted output, so each flop of a chain inverts the data that it passes on, and repair can add
-inverters between flops. The tester must count the inversions of each chain; the scan-shift check in
-``make signoff`` counts them from the final netlist and shifts a pattern through every chain.
+(``scan_in[16]`` to ``scan_out[16]``). Shift runs at 100 MHz with ``scan_en`` high, which also opens every
+clock gate. The chains are stitched after the clock tree is built, in the order of each clock's tree, so a
+chain holds the flops of a few neighbouring subtrees and its ports sit on the north edge above its two ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Inversions
+   * - 0 to 15, ``core_clk``
+     - 772 or 773 (12,366 in all)
+     - per chain, from the scan-shift check
+   * - 16, ``apb_clk``
+     - 98
+     - 98
+
+The ASAP7 scan flop has only an inverted output, so each flop of a chain inverts the data that it passes on,
+and repair can add inverter pairs or single inverters between flops. The tester must take each chain's count
+of inversions from the final netlist: the scan-shift check in ``make signoff`` (``make check-scan``) traces
+every chain, prints its flops and inversions, and shifts a pattern through it.
 
 Power
 -----
@@ -100,5 +160,24 @@ Power
 The block's supplies are VDD and VSS. They reach the top level on the M9 straps, which run the full height
 of the core, and on the M8 and M9 ring in the die margin. The static drop check assumes bumps 40 um apart in a
 VDD and VSS chessboard with 16 um pads, centred on the die, each feeding the M9 straps of its rail under its
-pad; the feed points are listed in ``signoff/hxe.power.toml``. The 3% limit per rail is the block's share; a
-top level whose own grid drops on the way to these points adds to it.
+pad; the feed points are listed in ``signoff/hxe.power.toml``. On that array the worst rail drops 1.02% of
+the supply, 7.15 mV on VSS, and VDD 0.76% (run signoff-7), against the specification's 3% per rail. The block
+therefore takes about a third of the 3% and leaves the rest to the top level's grid and bumps, whose drop on
+the way to these points adds to the block's. A top level with a coarser bump pitch, smaller pads or bumps
+that miss the M9 straps must measure the block's drop again with its own feed points.
+
+Estimates
+---------
+
+The SRAM macros have typical timing views only, so the constraints derate them by 10% early and late at both
+corners, and sign-off reads copies of the views without their own power and draws the specification's figure
+for each macro
+(4 mW for the 256x256, 2.5 mW per 256x128, 1.5 mW per 64x64, 1 mW for the 256x32, 0.5 mW for the 64x28).
+The following figures are estimates for that reason:
+
+- every setup and hold slack of a path that starts or ends at a macro pin, and the Liberty arcs of ports
+  whose paths reach a macro;
+- the block's power, of which the macros are more than half;
+- the static drop near the macros, which follows their assumed current.
+
+The macros are black boxes in the GDS and in the DRC and LVS checks, which take them as their LEF pins.

@@ -278,9 +278,27 @@ Both resets are synchronous, each retimed into its own domain by ``hxe_reset_syn
 alone is specified in the interface specification: a core reset is a link reset, and an APB reset leaves the
 core running but closes its ports until software restores the configuration.
 
-Scan is full: 16 chains on ``core_clk`` and one on ``apb_clk``, stitched by location after a first global
-placement, none ending on a synchroniser's first stage. ASAP7's scan flop has only an inverted output, so
-the chains invert between flops, and the scan-shift check accounts for it.
+Scan is full: 16 chains on ``core_clk`` and one on ``apb_clk``, none ending on a synchroniser's first stage.
+The chains are first stitched by location after a global placement, and stitched again once the clock tree
+is built, in the depth-first order of each clock's tree. Neighbours on a chain then hang on one leaf buffer,
+or on two leaves of one parent, so that the 5% derate falls on a few ps of unshared clock path instead of
+the whole tree, and a scan link needs no hold buffer. ASAP7's scan flop has only an inverted output, so the
+chains invert between flops, and the scan-shift check accounts for it.
+
+Hold margin
+~~~~~~~~~~~
+
+The specification's hold uncertainty is 10 ps. Repair keeps more, for two reasons:
+
+- The top level's flat timing reads hold inside a block a few ps worse than the block timed alone, so the
+  block keeps 5 ps for it on the extracted layout.
+- Before extraction, repair works on wire estimates. On the layout of signoff-6, of the endpoints that the
+  placement's estimate put 15 to 25 ps from a hold miss at FF, 99% were at most 3.1 ps worse at sign-off
+  (4.1 ps on the global route's estimate) and the worst 8.9 ps.
+
+Hold is therefore repaired to 5 + 4 = 9 ps at the clock tree and routing stages, and the ECO stage repairs
+any endpoint under 5 ps on the extracted layout. Hold repair may use the kit's delay cells from the clock
+tree stage on; synthesis and setup repair may not.
 
 Verification
 ------------
