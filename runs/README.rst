@@ -220,3 +220,43 @@ final DEF.
      - not run
      - models within 3.0 ps of the block
      - ``handoff.rst``
+   * - drc-1 to drc-10
+     - 5528f7c
+     - drc alone, seeds 1 to 10, PASS each
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond stock; 193 of 325 windows drawn with signoff-7
+     - 9,244
+     - ``drc_windows.rst``
+   * - signoff-8
+     - 1e267b5
+     - make signoff, clean checkout, empty build, SIGNOFF PASS
+     - +28.8
+     - 0
+     - +7.7
+     - 0 (global route)
+     - 0
+     - 9,244 (56,585 cells)
+     - ``release_1_0.rst``
+   * - handoff-3
+     - 1e267b5
+     - make handoff after signoff-8, HANDOFF CHECK PASS
+     - +25.4 (hand-off SDC)
+     - 0
+     - +8.1 (FF)
+     - not run
+     - not run
+     - models within 3.0 ps of the block
+     - ``release_1_0.rst``
+   * - release-1
+     - 1e267b5
+     - signoff run --release, SIGNOFF PASS (release 1.0)
+     - +28.8
+     - 0
+     - +7.7
+     - 0 (global route)
+     - 0
+     - 9,244 (56,585 cells)
+     - ``release_1_0.rst``
