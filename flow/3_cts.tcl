@@ -181,15 +181,11 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at both, with the margin
-# derived in the settings. Hold repair alone may use the kit's delay cells.
+# derived in the settings.
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-unset_dont_use $HOLD_DELAY_CELLS
-repair_timing -hold -hold_margin $HOLD_MARGIN
-set_dont_use $HOLD_DELAY_CELLS
-# A delay cell put beside a driver can be left with a long wire to its load.
-repair_design
+repair_hold $HOLD_MARGIN
 puts "cts: timing repair [expr {[clock seconds] - $start}] s"
 
 detailed_placement

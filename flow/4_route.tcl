@@ -27,11 +27,7 @@ set start [clock seconds]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
-unset_dont_use $HOLD_DELAY_CELLS
-repair_timing -hold -hold_margin $HOLD_MARGIN
-set_dont_use $HOLD_DELAY_CELLS
-# A delay cell put beside a driver can be left with a long wire to its load.
-repair_design
+repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental
 puts "route: repair on global routes [expr {[clock seconds] - $start}] s"

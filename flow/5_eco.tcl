@@ -65,10 +65,7 @@ if {$setup_miss} {
   repair_timing -setup -setup_margin $SETUP_MARGIN
 }
 if {$hold_miss} {
-  unset_dont_use $HOLD_DELAY_CELLS
-  repair_timing -hold -hold_margin $HOLD_MARGIN_TOP
-  set_dont_use $HOLD_DELAY_CELLS
-  repair_design
+  repair_hold $HOLD_MARGIN_TOP
 }
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.

@@ -33,6 +33,17 @@ set_layer_rc -layer M9 -resistance $M9_RESISTANCE -capacitance 1e-10
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# HOLD REPAIR
+# Hold repair alone may use the kit's delay cells. A delay cell put beside a driver can be left with a
+# long wire to its load, so the slew and load limits are repaired after it.
+proc repair_hold {margin} {
+  global HOLD_DELAY_CELLS
+  unset_dont_use $HOLD_DELAY_CELLS
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $HOLD_DELAY_CELLS
+  repair_design
+}
+
 # ROUTER MARKERS
 # The router writes one marker a violation, each with its box.
 proc count_markers {file} {
