@@ -166,7 +166,7 @@ final DEF.
      - +54.2 (flow)
      - 0
      - +9.8 (FF, flow)
-     - 0 (global route)
+     - not recorded
      - 0 (router)
      - 55,786 cells (flow), SLVT 18.4%
      - ``hold_buffers.rst``

@@ -15,6 +15,10 @@ folder, builds the layout, passes the project's own checks and ends with SIGNOFF
 `signoff run signoff/hxe.toml --release` ends with SIGNOFF PASS (run release-1). One item stays open:
 the placed cell count is 8.8% above the specification's estimate (below).
 
+The figures below come from the runs named in the last column: signoff-8 and release-1 at commit 1e267b5,
+whose layout is that of signoff-7 (commit 5528f7c), bench-k3 at 17ab13d and drc-1 to drc-10 on that layout. The
+flow at later commits rebuilds the same final DEF.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +28.8 ps (func), +582 ps (shift) | signoff-8 |
@@ -44,7 +48,7 @@ Closed in release 1.0:
 
 - Hold buffers: chains are stitched again along the clock tree, and hold is repaired to a margin derived
   from the top level's needs with the kit's delay cells. Hold buffers fell from 9,928 to 3,113 and placed
-  cells from 63,428 to 56,585 (`runs/hold_buffers.rst`).
+  cells from 63,428 to 56,585, signoff-6 against signoff-7 (`runs/hold_buffers.rst`).
 - Slice bands are checked on the ECO stage's output and the final layout (`make check-layout`).
 - The worst setup and hold paths of the signed-off layout are in `runs/signoff_7.rst`.
 - The DRC deck ran on further draws of windows (`runs/drc_windows.rst`).
@@ -56,7 +60,7 @@ Open, in `signoff/pending`:
 
 | Row | Figure | Cause |
 |---|---|---|
-| `placed-cells` | 56,585 placed cells, 8.8% above the estimate of 52,000 | synthesis gives 48,459 cells; placement adds 930 port buffers, 1,004 scan-enable buffers and 3,125 buffers of setup repair (53,803); the clock trees add 418 and hold repair 3,113. Two further attempts (fuller scan-enable groups, delay cells at the inputs) saved at most 445 cells and cost about 9% more power in the logic, so the first was kept |
+| `placed-cells` | 56,585 placed cells, 8.8% above the estimate of 52,000 (signoff-7, signoff-8) | synthesis gives 48,459 cells; placement adds 930 port buffers, 1,004 scan-enable buffers and 3,125 buffers of setup repair (53,803); the clock trees add 418 and hold repair 3,113. Two further attempts (fuller scan-enable groups, delay cells at the inputs) saved at most 445 cells and cost about 9% more power in the logic, so the first was kept |
 
 Other limits of this release:
 
