@@ -4,6 +4,8 @@ SYNTHESIS_THREADS = 8
 
 # PLACE AND ROUTE
 ROUTER = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
+# Options of the router's own, which the layout stages add to OpenROAD's commands.
+ROUTER_HOOK = tools/router_hook.tcl
 
 # SIMULATION
 SIMULATOR = poppy sim
