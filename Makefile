@@ -71,13 +71,14 @@ build/synth/$(TOP).v: build/synth/inputs.sha256
 # ECO_SPEF_DIR names sign-off's parasitics of the final layout for the ECO stage to repair against; give it
 # only when that run was made on the layout that the ECO starts from.
 FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
+	HXE_ROUTER_HOOK=$(ROUTER_HOOK) \
 	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) $(if $(ECO_SPEF_DIR),HXE_ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl flow/picture.py,$(wildcard flow/*))
 
 # stage, previous stage
 define stage
-build/flow/$(1).sha256: $(wildcard flow/$(1).tcl) $$(FLOW_SHARED) build/synth/$(TOP).v $(SDC_FILES) \
+build/flow/$(1).sha256: $(wildcard flow/$(1).tcl) $$(FLOW_SHARED) $(ROUTER_HOOK) build/synth/$(TOP).v $(SDC_FILES) \
 	$(LIBERTY) $(if $(2),build/flow/$(2).odb) FORCE
 	$$(call record_hash,NUM_CMUL=$(NUM_CMUL) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 

@@ -25,10 +25,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # GLOBAL PLACEMENT
 # A first placement without slices shows where each register bank wants to be. The scan
 # enable tree is built by location later, so repair leaves that net alone until then.
+# Timing-driven placement keeps the buffers of its own repair passes by default, placed for a
+# rough spread (overflow 0.3 and 0.18) that the slices and the passes below then change; they
+# are left out, and repair buffers the nets once the cells are legal.
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
 set start [clock seconds]
-global_placement -timing_driven -density $PLACE_DENSITY
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DENSITY
 puts "place: global placement [expr {[clock seconds] - $start}] s"
 
 # DATAPATH SLICES

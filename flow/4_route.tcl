@@ -26,7 +26,13 @@ report_stage "route, global"
 set start [clock seconds]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $SETUP_MARGIN
+# Setup repair here sizes and swaps the threshold of cells on paths that already meet, for the
+# margin that it keeps in hand, and the faster short paths then take hold buffers. It runs only
+# where the global routes show a miss, since setup has gained about 20 ps from global to detailed
+# routes on this block.
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $SETUP_MARGIN
+}
 repair_hold $HOLD_MARGIN
 detailed_placement
 global_route -end_incremental

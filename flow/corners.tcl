@@ -37,9 +37,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 # Hold repair alone may use the kit's delay cells. A delay cell put beside a driver can be left with a
 # long wire to its load, so the slew and load limits are repaired after it.
 proc repair_hold {margin} {
-  global HOLD_DELAY_CELLS
+  global HOLD_DELAY_CELLS HOLD_REPAIR_OPTIONS
   unset_dont_use $HOLD_DELAY_CELLS
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$HOLD_REPAIR_OPTIONS
   set_dont_use $HOLD_DELAY_CELLS
   repair_design
 }

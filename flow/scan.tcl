@@ -242,20 +242,22 @@ proc scan_stitch {core_chains apb_chains sync_pattern} {
 }
 
 # SCAN ENABLE TREE
-# Splits items {iterm x y} in halves across their wider extent until each group is small.
+# Splits items {iterm x y} across their wider extent into groups of at most the fan-out, each near full.
 proc scan_cluster {items fanout} {
-  if {[llength $items] <= $fanout} {
+  set count [expr {([llength $items] + $fanout - 1) / $fanout}]
+  if {$count <= 1} {
     return [list $items]
   }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [scan_cluster [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
-                 [scan_cluster [lrange $sorted $half end] $fanout]]
+
+  # Cut where the share of loads matches the share of clusters, so that every cluster is near full.
+  set first_count [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first_count / $count)}]
+  return [concat [scan_cluster [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
+                 [scan_cluster [lrange $sorted $cut end] $fanout]]
 }
 
 proc scan_enable_tree {fanout buffer_name} {

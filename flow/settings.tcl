@@ -59,8 +59,10 @@ set MIN_CLK_ROUTING_LAYER M4
 set SCAN_CHAINS_CORE 16
 set SCAN_CHAINS_APB 1
 set SCAN_SYNC_FIRST_STAGE {sync.*meta}
-set SCAN_EN_FANOUT 24
-set SCAN_EN_BUFFER BUFx4_ASAP7_75t_R
+# The enable is held in both modes, so only the slew limit of 320 ps at SS bounds a buffer's load. A
+# BUFx12f takes 64 SE pins (65 fF) and its cluster's wire at about 120 ps.
+set SCAN_EN_FANOUT 64
+set SCAN_EN_BUFFER BUFx12f_ASAP7_75t_R
 
 # PLACEMENT
 set PLACE_DENSITY 0.62
@@ -98,6 +100,11 @@ set HOLD_MARGIN_TOP 5
 set HOLD_ESTIMATE_ERROR 4
 set HOLD_MARGIN [expr {$HOLD_MARGIN_TOP + $HOLD_ESTIMATE_ERROR}]
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# Options that only the router in use takes come from the tools' hook, where the make include names one.
+set HOLD_REPAIR_OPTIONS {}
+if {[info exists ::env(HXE_ROUTER_HOOK)] && $::env(HXE_ROUTER_HOOK) ne ""} {
+  source $::env(HXE_ROUTER_HOOK)
+}
 
 # GLOBAL ROUTING
 set ROUTING_ADJUSTMENT 0.25
