@@ -366,14 +366,22 @@ proc place_slices {prefixes density band_rows pin_depth path_depth record} {
   puts "slices: [llength $bands] registers of [dict size $banks] banks placed in bit slices, banks by order: $kinds"
 }
 
-# One line a register: its bank, the kind of order, its slice and its band.
+# One line a register: its bank, the kind of order, its slice and its band. The search for a free site
+# widens a band by doubling margins, so a band can reach past the core, where there are no rows. The record
+# keeps the part inside the core.
 proc slice_write_record {record bands bank_of} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   set handle [open $record w]
   puts $handle "register\tbank\torder\tslice\tband_x0\tband_y0\tband_x1\tband_y1"
   foreach band $bands {
     lassign $band inst low_x bottom high_x top slice
     lassign [dict get $bank_of $inst] bank kind
+    set low_x [expr {max($low_x, [$core xMin])}]
+    set bottom [expr {max($bottom, [$core yMin])}]
+    set high_x [expr {min($high_x, [$core xMax])}]
+    set top [expr {min($top, [$core yMax])}]
     puts $handle [format "%s\t%s\t%s\t%d\t%.3f\t%.3f\t%.3f\t%.3f" [$inst getName] $bank $kind $slice \
       [expr {double($low_x) / $dbu}] [expr {double($bottom) / $dbu}] \
       [expr {double($high_x) / $dbu}] [expr {double($top) / $dbu}]]
