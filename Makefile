@@ -162,9 +162,10 @@ $(HANDOFF)_ff.lib: $(HANDOFF)_func.sdc $(HANDOFF)_ff.spef $(HANDOFF_INPUTS) $(FA
 	$(call handoff_session,FF,model)
 
 # The views as a top level reads them: the LEF in the layout tool, the GDS in KLayout, the Liberty models under a
-# top module in the timer, each against the final layout, the pin orders and the block's own timing; and the
-# hand-off constraints in the timer against the project's own. handoff-selftest makes bad views from the good ones
-# and passes only if the check fails on each as tests/cases/handoff_bad_views.toml says.
+# top module in the timer and their clock pins in the router, each against the final layout, the pin orders and
+# the block's own timing (the scan ports in the shift mode too); and the hand-off constraints in the timer
+# against the project's own. handoff-selftest makes bad views from the good ones and passes only if the check
+# fails on each as tests/cases/handoff_bad_views.toml says.
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) --settings flow/settings.tcl \
 	--placement $(HANDOFF_FROM)/6_final.def --database $(HANDOFF_FROM)/6_final.odb --tech-lef $(firstword $(LEF)) \
 	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lib-dir $(HANDOFF_LIB_DIR) --router "$(ROUTER)" \
@@ -173,12 +174,31 @@ HANDOFF_SCRIPTS = scripts/check_handoff.py scripts/handoff_timing.tcl
 
 .PHONY: handoff handoff-selftest
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scan-enable-arrival
 	$(HANDOFF_CHECK)
 
 handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scripts/handoff_selftest.py tests/cases/handoff_bad_views.toml
 	python3 scripts/handoff_selftest.py --dir $(HANDOFF_DIR) --top $(TOP) --cases tests/cases/handoff_bad_views.toml \
 	--out $(HANDOFF_DIR)/selftest --check '$(HANDOFF_CHECK)'
+
+# SCAN ENABLE ARRIVAL
+# The latest change of scan_en at every scan-enable pin at SS, timed in the shift mode with scan_en set free,
+# and the shift cycles that the tester must allow after it. tests/cases/scan_enable_bad.sdc given as
+# SCAN_ENABLE_SDC must make it fail.
+SCAN_ENABLE_SDC ?= constraints/$(TOP)_shift.sdc
+SCAN_ENABLE_REPORT := $(HANDOFF_DIR)/scan_enable_arrival.rpt
+
+.PHONY: scan-enable-arrival
+
+scan-enable-arrival: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)_ss.spef scripts/scan_enable_arrival.tcl $(SDC_FILES) $(LIBERTY)
+	@rm -f $(SCAN_ENABLE_REPORT)
+	@echo "scan enable arrival: scripts/scan_enable_arrival.tcl, log in $(HANDOFF_DIR)/scan_enable_arrival.log"
+	@HXE_DATABASE=$(HANDOFF_FROM)/6_final.odb HXE_SPEF=$(HANDOFF)_ss.spef HXE_SDC=$(SCAN_ENABLE_SDC) \
+	HXE_LIB_DIR=$(HANDOFF_LIB_DIR) HXE_REPORT=$(SCAN_ENABLE_REPORT) $(ROUTER) scripts/scan_enable_arrival.tcl \
+	> $(HANDOFF_DIR)/scan_enable_arrival.log 2>&1 || { tail -5 $(HANDOFF_DIR)/scan_enable_arrival.log; exit 1; }
+	@! grep -E '$(CONSTRAINT_FAULTS)' $(HANDOFF_DIR)/scan_enable_arrival.log || \
+	{ echo "scan enable arrival: a constraint matches nothing" >&2; rm -f $(SCAN_ENABLE_REPORT); exit 1; }
+	@sed -n '/^| pins/,/^SCAN ENABLE CYCLES/p' $(SCAN_ENABLE_REPORT)
 
 # EQUIVALENCE
 # The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.

@@ -48,8 +48,14 @@ ASAP7 has one set of extraction rules, so both SPEF files carry the same resista
 corners differ in their cell libraries alone: SS at 0.63 V and 100 C, FF at 0.77 V and 0 C. Each Liberty model
 is timed on its corner's SPEF. The models are written without driving cells, so the top level's own drivers
 set the input slews, and they leave out the bounds on paths between the two clocks, which lie inside the block.
-The models time ``core_rst_n`` and ``apb_rst_n`` as ordinary inputs; the top level must keep the block's own
-bound on them, 888.889 ps from the port to the reset synchroniser.
+They time the reset ports as ordinary inputs (see Clocks and resets for the bound that the top level must keep).
+
+Each clock pin of a model carries the clock's least period, the least high and low pulse widths and the
+earliest and latest insertion delay of the block's tree. The insertion delay has no derates. The pulse widths
+count no clock reconvergence pessimism, so they ask up to 20 ps more than the block's own checks
+(``core_clk`` at SS, run handoff-3). There is no model of the shift mode. Its scan ports run to and from the
+same flops as in the functional mode, so the top level times shift with the functional models and the shift
+SDC, and ``scan_en``, which both files hold constant, has no arc.
 
 The hand-off SDC needs no helper. Its port budgets keep ``-reference_pin`` with the register clock pin nearest
 the mean clock arrival, since that arrival is 231 ps at SS and 140 ps at FF and no single number serves both
@@ -117,6 +123,23 @@ two-flop synchroniser, and the configuration copy, the load restart and the read
 between the domains by toggle handshakes, each toggle through a two-flop synchroniser, with the data held
 steady until the acknowledge returns. No other signal crosses.
 
+The block's constraints bound each reset port in both modes, with the clock latency ignored and no hold
+check. The Liberty models cannot state such a bound and time the reset ports as synchronous inputs of their
+clocks instead, so a top level that reads the models must keep the bound itself, one line a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bound
+     - Inside the block at SS (run handoff-3)
+   * - ``core_rst_n``
+     - at most 888.889 ps from the port to the D pin of ``u_core_reset_sync.meta``, setup included
+     - 66.5 ps and 44.0 ps of setup
+   * - ``apb_rst_n``
+     - at most 888.889 ps from the port to the D pin of ``u_apb_reset_sync.meta``, setup included
+     - 40.8 ps and 36.8 ps of setup
+
 Hold at the ports
 -----------------
 
@@ -153,6 +176,16 @@ The ASAP7 scan flop has only an inverted output, so each flop of a chain inverts
 and repair can add inverter pairs or single inverters between flops. The tester must take each chain's count
 of inversions from the final netlist: the scan-shift check in ``make signoff`` (``make check-scan``) traces
 every chain, prints its flops and inversions, and shifts a pattern through it.
+
+Both modes hold ``scan_en`` constant, so neither times its change between shift and capture.
+``make scan-enable-arrival`` times it at SS on the final layout with the extracted parasitics, in the shift
+mode with ``scan_en`` set free and driven as the constraints give, and finds the scan-enable pins by tracing
+the net from the port. On the layout of release 1.0 a change at the shift clock's edge reaches all 12,712
+pins (12,464 flops and 248 clock gates) within 816.0 ps. Every pin then meets setup at the next edge with at
+least 9.2 ns to spare, so the tester must allow one shift cycle of 10 ns after changing ``scan_en``. The same
+change reaches the earliest pin 206.6 ps after the edge and misses that flop's hold check at the same edge by
+68.4 ps, so ``scan_en`` must not change at a shift edge. Changing it at the falling edge of the shift clocks
+leaves more than 4 ns either way. FF was not measured.
 
 Power
 -----

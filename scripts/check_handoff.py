@@ -29,6 +29,8 @@ CHECKS = {
     "input": ("setup rise", "setup fall", "hold rise", "hold fall"),
     "output": ("late rise", "late fall", "early rise", "early fall"),
 }
+# The scan ports run to and from the same flops in both modes, so the functional model's arcs serve shift.
+SCAN_PORT = re.compile(r"scan_(in|out)\[\d+\]")
 SDC_COMMANDS = {
     "create_clock", "create_generated_clock", "group_path", "set_case_analysis", "set_clock_gating_check",
     "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition", "set_clock_uncertainty",
@@ -545,7 +547,15 @@ def timing_figures(text, log, faults, label):
     if not ports or set(worst) != {"max", "min"}:
         faults.append(f"{label}: no figures in {log}")
         return None
-    return {"worst": {key: float(value) for key, value in worst.items()}, "ports": ports,
+    clocks = {}
+    for clock, value in re.findall(r"^TIMING PERIOD (\S+) (\S+)$", text, re.M):
+        clocks[(clock, "least period")] = (float(value), None)
+    for clock, level, without, with_crpr in re.findall(r"^TIMING WIDTH (\S+) (low|high) (\S+) (\S+)$", text, re.M):
+        clocks[(clock, f"{level} pulse slack")] = (float(without), float(with_crpr))
+    for clock, edge, earliest, latest in re.findall(r"^TIMING LATENCY (\S+) (rise|fall) (\S+) (\S+)$", text, re.M):
+        clocks[(clock, f"insertion {edge} earliest")] = (float(earliest), None)
+        clocks[(clock, f"insertion {edge} latest")] = (float(latest), None)
+    return {"worst": {key: float(value) for key, value in worst.items()}, "ports": ports, "clocks": clocks,
             "model": re.search(r"^TIMING MODEL (\d+)$", text, re.M)}
 
 
@@ -601,6 +611,28 @@ def compare_ports(corner, block, model, ports, skipped, faults, label, one_sided
     return rows, absent
 
 
+def compare_clocks(corner, block, model, clocks, faults, label):
+    # A clock pin's figure, the model's against the block's. Every clock port needs its least period, both
+    # pulse levels and the earliest and latest insertion of both edges in both views.
+    rows = []
+    figures = ["least period", "high pulse slack", "low pulse slack"] + [
+        f"insertion {edge} {end}" for edge in ("rise", "fall") for end in ("earliest", "latest")]
+    for clock in sorted(clocks):
+        for figure in figures:
+            ours, theirs = block["clocks"].get((clock, figure)), model["clocks"].get((clock, figure))
+            if ours is None or theirs is None:
+                faults.append(f"{label} {corner}: {clock} {figure} is not given in "
+                              f"{'either view' if ours is None and theirs is None else 'one view'} "
+                              f"(block {ours and ours[0]}, model {theirs and theirs[0]})")
+                continue
+            difference = theirs[0] - ours[0]
+            rows.append((corner, clock, figure, ours[0], theirs[0], difference, ours[1]))
+            if abs(difference) > TOLERANCE_PS:
+                faults.append(f"{label} {corner}: {clock} {figure} {theirs[0]:.2f} ps with the model, "
+                              f"{ours[0]:.2f} ps in the block, {difference:+.2f} ps")
+    return rows
+
+
 def report_rows(title, rows, count=8):
     say(f"\n{title}")
     say("| corner | port | check | block (ps) | model (ps) | model - block (ps) |")
@@ -643,6 +675,8 @@ def check_timing(arguments, views, ports, declarations, work, faults):
     handoff_sdc = pathlib.Path(views["func_sdc"]).read_text()
     zero = work / "zero_budgets.sdc"
     zero.write_text(zero_budgets(handoff_sdc))
+    zero_shift = work / "zero_budgets_shift.sdc"
+    zero_shift.write_text(zero_budgets(pathlib.Path(views["shift_sdc"]).read_text()))
     top_name = f"{arguments.top}_handoff_top"
     top = work / f"{top_name}.v"
     top.write_text(top_module(declarations, arguments.top, top_name))
@@ -656,7 +690,7 @@ def check_timing(arguments, views, ports, declarations, work, faults):
         if "liberty" in arguments.parts:
             jobs.append((f"arcs_layout_{corner}", "router",
                          {**common, "HXE_VIEW": "layout", "HXE_DATABASE": arguments.database,
-                          "HXE_TIMING_SDC": str(zero)}))
+                          "HXE_TIMING_SDC": str(zero), "HXE_CLOCK_PINS": "1"}))
             jobs.append((f"arcs_netlist_{corner}", "sta",
                          {**common, "HXE_VIEW": "netlist", "HXE_NETLIST": str(views["netlist"]),
                           "HXE_TIMING_SDC": str(zero)}))
@@ -665,9 +699,17 @@ def check_timing(arguments, views, ports, declarations, work, faults):
                 plain = work / model.stem
                 plain.write_text(read_text(model))
                 model = plain
-            jobs.append((f"arcs_top_{corner}", "sta",
-                         {"HXE_CORNER": corner, "HXE_VIEW": "top", "HXE_MODEL": str(model),
-                          "HXE_NETLIST": str(top), "HXE_TOP": top_name, "HXE_TIMING_SDC": str(zero)}))
+            top_view = {"HXE_CORNER": corner, "HXE_VIEW": "top", "HXE_MODEL": str(model),
+                        "HXE_NETLIST": str(top), "HXE_TOP": top_name}
+            jobs.append((f"arcs_top_{corner}", "sta", {**top_view, "HXE_TIMING_SDC": str(zero)}))
+            # OpenSTA checks no pulse width on the model's clock pins, so the router times them.
+            jobs.append((f"clocks_top_{corner}", "router",
+                         {**top_view, "HXE_TIMING_SDC": str(zero), "HXE_CLOCK_PINS": "1"}))
+            if "shift" in arguments.modes:
+                jobs.append((f"shift_layout_{corner}", "router",
+                             {**common, "HXE_VIEW": "layout", "HXE_DATABASE": arguments.database,
+                              "HXE_TIMING_SDC": str(zero_shift)}))
+                jobs.append((f"shift_top_{corner}", "sta", {**top_view, "HXE_TIMING_SDC": str(zero_shift)}))
         if "sdc" in arguments.parts:
             for mode in arguments.modes:
                 for kind, sdc in (("project", pathlib.Path(arguments.constraints) / f"{arguments.top}_{mode}.sdc"),
@@ -677,7 +719,10 @@ def check_timing(arguments, views, ports, declarations, work, faults):
                                   "HXE_TIMING_SDC": str(sdc),
                                   "HXE_WRITE_SDC": str(work / f"written_{kind}_{mode}_{corner}.sdc")}))
     figures = run_sessions(arguments, work, jobs, faults)
-    summary = {"arcs": [], "sta_arcs": [], "absent": 0, "sdc": [], "skipped": skipped}
+    summary = {"arcs": [], "sta_arcs": [], "absent": 0, "sdc": [], "skipped": skipped, "clocks": [],
+               "shift_arcs": []}
+    clock_ports = {port for port, reason in skipped.items() if reason == "clock port"}
+    scan_ports = {port: direction for port, direction in ports.items() if SCAN_PORT.fullmatch(port)}
 
     for corner in arguments.corners if "liberty" in arguments.parts else []:
         layout, netlist, model = (figures.get(f"arcs_{view}_{corner}") for view in ("layout", "netlist", "top"))
@@ -695,6 +740,20 @@ def check_timing(arguments, views, ports, declarations, work, faults):
             if not rows:
                 faults.append(f"model against the timer {corner}: no arc to compare")
             summary["sta_arcs"] += rows
+        clocks_top = figures.get(f"clocks_top_{corner}")
+        if layout and clocks_top:
+            rows = compare_clocks(corner, layout, clocks_top, clock_ports, faults, "clock pins against the router")
+            if not rows:
+                faults.append(f"clock pins against the router {corner}: no clock figure to compare")
+            summary["clocks"] += rows
+        if "shift" in arguments.modes:
+            shift_layout, shift_top = (figures.get(f"shift_{view}_{corner}") for view in ("layout", "top"))
+            if shift_layout and shift_top:
+                rows, _ = compare_ports(corner, shift_layout, shift_top, scan_ports, skipped, faults,
+                                        "shift, model against the router")
+                if not rows:
+                    faults.append(f"shift, model against the router {corner}: no scan port arc to compare")
+                summary["shift_arcs"] += rows
 
     for mode in arguments.modes if "sdc" in arguments.parts else []:
         for corner in arguments.corners:
@@ -831,10 +890,30 @@ def main():
                 f"{min(row[5] for row in summary['sta_arcs']):+.2f} ps pessimistic, {len(pessimistic)} arcs "
                 f"more than {TOLERANCE_PS} ps pessimistic |")
             write_rows(work / "arcs_timer.tsv", summary["sta_arcs"])
+        if summary["shift_arcs"]:
+            say(f"| scan arcs against the router in shift | {len(summary['shift_arcs'])} compared, largest "
+                f"{max(abs(row[5]) for row in summary['shift_arcs']):.2f} ps, tolerance {TOLERANCE_PS} ps |")
+            write_rows(work / "arcs_shift.tsv", summary["shift_arcs"])
+        if summary["clocks"]:
+            widths = [row for row in summary["clocks"] if row[6] is not None]
+            say(f"| clock pins against the router | {len(summary['clocks'])} figures compared, largest "
+                f"{max(abs(row[5]) for row in summary['clocks']):.2f} ps, tolerance {TOLERANCE_PS} ps; against "
+                f"the block's pulse widths with reconvergence pessimism removed the model is up to "
+                f"{max(row[6] - row[4] for row in widths):.2f} ps pessimistic |")
         if summary["arcs"]:
             report_rows("Model against the router's timing of the block", summary["arcs"])
         if summary["sta_arcs"]:
             report_rows("Model against the timer's timing of the block", summary["sta_arcs"])
+        if summary["shift_arcs"]:
+            report_rows("Scan ports in shift, functional model against the router's timing of the block",
+                        summary["shift_arcs"])
+        if summary["clocks"]:
+            say("\nClock pins, model against the router's timing of the block (ps)")
+            say("| corner | clock | figure | block | model | model - block | block with CRPR |")
+            say("|---|---|---|---|---|---|---|")
+            for corner, clock, figure, ours, theirs, difference, with_crpr in summary["clocks"]:
+                say(f"| {corner} | {clock} | {figure} | {ours:.2f} | {theirs:.2f} | {difference:+.2f} | "
+                    f"{'' if with_crpr is None else f'{with_crpr:.2f}'} |")
         if summary["sdc"]:
             say("\nHand-off constraints against the project's own (project / hand-off)")
             say("| mode | corner | worst setup (ps) | worst hold (ps) | port checks | largest difference |")

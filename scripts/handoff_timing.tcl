@@ -60,4 +60,78 @@ foreach port [get_ports *] {
 if {[info exists ::env(HXE_WRITE_SDC)]} {
   write_sdc -no_timestamp $::env(HXE_WRITE_SDC)
 }
+
+# CLOCK PINS
+# The least period of each clock, the worst pulse width of each level and the earliest and latest clock
+# arrival at the registers: from the block's own registers in the block, from the model's clock pins at the
+# top. The model writer counts no clock reconvergence pessimism in the pulse widths and no derates in the
+# insertion delay, so both views are also timed that way.
+proc clock_pulse_widths {} {
+  with_output_to_variable text {
+    report_check_types -min_pulse_width -max_count 1000000 -no_line_splits -digits 3
+  }
+  set worst {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \((low|high)\)\s+\S+\s+\S+\s+(\S+)} $line -> pin level slack]} {
+      foreach clock [get_property [get_pins $pin] clocks] {
+        set key [list [get_name $clock] $level]
+        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+          dict set worst $key $slack
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+if {[info exists ::env(HXE_CLOCK_PINS)]} {
+  if {$view eq "top"} {
+    with_output_to_variable text {
+      report_check_types -min_period -verbose -max_count 1000 -digits 3
+    }
+    foreach {-> pin least} [regexp -all -inline {Pin: (\S+)\s+\S+\s+period\s+(-?[\d.]+)\s+min period} $text] {
+      foreach clock [get_property [get_pins $pin] clocks] {
+        puts "TIMING PERIOD [get_name $clock] [expr {abs($least)}]"
+      }
+    }
+  } else {
+    with_output_to_variable text {
+      report_clock_min_period
+    }
+    foreach {-> clock least} [regexp -all -inline -line {^(\S+) period_min = (\S+) fmax} $text] {
+      puts "TIMING PERIOD $clock $least"
+    }
+  }
+
+  set with_crpr [clock_pulse_widths]
+  set sta_crpr_enabled 0
+  set without_crpr [clock_pulse_widths]
+  set sta_crpr_enabled 1
+  dict for {key slack} $without_crpr {
+    puts "TIMING WIDTH [join $key " "] $slack [dict get $with_crpr $key]"
+  }
+
+  foreach early_late {-early -late} {
+    foreach kind {-cell_delay -net_delay} {
+      set_timing_derate $early_late $kind 1.0
+    }
+  }
+  set internal [expr {$view eq "top" ? "-include_internal_latency" : ""}]
+  with_output_to_variable text {
+    report_clock_latency -digits 3 {*}$internal
+  }
+  set clock ""
+  set edge ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Clock (\S+)} $line -> clock]} {
+      continue
+    }
+    if {[regexp {^(rise|fall) -> } $line -> edge]} {
+      continue
+    }
+    if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency$} $line -> earliest latest]} {
+      puts "TIMING LATENCY $clock $edge $earliest $latest"
+    }
+  }
+}
 puts "TIMING DONE"
