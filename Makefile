@@ -67,20 +67,19 @@ build/synth/$(TOP).v: build/synth/inputs.sha256
 # Each stage is one script, flow/N_STAGE.tcl, run from the repository root in one process of the router. It
 # reads the netlist, the constraints and the previous stage's database, and writes build/flow/N_STAGE.odb and
 # .def. Every other file in flow/ counts as an input of every stage, but the hand-off, feed-point and picture
-# scripts, which read the stages' results and feed none.
-# ECO_SPEF_DIR names sign-off's parasitics of the final layout for the ECO stage to repair against; give it
-# only when that run was made on the layout that the ECO starts from.
+# scripts, which read the stages' results and feed none, and the extraction script, which feeds the ECO alone.
 FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
-	HXE_ROUTER_HOOK=$(ROUTER_HOOK) \
-	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) $(if $(ECO_SPEF_DIR),HXE_ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	HXE_ROUTER_HOOK=$(ROUTER_HOOK) HXE_ECO_SPEF=build/flow/4_route.spef \
+	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
 STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl flow/picture.py,$(wildcard flow/*))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl flow/picture.py \
+	flow/extract.tcl,$(wildcard flow/*))
 
-# stage, previous stage
+# stage, previous stage, other inputs
 define stage
 build/flow/$(1).sha256: $(wildcard flow/$(1).tcl) $$(FLOW_SHARED) $(ROUTER_HOOK) build/synth/$(TOP).v $(SDC_FILES) \
-	$(LIBERTY) $(if $(2),build/flow/$(2).odb) FORCE
-	$$(call record_hash,NUM_CMUL=$(NUM_CMUL) ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+	$(LIBERTY) $(if $(2),build/flow/$(2).odb) $(3) FORCE
+	$$(call record_hash,NUM_CMUL=$(NUM_CMUL))
 
 build/flow/$(1).odb: build/flow/$(1).sha256
 	@test -f flow/$(1).tcl || { echo "$(1): the stage script flow/$(1).tcl is not written yet" >&2; exit 1; }
@@ -95,8 +94,19 @@ $(eval $(call stage,1_floorplan,))
 $(eval $(call stage,2_place,1_floorplan))
 $(eval $(call stage,3_cts,2_place))
 $(eval $(call stage,4_route,3_cts))
-$(eval $(call stage,5_eco,4_route))
+$(eval $(call stage,5_eco,4_route,build/flow/4_route.spef))
 $(eval $(call stage,6_final,5_eco))
+
+# PARASITICS FOR THE ECO
+# OpenROAD's extractor, which sign-off runs, on the routed DEF; the ECO stage repairs against its parasitics.
+EXTRACTOR = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+build/flow/4_route.spef: build/flow/4_route.odb flow/extract.tcl flow/settings.tcl
+	@echo "4_route parasitics: flow/extract.tcl, log in build/flow/4_route_extract.log"
+	@HXE_DEF=build/flow/4_route.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(EXTRACTOR) flow/extract.tcl > build/flow/4_route_extract.log 2>&1 || \
+	{ tail -20 build/flow/4_route_extract.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "4_route parasitics: $@ was not written" >&2; exit 1; }
 
 floorplan: build/flow/1_floorplan.odb
 place: build/flow/2_place.odb

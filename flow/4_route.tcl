@@ -70,6 +70,6 @@ write_db $out/4_route.odb
 write_def $out/4_route.def
 
 # FIGURES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $out/4_route_own.spef
 report_stage route
 puts "route: stage [expr {[clock seconds] - $stage_start}] s"

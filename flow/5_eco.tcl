@@ -12,21 +12,11 @@ read_sdc $::env(HXE_SDC)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction, a file per corner, only where HXE_ECO_SPEF_DIR names it: its parasitics are
-# those of the final layout of the run that wrote them, and after any change upstream they belong to another
-# layout, which once made this stage repair 11,000 nets against wires that no longer existed. Else an
-# extraction of our own.
-set spef_dir [expr {[info exists ::env(HXE_ECO_SPEF_DIR)] ? $::env(HXE_ECO_SPEF_DIR) : ""}]
-set spef_found 0
-foreach {corner name} $ECO_SPEF_CORNERS {
-  if {$spef_dir ne "" && [file exists $spef_dir/$name.spef]} {
-    read_spef -corner $corner $spef_dir/$name.spef
-    incr spef_found
-  }
-}
-if {$spef_found < [llength $ECO_SPEF_CORNERS] / 2} {
-  puts "eco: no sign-off parasitics named, extracting our own"
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The routed layout's parasitics from OpenROAD's extractor, which make writes from 4_route.def. The
+# router's own extraction read hold at FF up to 4.7 ps better than sign-off's on the same layout, so
+# repair here needs the extraction that sign-off runs.
+foreach corner $timing_corners {
+  read_spef -corner $corner $::env(HXE_ECO_SPEF)
 }
 report_stage "eco before"
 
@@ -140,6 +130,6 @@ write_db $out/5_eco.odb
 write_def $out/5_eco.def
 
 # FIGURES
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $out/5_eco_own.spef
 report_stage eco
 puts "eco: stage [expr {[clock seconds] - $stage_start}] s"

@@ -51,7 +51,7 @@ puts "final: GDS merge [expr {[clock seconds] - $start}] s"
 puts [exec grep {^gds:} $out/6_final_gds.log]
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $out/6_final_own.spef
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -corner slow -path_delay max -format full_clock_expanded

@@ -15,7 +15,7 @@ read_sdc $::env(HXE_SDC)
 if {[string match {[0-3]_*} $stage]} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  read_extracted_parasitics $out/${stage}_$::env(HXE_CORNER).spef
 }
 report_stage "$stage at $::env(HXE_CORNER)"
 report_checks -path_delay min -format full_clock_expanded -group_path_count 3

@@ -33,6 +33,18 @@ set_layer_rc -layer M9 -resistance $M9_RESISTANCE -capacitance 1e-10
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 
+# EXTRACTED PARASITICS
+# The extraction is written as SPEF and read for each corner; both corners take the same file, since the
+# kit has one set of extraction rules.
+proc read_extracted_parasitics {file} {
+  global platform timing_corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $file
+  foreach corner $timing_corners {
+    read_spef -corner $corner $file
+  }
+}
+
 # HOLD REPAIR
 # Hold repair alone may use the kit's delay cells. A delay cell put beside a driver can be left with a
 # long wire to its load, so the slew and load limits are repaired after it.
