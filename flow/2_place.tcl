@@ -68,6 +68,57 @@ repair_design
 set start [clock seconds]
 repair_timing -setup -setup_margin $SETUP_MARGIN_PLACE
 puts "place: timing repair [expr {[clock seconds] - $start}] s"
+# TIE CELLS AT THE MACROS
+# Repair gives every constant pin a tie cell of its own. A register file's 64 write-mask pins lie within
+# 6 um of its pin edge, so one tie cell beside a macro's pins of one value serves them all, and its net
+# is kept from later repair. The tie cells have no load limit in the library.
+set block [ord::get_db_block]
+set merged 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set pins_by_tie [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set tie [$driver getInst]
+      if {[$driver isOutputSignal] && [regexp {^TIE(HI|LO)} [[$tie getMaster] getName]] &&
+          [llength [$net getITerms]] == 2} {
+        dict lappend pins_by_tie [[$tie getMaster] getName] [list $iterm $tie $net]
+      }
+    }
+  }
+  dict for {master entries} $pins_by_tie {
+    lassign [lindex $entries 0] first_pin kept_tie kept_net
+    set x 0
+    set y 0
+    foreach entry $entries {
+      lassign $entry iterm tie net
+      set box [$iterm getBBox]
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+      if {$tie eq $kept_tie} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $kept_net
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr merged
+    }
+    $kept_tie setLocation [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
+    $kept_net setDoNotTouch 1
+  }
+}
+puts "place: $merged tie cells at macro pins merged into one a macro and value"
+
 detailed_placement
 check_placement
 
