@@ -309,21 +309,23 @@ def check_layers(design, settings, report):
 
 
 # PLACED CELLS
-# The specification estimates the placed cells; a count more than the tolerance above it is a miss, which
-# stands open while signoff/pending lists it under the key placed-cells.
-def check_cell_count(design, lefs, estimate, tolerance, root, report):
+# The plan's size of placed cells; a count more than the tolerance above it is a miss, which stands open
+# while signoff/pending lists it under the key placed-cells. A listed row that nothing fails is a fault too.
+def check_cell_count(design, lefs, planned, tolerance, root, report):
     cells = sum(1 for component in design["components"].values()
                 if not FILL.match(component["master"]) and not lefs[component["master"]]["class"].startswith("BLOCK"))
-    above = 100.0 * (cells - estimate) / estimate
-    print(f"cells: {cells} placed, {above:+.1f}% against the estimate of {estimate}")
-    if above <= tolerance:
-        return
+    above = 100.0 * (cells - planned) / planned
+    print(f"cells: {cells} placed, {above:+.1f}% against the plan's {planned}")
     pending = root / "signoff" / "pending"
     rows = pending.read_text().splitlines() if pending.exists() else []
-    if any(row.split()[:1] == ["placed-cells"] for row in rows):
+    listed = any(row.split()[:1] == ["placed-cells"] for row in rows)
+    if above <= tolerance:
+        report.check(not listed, f"placed-cells is listed in {pending.relative_to(root)}, but the count meets the plan")
+        return
+    if listed:
         print(f"cells: open, listed as placed-cells in {pending.relative_to(root)}")
         return
-    report.check(False, f"{cells} placed cells, {above:.1f}% above the estimate of {estimate}")
+    report.check(False, f"{cells} placed cells, {above:.1f}% above the plan's {planned}")
 
 
 # SCAN CHAINS
@@ -497,8 +499,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=("floorplan", "place", "final"), required=True)
     parser.add_argument("--slices", help="the placement's record of slice bands (default: beside the DEF)")
-    parser.add_argument("--cells", type=int, default=52000, help="the specification's estimate of placed cells")
-    parser.add_argument("--cells-tolerance", type=float, default=5.0, help="percent above the estimate that passes")
+    parser.add_argument("--cells", type=int, help="the plan's size of placed cells, needed at the final stage")
+    parser.add_argument("--cells-tolerance", type=float, default=2.0, help="percent above the plan that passes")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     arguments = parser.parse_args()
@@ -522,6 +524,8 @@ def main():
             check_chains(design, lefs, settings, report)
             check_slices(design, lefs, settings, record, report)
         if arguments.stage == "final":
+            if arguments.cells is None:
+                raise ValueError("the final stage needs the plan's size of placed cells (--cells)")
             check_cell_count(design, lefs, arguments.cells, arguments.cells_tolerance, root, report)
     except (Unreadable, OSError, KeyError, ValueError, TypeError) as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
