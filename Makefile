@@ -380,8 +380,9 @@ check-threshold: build/flow/$(CHECK_STAGE).odb
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place equivalence early check
 
+# SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
 signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check $(POWER_VIEWS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff
