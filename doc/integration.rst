@@ -53,7 +53,7 @@ They time the reset ports as ordinary inputs (see Clocks and resets for the boun
 Each clock pin of a model carries the clock's least period, the least high and low pulse widths and the
 earliest and latest insertion delay of the block's tree. The insertion delay has no derates. The pulse widths
 count no clock reconvergence pessimism, so they ask up to 20 ps more than the block's own checks
-(``core_clk`` at SS, run handoff-3). There is no model of the shift mode. Its scan ports run to and from the
+(``core_clk`` at SS, run handoff-4). There is no model of the shift mode. Its scan ports run to and from the
 same flops as in the functional mode, so the top level times shift with the functional models and the shift
 SDC, and ``scan_en``, which both files hold constant, has no arc.
 
@@ -91,10 +91,10 @@ Link layer (east)
    It is reset with the core, and the far ends of all eight links with it. After the reset it holds zero
    receive credits and counts ``rx_credit`` pulses from the first cycle after ``core_rst_n`` rises; each
    deframer gives two credits when its own reset has ended. It sends a receive word only while it holds a
-   credit of that link. On the transmit side it takes every packet that the block starts (a transmit link has no
-ready), holds up to the link's CREDIT_LIMIT packets, and pulses ``tx_credit`` as each packet leaves that
-buffer; it must not pass the far end's receive credits on as ``tx_credit``, since their first two after a
-reset would arrive with nothing outstanding. We assume a
+   credit of that link. On the transmit side it takes every packet that the block starts (a transmit link has
+   no ready), holds up to the link's CREDIT_LIMIT packets, and pulses ``tx_credit`` as each packet leaves that
+   buffer; it must not pass the far end's receive credits on as ``tx_credit``, since their first two after a
+   reset would arrive with nothing outstanding. We assume a
    link-layer delay of at most 4 cycles each way, which lets R = 2 packets of receive buffering cover the
    credit loop at full link rate; a longer delay lowers the rate of a single link in bursts only. The
    CREDIT_LIMIT fields must not exceed the packets that the link layer can hold for a link.
@@ -132,7 +132,7 @@ clocks instead, so a top level that reads the models must keep the bound itself,
 
    * - Port
      - Bound
-     - Inside the block at SS (run handoff-3)
+     - Inside the block at SS (run handoff-4)
    * - ``core_rst_n``
      - at most 888.889 ps from the port to the D pin of ``u_core_reset_sync.meta``, setup included
      - 66.5 ps and 44.0 ps of setup

@@ -1,13 +1,13 @@
 Hand-off views as the top level reads them
 ==========================================
 
-Runs ``handoff-1`` to ``handoff-3``: ``make handoff`` and ``make handoff-selftest`` on copies of the final
-layout, with ``FLOW_THREADS=4``. handoff-1 read the layout that the final stage wrote at 19:57, and handoff-2
-the one that it wrote at 22:07, after the hold repair of commit a7fdf16. handoff-3 read the layout of release
+Runs ``handoff-1``, ``handoff-2`` and ``handoff-4``: ``make handoff`` and ``make handoff-selftest`` on copies
+of the final layout, with ``FLOW_THREADS=4`` (``handoff-3`` is release 1.0's, in ``release_1_0.rst``). handoff-1 read the layout that the final stage wrote at 19:57, and handoff-2
+the one that it wrote at 22:07, after the hold repair of commit a7fdf16. handoff-4 read the layout of release
 1.0, whose database and DEF are the same byte for byte as handoff-2's, with the clock pins and the shift mode
 added to the check and ``make scan-enable-arrival`` run beside it. It ran on a copy because the flow scripts
 had changed since that layout was built, so make would have built a new layout first. The figures below are
-handoff-2's unless a line names another run. handoff-3 gave the same figures as handoff-2 in every comparison
+handoff-2's unless a line names another run. handoff-4 gave the same figures as handoff-2 in every comparison
 that both made.
 
 Constraints
@@ -171,7 +171,7 @@ Each clock pin of a model carries four arcs: ``minimum_period``, ``min_pulse_wid
 pin's slew), and ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest insertion delay.
 The clock-to-output and setup and hold arcs of the other pins count from the clock pins, so the port
 comparison above already holds them to the block, since it times every port from its clock's edge at the clock
-port. Before handoff-3 the clock pins' own arcs were not checked.
+port. Before handoff-4 the clock pins' own arcs were not checked.
 
 They are now compared by timing as well, at both corners, with the same constraints and the same 5 ps as the
 ports:
@@ -188,7 +188,7 @@ delay. Both views are timed the same way for the comparison, and the block's pul
 beside it. The top session for the clock pins runs in the router, since OpenSTA 3.1 reports no pulse-width check
 on the model's pins.
 
-.. list-table:: Clock pins of ``core_clk``, model against the router's timing of the block (handoff-3, ps)
+.. list-table:: Clock pins of ``core_clk``, model against the router's timing of the block (handoff-4, ps)
    :header-rows: 1
 
    * - Corner
@@ -253,7 +253,7 @@ both modes, and the functional model times them (they were among the 7,472 check
 The check therefore times the functional model under a top module with the shift hand-off SDC, with zero
 budgets, in OpenSTA, and the block in the shift mode in the router, and compares ``scan_in`` setup and hold and
 ``scan_out`` clock-to-output of all 17 chains, rising and falling, at both corners: 272 checks. The largest
-difference in handoff-3 was -0.76 ps (``scan_out[13]`` late fall at SS). The shift mode's least period and
+difference in handoff-4 was -0.76 ps (``scan_out[13]`` late fall at SS). The shift mode's least period and
 pulse widths at 100 MHz are not compared.
 
 Resets
@@ -262,7 +262,7 @@ Resets
 ``core_rst_n`` and ``apb_rst_n`` stay out of the comparison: the block bounds them by ``set_max_delay
 888.889 -ignore_clock_latency`` from the port and checks no hold on them, which no Liberty arc can state. The
 model writer has no place for a comment of our own either, so the integration notes give the bound that the
-top level must keep, one line a port. In handoff-3 the router timed each bound on the final database with the
+top level must keep, one line a port. In handoff-4 the router timed each bound on the final database with the
 hand-off SDC and the SS parasitics (``report_checks -from`` each port):
 
 .. code-block:: text
@@ -288,7 +288,7 @@ the SS cells and the hand-off SS parasitics, reads the project's shift constrain
 an input delay of 0 from each shift clock's edge and keeps its BUFx2 driving cell. It follows the net from the
 port through buffers and inverters, whatever their names, and fails if it meets any other load, a scan-enable
 pin reached inverted, no scan-enable pin, or a pin without an arrival or a check. Its report and a list of
-every pin's figures go to ``build/handoff/scan_enable_arrival.rpt`` and ``.tsv``. On handoff-3's copy:
+every pin's figures go to ``build/handoff/scan_enable_arrival.rpt`` and ``.tsv``. On handoff-4's copy:
 
 .. code-block:: text
 
@@ -325,7 +325,7 @@ fails as it must::
    * - Liberty
      - 934 ports, four checks each, at SS and FF: 7,472 checks against the router and the same against
        OpenSTA; the clock-to-output of every output lower at FF than at SS; 28 clock-pin figures and, in the
-       shift mode, 272 checks of the scan ports against the router (handoff-3)
+       shift mode, 272 checks of the scan ports against the router (handoff-4)
    * - SDC
      - two modes at two corners: worst setup and hold, 3,748 (func) and 1,642 (shift) port checks a corner,
        and the constraints as the timer holds them
@@ -335,7 +335,7 @@ Bad inputs
 
 ``make handoff-selftest`` makes each bad view of ``tests/cases/handoff_bad_views.toml`` from the good ones
 and runs the check on it in place of the good view. A case passes when the check fails with every fault
-that the case lists. handoff-3 added one case for each new comparison:
+that the case lists. handoff-4 added one case for each new comparison:
 
 .. code-block:: text
 
@@ -374,7 +374,7 @@ Commands
    make handoff-selftest HANDOFF_FROM=build/h-handoff/flow2 HANDOFF_DIR=build/h-handoff/handoff2 \
        HANDOFF_LIB_DIR=build/h-handoff/lib FLOW_THREADS=4            # 2 min 52 s, 5 passed, 0 failed
 
-handoff-1 ran the same two targets on ``build/h-handoff/flow``. handoff-3 ran them on a copy of
+handoff-1 ran the same two targets on ``build/h-handoff/flow``. handoff-4 ran them on a copy of
 ``build/flow/6_final.*`` in ``build/h-handoff3/flow``:
 
 .. code-block:: text
@@ -388,7 +388,7 @@ handoff-1 ran the same two targets on ``build/h-handoff/flow``. handoff-3 ran th
    make scan-enable-arrival HANDOFF_FROM=build/h-handoff3/flow HANDOFF_DIR=build/h-handoff3/handoff FLOW_THREADS=4 \
        SCAN_ENABLE_SDC=tests/cases/scan_enable_bad.sdc             # fails as above
 
-The check alone took 2 minutes 38 seconds in handoff-3, with six sessions of the router one after another and
+The check alone took 2 minutes 38 seconds in handoff-4, with six sessions of the router one after another and
 four timer sessions at once.
 
 Not checked
