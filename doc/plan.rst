@@ -66,9 +66,9 @@ The specification estimates about 52,000 placed cells. The first placements at K
 those counts had no clock trees and no hold repair. Release 1.0 ended at 56,585 cells, and release 1.1
 took out what the layout added without a cause (``runs/cell_classes.rst``, ``runs/cell_recovery.rst``).
 What is left is the design's own: the synthesized netlist and the cells that its ports, clocks, scan and
-timing need. We therefore correct the planned size to the measured 53,540 placed cells (run ``tie``, the
-layout of release 1.1 at 4 threads), 3.0% above the estimate, and the floorplan check compares the final
-layout with it, at most 2% above.
+timing need. We therefore correct the planned size to the measured 53,540 placed cells (run ``tie``), 3.0%
+above the estimate, and the floorplan check compares the final layout with it, at most 2% above. Release 1.1
+itself, whose event counts were then split into registers of their own, measured 53,442 (run signoff-9).
 
 .. list-table::
    :header-rows: 1
