@@ -260,3 +260,153 @@ final DEF.
      - 0
      - 9,244 (56,585 cells)
      - ``release_1_0.rst``
+   * - cells-count, cells-removal
+     - c31ecbc
+     - count of release 1.0's cells by step and unit; repair buffers taken out in the timer
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 56,585 cells
+     - ``cell_classes.rst``
+   * - power-a
+     - c31ecbc
+     - power split of signoff-8 by part and unit; RTL gates tried, bench at K = 6 and 3
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 30.45 mW
+     - ``power.rst``
+   * - handoff-4
+     - 04c6c24
+     - make handoff and handoff-selftest on release 1.0's layout, clock pins and shift added, PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - clock pins within 2.7 ps
+     - ``handoff.rst``
+   * - gpl0
+     - c31ecbc + changes
+     - stages to final: no placement-time buffers, hold repair under the margin only
+     - +25.0 (own)
+     - 0
+     - +5.5 (FF, own)
+     - not recorded
+     - 0
+     - 53,721 stage cells
+     - ``cell_recovery.rst``
+   * - comb2
+     - 3ca3a95
+     - stages to final: gpl0 with full scan-enable groups
+     - +19.1 (own)
+     - 0
+     - +5.3 (FF, own)
+     - not recorded
+     - 0
+     - 53,059 stage cells
+     - ``cell_recovery.rst``
+   * - ports2, comb3, comb4, ctsbuf
+     - comb2 + one change
+     - stages to final or route: no port buffers, earlier macro clocks, hold cells behind port buffers, mixed clock buffers; all dropped
+     - see record
+     - see record
+     - see record
+     - not recorded
+     - 0
+     - 53,205 to 53,287
+     - ``cell_recovery.rst``
+   * - cand1
+     - 3ca3a95
+     - signoff --only slack, electrical, clocks, placement, power, ir on comb2's layout, PASS
+     - +32.5
+     - 0
+     - +2.8 (FF)
+     - not run
+     - not run
+     - 9,093 (53,413 cells), 30.85 mW
+     - ``cell_recovery.rst``
+   * - cand2
+     - 102c90a
+     - stages to final and signoff --only slack, electrical, placement, power, PASS
+     - +48.4
+     - 0
+     - +5.3 (FF)
+     - not recorded
+     - 0
+     - 9,149 (54,113 cells), 29.13 mW
+     - ``cell_recovery.rst``
+   * - tie
+     - 1ad162d
+     - stages to final at 4 threads, the planned size
+     - +33.2 (own)
+     - 0
+     - +6.8 (FF, own)
+     - not recorded
+     - 0
+     - 53,540 cells
+     - ``cell_recovery.rst``
+   * - signoff-9a
+     - 4a1058b
+     - make signoff, clean checkout: stopped at the feed-point check, whose file was the old layout's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 53,540 cells
+     - ``release_1_1.rst``
+   * - signoff-9b
+     - 413f641
+     - make signoff, clean checkout: SIGNOFF FAIL, the RTL check could not read the gated counters
+     - met (not recorded)
+     - 0
+     - met (not recorded)
+     - not recorded
+     - 0
+     - 53,540 cells
+     - ``release_1_1.rst``
+   * - signoff-9
+     - deddff3
+     - make signoff --record, clean checkout, empty build, SIGNOFF PASS
+     - +69.6
+     - 0
+     - +5.2
+     - 0 (global route)
+     - 0
+     - 9,117 (53,442 cells), 29.45 mW
+     - ``release_1_1.rst``
+   * - handoff-5
+     - b1396fa
+     - make handoff after signoff-9, HANDOFF CHECK PASS
+     - +57.4 (hand-off SDC)
+     - 0
+     - +5.2 (FF)
+     - not run
+     - not run
+     - models within 1.03 ps of the block
+     - ``release_1_1.rst``
+   * - release-2
+     - b1396fa
+     - signoff run --release, SIGNOFF PASS (release 1.1)
+     - +69.6
+     - 0
+     - +5.2
+     - 0 (global route)
+     - 0
+     - 9,117 (53,442 cells)
+     - ``release_1_1.rst``
+   * - bench-k3-b
+     - deddff3
+     - make bench-size on the released RTL, 12 of 12 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - interval 6 cycles
+     - ``release_1_1.rst``
