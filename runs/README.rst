@@ -410,3 +410,13 @@ final DEF.
      - not run
      - interval 6 cycles
      - ``release_1_1.rst``
+   * - rebuild-1.0
+     - 1e267b5
+     - make gds on a clean checkout of release 1.0: the final DEF of signoff-7 byte for byte
+     - +25.2 (own)
+     - 0
+     - +8.1 (FF, own)
+     - not recorded
+     - 0
+     - 56,585 cells
+     - ``release_1_1.rst``

@@ -109,6 +109,7 @@ where the two timers differ on a cell's delay. OpenSTA read hold at FF 4.47 ps o
 The bench ran at K = 3 on the released RTL (``make bench-size``, run ``bench-k3-b``): 12 of 12 runs pass,
 interval 6 cycles, transmit latency 14 cycles, hit latency 5 cycles.
 
-Release 1.0 builds again from its commit, 1e267b5, with an empty build folder.
+Release 1.0 builds again from its commit: ``make gds`` on a clean checkout of 1e267b5 with an empty build
+folder (run ``rebuild-1.0``) wrote the final DEF of signoff-7 byte for byte (sha256 ``2f1ea053...``).
 
 Not run in the release: the DRC deck on windows other than its own draw of 65, and ``make model``.
