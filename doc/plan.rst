@@ -94,7 +94,7 @@ itself, whose event counts were then split into registers of their own, measured
      - two clocks and the macros' own clock buffers
    * - scan-enable tree
      - 204
-     - 12,712 enable pins, 64 a buffer
+     - 12,739 enable pins (flops and clock gates), 64 a buffer
    * - tie cells
      - 94
      - constant pins, one tie cell a macro and value at the macros

@@ -20,7 +20,7 @@ Causes and fixes
   fan-out of 24, so groups averaged 13.6 pins. It now cuts where the share of pins matches the share of
   groups, so each is near full, and a group is 64 enable pins on a BUFx12f. The enable is held in both modes,
   so the only bound is the 320 ps slew limit at SS: 64 pins are 65 fF, and with the group's wire a BUFx12f
-  stays near 120 ps. The tree is 204 buffers.
+  stays near 120 ps by the library's table. The tree is 196 buffers in release 1.1 (204 in run ``tie``).
 - **Hold cells at the routing stage (1,910 of 3,113).** The router's hold repair pads every endpoint that
   meets the margin narrowly, beyond the margin that the plan derives. At global route only 406 endpoints
   were under 9 ps at FF and 9 at SS, yet 1,951 cells went onto some 1,700 endpoints, one or two each. The
