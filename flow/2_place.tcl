@@ -68,6 +68,7 @@ repair_design
 set start [clock seconds]
 repair_timing -setup -setup_margin $SETUP_MARGIN_PLACE
 puts "place: timing repair [expr {[clock seconds] - $start}] s"
+
 # TIE CELLS AT THE MACROS
 # Repair gives every constant pin a tie cell of its own. A register file's 64 write-mask pins lie within
 # 6 um of its pin edge, so one tie cell beside a macro's pins of one value serves them all, and its net
@@ -96,7 +97,7 @@ foreach inst $macros {
     }
   }
   dict for {master entries} $pins_by_tie {
-    lassign [lindex $entries 0] first_pin kept_tie kept_net
+    lassign [lindex $entries 0] - kept_tie kept_net
     set x 0
     set y 0
     foreach entry $entries {

@@ -116,10 +116,6 @@ set FILL_CELLS {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DEC
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-# The ECO stage repairs on the routed layout's parasitics from OpenROAD's extractor, the one that sign-off
-# runs. The technology LEF gives the cut layers no resistance, so each takes the platform's via resistance
-# of the wire estimates, in ohms.
-set CUT_RESISTANCE {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set ECO_EDITS {}
 
 # SUPPLY FEED POINTS
