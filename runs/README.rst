@@ -300,6 +300,16 @@ final DEF.
      - 0
      - 53,721 stage cells
      - ``cell_recovery.rst``
+   * - se, comb, ports
+     - c31ecbc + changes
+     - stages to the clock tree: full scan-enable groups alone, with gpl0, and without port buffers; carried on as comb2 and ports2
+     - -56.2 (se, clock tree)
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 52,996 / 51,227 / 50,683 placed
+     - ``cell_recovery.rst``
    * - comb2
      - 3ca3a95
      - stages to final: gpl0 with full scan-enable groups
@@ -376,7 +386,7 @@ final DEF.
      - +69.6
      - 0
      - +5.2
-     - 0 (global route)
+     - 0 edges short of tracks (3,140 tracks over the adjusted capacity, global route)
      - 0
      - 9,117 (53,442 cells), 29.45 mW
      - ``release_1_1.rst``
@@ -396,7 +406,7 @@ final DEF.
      - +69.6
      - 0
      - +5.2
-     - 0 (global route)
+     - 0 edges short of tracks (3,140 tracks over the adjusted capacity, global route)
      - 0
      - 9,117 (53,442 cells)
      - ``release_1_1.rst``
@@ -419,4 +429,14 @@ final DEF.
      - not recorded
      - 0
      - 56,585 cells
+     - ``release_1_1.rst``
+   * - rebuild-1.1
+     - b61e7fd
+     - make final on a clean checkout after the via resistances were read from the platform: release 1.1's placed, routed and final DEF byte for byte, the ECO's SPEF the same but for its date
+     - +56.0 (own)
+     - 0
+     - +6.6 (FF, own)
+     - not recorded
+     - 0
+     - 53,442 cells
      - ``release_1_1.rst``

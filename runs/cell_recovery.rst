@@ -121,6 +121,10 @@ placed counts, as sign-off and the floorplan check count them, add them (354 bef
      - +33.2, +6.8 ps
      - kept; 53,540 placed, the planned size
 
+Runs ``comb`` (``gpl0``'s placement change with the scan-enable groups, to the clock tree: 51,227 cells
+placed, setup +17.4 ps after the tree) and ``ports`` (``comb`` without port buffers: 50,683 placed, -46.8 ps
+after the tree) were carried on, with the hold changes, as ``comb2`` and ``ports2``.
+
 In run ``comb2`` three delay cells still stood between ``sp_in_data[193]`` and its port buffer, ahead of all
 eleven loads (78.6 ps at SS), but the port's worst setup path had 88.1 ps of slack, and 81.3 ps was the worst
 of any ``sp_in`` path. Keeping hold cells behind the port buffers (``comb4``) cost 146 cells for slack that no

@@ -112,4 +112,8 @@ interval 6 cycles, transmit latency 14 cycles, hit latency 5 cycles.
 Release 1.0 builds again from its commit: ``make gds`` on a clean checkout of 1e267b5 with an empty build
 folder (run ``rebuild-1.0``) wrote the final DEF of signoff-7 byte for byte (sha256 ``2f1ea053...``).
 
+After the release, ``flow/extract.tcl`` took the via resistances from the platform's file instead of a copy
+in the settings (b61e7fd). ``make final`` on a clean checkout of it (run ``rebuild-1.1``) wrote release 1.1's
+placed, routed, ECO and final DEF byte for byte, and the ECO's SPEF the same but for its date line.
+
 Not run in the release: the DRC deck on windows other than its own draw of 65, and ``make model``.

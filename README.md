@@ -54,22 +54,27 @@ Closed in release 1.1:
 
 - Placed cells, at their causes: global placement keeps none of its own repair buffers, the scan-enable
   groups are full (64 pins a buffer), hold repair pads only endpoints under the derived margin, setup repair
-  on global routes runs only on a miss, and each macro has one tie cell a constant value. 56,585 to 53,442
-  cells (`runs/cell_recovery.rst`, from the count in `runs/cell_classes.rst`).
+  on global routes runs only on a miss, and each macro has one tie cell a constant value. 56,585 cells
+  (signoff-8, 1e267b5) to 53,442 (signoff-9, deddff3); causes counted in runs cells-count and cells-removal
+  (`runs/cell_classes.rst`), fixes judged in runs gpl0 to tie (`runs/cell_recovery.rst`).
 - Power: the deframers take a link word only with `rx_valid`, and each event counter is clocked only on its
-  event (`runs/power.rst`).
-- The ECO repairs hold on OpenROAD's extraction, the one that sign-off runs.
-- The slice record clips its bands to the core.
+  event (commits 56cc7e7 and deddff3). 30.45 mW (signoff-8) to 29.45 mW (signoff-9), split by part and unit
+  in `runs/power.rst`.
+- The ECO repairs hold on OpenROAD's extraction, the one that sign-off runs (102c90a): hold at FF read
+  +2.8 ps at sign-off with the router's own extraction (run cand1) and +5.2 ps with OpenROAD's (signoff-9).
+- The slice record clips its bands to the core (9039858).
 - The scan enable's change is timed on the final layout (`make scan-enable-arrival`), the reset ports'
   bounds are in the integration notes, and the hand-off check compares the models' clock pins and the scan
-  ports in shift mode (`runs/handoff.rst`).
+  ports in shift mode (04c6c24; runs handoff-4 and handoff-5, `runs/handoff.rst`, `runs/release_1_1.rst`):
+  the scan enable arrives within 976.7 ps at SS, the clock pins agree within 2.95 ps.
 
 Open: none. Other limits of this release:
 
-- The DRC deck samples windows; release 1.0's eleven draws covered 59% of the die.
-- Setup repair on the global routes, where it runs, moves cells of paths that already meet to SLVT: a
-  5.3 ps miss there took the SLVT share from 9.1% to 17.7% (within the 28% cap) and the final setup slack
-  to +69.6 ps, at some 0.3 mW. Repair of the failing paths alone is left for a later release, as are
+- The DRC deck samples windows: release 1.1's run drew 65 of 325 (signoff-9), and release 1.0's eleven
+  draws covered 59% of the die (drc-1 to drc-10 and signoff-7, 5528f7c).
+- Setup repair on the global routes, where it runs, moves cells of paths that already meet to SLVT: in
+  signoff-9's layout (deddff3) a 5.3 ps miss there took the SLVT share from 9.1% to 17.7% (within the 28%
+  cap) and the final setup slack to +69.6 ps, at some 0.3 mW (`runs/power.rst`). Repair of the failing paths alone is left for a later release, as are
   smaller clock buffers (up to 0.74 mW by estimate).
 - The bump array (40 um chessboard, 16 um pads) is an assumption of the drop check, stated in the
   integration notes.
