@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/scan.tcl
 source flow/slices.tcl
+source flow/spares.tcl
 set_thread_count $::env(HXE_THREADS)
 set platform $::env(PLATFORM_DIR)
 set out $::env(HXE_OUT)
@@ -48,6 +49,11 @@ for {set pass 0} {$pass < $SLICE_PASSES} {incr pass} {
   global_placement -incremental -density $PLACE_DENSITY
 }
 puts "place: incremental placement [expr {[clock seconds] - $start}] s"
+
+# SPARE CELLS
+# Placed once the slice registers hold their bands, and ahead of the scan chains, which take the spare flops.
+# Their placement status keeps every later stage from moving them.
+spare_insert $out/2_place_slices.tsv $out/2_place_spares.tsv
 
 # SCAN CHAINS BY LOCATION
 # Stitched once the slice registers have their sites, so that each link is short.

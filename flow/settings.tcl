@@ -75,6 +75,24 @@ set SLICE_PASSES 2
 set SETUP_MARGIN_PLACE 0
 set SLICE_PREFIXES {opnd_ prod_ sum_ pkt_}
 
+# SPARE CELLS
+# About 1% of the cells in clusters of 16 at the LVT threshold: a grid over the core, and a cluster more at each
+# control tile (20 um square with 16 or more registers of one clock in the control units) with no spare flop of
+# that clock within 12 um. The slice bands cover most of the core, so clusters stand at their edges.
+set SPARE_GRID {6 3}
+set SPARE_LOWER_ROW {flop SDFHx1_ASAP7_75t_L 2 nand NAND2x1_ASAP7_75t_L 2 nor NOR2x1_ASAP7_75t_L 2}
+set SPARE_UPPER_ROW {aoi AOI21x1_ASAP7_75t_L 2 oai OAI21x1_ASAP7_75t_L 2 xor XOR2x2_ASAP7_75t_L 2 inv INVx1_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 1}
+set SPARE_TIE TIELOx1_ASAP7_75t_L
+set SPARE_CONTROL_UNITS {u_apb_regs u_link_fetch u_link_load u_reorder u_tx_frame}
+set SPARE_CONTROL_TILE 20
+set SPARE_CONTROL_REGISTERS 16
+set SPARE_CONTROL_DISTANCE 12
+set SPARE_SPACING 8
+set SPARE_SEARCH 40
+# A grid cluster's flops take the clock of most scan flops within this distance.
+set SPARE_CLOCK_RADIUS 10
+
 # STAGES 3_CTS TO 6_FINAL
 # Everything below is read by the clock tree, routing, ECO and final stages only.
 
