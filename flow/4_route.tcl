@@ -26,12 +26,12 @@ report_stage "route, global"
 set start [clock seconds]
 global_route -start_incremental
 repair_design
-# Setup repair here sizes and swaps the threshold of cells on paths that already meet, for the
-# margin that it keeps in hand, and the faster short paths then take hold buffers. It runs only
-# where the global routes show a miss, since setup has gained about 20 ps from global to detailed
-# routes on this block.
+# Setup repair here runs only where the global routes show a miss, since setup has gained about 20 ps
+# from global to detailed routes on this block, and it changes only the cells of the failing paths. Sized
+# for slack and area over the whole design, it had moved paths that met to SLVT (9.1% to 17.7% of the
+# cells for a 5.3 ps miss), and the faster short paths then took hold buffers.
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $SETUP_MARGIN
+  repair_timing -setup -setup_margin $SETUP_MARGIN {*}$SETUP_REPAIR_OPTIONS
 }
 repair_hold $HOLD_MARGIN
 detailed_placement

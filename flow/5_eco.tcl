@@ -52,7 +52,7 @@ foreach file $ECO_EDITS {
   source $file
 }
 if {$setup_miss} {
-  repair_timing -setup -setup_margin $SETUP_MARGIN
+  repair_timing -setup -setup_margin $SETUP_MARGIN {*}$SETUP_REPAIR_OPTIONS
 }
 if {$hold_miss} {
   repair_hold $HOLD_MARGIN_TOP

@@ -120,6 +120,7 @@ set HOLD_MARGIN [expr {$HOLD_MARGIN_TOP + $HOLD_ESTIMATE_ERROR}]
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Options that only the router in use takes come from the tools' hook, where the make include names one.
 set HOLD_REPAIR_OPTIONS {}
+set SETUP_REPAIR_OPTIONS {}
 if {[info exists ::env(HXE_ROUTER_HOOK)] && $::env(HXE_ROUTER_HOOK) ne ""} {
   source $::env(HXE_ROUTER_HOOK)
 }
