@@ -315,20 +315,23 @@ early: build/flow/2_place.odb $(POWER_VIEWS)
 
 check: build/flow/2_place.odb
 	@test -f scripts/check_floorplan.py || { echo "check: scripts/check_floorplan.py is not written yet" >&2; exit 1; }
-	python3 scripts/check_floorplan.py build/flow/2_place.def --stage place --platform $(PLATFORM_DIR)
+	python3 scripts/check_floorplan.py build/flow/2_place.def --stage place --spares build/flow/2_place_spares.tsv \
+	--platform $(PLATFORM_DIR)
 
-# The same targets on the ECO stage's output and the final layout, with the slice bands that placement set, and
-# the placed cells against the plan's size. The plan corrects the specification's estimate of about 52,000 to
-# the count that release 1.1 measured, with its causes (doc/plan.rst, Planned size).
+# The same targets on the ECO stage's output and the final layout, with the slice bands and spare cells that
+# placement set, and the placed cells without spares against the plan's size. The plan corrects the
+# specification's estimate of about 52,000 to the count that release 1.1 measured, with its causes (doc/plan.rst,
+# Planned size). The final layout also gives the table of spare clusters for the integration notes.
 PLANNED_CELLS = 53540
 
 .PHONY: check-layout
 
 check-layout: build/flow/5_eco.odb build/flow/6_final.odb
 	python3 scripts/check_floorplan.py build/flow/5_eco.def --stage final --slices build/flow/2_place_slices.tsv \
-	--cells $(PLANNED_CELLS) --platform $(PLATFORM_DIR)
+	--spares build/flow/2_place_spares.tsv --cells $(PLANNED_CELLS) --platform $(PLATFORM_DIR)
 	python3 scripts/check_floorplan.py build/flow/6_final.def --stage final --slices build/flow/2_place_slices.tsv \
-	--cells $(PLANNED_CELLS) --platform $(PLATFORM_DIR)
+	--spares build/flow/2_place_spares.tsv --cells $(PLANNED_CELLS) --platform $(PLATFORM_DIR) \
+	--spare-table build/flow/6_final_spares.rst
 
 # OWN CHECKS
 # What the sign-off command does not measure: a shift through every scan chain of the stitched netlist, no

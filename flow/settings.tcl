@@ -88,6 +88,9 @@ set SPARE_CONTROL_UNITS {u_apb_regs u_link_fetch u_link_load u_reorder u_tx_fram
 set SPARE_CONTROL_TILE 20
 set SPARE_CONTROL_REGISTERS 16
 set SPARE_CONTROL_DISTANCE 12
+# Farthest that a control tile's registers may lie from a spare flop of their clock, held by the floorplan check.
+# Tiles among the macros and slice bands have their nearest free two-row site 31 to 35 um away.
+set SPARE_CONTROL_BOUND 35
 set SPARE_SPACING 8
 set SPARE_SEARCH 40
 # A grid cluster's flops take the clock of most scan flops within this distance.

@@ -10,6 +10,8 @@ SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CLOCK_PORTS = ("core_clk", "apb_clk")
+SPARE = "spare_"
+DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
 
 
 class Unreadable(Exception):
@@ -35,7 +37,8 @@ def read_settings(path):
     for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
                  "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CORE_MARGIN", "MACRO_CELLS", "PDN_LAYERS", "SCAN_CHAINS_CORE", "SCAN_CHAINS_APB",
                  "SCAN_SYNC_FIRST_STAGE", "SLICE_PREFIXES", "UTILIZATION_GROWTH",
-                 "PIN_ORDER_WEST", "PIN_ORDER_EAST"):
+                 "PIN_ORDER_WEST", "PIN_ORDER_EAST", "MACRO_PIN_KEEPOUT", "SPARE_CONTROL_UNITS", "SPARE_CONTROL_TILE",
+                 "SPARE_CONTROL_REGISTERS", "SPARE_CONTROL_BOUND"):
         if name not in settings:
             raise Unreadable(f"{path}: no setting {name}")
     return settings
@@ -309,13 +312,14 @@ def check_layers(design, settings, report):
 
 
 # PLACED CELLS
-# The plan's size of placed cells; a count more than the tolerance above it is a miss, which stands open
-# while signoff/pending lists it under the key placed-cells. A listed row that nothing fails is a fault too.
+# The plan's size of placed cells, spare cells left out; a count more than the tolerance above it is a miss, which
+# stands open while signoff/pending lists it under the key placed-cells. A listed row that nothing fails is a fault too.
 def check_cell_count(design, lefs, planned, tolerance, root, report):
-    cells = sum(1 for component in design["components"].values()
-                if not FILL.match(component["master"]) and not lefs[component["master"]]["class"].startswith("BLOCK"))
+    cells = sum(1 for name, component in design["components"].items()
+                if not FILL.match(component["master"]) and not lefs[component["master"]]["class"].startswith("BLOCK")
+                and not name.startswith(SPARE))
     above = 100.0 * (cells - planned) / planned
-    print(f"cells: {cells} placed, {above:+.1f}% against the plan's {planned}")
+    print(f"cells: {cells} placed without spares, {above:+.1f}% against the plan's {planned}")
     pending = root / "signoff" / "pending"
     rows = pending.read_text().splitlines() if pending.exists() else []
     listed = any(row.split()[:1] == ["placed-cells"] for row in rows)
@@ -392,8 +396,7 @@ def scan_loads(design, loads, by_pin, net):
     return found
 
 
-def check_chains(design, lefs, settings, report):
-    by_pin = pin_index(design)
+def net_ends(design, lefs):
     drivers = {}
     loads = {}
     for net, data in design["nets"].items():
@@ -405,6 +408,12 @@ def check_chains(design, lefs, settings, report):
                 drivers[net] = owner
             else:
                 loads.setdefault(net, []).append((owner, pin))
+    return drivers, loads
+
+
+# Each flop's chain, place on it from the scan input and the chain's length
+def check_chains(design, lefs, settings, by_pin, drivers, loads, report):
+    positions = {}
     flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
     core_count = int(settings["SCAN_CHAINS_CORE"])
     total = core_count + int(settings["SCAN_CHAINS_APB"])
@@ -434,6 +443,7 @@ def check_chains(design, lefs, settings, report):
                 break
         if not report.check(chain, f"chain {index} holds no flop"):
             continue
+        positions.update((flop, (index, place, len(chain))) for place, flop in enumerate(chain, 1))
         ends = False
         reached = [net]
         for _ in range(16):
@@ -455,6 +465,7 @@ def check_chains(design, lefs, settings, report):
                      f"core chains are not balanced: {min(core_lengths)} to {max(core_lengths)} flops")
     print(f"chains: {len(core_lengths)} on core_clk of {min(core_lengths, default=0)} to {max(core_lengths, default=0)} flops, "
           f"{len(lengths['apb_clk'])} on apb_clk of {sum(lengths['apb_clk'])} flops")
+    return positions
 
 
 # SLICE BANDS
@@ -492,6 +503,159 @@ def check_slices(design, lefs, settings, record, report):
                      f"slices of {bank} are not in order")
     print(f"slices: {inside} registers of {len(heights)} banks inside their bands")
     report.check(inside > 0, "no datapath register found")
+    return {tuple(round(value * dbu) for value in band[2:]) for band in bands.values()}
+
+
+# SPARE CELLS
+# The placement records every spare cell, FIXED, beside its DEF. No later stage may size, move or remove one,
+# the logic stays tied off with open outputs, and every spare flop is clocked and on a chain.
+def read_spares(path):
+    if not path.exists():
+        raise Unreadable(f"no spare record {path}")
+    lines = path.read_text().splitlines()
+    if lines[:1] != ["cluster\tkind\tclock\tinstance\tcell\tx\ty\torient"]:
+        raise Unreadable(f"{path}: no header line")
+    spares = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 8 or fields[7] not in DEF_ORIENTS:
+            raise Unreadable(f"{path}: unreadable line {line!r}")
+        cluster, kind, clock, name, master, x, y, orient = fields
+        spares[name] = {"cluster": int(cluster), "kind": kind, "clock": clock, "master": master,
+                        "x": float(x), "y": float(y), "orient": DEF_ORIENTS[orient]}
+    if not spares:
+        raise Unreadable(f"{path}: no spare cells")
+    return spares
+
+
+def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positions, report):
+    dbu = design["dbu"]
+    components = design["components"]
+    for name, spare in spares.items():
+        component = components.get(name)
+        if not report.check(component is not None, f"spare {name} is removed"):
+            continue
+        report.check(component["master"] == spare["master"], f"spare {name} is resized to {component['master']}")
+        where = "no place" if component["x"] is None else \
+            f"{component['x'] / dbu:.3f} {component['y'] / dbu:.3f} um {component['orient']}"
+        report.check((component["x"], component["y"], component["orient"]) ==
+                     (round(spare["x"] * dbu), round(spare["y"] * dbu), spare["orient"]),
+                     f"spare {name} is moved to {where}, recorded at {spare['x']:.3f} {spare['y']:.3f} um {spare['orient']}")
+        report.check(component["status"] == "FIXED", f"spare {name} is {component['status']}, not FIXED")
+
+        # Connections
+        tie = name[:name.index("_", len(SPARE))] + "_tie"
+        kind = name.split("_")[2]
+        if kind == "flop":
+            report.check(by_pin.get((name, "D")) == tie, f"spare flop {name} has its D off {tie}")
+            clock = clock_root(design, lefs, by_pin, drivers, name)
+            report.check(clock == spare["clock"], f"spare flop {name} is clocked from {clock}, not {spare['clock']}")
+            report.check(name in positions, f"spare flop {name} is on no scan chain")
+        elif kind != "tie":
+            for pin, direction in lefs[component["master"]]["pins"].items():
+                net = by_pin.get((name, pin))
+                if direction == "INPUT":
+                    report.check(net == tie, f"spare {name} has input {pin} on {net}, not {tie}")
+                elif direction == "OUTPUT":
+                    report.check(net is None, f"spare {name} drives net {net}")
+
+    # Keep-outs: slice bands, macros and the strip in front of each macro's pin edge
+    keepout = round(float(settings["MACRO_PIN_KEEPOUT"]) * dbu)
+    blocked = [("a slice band", band) for band in bands]
+    for macro, component in components.items():
+        if lefs[component["master"]]["class"].startswith("BLOCK"):
+            box = box_of(component, lefs, dbu)
+            edge = box[0] - keepout if component["orient"] == "N" else box[2]
+            blocked += [(f"macro {macro}", box), (f"the pin keep-out of {macro}", (edge, box[1], edge + keepout, box[3]))]
+    area = cell_area = 0.0
+    cells = clusters = placed = 0
+    for name, component in components.items():
+        size = lefs[component["master"]]["size"]
+        if FILL.match(component["master"]) or lefs[component["master"]]["class"].startswith("BLOCK"):
+            continue
+        placed += 1
+        cell_area += size[0] * size[1]
+        if not name.startswith(SPARE):
+            continue
+        report.check(name in spares, f"spare {name} is not in the spare record")
+        cells += 1
+        clusters += name.endswith("_tie")
+        area += size[0] * size[1]
+        if component["x"] is not None:
+            box = box_of(component, lefs, dbu)
+            for what, other in blocked:
+                if not report.check(not overlaps(box, other), f"spare {name} lies in {what}"):
+                    break
+    share = 100.0 * area / cell_area if cell_area else math.inf
+    print(f"spares: {cells} cells in {clusters} clusters, {area:.1f} um2, {share:.2f}% of cell area, "
+          f"{100.0 * cells / max(placed, 1):.2f}% of placed cells")
+    report.check(share <= 1.0, f"spare cells take {share:.2f}% of cell area, above 1%")
+
+
+# Every control tile (SPARE_CONTROL_TILE squares from the core's corner holding SPARE_CONTROL_REGISTERS or more
+# control registers of one clock) has a spare flop of that clock near its registers' centroid.
+def check_spare_control(design, lefs, settings, core, by_pin, drivers, report):
+    dbu = design["dbu"]
+    tile = float(settings["SPARE_CONTROL_TILE"]) * dbu
+    bound = float(settings["SPARE_CONTROL_BOUND"])
+    control = re.compile("^(" + "|".join(map(re.escape, settings["SPARE_CONTROL_UNITS"].split())) + r")\.")
+    tiles = {}
+    spare_flops = []
+    for name, component in design["components"].items():
+        if not component["master"].startswith("SDF") or component["x"] is None:
+            continue
+        if not name.startswith(SPARE) and not control.match(name):
+            continue
+        box = box_of(component, lefs, dbu)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        clock = clock_root(design, lefs, by_pin, drivers, name)
+        if name.startswith(SPARE):
+            spare_flops.append((clock, centre))
+        else:
+            key = (int((centre[0] - core[0]) // tile), int((centre[1] - core[1]) // tile), clock)
+            tiles.setdefault(key, []).append(centre)
+    worst = None
+    count = 0
+    for (column, row, clock), centres in sorted(tiles.items(), key=str):
+        if len(centres) < int(settings["SPARE_CONTROL_REGISTERS"]):
+            continue
+        count += 1
+        x = sum(centre[0] for centre in centres) / len(centres)
+        y = sum(centre[1] for centre in centres) / len(centres)
+        distance = min((math.hypot(spot[0] - x, spot[1] - y) for owner, spot in spare_flops if owner == clock),
+                       default=math.inf) / dbu
+        report.check(distance <= bound, f"control tile {column},{row} of {clock} at {x / dbu:.1f} {y / dbu:.1f} um "
+                                         f"has no spare flop of its clock within {bound:g} um (nearest {distance:.1f} um)")
+        if worst is None or distance > worst[0]:
+            worst = (distance, column, row, clock)
+    if report.check(worst is not None, "no control tile found"):
+        print(f"spare flops: {count} control tiles, worst tile {worst[1]},{worst[2]} of {worst[3]} at "
+              f"{worst[0]:.1f} um from its nearest spare flop (bound {bound:g} um)")
+
+
+def write_spare_table(design, lefs, spares, positions, path):
+    dbu = design["dbu"]
+    clusters = {}
+    for name, spare in spares.items():
+        clusters.setdefault(spare["cluster"], []).append(name)
+    lines = [".. Generated by scripts/check_floorplan.py --spare-table from the final layout; do not edit.", "",
+             ".. list-table::", "   :header-rows: 1", ""]
+    lines += [f"   {'*' if index == 0 else ' '} - {heading}" for index, heading in
+              enumerate(("cluster", "kind", "place (um)", "cells", "clock", "flops on scan chains"))]
+    for cluster, names in sorted(clusters.items()):
+        boxes = [box_of(design["components"][name], lefs, dbu) for name in names]
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2 / dbu
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2 / dbu
+        counts = {}
+        for name in names:
+            counts[spares[name]["master"]] = counts.get(spares[name]["master"], 0) + 1
+        flops = [f"``{name}`` chain {positions[name][0]}, flop {positions[name][1]} of {positions[name][2]}"
+                 for name in names if name.split("_")[2] == "flop"]
+        first = spares[names[0]]
+        row = (cluster, first["kind"], f"{x:.1f}, {y:.1f}", ", ".join(f"{master} {number}" for master, number in counts.items()),
+               f"``{first['clock']}``", "; ".join(flops))
+        lines += [f"   {'*' if index == 0 else ' '} - {value}" for index, value in enumerate(row)]
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -499,11 +663,15 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=("floorplan", "place", "final"), required=True)
     parser.add_argument("--slices", help="the placement's record of slice bands (default: beside the DEF)")
+    parser.add_argument("--spares", help="the placement's record of spare cells (default: 2_place_spares.tsv beside the DEF)")
+    parser.add_argument("--spare-table", help="writes the spare clusters as a reStructuredText table after a pass")
     parser.add_argument("--cells", type=int, help="the plan's size of placed cells, needed at the final stage")
     parser.add_argument("--cells-tolerance", type=float, default=2.0, help="percent above the plan that passes")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     arguments = parser.parse_args()
+    if arguments.spare_table and arguments.stage == "floorplan":
+        parser.error("--spare-table needs the place or final stage")
     root = Path(arguments.settings).resolve().parent.parent
     report = Report()
     try:
@@ -521,8 +689,14 @@ def main():
         if arguments.stage in ("place", "final"):
             record = Path(arguments.slices) if arguments.slices else \
                 Path(arguments.def_file).with_name(Path(arguments.def_file).stem + "_slices.tsv")
-            check_chains(design, lefs, settings, report)
-            check_slices(design, lefs, settings, record, report)
+            by_pin = pin_index(design)
+            drivers, loads = net_ends(design, lefs)
+            positions = check_chains(design, lefs, settings, by_pin, drivers, loads, report)
+            bands = check_slices(design, lefs, settings, record, report)
+            spares = read_spares(Path(arguments.spares) if arguments.spares else
+                                 Path(arguments.def_file).with_name("2_place_spares.tsv"))
+            check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positions, report)
+            check_spare_control(design, lefs, settings, core, by_pin, drivers, report)
         if arguments.stage == "final":
             if arguments.cells is None:
                 raise ValueError("the final stage needs the plan's size of placed cells (--cells)")
@@ -540,6 +714,8 @@ def main():
     if report.failures:
         print(f"FLOORPLAN CHECK FAIL: {len(report.failures)} findings")
         return 1
+    if arguments.spare_table:
+        write_spare_table(design, lefs, spares, positions, arguments.spare_table)
     print("FLOORPLAN CHECK PASS")
     return 0
 
