@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the plan and working concrete
-cases through it. Two rounds were held. The first covered ordinary operation, limits and mode changes, and
+cases through it. Three rounds were held. The first covered ordinary operation, limits and mode changes, and
 the timing and area budgets (R1 to R13). The second worked resets and stale state through the plan (S1 to S4).
-Each row gives the failing case, its severity, the fix now in the specification and the test or run that
-covers it. Bench runs are named as in ``design.json`` (``test=NAME``); the protocol models run under
-``make model``.
+The third took the plan for release 1.2, its spare cells and the load restart, through the interface
+specification and the RTL and flow of release 1.1 (E1 to E4). Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. Bench runs are named as in
+``design.json`` (``test=NAME``); the protocol models run under ``make model``.
 
 First round
 -----------
@@ -142,3 +143,58 @@ Second round
      - After an APB reset the core keeps its applied configuration and holds ``sp_in_ready``, ``dem_ready``
        and ``ld_ready`` low until software has rewritten the registers and set ``cfg_valid``.
      - ``test=reset_apb``
+
+Third round
+-----------
+
+Release 1.2 keeps the RTL and the testbench of release 1.1, adds spare cells to its layout and fixes the layout
+findings that release 1.1 left open. A metal-only fix of the load restart was also planned and has been
+dropped, because its failing case does not occur (E2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A spare scan flop with its clock pin tied stops scan stitching when it is placed before the stitching.
+       Placed after it, the restitching along the clock trees counts 60 more scan flops than the trees reach
+       (12,524 against 12,464) and stops, and the floorplan check finds 60 scan flops on no chain. A spare
+       flop marked dont_touch stops the clock tree builder.
+     - serious
+     - Each spare flop is an ordinary scan flop of its region's clock (``apb_clk`` near the APB registers,
+       ``core_clk`` elsewhere), with its clock pin on that clock's net, on a scan chain, and with its data
+       input tied. It is held by its placement status.
+     - ``make signoff`` and ``make check-layout`` of release 1.2 (run signoff-10)
+   * - E2
+     - The planned restart fix was for a load source that starts right after the LOAD_CTRL write ends and
+       meets counters that are not yet clear. In the RTL of release 1.1 the counters clear at most four
+       ``core_clk`` cycles plus the crossing's bound after the edge that raises ``apb_pready`` (4.44 ns at
+       1.125 GHz), and the write ends 5 ns after that edge. Such a source already gets beat 0 of address 0,
+       so no test of the fix could fail.
+     - serious
+     - No logic change. The interface specification states the bound with its derivation.
+     - bench test of a restart with the source starting in the first cycle after the write ends and with a
+       beat in flight: open, since the bench is locked for this release; listed in the README
+   * - E3
+     - The plan said that beats taken while the LOAD_CTRL write is open may be dropped. A beat whose handshake
+       comes after the clear, which can still be inside the write, is written as beat 0 of address 0. A
+       source with a beat in flight at the restart then shifts the new load by one beat in every word.
+     - serious
+     - The interface specification gives both outcomes (discarded before the clear, beat 0 of address 0
+       after it) and requires the load source to be idle from the write's setup cycle until the write ends.
+       The integration notes give the rule to the controller of the load stream.
+     - bench test of a restart with the source starting in the first cycle after the write ends and with a
+       beat in flight: open, since the bench is locked for this release; listed in the README
+   * - E4
+     - A spare flop with tied scan pins that a later fix takes into use loads the same value in good and
+       faulty parts during shift and capture, so a stuck-at fault on its output escapes test and can hang the
+       logic that it controls.
+     - serious
+     - As for E1, spare flops are on the scan chains from the base layout, so a fix that uses one needs no
+       scan change.
+     - ``make check-scan`` of release 1.2 (run signoff-10)

@@ -100,8 +100,12 @@ Link layer (east)
    CREDIT_LIMIT fields must not exceed the packets that the link layer can hold for a link.
 
 Load source (north)
-   It is idle during a core reset and at a load restart, and then sends the 256 link words in address
-   order, five beats each.
+   It is idle during a core reset, and after the reset and after each load restart it sends the 256 link
+   words in address order, five beats each. At a restart it keeps ``ld_valid`` low from the start of the
+   setup cycle of the LOAD_CTRL write until the write ends (``apb_pready`` high in its access cycle), and it
+   may offer beat 0 of address 0 from the first ``apb_clk`` cycle after that. The core clears its load
+   counters at a point inside the write that depends on the crossing, so a beat taken while the write is
+   open is either discarded or becomes beat 0 of address 0.
 
 Software
    It writes CTRL, FACE_EN and CREDIT_LIMIT and then sets cfg_valid, after power-up and after every APB
@@ -121,7 +125,10 @@ only the two-flop reset synchroniser ``u_core_reset_sync`` and ``apb_rst_n`` onl
 register of a domain then sees a synchronous reset. Each domain learns that the other is in reset through a
 two-flop synchroniser, and the configuration copy, the load restart and the read of core registers cross
 between the domains by toggle handshakes, each toggle through a two-flop synchroniser, with the data held
-steady until the acknowledge returns. No other signal crosses.
+steady until the acknowledge returns. No other signal crosses. The load restart clears the load counters
+before its LOAD_CTRL write ends only while ``core_clk`` runs at about 1 GHz or faster, as the interface
+specification derives under Load restart. A top level that runs ``core_clk`` slower (during bring-up, for
+example) must hold the load source off for longer, by the rule given there.
 
 The block's constraints bound each reset port in both modes, with the clock latency ignored and no hold
 check. The Liberty models cannot state such a bound and time the reset ports as synchronous inputs of their

@@ -268,8 +268,8 @@ Load stream
 
 A link word is loaded as five 64-bit beats. Beat b (0 to 3) carries link bits [64b+63:64b], which are
 entries 2b and 2b+1; the low half of beat 4 carries entry 8 and its high half is ignored. Link words come
-in address order 0, 1, ..., 255 from the end of a core reset or from a load restart, and the address then
-wraps to 0.
+in address order 0, 1, ..., 255 from the end of a core reset or from the cycle in which a load restart clears
+the counters (see Load restart), and the address then wraps to 0.
 
 Arithmetic
 ----------
@@ -405,7 +405,7 @@ words, so every request is fetched in the cycle it is made.
 
 The load stream assembles five beats into a link word, and ``ld_ready`` is low while an assembled word waits
 for its write, so a word takes six cycles when no fetch is pending. The STATUS load address counts written
-words. A restart drops a partly assembled word and a word waiting for its write.
+words. Which beats and words a restart discards is given under Load restart.
 
 Receive
 -------
@@ -479,8 +479,9 @@ Registers
 ---------
 
 The APB registers are on ``apb_clk``. Reads and writes of APB-domain registers end without wait states.
-Reads of core-domain registers and writes that arrive while a configuration copy is in flight end with wait
-states. An unmapped address ends with ``apb_pslverr`` high and ``apb_prdata`` zero, and changes nothing.
+Reads of core-domain registers, writes that arrive while a configuration copy is in flight and a load restart
+written while the one before it is in flight end with wait states. An unmapped address ends with
+``apb_pslverr`` high and ``apb_prdata`` zero, and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +564,59 @@ low.
 Load restart
 ~~~~~~~~~~~~
 
-Writing 1 to LOAD_CTRL[0] clears the core's load beat and address counters. ``ld_ready`` is low until they
-are clear. The load source must be idle at a restart.
+Writing 1 to LOAD_CTRL[0] clears the core's load beat and address counters, so the next beat taken is beat 0
+of address 0. The write ends without wait states. A restart written directly after another ends with one wait
+state, because the request toggle waits for the acknowledge of the one before.
+
+We call e1 the ``apb_clk`` edge at which the write toggles the restart request and ``apb_pready`` rises.
+Without wait states it is the edge that ends the setup cycle. The write ends at the next edge, e1 + 5 ns. The
+request crosses to ``core_clk`` through a two-flop synchroniser. T is the ``core_clk`` period and d the delay
+from the request register to the first flop of the synchroniser, setup included, which the constraints bound
+to 888.889 ps. The first ``core_clk`` edge at least d after e1 takes the new level, and an earlier edge after
+e1 may take it too, so the edge c0 at which the first flop holds the new level lies after e1 and no later than
+e1 + d + T. From c0 the core counts whole cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Event
+   * - e1
+     - The restart request toggles and ``apb_pready`` rises (``apb_clk``).
+   * - c0
+     - The first synchroniser flop holds the new level.
+   * - c0 + T
+     - The second flop holds it, so the request differs from the acknowledge.
+   * - c0 + 2T
+     - The restart pulse (``load_restart``) is registered high for one cycle and the acknowledge toggles.
+   * - c0 + 3T
+     - The beat and address counters are cleared and ``ld_ready`` is registered low.
+   * - c0 + 4T
+     - ``ld_ready`` is registered high again if the core is configured.
+   * - c0 + 5T
+     - The earliest handshake of beat 0 of address 0.
+
+The counters are therefore clear from an edge between e1 + 3T and e1 + 4T + d. With d at its bound of one
+period this is at most 5T = 4.44 ns after e1 at 1.125 GHz, at least 0.56 ns before the write ends. The clear
+comes before the end of the write while 4T + 888.889 ps is less than 5 ns, that is for ``core_clk`` above
+973 MHz, or above 1 GHz where the bound on d is kept at one period. At a slower ``core_clk`` the rule below
+holds with the end of the write replaced by e1 + 4T + d.
+
+``ld_ready`` is not held low for the write. It is low only in the cycle after the clear and otherwise follows
+its usual rule, so beats are taken while the write is open. Around the clear:
+
+- Beats accepted up to the edge c0 + 2T continue the old word and address.
+- At the edge c0 + 3T the partly assembled word and a beat accepted at that edge are discarded. A word still
+  waiting for its write is written at its old address if no fetch is pending in that cycle, and is discarded
+  otherwise.
+- Beats accepted from the edge c0 + 5T on are written from beat 0 of address 0.
+
+The edge c0 + 5T is more than 5T = 4.44 ns after e1 and can still come before the write ends. A beat accepted
+while the write is open is therefore either discarded or written as beat 0 of address 0, depending on where
+the crossing falls. The load source must keep ``ld_valid`` low from the start of the write's setup cycle until
+the write ends. It may offer beat 0 of address 0 from the first ``core_clk`` edge after the write ends, and
+that beat's handshake then comes after the clear.
 
 Resets
 ------
