@@ -243,7 +243,7 @@ proc spare_insert {slice_record record} {
     }
     set clock_net [[$block findBTerm $clock] getNet]
     set prefix [format "spare_%02d" $cluster]
-    set tie_net [odb::dbNet_create $block "${prefix}_tie"]
+    set tie_net [odb::dbNet_create $block "${prefix}_low"]
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie"]
     [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $tie_net
     set members [list [list $tie 0]]

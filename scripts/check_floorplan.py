@@ -544,7 +544,7 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positio
         report.check(component["status"] == "FIXED", f"spare {name} is {component['status']}, not FIXED")
 
         # Connections
-        tie = name[:name.index("_", len(SPARE))] + "_tie"
+        tie = name[:name.index("_", len(SPARE))] + "_low"
         kind = name.split("_")[2]
         if kind == "flop":
             report.check(by_pin.get((name, "D")) == tie, f"spare flop {name} has its D off {tie}")

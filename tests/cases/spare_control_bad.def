@@ -48,8 +48,8 @@ PINS 4 ;
         + PLACED ( 143000 126900 ) N ;
 END PINS
 NETS 8 ;
-    - spare_00_tie ( spare_00_tie L ) ( spare_00_flop_0 D ) + USE SIGNAL ;
-    - spare_01_tie ( spare_01_tie L ) ( spare_01_flop_0 D ) + USE SIGNAL ;
+    - spare_00_low ( spare_00_tie L ) ( spare_00_flop_0 D ) + USE SIGNAL ;
+    - spare_01_low ( spare_01_tie L ) ( spare_01_flop_0 D ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( spare_00_flop_0 CLK ) + USE CLOCK ;
     - apb_clk ( PIN apb_clk ) ( spare_01_flop_0 CLK ) ( u_apb_regs.ctrl\[0\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[1\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[2\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[3\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[4\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[5\]$_DFF_P_ CLK )
       ( u_apb_regs.ctrl\[6\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[7\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[8\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[9\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[10\]$_DFF_P_ CLK ) ( u_apb_regs.ctrl\[11\]$_DFF_P_ CLK )

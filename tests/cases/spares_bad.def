@@ -35,10 +35,10 @@ PINS 2 ;
         + PLACED ( 141000 126900 ) N ;
 END PINS
 NETS 8 ;
-    - spare_00_tie ( spare_00_tie L ) ( spare_00_flop_0 D ) ( spare_00_nand_0 A ) ( spare_00_nand_0 B ) ( spare_00_aoi_0 A2 )
+    - spare_00_low ( spare_00_tie L ) ( spare_00_flop_0 D ) ( spare_00_nand_0 A ) ( spare_00_nand_0 B ) ( spare_00_aoi_0 A2 )
       ( spare_00_aoi_0 B ) ( spare_00_oai_0 A1 ) ( spare_00_oai_0 A2 ) ( spare_00_oai_0 B ) ( spare_00_xor_0 A ) ( spare_00_xor_0 B )
       ( spare_00_inv_0 A ) ( spare_00_buf_0 A ) ( spare_00_nor_1 A ) ( spare_00_nor_1 B ) ( spare_00_inv_1 A ) + USE SIGNAL ;
-    - spare_01_tie ( spare_01_tie L ) ( spare_01_buf_0 A ) + USE SIGNAL ;
+    - spare_01_low ( spare_01_tie L ) ( spare_01_buf_0 A ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( spare_00_flop_0 CLK ) + USE CLOCK ;
     - apb_clk ( PIN apb_clk ) ( spare_00_flop_1 CLK ) + USE CLOCK ;
     - fix_data ( spare_00_flop_1 D ) ( spare_00_aoi_0 A1 ) + USE SIGNAL ;
