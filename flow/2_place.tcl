@@ -59,7 +59,7 @@ spare_insert $out/2_place_slices.tsv $out/2_place_spares.tsv
 # Stitched once the slice registers have their sites, so that each link is short.
 scan_stitch $SCAN_CHAINS_CORE $SCAN_CHAINS_APB $SCAN_SYNC_FIRST_STAGE
 unset_dont_touch $scan_enable
-scan_enable_tree $SCAN_EN_FANOUT $SCAN_EN_BUFFER
+scan_enable_tree $SCAN_EN_FANOUT $SCAN_EN_FANOUT_UPPER $SCAN_EN_BUFFER
 global_placement -incremental -density $PLACE_DENSITY
 
 # PORT BUFFERS

@@ -260,7 +260,7 @@ proc scan_cluster {items fanout} {
                  [scan_cluster [lrange $sorted $cut end] $fanout]]
 }
 
-proc scan_enable_tree {fanout buffer_name} {
+proc scan_enable_tree {fanout upper_fanout buffer_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
   set root [scan_port_net $block scan_en]
@@ -301,10 +301,11 @@ proc scan_enable_tree {fanout buffer_name} {
 
   set level 0
   set loads [llength $items]
-  while {[llength $items] > $fanout} {
+  set limit $fanout
+  while {[llength $items] > $limit} {
     set next {}
     set group 0
-    foreach cluster [scan_cluster $items $fanout] {
+    foreach cluster [scan_cluster $items $limit] {
       set name "scan_enable_${level}_$group"
       set buffer [odb::dbInst_create $block $master "${name}_buffer"]
       set net [odb::dbNet_create $block $name]
@@ -325,6 +326,7 @@ proc scan_enable_tree {fanout buffer_name} {
     }
     puts "scan: enable tree level $level, $group buffers"
     set items $next
+    set limit $upper_fanout
     incr level
   }
   foreach item $items {

@@ -62,6 +62,9 @@ set SCAN_SYNC_FIRST_STAGE {sync.*meta}
 # The enable is held in both modes, so only the slew limit of 320 ps at SS bounds a buffer's load. A
 # BUFx12f takes 64 SE pins (65 fF) and its cluster's wire at about 120 ps.
 set SCAN_EN_FANOUT 64
+# Above the first level the loads are buffers spread over the die, so the wire sets the slew: a buffer that
+# fed 50 of them over a quarter of the die reached 410 ps at SS.
+set SCAN_EN_FANOUT_UPPER 8
 set SCAN_EN_BUFFER BUFx12f_ASAP7_75t_R
 
 # PLACEMENT
