@@ -21,9 +21,9 @@ foreach corner $timing_corners {
 report_stage "eco before"
 
 # WHAT IS LEFT TO FIX
-# On extracted wires, hold keeps only the top level's margin.
+# On extracted wires, hold keeps the top level's margin and what sign-off's timer reads worse.
 set setup_miss [expr {[worst_slack -max -corner slow] < 0}]
-set hold_miss [expr {[worst_slack -min -corner slow] < $HOLD_MARGIN_TOP || [worst_slack -min -corner fast] < $HOLD_MARGIN_TOP}]
+set hold_miss [expr {[worst_slack -min -corner slow] < $HOLD_MARGIN_ECO || [worst_slack -min -corner fast] < $HOLD_MARGIN_ECO}]
 if {!$setup_miss && !$hold_miss && [llength $ECO_EDITS] == 0} {
   puts "eco: setup met and hold within its margin at both corners, no edits listed; the routed database is copied through unchanged"
   write_db $out/5_eco.odb
@@ -55,7 +55,7 @@ if {$setup_miss} {
   repair_timing -setup -setup_margin $SETUP_MARGIN {*}$SETUP_REPAIR_OPTIONS
 }
 if {$hold_miss} {
-  repair_hold $HOLD_MARGIN_TOP
+  repair_hold $HOLD_MARGIN_ECO
 }
 
 # Only new and resized cells move: every other placed cell is locked while they are legalized.

@@ -123,6 +123,11 @@ set SETUP_MARGIN 0
 set HOLD_MARGIN_TOP 5
 set HOLD_ESTIMATE_ERROR 4
 set HOLD_MARGIN [expr {$HOLD_MARGIN_TOP + $HOLD_ESTIMATE_ERROR}]
+# The ECO stage repairs on OpenROAD's extraction, but sign-off's own timer places the port budgets' reference
+# pin up to 3.3 ps earlier at FF than the router's timer does (run base0), so an input path that the ECO left
+# at 5 ps read 2.0 ps at sign-off. The ECO keeps 4 ps more.
+set HOLD_SIGNOFF_ERROR 4
+set HOLD_MARGIN_ECO [expr {$HOLD_MARGIN_TOP + $HOLD_SIGNOFF_ERROR}]
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Options that only the router in use takes come from the tools' hook, where the make include names one.
 set HOLD_REPAIR_OPTIONS {}

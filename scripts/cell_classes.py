@@ -21,6 +21,7 @@ LOAD_SLEW = "repair buffers, load_slew"
 REBUILT = "rebuilt logic, remap"
 CLOCK_TREE = "clock tree"
 HOLD = "hold cells"
+SPARES = "spare cells"
 OTHERS = "others"
 LAYOUT_CLASSES = [
     (PORT_BUFFERS, re.compile(r"^(input|output)\d+$|^scan_(in|out)_\d+_buffer$")),
@@ -30,6 +31,7 @@ LAYOUT_CLASSES = [
     (REBUILT, re.compile(r"^remap\d+$")),
     (CLOCK_TREE, re.compile(r"^clkbuf_")),
     (HOLD, re.compile(r"^hold\d+$")),
+    (SPARES, re.compile(r"^spare_\d+_")),
 ]
 CLASSES = [SYNTHESIS_LOGIC, SYNTHESIS_REGISTERS] + [name for name, _ in LAYOUT_CLASSES] + [OTHERS]
 REGISTER = re.compile(r"^(DFF|SDF)")
