@@ -170,6 +170,57 @@ scan_restitch_by_tree $SCAN_CHAINS_CORE $SCAN_CHAINS_APB $SCAN_SYNC_FIRST_STAGE
 global_connect
 detailed_placement
 
+# CLOCK BUFFER SIZES
+# The tree builder takes one size of buffer, and a clock buffer's power lies mostly in its internal power and
+# its input load. Each buffer, from the root down, takes the smallest size that keeps the slew at every pin
+# that it drives within the aim at the slow corner; its input slew is then already known.
+estimate_parasitics -placement
+set resized [dict create]
+set front [list [[$block findBTerm core_clk] getNet] [[$block findBTerm apb_clk] getNet]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(BUF|ICG)} $master_name]} {
+        continue
+      }
+      set onward [output_net $inst]
+      if {$onward eq "NULL"} {
+        continue
+      }
+      lappend next $onward
+      if {$master_name ni $CTS_BUFFERS} {
+        continue
+      }
+      set loads {}
+      foreach load [$onward getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [get_pins [$load getName]]
+        }
+      }
+      foreach size $CTS_BUFFER_SIZES {
+        replace_cell [get_cells [$inst getName]] $size
+        set worst 0
+        foreach pin $loads {
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $CTS_SIZE_SLEW} {
+          break
+        }
+      }
+      dict incr resized $size
+    }
+  }
+  set front $next
+}
+puts "cts: clock buffers by size: $resized"
+detailed_placement
+
 estimate_parasitics -placement
 report_stage "cts before repair"
 

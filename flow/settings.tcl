@@ -109,6 +109,12 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7*}
 # CLOCK TREE
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_BUFFERS {BUFx12f_ASAP7_75t_L}
+# After the tree is built, each buffer takes the smallest of these that keeps the slew at the pins it drives
+# within the aim, at the slow corner on placement estimates. Sign-off limits clock slew to 60 ps at typical,
+# which is about 0.6 times the slow corner's, and extraction adds about a third to the estimate: an aim of
+# 55 ps read 43.1 ps at sign-off (run ctsbuf).
+set CTS_BUFFER_SIZES {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_SIZE_SLEW 55
 set CTS_MAX_SKEW 30
 set CTS_WIRE_LAYER M5
 set MACRO_CLOCK_PINS {clk wclk rclk}
