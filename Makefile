@@ -276,6 +276,19 @@ power-sources: build/flow/power_sources.toml
 power-sources-check: build/flow/power_sources.toml
 	@cmp -s $< signoff/$(TOP).power.toml || { echo "signoff/$(TOP).power.toml is not the final layout's: make power-sources" >&2; exit 1; }
 
+# SPARE CLUSTERS
+# doc/spare_clusters.rst, the table of spare clusters in the integration notes, is written by the floorplan check
+# from the final layout (make check-layout). It is committed, and spare-table-check fails when the final layout
+# gives another table.
+.PHONY: spare-table spare-table-check
+
+spare-table: check-layout
+	cp build/flow/6_final_spares.rst doc/spare_clusters.rst
+
+spare-table-check: check-layout
+	@cmp -s build/flow/6_final_spares.rst doc/spare_clusters.rst || \
+	{ echo "doc/spare_clusters.rst is not the final layout's: make spare-table" >&2; exit 1; }
+
 # SIGN-OFF
 # The bench passes, so its mutants and its coverage of the RTL run with it.
 bench: $(POWER_VIEWS)
@@ -384,7 +397,8 @@ check-threshold: build/flow/$(CHECK_STAGE).odb
 test: bench synth floorplan place equivalence early check
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
-signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check $(POWER_VIEWS)
+signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check \
+	spare-table-check $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 clean:
