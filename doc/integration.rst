@@ -197,6 +197,26 @@ falling edge of the shift clocks leaves more than 4 ns either way. FF was not me
 fewer, larger buffers than release 1.0's (64 pins a buffer), which took the latest arrival from 816.0 ps to
 976.7 ps.
 
+Spare cells
+-----------
+
+The layout carries 26 clusters of spare cells for fixes in the metal layers alone, placed as the plan
+describes (Spare cells). Their instances are named ``spare_NN_KIND_I`` and each cluster's tie-low cell
+``spare_NN_tie`` drives the net ``spare_NN_low``. A fix must keep the following:
+
+- A logic spare's input is moved from ``spare_NN_low`` to the fix's net; every input that the fix does not
+  use stays on ``spare_NN_low``, so the tie cell stays where it is. An output that the fix does not use stays
+  open.
+- A spare flop keeps its clock, ``scan_en`` and scan connections (SI from the flop before it, QN to the one
+  after it), so the chains keep their order and length, and only its D moves from ``spare_NN_low`` to the
+  fix's logic. The tester's patterns then change only in the values that the flop captures.
+- A flop is taken from a cluster of the clock that the fix's logic uses. A fix that crosses between the
+  clocks needs a synchroniser, which the spares do not give.
+- No spare is moved or resized: the fix is made in the metal layers alone, and the floorplan check compares
+  every spare with the placement's record.
+
+.. include:: spare_clusters.rst
+
 Power
 -----
 

@@ -69,6 +69,8 @@ What is left is the design's own: the synthesized netlist and the cells that its
 timing need. We therefore correct the planned size to the measured 53,540 placed cells (run ``tie``), 3.0%
 above the estimate, and the floorplan check compares the final layout with it, at most 2% above. Release 1.1
 itself, whose event counts were then split into registers of their own, measured 53,442 (run signoff-9).
+Release 1.2 adds spare cells for metal-only fixes (see Spare cells). They are counted as a class of their
+own and left out of the comparison with the estimate and with this size.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +100,9 @@ itself, whose event counts were then split into registers of their own, measured
    * - tie cells
      - 94
      - constant pins, one tie cell a macro and value at the macros
+   * - spare cells
+     - 416
+     - 26 clusters for metal-only fixes, from release 1.2 on; not part of the 53,540
 
 Clocks and modes
 ----------------
@@ -250,6 +255,15 @@ Placement of the macros follows the data flow:
 - Macros are placed R0 or MY only, and flush with the core edge where they meet it, since rows shorter than
   14 um beside a macro get no taps.
 
+The reorder unit's tag-field flops and the packet register in front of the data macros sit east of the
+reorder macros, beside the deframers that feed them. That is the receive data flow, not a fault of the
+placer: a packet crosses the die from the receive links on the east edge to the spinor outputs on the
+west, and only where the macros stand decides which part of that crossing is long. The lookup itself
+(demand register, tag macro, compare, data macro address) stays compact, since the tag macro stands beside
+the data macros' address pins, and has 172 ps of slack (release 1.1). A region that drew the tag-field flops
+under the link store overflowed the band south of it, through which the received packets travel west, and
+the write data's hold cells come from the macros' 50 ps hold time, not from the distance (run tagregion).
+
 Pins
 ~~~~
 
@@ -281,6 +295,40 @@ The datapath registers between the west and east ports (operands ``opnd_*``, pro
 ``sum_*`` and packet registers ``pkt_*``) are placed by the slice script in bit slices, in the order of the
 pins that they serve, before the rest of the logic is placed around them. They keep their slice bands
 through final placement, which the floorplan check confirms.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a later fix can be made in the metal layers alone. They come in
+clusters of 16 cells, all LVT, so that a fix's cells are fast without being sized:
+
+- two scan flops (SDFHx1), for a fix that needs state;
+- two each of NAND2, NOR2, AOI21 and OAI21, from which any small function of a few inputs can be built;
+- two XOR2, for a compare or a parity;
+- two inverters and a buffer, for polarity and drive;
+- one tie-low cell, which holds every logic input of the cluster. Outputs stay open.
+
+The clusters are placed after the slice registers have their bands and before the scan chains are
+stitched. A coarse grid of 6 x 3 points over the core gives each region a cluster. Control logic takes more
+of them, because that is where fixes are most often needed: the core is cut into 20 um tiles, and a tile with
+16 or more registers of one clock in the APB registers, the link fetch and load, the reorder unit or the
+framing is a control tile, which takes a cluster at its registers' centre unless a spare flop of that clock
+lies within 12 um. Each cluster goes on the nearest pair of free rows within 40 um, outside the slice bands,
+the macros and their pin keep-outs, and a cluster within 8 um of another of its clock is dropped.
+
+A spare flop is an ordinary scan flop of the clock that its region uses: its clock pin is on the port's
+clock net, so the tree builder gives it a leaf, and the scan stitching puts it on a chain, so a flop taken
+by a fix is already clocked and tested. Its data input is tied low and its scan enable is ``scan_en``. The
+flops near the APB registers take ``apb_clk``, all others ``core_clk``. Every spare is held by its placement
+status, so that no stage moves it. Logic spares and tie cells are also kept from sizing and removal, but the
+flops are not, since the tree builder will not connect a clock to a flop that may not be touched.
+
+The budget is about 1% of the placed cells and at most 1% of the cell area. Release 1.2 has 26 clusters, 416
+cells and 53.8 um2, 0.59% of the cell area (run signoff-10); the outline is not derived again. The slice
+bands cover about 78% of the core, so clusters stand at their edges and the control tiles inside them are
+served from there: the floorplan check holds every control tile to a spare flop of its clock within 35 um of
+its registers' centre (the worst is 33.7 um), and fails on a spare that a later stage moved, resized or
+removed. The integration notes list the clusters.
 
 Power
 ~~~~~
@@ -314,6 +362,13 @@ Every register bank with a common enable is clocked through an ``hxe_clock_gate`
 test enable is ``scan_en``. The SRAMs are clocked from the register tree, not from a macro tree of their
 own, so that their clock arrives with that of the registers that they talk to.
 
+The tree builder takes one buffer size, BUFx12f. Once the tree is built, each of its buffers is sized down,
+from the root, to the smallest of BUFx4 to BUFx12f that keeps the slew at the pins it drives within 55 ps at
+SS on the placement's estimates. Sign-off limits the clock slew to 60 ps at the typical corner. In release
+1.2 the tree came out as 146 BUFx4, 329 BUFx6f, 41 BUFx8, 19 BUFx10 and 25 BUFx12f, its power fell from 3.56
+to 2.96 mW, and the worst clock slew at sign-off was 43.1 ps (run ctsbuf). The skew rose from 30 to 76 ps and
+the registers at the ports lie within 36 ps of the mean arrival, inside sign-off's 5% of the period.
+
 Both resets are synchronous, each retimed into its own domain by ``hxe_reset_sync``. A reset of one domain
 alone is specified in the interface specification: a core reset is a link reset, and an APB reset leaves the
 core running but closes its ports until software restores the configuration.
@@ -336,11 +391,18 @@ The specification's hold uncertainty is 10 ps. Repair keeps more, for two reason
   placement's estimate put 15 to 25 ps from a hold miss at FF, 99% were at most 3.1 ps worse at sign-off
   (4.1 ps on the global route's estimate) and the worst 8.9 ps.
 
-Hold is therefore repaired to 5 + 4 = 9 ps at the clock tree and routing stages, and the ECO stage repairs
-any endpoint under 5 ps on the extracted layout. Repair pads only the endpoints under the margin, not those
+Hold is therefore repaired to 5 + 4 = 9 ps at the clock tree and routing stages. The ECO stage repairs any
+endpoint under 9 ps on the extracted layout as well: sign-off's own timer places the reference pin of the
+port budgets up to 3.3 ps earlier at FF than the router's timer does, so an input path that the ECO had left
+at 5 ps read 2.0 ps at sign-off (run base0), and 4 ps are kept for it. Repair pads only the endpoints under the margin, not those
 that meet it narrowly. The ECO stage reads the routed layout's parasitics from OpenROAD's extractor, the one
 that sign-off runs, since the router's own extraction read hold at FF up to 4.7 ps better on the same layout.
 Hold repair may use the kit's delay cells from the clock tree stage on; synthesis and setup repair may not.
+
+Setup repair after the clock tree sizes cells over the whole design, for slack and area. On the global
+routes it runs only where a path misses, and there it changes only the cells of the failing paths: sized
+over the whole design, it had moved paths that met to SLVT, 9.1% to 17.7% of the cells for a 5.3 ps miss in
+release 1.1, whose faster short paths then took hold cells.
 
 Verification
 ------------
@@ -365,3 +427,4 @@ request queue (a proof, made for a surviving mutant, that the queue could never 
 checked in CI from then on. A later RTL change needs a reason from a report, a review or a failing test, and
 is recorded with it. Release 1.1 added clock gates on the deframers' word capture, opened by ``rx_valid``,
 and on the event counters, after the power report of release 1.0 (``runs/power.rst``).
+Release 1.2 keeps the RTL of release 1.1.
