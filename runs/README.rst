@@ -440,3 +440,53 @@ final DEF.
      - 0
      - 53,442 cells
      - ``release_1_1.rst``
+   * - spares
+     - c698100
+     - release 1.1's flow with spare clusters, final, partial sign-off: hold SS -0.04 ps and scan-enable slew fail
+     - +42.7
+     - 0
+     - +2.1 (FF), -0.04 (SS)
+     - not recorded
+     - not run
+     - 9,211 (54,504 cells, 416 spares), 29.26 mW
+     - ``tapeout_base.rst``
+   * - base0
+     - 228f4d9
+     - spares, setup repair of failing paths on routes, scan-enable tree of eight above level 0; final, partial sign-off passes
+     - +27.4
+     - 0
+     - +2.0 (FF)
+     - not recorded
+     - not run
+     - 9,184 (54,174 cells), 29.11 mW
+     - ``tapeout_base.rst``
+   * - tagregion
+     - 228f4d9
+     - base0 with the reorder tag-field flops in a region under the link store: global routing fails
+     - not run
+     - not run
+     - not run
+     - 134% of capacity near (151.6, 1.1) um
+     - not run
+     - not measured
+     - ``tapeout_base.rst``
+   * - ctsbuf
+     - 228f4d9
+     - base0 with clock buffers sized to 55 ps at SS after the tree; final, partial sign-off passes
+     - +36.8
+     - 0
+     - +5.3 (FF)
+     - not recorded
+     - not run
+     - 9,114 (54,529 cells), 28.52 mW
+     - ``tapeout_base.rst``
+   * - base2
+     - e9fad16
+     - base0, sized clock buffers, ECO hold to 9 ps; final, partial sign-off passes
+     - +36.8
+     - 0
+     - +8.2 (FF)
+     - not recorded
+     - not run
+     - 9,117 (54,573 cells), 28.52 mW
+     - ``tapeout_base.rst``
