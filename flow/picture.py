@@ -21,6 +21,7 @@ UNITS = [
 ]
 BUFFER_COLOUR = 0xb4b4b4
 CLOCK_TREE_COLOUR = 0x505050
+SPARE_COLOUR = 0xff00ff
 UNASSIGNED_COLOUR = 0x000000
 MACRO_COLOUR = 0xf2f2f2
 LINE_COLOUR = 0x000000
@@ -50,6 +51,8 @@ MACRO_TEXT_MAX = 3.2
 BAND_GAP = 2.0
 BAND_LINE = 0.4
 BAND_SHADE = 0.5
+SPARE_FRAME = 2.5
+SPARE_LINE = 3
 SLICE_SHADE = 0.75
 OVERSAMPLING = 2
 
@@ -128,6 +131,8 @@ def assign_units(components, nets, blocks):
         by_name = unit_by_name(name, prefixes)
         if master in blocks:
             kind[name] = "macro"
+        elif name.startswith("spare_"):
+            kind[name] = "spare"
         elif by_name is not None:
             kind[name] = "name"
         elif not SYNTHESIS_NAME.match(name) and BUFFER_CELL.match(master):
@@ -262,6 +267,9 @@ def draw_layout(picture, die, components, sizes, unit, kind, registers, bands):
     slice_registers = [picture.layer(darker(colour, SLICE_SHADE)) for _, _, colour in UNITS]
     buffers = picture.layer(BUFFER_COLOUR)
     clock_tree = picture.layer(CLOCK_TREE_COLOUR)
+    spares = picture.layer(SPARE_COLOUR)
+    spare_frames = picture.layer(None, SPARE_COLOUR, SPARE_LINE)
+    clusters = collections.defaultdict(db.DBox)
     unassigned = picture.layer(UNASSIGNED_COLOUR)
     band_outlines = [picture.layer(darker(colour, BAND_SHADE)) for _, _, colour in UNITS]
     macros = picture.layer(MACRO_COLOUR, LINE_COLOUR, 1)
@@ -277,12 +285,18 @@ def draw_layout(picture, die, components, sizes, unit, kind, registers, bands):
             buffers.insert(box)
         elif cell_kind == "clock":
             clock_tree.insert(box)
+        elif cell_kind == "spare":
+            spares.insert(box)
+            clusters[name.split("_")[1]] += box
         elif name not in unit:
             unassigned.insert(box)
         elif name in registers:
             slice_registers[unit[name]].insert(box)
         else:
             cells[unit[name]].insert(box)
+
+    for cluster in clusters.values():
+        spare_frames.insert(cluster.enlarged(SPARE_FRAME, SPARE_FRAME))
 
     line = round(BAND_LINE * 1000)
     for index, region in bands.items():
@@ -323,6 +337,8 @@ def legend_entries(counts, unassigned):
     entries.append(("buffers added in layout", [(BUFFER_COLOUR, None)]))
     if counts["clock"]:
         entries.append(("clock tree", [(CLOCK_TREE_COLOUR, None)]))
+    if counts["spare"]:
+        entries.append(("spare cells, framed", [(SPARE_COLOUR, SPARE_COLOUR)]))
     if unassigned:
         entries.append(("no unit found", [(UNASSIGNED_COLOUR, None)]))
     entries.append(("SRAM macro", [(MACRO_COLOUR, LINE_COLOUR)]))
@@ -383,7 +399,7 @@ def main():
     logic = counts["name"] + counts["connection"]
     by_connection = sum(1 for name, cell_kind in kind.items() if cell_kind == "connection" and name in unit)
     unassigned = counts["connection"] - by_connection
-    cells = logic + counts["buffer"] + counts["clock"]
+    cells = logic + counts["buffer"] + counts["clock"] + counts["spare"]
     share = 100.0 * by_connection / logic
     caption = [
         f"{arguments.title} ({Path(arguments.def_file).name}), {cells:,} cells without fill, decap and tap cells.",
