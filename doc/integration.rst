@@ -105,7 +105,7 @@ Load source (north)
    setup cycle of the LOAD_CTRL write until the write ends (``apb_pready`` high in its access cycle), and it
    may offer beat 0 of address 0 from the first ``apb_clk`` cycle after that. The core clears its load
    counters at a point inside the write that depends on the crossing, so a beat taken while the write is
-   open is either discarded or becomes beat 0 of address 0.
+   open may continue the old word, be discarded or become beat 0 of address 0.
 
 Software
    It writes CTRL, FACE_EN and CREDIT_LIMIT and then sets cfg_valid, after power-up and after every APB

@@ -613,8 +613,8 @@ its usual rule, so beats are taken while the write is open. Around the clear:
 - Beats accepted from the edge c0 + 5T on are written from beat 0 of address 0.
 
 The edge c0 + 5T is more than 5T = 4.44 ns after e1 and can still come before the write ends. A beat accepted
-while the write is open is therefore either discarded or written as beat 0 of address 0, depending on where
-the crossing falls. The load source must keep ``ld_valid`` low from the start of the write's setup cycle until
+while the write is open therefore continues the old word, which may still be written at its old address, is
+discarded, or is written as beat 0 of address 0, depending on where the crossing falls. The load source must keep ``ld_valid`` low from the start of the write's setup cycle until
 the write ends. It may offer beat 0 of address 0 from the first ``core_clk`` edge after the write ends, and
 that beat's handshake then comes after the clear.
 
