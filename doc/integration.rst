@@ -52,15 +52,15 @@ They time the reset ports as ordinary inputs (see Clocks and resets for the boun
 
 Each clock pin of a model carries the clock's least period, the least high and low pulse widths and the
 earliest and latest insertion delay of the block's tree. The insertion delay has no derates. The pulse widths
-count no clock reconvergence pessimism, so they ask up to 22 ps more than the block's own checks
-(``core_clk`` at SS, run handoff-5). There is no model of the shift mode. Its scan ports run to and from the
+count no clock reconvergence pessimism, so they ask up to 24 ps more than the block's own checks
+(``core_clk`` at SS, run handoff-6). There is no model of the shift mode. Its scan ports run to and from the
 same flops as in the functional mode, so the top level times shift with the functional models and the shift
 SDC, and ``scan_en``, which both files hold constant, has no arc.
 
 The hand-off SDC needs no helper. Its port budgets keep ``-reference_pin`` with the register clock pin nearest
-the mean clock arrival, since that arrival is 231 ps at SS and 140 ps at FF and no single number serves both
-corners; the two arrivals are given in a comment above each clock's first budget. Every exception is written
-with its reason.
+the mean clock arrival, since that arrival is 268 ps at SS and 154 ps at FF (release 1.2, run handoff-6) and
+no single number serves both corners; the two arrivals are given in a comment above each clock's first
+budget. Every exception is written with its reason.
 
 Pin orders and slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -152,11 +152,11 @@ Hold at the ports
 
 Every input and output budget allows a minimum delay of 0 from the mean clock arrival, so an input may change
 as early as that arrival. The block meets hold at every port at both corners with the specification's 10 ps
-of uncertainty and a further margin: its repair aims at 9 ps before extraction and keeps at least 5 ps on
-the extracted layout, as sign-off extracts it, for the top level's flat timing, which reads hold inside a
-block a few ps worse than the block alone. The worst hold slack at sign-off is +5.2 ps, at FF (run
-signoff-9). The top level should keep
-the same 10 ps of uncertainty at the block's ports and at least 5 ps of hold margin of its own, and must not
+of uncertainty and a further margin: its repair aims at 9 ps, before extraction and again on the extracted
+layout, so that at least 5 ps are left at sign-off for the top level's flat timing, which reads hold inside a
+block a few ps worse than the block alone. Sign-off's timer reads input paths up to 3.3 ps worse than the
+router's, which the other 4 ps cover. The worst hold slack at sign-off is +8.2 ps, at FF (run signoff-10).
+The top level should keep the same 10 ps of uncertainty at the block's ports and at least 5 ps of hold margin of its own, and must not
 count on the block's margin for skew between its tree and the block's clock pins.
 
 Test
@@ -174,11 +174,11 @@ chain holds the flops of a few neighbouring subtrees and its ports sit on the no
      - Flops each
      - Inversions
    * - 0 to 15, ``core_clk``
-     - 772 or 773 (12,366 in all)
+     - 775 or 776 (12,414 in all, 50 spare flops among them)
      - per chain, from the scan-shift check
    * - 16, ``apb_clk``
-     - 98
-     - 98
+     - 102 (2 spare flops)
+     - 102
 
 The ASAP7 scan flop has only an inverted output, so each flop of a chain inverts the data that it passes on,
 and repair can add inverter pairs or single inverters between flops. The tester must take each chain's count
@@ -188,14 +188,14 @@ every chain, prints its flops and inversions, and shifts a pattern through it.
 Both modes hold ``scan_en`` constant, so neither times its change between shift and capture.
 ``make scan-enable-arrival`` times it at SS on the final layout with the extracted parasitics, in the shift
 mode with ``scan_en`` set free and driven as the constraints give, and finds the scan-enable pins by tracing
-the net from the port. On the layout of release 1.1 (run handoff-5) a change at the shift clock's edge
-reaches all 12,739 pins (12,464 flops and 275 clock gates) within 976.7 ps. Every pin then meets setup at the
-next edge with at least 9.1 ns to spare, so the tester must allow one shift cycle of 10 ns after changing
-``scan_en``. The same change reaches the earliest pin 166.1 ps after the edge and misses that flop's hold
-check at the same edge by 127.7 ps, so ``scan_en`` must not change at a shift edge. Changing it at the
-falling edge of the shift clocks leaves more than 4 ns either way. FF was not measured. The enable tree has
-fewer, larger buffers than release 1.0's (64 pins a buffer), which took the latest arrival from 816.0 ps to
-976.7 ps.
+the net from the port. On the layout of release 1.2 (run handoff-6) a change at the shift clock's edge
+reaches all 12,791 pins (12,516 flops, the spare flops among them, and 275 clock gates) within 785.9 ps.
+Every pin then meets setup at the next edge with at least 9.35 ns to spare, so the tester must allow one
+shift cycle of 10 ns after changing ``scan_en``. The same change reaches the earliest pin 189.8 ps after the
+edge and misses that flop's hold check at the same edge by 143.8 ps, so ``scan_en`` must not change at a
+shift edge. Changing it at the falling edge of the shift clocks leaves more than 4 ns either way. FF was not
+measured. Above its first level the enable tree has eight buffers a buffer, which took the latest arrival
+from 976.7 ps (release 1.1) to 785.9 ps.
 
 Spare cells
 -----------
@@ -223,8 +223,8 @@ Power
 The block's supplies are VDD and VSS. They reach the top level on the M9 straps, which run the full height
 of the core, and on the M8 and M9 ring in the die margin. The static drop check assumes bumps 40 um apart in a
 VDD and VSS chessboard with 16 um pads, centred on the die, each feeding the M9 straps of its rail under its
-pad; the feed points are listed in ``signoff/hxe.power.toml``. On that array the worst rail drops 1.01% of
-the supply, 7.08 mV on VSS, and VDD 0.82% (run signoff-9), against the specification's 3% per rail. The block
+pad; the feed points are listed in ``signoff/hxe.power.toml``. On that array the worst rail drops 1.00% of
+the supply, 7.01 mV on VSS, and VDD 0.81% (run signoff-10), against the specification's 3% per rail. The block
 therefore takes about a third of the 3% and leaves the rest to the top level's grid and bumps, whose drop on
 the way to these points adds to the block's. A top level with a coarser bump pitch, smaller pads or bumps
 that miss the M9 straps must measure the block's drop again with its own feed points.

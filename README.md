@@ -9,79 +9,92 @@ multipliers.
 
 ![Final layout, cells coloured by unit](runs/layout.png)
 
-**Release 1.1** is commit b1396fa. From a clean checkout with an empty build folder, `make signoff` builds
-the layout, passes the project's own checks and ends with SIGNOFF PASS (run signoff-9, with `--record`, at
-the parent commit deddff3; b1396fa adds the figures that it recorded); `make handoff` then writes and checks
-the hand-off views (run handoff-5), and the release run `signoff run signoff/hxe.toml --release` ends with
-SIGNOFF PASS (run release-2). Nothing is open.
+**Release 1.2** is commit 6a889ad, the base layout that would go to tape-out with the node ASIC. From a
+clean checkout with an empty build folder, `make signoff` builds the layout, passes the project's own checks
+and ends with SIGNOFF PASS (run signoff-10, with `--record`, at commit a0e954b; 6a889ad adds the figures that
+it recorded, on top of commits that change records, pictures and documents only); `make handoff` then writes
+and checks the
+hand-off views (run handoff-6), and the release run `signoff run signoff/hxe.toml --release` ends with
+SIGNOFF PASS (run release-3). One bench test is open (see below).
 
-Release 1.1 recovers cells and power at the same clock, budgets, margins and outline
-(`runs/cell_recovery.rst`, `runs/power.rst`): placed cells fell from 56,585 to 53,442 and power from 30.45
-to 29.45 mW. The specification estimates about 52,000 placed cells; release 1.1 is 2.8% above it. The plan's
-planned size is corrected to the measured count (53,540 in run tie, with the cause of each class), since
-what is left is the synthesized design and the cells that its ports, clocks, scan and timing need (the
-plan, section Planned size); the floorplan check compares the final layout with it.
+Release 1.2 keeps release 1.1's RTL and testbench, which are locked, and the same clock, port budgets,
+uncertainty, OCV, hold margins, outline and starting utilisation. It adds 26 clusters of spare cells for
+metal-only fixes (416 cells, 0.59% of the cell area), repairs setup on the global routes only on the failing
+paths, sizes the clock buffers after the tree is built, and repairs hold in the ECO to the margin that
+sign-off reads (`runs/tapeout_base.rst`). The specification estimates about 52,000 placed cells; the plan
+corrects the planned size to 53,540 (the plan, section Planned size), and release 1.2 has 54,157 cells
+besides its spares, 1.2% above it.
 
-| Target | Limit | Release 1.1 (signoff-9) | Release 1.0 (signoff-8) |
+| Target | Limit | Release 1.2 (signoff-10) | Release 1.1 (signoff-9) |
 |---|---|---|---|
-| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +69.6 ps (func), +514 ps (shift) | +28.8 ps (func), +582 ps (shift) |
-| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +5.2 ps (FF), +20.7 ps (SS) | +7.7 ps (FF), +22.3 ps (SS) |
-| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 (6 at K = 3, bench-k3-b) | 3 (6 at K = 3) |
+| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +495 ps (shift) | +69.6 ps (func), +514 ps (shift) |
+| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +8.2 ps (FF), +20.7 ps (SS) | +5.2 ps (FF), +20.7 ps (SS) |
+| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 (6 at K = 3, bench-k3-b) | 3 (6 at K = 3, bench-k3-b) |
 | Transmit latency, idle link | <= 17 cycles | 12 (14 at K = 3, bench-k3-b) | 12 (14 at K = 3) |
 | Receive hit latency | <= 8 cycles | 5 | 5 |
-| Placed cells | about 52,000 (plan: 53,540) | 53,442 | 56,585 |
-| Cell area | none | 9,116.7 um2 | 9,243.8 um2 |
-| Utilisation | 52% at the floorplan | 52.0% from synthesis, 56.8% placed, 57.9% final | 52.0% from synthesis, 57.2% placed, 57.9% final |
-| SLVT share of cells | <= 28% | 17.7% | 7.2% |
-| Static IR drop per rail | <= 3% | 1.01% (VSS, 7.08 mV), 0.82% (VDD) | 1.02% (VSS, 7.15 mV), 0.76% (VDD) |
-| Outline | 2:1, long side east-west | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | 236.79 x 118.26 um core, 31,145 um2 die |
+| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, of which 416 spare cells (54,157 without) | 53,442 (no spares) |
+| Cell area | none | 9,116.8 um2, of which spares 53.8 um2 | 9,116.7 um2 |
+| Utilisation | 52% at the floorplan | 52.0% from synthesis, 57.1% placed, 57.9% final | 52.0% from synthesis, 56.8% placed, 57.9% final |
+| SLVT share of cells | <= 28% | 5.6% | 17.7% |
+| Static IR drop per rail | <= 3% | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.01% (VSS, 7.08 mV), 0.82% (VDD) |
+| Outline | 2:1, long side east-west | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
 | Signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7, cell pins M1 | the same |
 | Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 (sign-off's draw of 65 windows) | 0 (11 draws of 65 windows, 59% of the die) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0; DRC_COVERAGE | 0 (sign-off's draw of 65 windows) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.5%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 |
-| Power, workload at TT | none | 29.45 mW, of which macros 16.57 mW (estimate) | 30.45 mW, of which macros 16.56 mW |
+| Power, workload at TT | none | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
 
-The release 1.0 column comes from signoff-8 at commit 1e267b5; release 1.0 builds again from that commit
-(`git checkout 1e267b5`, then `make signoff` with an empty build folder). The RTL was frozen at e0fc5f5 and
-changed once since, in release 1.1, for the power report (see the plan). Figures that rest on the SRAM
-macros' views, which have typical timing only and power from the specification's figures, are estimates:
-the slack of paths at macro pins, the power and the drop near the macros. Run records are in `runs/`, with
-the table of runs in `runs/README.rst`.
+The release 1.1 column comes from signoff-9. Release 1.1 builds again from its commit b1396fa
+(`git checkout b1396fa`, then `make signoff` with an empty build folder): a clean `make gds` there gave
+signoff-9's final DEF byte for byte (run rebuild-1.1b). Release 1.0 builds from commit 1e267b5 in the same way
+(run rebuild-1.0). The RTL was frozen at e0fc5f5 and changed once since, in release 1.1, for the power report
+(see the plan). Figures that rest on the SRAM macros' views, which have typical timing only and power from
+the specification's figures, are estimates: the slack of paths at macro pins, the power and the drop near the
+macros. Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Closed and open
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- Placed cells, at their causes: global placement keeps none of its own repair buffers, the scan-enable
-  groups are full (64 pins a buffer), hold repair pads only endpoints under the derived margin, setup repair
-  on global routes runs only on a miss, and each macro has one tie cell a constant value. 56,585 cells
-  (signoff-8, 1e267b5) to 53,442 (signoff-9, deddff3); causes counted in runs cells-count and cells-removal
-  (`runs/cell_classes.rst`), fixes judged in runs gpl0 to tie (`runs/cell_recovery.rst`).
-- Power: the deframers take a link word only with `rx_valid`, and each event counter is clocked only on its
-  event (commits 56cc7e7 and deddff3). 30.45 mW (signoff-8) to 29.45 mW (signoff-9), split by part and unit
-  in `runs/power.rst`.
-- The ECO repairs hold on OpenROAD's extraction, the one that sign-off runs (102c90a): hold at FF read
-  +2.8 ps at sign-off with the router's own extraction (run cand1) and +5.2 ps with OpenROAD's (signoff-9).
-- The slice record clips its bands to the core (9039858).
-- The scan enable's change is timed on the final layout (`make scan-enable-arrival`), the reset ports'
-  bounds are in the integration notes, and the hand-off check compares the models' clock pins and the scan
-  ports in shift mode (04c6c24; runs handoff-4 and handoff-5, `runs/handoff.rst`, `runs/release_1_1.rst`):
-  the scan enable arrives within 976.7 ps at SS, the clock pins agree within 2.95 ps.
+- Spare cells for metal-only fixes: 26 clusters of 16 LVT cells on a grid and at the control tiles, outside
+  the slice bands and keep-outs, inputs tied, outputs open, flops on their region's clock and on the scan
+  chains, held by placement status (c698100, 557bff7; the plan, Spare cells). The floorplan check counts them
+  as their own class, fails on a spare that a later stage moved, resized or removed, and holds every control
+  tile to a spare flop within 35 um (15e7663); the integration notes list the clusters and what a fix must
+  keep. Their cost alone, with release 1.1's settings, is run spares in `runs/tapeout_base.rst`.
+- Setup repair on the global routes changes only the cells of failing paths (1c1579b, 0f0e273): the SLVT share
+  stays at 5.6% from the clock tree to the end (17.7% in release 1.1), and setup at sign-off is +36.8 ps.
+- Clock buffers sized after the tree is built (e9fad16, run ctsbuf): clock tree power 3.65 mW (signoff-9)
+  to 2.96 mW (signoff-10), clock slew 43.1 ps at typical against 60 ps.
+- The ECO repairs hold to 9 ps, since sign-off's timer reads input paths up to 3.3 ps worse than the router's
+  (5175825, run base0): hold at FF is +8.2 ps at sign-off, above the 5 ps kept for the top level.
+- The scan-enable tree takes eight buffers a buffer above its first level (228f4d9), after the spares
+  regrouped it and its slew reached 410 ps (run spares).
+- The reorder macros stay where they are, with the reason: the lookup's own path is compact (172.7 ps of
+  slack), the logic east of the macros is the receive side's tag-field array and packet register, and a
+  region that drew the array under the link store failed global routing (run tagregion).
+- The interface specification states when a load restart has cleared the load counters (at most 4.44 ns
+  after the write's setup edge at 1.125 GHz, before the write ends) and what happens to beats taken while the
+  LOAD_CTRL write is open; the load source must be idle from the write's setup cycle until it ends. The
+  design review gained rows E1 to E4.
 
-Open: none. Other limits of this release:
+Open:
 
-- The DRC deck samples windows: release 1.1's run drew 65 of 325 (signoff-9), and release 1.0's eleven
-  draws covered 59% of the die (drc-1 to drc-10 and signoff-7, 5528f7c).
-- Setup repair on the global routes, where it runs, moves cells of paths that already meet to SLVT: in
-  signoff-9's layout (deddff3) a 5.3 ps miss there took the SLVT share from 9.1% to 17.7% (within the 28%
-  cap) and the final setup slack to +69.6 ps, at some 0.3 mW (`runs/power.rst`). Repair of the failing paths alone is left for a later release, as are
-  smaller clock buffers (up to 0.74 mW by estimate).
+- The bench test of a load restart with the source starting in the first cycle after the write ends, and
+  with a beat in flight, waits until the bench is next opened: the testbench is locked for this release.
+  The design review lists it under E2 and E3.
+
+Other limits of this release:
+
+- DRC_LIMIT
+- The spare flops near control logic inside the slice bands are up to 33.7 um away, since the bands cover
+  about 78% of the core and spares stay outside them.
+- The clock tree builder's leaf count follows the placement (396 leaves in release 1.1, 497 in release
+  1.2, for the same sinks), and the sized tree's skew is 76 ps, which costs about 190 hold cells.
 - The bump array (40 um chessboard, 16 um pads) is an assumption of the drop check, stated in the
   integration notes.
 - The Liberty models time the reset inputs as ordinary inputs; the top level must keep each reset port's
   bound from the integration notes. There is no Liberty model of the shift mode.
-- A load restart accepted in the same cycle as a load beat loses the beat; the specification requires the
-  load source to be idle at a restart.
 - The Murphi models run at reduced sizes, as written in their comments.
 
 ## Hand-off
