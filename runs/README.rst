@@ -490,3 +490,43 @@ final DEF.
      - not run
      - 9,117 (54,573 cells), 28.52 mW
      - ``tapeout_base.rst``
+   * - signoff-10
+     - a0e954b
+     - make signoff --record, clean checkout, empty build, SIGNOFF PASS (release 1.2)
+     - +36.8
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells, 416 spares), 28.52 mW
+     - ``release_1_2.rst``
+   * - handoff-6
+     - 6a889ad
+     - make handoff after signoff-10, HANDOFF CHECK PASS
+     - not recorded
+     - 0
+     - +8.2 (FF)
+     - not run
+     - not run
+     - models within 1.60 ps of the block
+     - ``release_1_2.rst``
+   * - release-3
+     - 6a889ad
+     - signoff run --release, SIGNOFF PASS (release 1.2)
+     - +36.8
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells)
+     - ``release_1_2.rst``
+   * - rebuild-1.1b
+     - b1396fa
+     - make gds on a clean checkout of release 1.1: signoff-9's final DEF byte for byte
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - 53,442 cells
+     - ``release_1_2.rst``
