@@ -160,6 +160,27 @@ Runs
 Before and after
 ----------------
 
+At placement and after the clock tree, on the stages' own estimates (``base2`` is release 1.2's layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage figure
+     - release 1.1
+     - base2
+   * - placement: cells (flow's count), setup WNS, SLVT
+     - 51,802, +21.2 ps, 10.1%
+     - 52,327 (416 spares), +17.8 ps, 11.3%
+   * - clock tree, before repair: setup WNS, hold at SS and FF
+     - -303.3, -278.0, -176.9 ps
+     - -320.8, -308.1, -182.5 ps (sized tree)
+   * - clock tree, after repair: cells, setup, hold at SS and FF, SLVT
+     - 53,115, +27.8, +18.5, +9.3 ps, 9.1%
+     - 54,067, +15.5, +12.6, +9.1 ps, 5.7%
+   * - global routes, repaired: cells, SLVT
+     - 53,329, 17.7%
+     - 54,400, 5.6%
+
 Cells by class (``scripts/cell_classes.py``):
 
 .. list-table::
@@ -278,9 +299,45 @@ Power at the workload, TT, by part (mW, ``scripts/power_split.py``):
      - 29.261
      - 28.523
 
-By unit, the clock tree's share outside the units fell from 3.22 to 2.55 mW, and pre-multiply's logic from
-3.65 to 3.37 mW, where release 1.1's route-stage repair had swapped most cells to SLVT. Every other unit
-moved by under 0.05 mW.
+By unit (mW; the clock buffers, port and scan-enable buffers belong to no unit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - signoff-9
+     - base2
+   * - spinor input and projection
+     - 0.989
+     - 1.003
+   * - pre-multiply
+     - 3.654
+     - 3.369
+   * - link fetch and load (with the link store)
+     - 5.507
+     - 5.518
+   * - framing and staging (with staging)
+     - 7.183
+     - 7.136
+   * - deframing
+     - 1.405
+     - 1.386
+   * - reorder (with its macros)
+     - 6.858
+     - 6.852
+   * - rebuild
+     - 0.417
+     - 0.411
+   * - APB registers
+     - 0.196
+     - 0.194
+   * - no unit
+     - 3.241
+     - 2.654
+
+The clock buffers outside the units fell from 3.22 to 2.55 mW, and pre-multiply's logic from 3.65 to 3.37 mW,
+where release 1.1's route-stage repair had swapped most cells to SLVT. Every other unit moved by under
+0.05 mW.
 
 Not checked
 -----------
