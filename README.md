@@ -127,6 +127,7 @@ make signoff       # everything to GDS, the project's own checks, then the whole
 make handoff       # the hand-off views in build/handoff/, read back and checked, and the scan
                    # enable's arrival at SS (make scan-enable-arrival)
 make pictures      # runs/place.png and runs/layout.png from the placed and final layouts
+make spare-table   # doc/spare_clusters.rst, the spare clusters of the final layout
 make bench-size    # the bench in the simulator at NUM_CMUL = 3, outside CI
 make model         # the two Murphi models (needs Debian's rumur), outside CI
 make reference     # the reference model's self-check and the committed test cases
@@ -147,8 +148,8 @@ needs Debian's `rumur`.
 The project's own scripts cover what the sign-off command does not measure: a shift through all 17 scan
 chains (`make check-scan`), a four-state simulation in which no control output is unknown after reset
 (`make check-reset`), the SLVT share (`make check-threshold`), and utilisation, pin sides and orders, macro
-orientation, routing layers, scan chains, slice bands and the placed cell count (`make check` after
-placement, `make check-layout` on the ECO stage's output and the final layout).
+orientation, routing layers, scan chains, slice bands, the spare cells and the placed cell count (`make check`
+after placement, `make check-layout` on the ECO stage's output and the final layout).
 
 ## Repository
 
