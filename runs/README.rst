@@ -530,3 +530,13 @@ final DEF.
      - not run
      - 53,442 cells
      - ``release_1_2.rst``
+   * - drc-12-1 to drc-12-126
+     - a0e954b
+     - the drc check alone on release 1.2's final layout, seeds 1 to 29, 101 to 124 and 126: 55 draws with signoff-10's
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in every run; 287 of 325 squares drawn (88%), 243 of 258 not under a macro (94%)
+     - not measured
+     - ``drc_coverage.rst``

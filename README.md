@@ -12,10 +12,10 @@ multipliers.
 **Release 1.2** is commit 6a889ad, the base layout that would go to tape-out with the node ASIC. From a
 clean checkout with an empty build folder, `make signoff` builds the layout, passes the project's own checks
 and ends with SIGNOFF PASS (run signoff-10, with `--record`, at commit a0e954b; 6a889ad adds the figures that
-it recorded, on top of commits that change records, pictures and documents only); `make handoff` then writes
-and checks the
-hand-off views (run handoff-6), and the release run `signoff run signoff/hxe.toml --release` ends with
-SIGNOFF PASS (run release-3). One bench test is open (see below).
+it recorded, on top of commits that change records, documents, the pictures and their script only);
+`make handoff` then writes and checks the hand-off views (run handoff-6), and the release run
+`signoff run signoff/hxe.toml --release` ends with SIGNOFF PASS (run release-3). One bench test is open (see
+below).
 
 Release 1.2 keeps release 1.1's RTL and testbench, which are locked, and the same clock, port budgets,
 uncertainty, OCV, hold margins, outline and starting utilisation. It adds 26 clusters of spare cells for
@@ -40,7 +40,7 @@ besides its spares, 1.2% above it.
 | Outline | 2:1, long side east-west | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
 | Signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7, cell pins M1 | the same |
 | Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0; DRC_COVERAGE | 0 (sign-off's draw of 65 windows) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in 55 draws of 65 windows, 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.5%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 |
 | Power, workload at TT | none | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
 
@@ -86,7 +86,10 @@ Open:
 
 Other limits of this release:
 
-- DRC_LIMIT
+- The DRC deck samples windows: 55 draws on release 1.2's final layout (signoff-10 and seeds in runs drc-12-1
+  to drc-12-126, `runs/drc_coverage.rst`) reached 287 of the 325 squares of the die, 88%, and found no marker
+  beyond a stock block's. The other 38 were never drawn: 23 mostly under the macros, 8 on the die's edge, 7
+  inside. The draw leans towards some windows, and the last 25 seeds added two squares or fewer each.
 - The spare flops near control logic inside the slice bands are up to 33.7 um away, since the bands cover
   about 78% of the core and spares stay outside them.
 - The clock tree builder's leaf count follows the placement (396 leaves in release 1.1, 497 in release
