@@ -2,6 +2,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -10,10 +11,11 @@ import klayout.db as db
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
 import picture  # noqa: E402
+from check_handoff import layer_map  # noqa: E402
 
 # LAYERS OF THE KIT'S STREAM MAP
-DIE_AREA = (235, 0)
-VIAS = [(layer, 0) for layer in (21, 25, 35, 45, 55, 65, 75, 85)]  # V1 to V8
+DIE_AREA = "DIEAREA"
+VIAS = [f"V{number}" for number in range(1, 9)]
 
 # GRID
 # The deck's windows are the die cut into squares of about 10 um. A window's GDS keeps whole the cells and wires
@@ -29,7 +31,7 @@ class Unusable(Exception):
     pass
 
 
-def place_window(path, die, columns, rows):
+def place_window(path, die, columns, rows, layers):
     """Column and row of the square whose window the GDS holds."""
     layout = db.Layout()
     layout.read(str(path))
@@ -37,9 +39,9 @@ def place_window(path, die, columns, rows):
         raise Unusable(f"{path}: {len(layout.top_cells())} top cells")
     top = layout.top_cells()[0]
 
-    outline = layout.find_layer(*DIE_AREA)
+    outline = layout.find_layer(*layers[DIE_AREA])
     if outline is None or top.bbox_per_layer(outline).empty():
-        raise Unusable(f"{path}: no die area on layer {DIE_AREA[0]}")
+        raise Unusable(f"{path}: no die area on layer {layers[DIE_AREA][0]}")
     outline = top.bbox_per_layer(outline)
     scale = (die[2] - die[0]) / outline.width()
     if not math.isclose((die[3] - die[1]) / outline.height(), scale, rel_tol=1e-3):
@@ -47,7 +49,7 @@ def place_window(path, die, columns, rows):
 
     vias = db.Box()
     for layer in VIAS:
-        index = layout.find_layer(*layer)
+        index = layout.find_layer(*layers[layer])
         if index is not None:
             vias += top.bbox_per_layer(index)
     if vias.empty():
@@ -65,7 +67,7 @@ def place_window(path, die, columns, rows):
     return column, row
 
 
-def read_run(folder, die, columns, rows):
+def read_run(folder, die, columns, rows, layers):
     """Squares drawn by one run, its judged and stock markers, and the drc check's status."""
     report_path = folder / "report.json"
     if not report_path.is_file():
@@ -105,7 +107,7 @@ def read_run(folder, die, columns, rows):
     for window in windows:
         if not window.with_suffix(".lyrdb").is_file():
             raise Unusable(f"{window}: no marker database beside it, so the deck did not finish there")
-        square = place_window(window, die, columns, rows)
+        square = place_window(window, die, columns, rows, layers)
         if square in squares:
             raise Unusable(f"{window}: a second window on square {square}")
         squares.add(square)
@@ -139,11 +141,17 @@ def main():
     parser.add_argument("runs", nargs="+", type=Path, help="output folders of drc runs, in order")
     parser.add_argument("--def", dest="def_file", default="build/flow/6_final.def", help="the final layout")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
+    parser.add_argument("--lyt", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "KLayout", "asap7.lyt"),
+                        help="the kit's KLayout technology, for its layer map")
     arguments = parser.parse_args()
 
     try:
         die, components, _ = picture.read_def(arguments.def_file)
         sizes, blocks = picture.read_lef_sizes(arguments.lef)
+        layers = layer_map(arguments.lyt)
+        missing = [name for name in [DIE_AREA] + VIAS if name not in layers]
+        if missing:
+            raise Unusable(f"{arguments.lyt}: no layer {', '.join(missing)} in its layer map")
         columns = round((die[2] - die[0]) / SQUARE)
         rows = round((die[3] - die[1]) / SQUARE)
         under_macros = macro_squares(die, components, sizes, blocks, columns, rows)
@@ -152,7 +160,7 @@ def main():
         drawn = set()
         print(f"{'run':<24}{'windows':>8}{'new':>6}{'so far':>8}{'judged':>8}{'stock':>8}  drc")
         for folder in arguments.runs:
-            squares, judged, stock = read_run(folder, die, columns, rows)
+            squares, judged, stock = read_run(folder, die, columns, rows, layers)
             new = squares - drawn
             drawn |= squares
             print(f"{folder.name:<24}{len(squares):>8}{len(new):>6}{len(drawn):>8}{judged:>8}{stock:>8}  pass")
