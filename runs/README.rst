@@ -441,7 +441,7 @@ final DEF.
      - 53,442 cells
      - ``release_1_1.rst``
    * - spares
-     - c698100
+     - c698100 with 557bff7's tie net name
      - release 1.1's flow with spare clusters, final, partial sign-off: hold SS -0.04 ps and scan-enable slew fail
      - +42.7
      - 0
@@ -462,7 +462,7 @@ final DEF.
      - ``tapeout_base.rst``
    * - tagregion
      - 228f4d9
-     - base0 with the reorder tag-field flops in a region under the link store: global routing fails
+     - base0 with the reorder tag-field flops in a region under the link store (a change to 2_place.tcl that was not kept): global routing fails
      - not run
      - not run
      - not run
@@ -471,7 +471,7 @@ final DEF.
      - not measured
      - ``tapeout_base.rst``
    * - ctsbuf
-     - 228f4d9
+     - 228f4d9 with e9fad16's sizing
      - base0 with clock buffers sized to 55 ps at SS after the tree; final, partial sign-off passes
      - +36.8
      - 0

@@ -25,12 +25,12 @@ sign-off reads (`runs/tapeout_base.rst`). The specification estimates about 52,0
 corrects the planned size to 53,540 (the plan, section Planned size), and release 1.2 has 54,157 cells
 besides its spares, 1.2% above it.
 
-| Target | Limit | Release 1.2 (signoff-10) | Release 1.1 (signoff-9) |
+| Target | Limit | Release 1.2 (signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
 |---|---|---|---|
 | Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +495 ps (shift) | +69.6 ps (func), +514 ps (shift) |
 | Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +8.2 ps (FF), +20.7 ps (SS) | +5.2 ps (FF), +20.7 ps (SS) |
-| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 (6 at K = 3, bench-k3-b) | 3 (6 at K = 3, bench-k3-b) |
-| Transmit latency, idle link | <= 17 cycles | 12 (14 at K = 3, bench-k3-b) | 12 (14 at K = 3) |
+| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 (6 at K = 3, bench-k3-b at deddff3, the same RTL) | 3 (6 at K = 3, bench-k3-b) |
+| Transmit latency, idle link | <= 17 cycles | 12 (14 at K = 3, bench-k3-b) | 12 (14 at K = 3, bench-k3-b) |
 | Receive hit latency | <= 8 cycles | 5 | 5 |
 | Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, of which 416 spare cells (54,157 without) | 53,442 (no spares) |
 | Cell area | none | 9,116.8 um2, of which spares 53.8 um2 | 9,116.7 um2 |
@@ -40,7 +40,7 @@ besides its spares, 1.2% above it.
 | Outline | 2:1, long side east-west | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
 | Signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7, cell pins M1 | the same |
 | Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in 55 draws of 65 windows, 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.5%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 |
 | Power, workload at TT | none | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
 
@@ -63,20 +63,21 @@ Closed in release 1.2:
   tile to a spare flop within 35 um (15e7663); the integration notes list the clusters and what a fix must
   keep. Their cost alone, with release 1.1's settings, is run spares in `runs/tapeout_base.rst`.
 - Setup repair on the global routes changes only the cells of failing paths (1c1579b, 0f0e273): the SLVT share
-  stays at 5.6% from the clock tree to the end (17.7% in release 1.1), and setup at sign-off is +36.8 ps.
-- Clock buffers sized after the tree is built (e9fad16, run ctsbuf): clock tree power 3.65 mW (signoff-9)
+  stays at 5.6% from the clock tree to the end (17.7% in release 1.1), and setup at sign-off is +36.8 ps
+  (signoff-10).
+- Clock buffers sized after the tree is built (e9fad16, runs ctsbuf and signoff-10): clock tree power 3.65 mW (signoff-9)
   to 2.96 mW (signoff-10), clock slew 43.1 ps at typical against 60 ps.
 - The ECO repairs hold to 9 ps, since sign-off's timer reads input paths up to 3.3 ps worse than the router's
   (5175825, run base0): hold at FF is +8.2 ps at sign-off, above the 5 ps kept for the top level.
 - The scan-enable tree takes eight buffers a buffer above its first level (228f4d9), after the spares
   regrouped it and its slew reached 410 ps (run spares).
-- The reorder macros stay where they are, with the reason: the lookup's own path is compact (172.7 ps of
-  slack), the logic east of the macros is the receive side's tag-field array and packet register, and a
+- The reorder macros stay where they are, with the reason (a0e954b, the plan's Outline): the lookup's own path
+  is compact (172.7 ps of slack at SS in signoff-9), the logic east of the macros is the receive side's tag-field array and packet register, and a
   region that drew the array under the link store failed global routing (run tagregion).
 - The interface specification states when a load restart has cleared the load counters (at most 4.44 ns
   after the write's setup edge at 1.125 GHz, before the write ends) and what happens to beats taken while the
-  LOAD_CTRL write is open; the load source must be idle from the write's setup cycle until it ends. The
-  design review gained rows E1 to E4.
+  LOAD_CTRL write is open; the load source must be idle from the write's setup cycle until it ends (e4bfb90,
+  612e6cb). The design review gained rows E1 to E4 (e4bfb90).
 
 Open:
 
@@ -90,10 +91,12 @@ Other limits of this release:
   to drc-12-126, `runs/drc_coverage.rst`) reached 287 of the 325 squares of the die, 88%, and found no marker
   beyond a stock block's. The other 38 were never drawn: 23 mostly under the macros, 8 on the die's edge, 7
   inside. The draw leans towards some windows, and the last 25 seeds added two squares or fewer each.
-- The spare flops near control logic inside the slice bands are up to 33.7 um away, since the bands cover
+- The spare flops near control logic inside the slice bands are up to 33.7 um away (signoff-10's floorplan
+  check), since the bands cover
   about 78% of the core and spares stay outside them.
 - The clock tree builder's leaf count follows the placement (396 leaves in release 1.1, 497 in release
-  1.2, for the same sinks), and the sized tree's skew is 76 ps, which costs about 190 hold cells.
+  1.2, for the same sinks), and the sized tree's skew is 76 ps (signoff-10), which cost about 190 hold cells
+  (runs base0 and ctsbuf).
 - The bump array (40 um chessboard, 16 um pads) is an assumption of the drop check, stated in the
   integration notes.
 - The Liberty models time the reset inputs as ordinary inputs; the top level must keep each reset port's
