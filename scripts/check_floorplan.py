@@ -10,7 +10,6 @@ SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CLOCK_PORTS = ("core_clk", "apb_clk")
-SPARE = "spare_"
 DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
 
 
@@ -314,10 +313,10 @@ def check_layers(design, settings, report):
 # PLACED CELLS
 # The plan's size of placed cells, spare cells left out; a count more than the tolerance above it is a miss, which
 # stands open while signoff/pending lists it under the key placed-cells. A listed row that nothing fails is a fault too.
-def check_cell_count(design, lefs, planned, tolerance, root, report):
+def check_cell_count(design, lefs, spares, planned, tolerance, root, report):
     cells = sum(1 for name, component in design["components"].items()
                 if not FILL.match(component["master"]) and not lefs[component["master"]]["class"].startswith("BLOCK")
-                and not name.startswith(SPARE))
+                and name not in spares)
     above = 100.0 * (cells - planned) / planned
     print(f"cells: {cells} placed without spares, {above:+.1f}% against the plan's {planned}")
     pending = root / "signoff" / "pending"
@@ -507,9 +506,11 @@ def check_slices(design, lefs, settings, record, report):
 
 
 # SPARE CELLS
-# The placement records every spare cell, FIXED, beside its DEF. No later stage may size, move or remove one,
-# the logic stays tied off with open outputs, and every spare flop is clocked and on a chain.
-def read_spares(path):
+# The placement records every spare cell, FIXED, beside its DEF, and the record alone says which cells are
+# spares, of which cluster, and what each one is: a cell that it does not list is no spare, whatever its name.
+# No later stage may size, move or remove one, the logic stays tied off with open outputs, and every spare flop
+# is clocked and on a chain.
+def read_spares(path, lefs):
     if not path.exists():
         raise Unreadable(f"no spare record {path}")
     lines = path.read_text().splitlines()
@@ -521,19 +522,87 @@ def read_spares(path):
         if len(fields) != 8 or fields[7] not in DEF_ORIENTS:
             raise Unreadable(f"{path}: unreadable line {line!r}")
         cluster, kind, clock, name, master, x, y, orient = fields
+        if name in spares:
+            raise Unreadable(f"{path}: {name} is listed twice")
+        if master not in lefs:
+            raise Unreadable(f"{path}: no LEF for {master} of {name}")
         spares[name] = {"cluster": int(cluster), "kind": kind, "clock": clock, "master": master,
-                        "x": float(x), "y": float(y), "orient": DEF_ORIENTS[orient]}
+                        "role": spare_role(lefs[master], master), "x": float(x), "y": float(y),
+                        "orient": DEF_ORIENTS[orient]}
     if not spares:
         raise Unreadable(f"{path}: no spare cells")
     return spares
 
 
+# A recorded cell is a flop if it is a scan flop and a tie cell if it has no input, by its master.
+def spare_role(macro, master):
+    if master.startswith("SDF"):
+        return "flop"
+    if "INPUT" not in macro["pins"].values():
+        return "tie"
+    return "logic"
+
+
+# Each cluster's tie net: driven by its one recorded tie cell alone, and loaded only by inputs of its own
+# cluster's spares, logic inputs and flop data. A fix may take inputs off it.
+def check_tie_nets(design, lefs, spares, by_pin, report):
+    components = design["components"]
+    ties = {}
+    for name, spare in spares.items():
+        ties.setdefault(spare["cluster"], [])
+        if spare["role"] == "tie":
+            ties[spare["cluster"]].append(name)
+    tie_nets = {}
+    held = 0
+    for cluster, names in sorted(ties.items()):
+        if not report.check(len(names) == 1, f"cluster {cluster} has {len(names)} tie cells in the spare record, not 1"):
+            continue
+        tie = names[0]
+        if tie not in components:  # missing, which fails below
+            continue
+        outputs = [pin for pin, direction in lefs[spares[tie]["master"]]["pins"].items() if direction == "OUTPUT"]
+        net = by_pin.get((tie, outputs[0])) if len(outputs) == 1 else None
+        if not report.check(net is not None, f"tie cell {tie} of cluster {cluster} drives no net"):
+            continue
+        output = outputs[0]
+        tie_nets[cluster] = net
+        for owner, pin in design["nets"][net]["connections"]:
+            if (owner, pin) == (tie, output):
+                continue
+            if owner == "PIN":
+                report.check(False, f"tie net {net} of cluster {cluster} reaches port {pin}")
+                continue
+            direction = lefs[components[owner]["master"]]["pins"].get(pin)
+            spare = spares.get(owner)
+            if direction != "INPUT":
+                report.check(False, f"tie net {net} of cluster {cluster} is also driven by {owner} pin {pin}")
+            elif spare is None:
+                report.check(False, f"tie net {net} of cluster {cluster} reaches {owner} pin {pin}, which is no spare")
+            elif spare["cluster"] != cluster:
+                report.check(False, f"tie net {net} of cluster {cluster} reaches {owner} pin {pin}, a spare of "
+                                    f"cluster {spare['cluster']}")
+            elif spare["role"] == "flop" and pin != "D":
+                report.check(False, f"tie net {net} of cluster {cluster} reaches spare flop {owner} on pin {pin}, "
+                                    f"not D")
+            else:
+                held += 1
+    return tie_nets, held
+
+
 def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positions, report):
     dbu = design["dbu"]
     components = design["components"]
+    tie_nets, held = check_tie_nets(design, lefs, spares, by_pin, report)
+    at_place = {}
+    for name, component in components.items():
+        if component["x"] is not None and name not in spares:
+            at_place.setdefault((component["x"], component["y"], component["master"]), []).append(name)
     for name, spare in spares.items():
         component = components.get(name)
-        if not report.check(component is not None, f"spare {name} is removed"):
+        if component is None:
+            others = at_place.get((round(spare["x"] * dbu), round(spare["y"] * dbu), spare["master"]), [])
+            report.check(False, f"spare {name} is missing from the layout" + (
+                f", but {others[0]} of its cell {spare['master']} stands at its recorded place" if others else ""))
             continue
         report.check(component["master"] == spare["master"], f"spare {name} is resized to {component['master']}")
         where = "no place" if component["x"] is None else \
@@ -544,18 +613,18 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positio
         report.check(component["status"] == "FIXED", f"spare {name} is {component['status']}, not FIXED")
 
         # Connections
-        tie = name[:name.index("_", len(SPARE))] + "_low"
-        kind = name.split("_")[2]
-        if kind == "flop":
-            report.check(by_pin.get((name, "D")) == tie, f"spare flop {name} has its D off {tie}")
+        # A cluster without its tie net has failed above, so its inputs are not compared with it.
+        tie = tie_nets.get(spare["cluster"])
+        if spare["role"] == "flop":
+            report.check(tie is None or by_pin.get((name, "D")) == tie, f"spare flop {name} has its D off {tie}")
             clock = clock_root(design, lefs, by_pin, drivers, name)
             report.check(clock == spare["clock"], f"spare flop {name} is clocked from {clock}, not {spare['clock']}")
             report.check(name in positions, f"spare flop {name} is on no scan chain")
-        elif kind != "tie":
+        elif spare["role"] == "logic":
             for pin, direction in lefs[component["master"]]["pins"].items():
                 net = by_pin.get((name, pin))
                 if direction == "INPUT":
-                    report.check(net == tie, f"spare {name} has input {pin} on {net}, not {tie}")
+                    report.check(tie is None or net == tie, f"spare {name} has input {pin} on {net}, not {tie}")
                 elif direction == "OUTPUT":
                     report.check(net is None, f"spare {name} drives net {net}")
 
@@ -568,18 +637,18 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positio
             edge = box[0] - keepout if component["orient"] == "N" else box[2]
             blocked += [(f"macro {macro}", box), (f"the pin keep-out of {macro}", (edge, box[1], edge + keepout, box[3]))]
     area = cell_area = 0.0
-    cells = clusters = placed = 0
+    cells = placed = 0
+    clusters = set()
     for name, component in components.items():
         size = lefs[component["master"]]["size"]
         if FILL.match(component["master"]) or lefs[component["master"]]["class"].startswith("BLOCK"):
             continue
         placed += 1
         cell_area += size[0] * size[1]
-        if not name.startswith(SPARE):
+        if name not in spares:
             continue
-        report.check(name in spares, f"spare {name} is not in the spare record")
         cells += 1
-        clusters += name.endswith("_tie")
+        clusters.add(spares[name]["cluster"])
         area += size[0] * size[1]
         if component["x"] is not None:
             box = box_of(component, lefs, dbu)
@@ -587,14 +656,15 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positio
                 if not report.check(not overlaps(box, other), f"spare {name} lies in {what}"):
                     break
     share = 100.0 * area / cell_area if cell_area else math.inf
-    print(f"spares: {cells} cells in {clusters} clusters, {area:.1f} um2, {share:.2f}% of cell area, "
+    print(f"spares: {cells} cells in {len(clusters)} clusters, {area:.1f} um2, {share:.2f}% of cell area, "
           f"{100.0 * cells / max(placed, 1):.2f}% of placed cells")
+    print(f"spare nets: {len(tie_nets)} tie nets holding {held} spare inputs")
     report.check(share <= 1.0, f"spare cells take {share:.2f}% of cell area, above 1%")
 
 
 # Every control tile (SPARE_CONTROL_TILE squares from the core's corner holding SPARE_CONTROL_REGISTERS or more
 # control registers of one clock) has a spare flop of that clock near its registers' centroid.
-def check_spare_control(design, lefs, settings, core, by_pin, drivers, report):
+def check_spare_control(design, lefs, settings, core, spares, by_pin, drivers, report):
     dbu = design["dbu"]
     tile = float(settings["SPARE_CONTROL_TILE"]) * dbu
     bound = float(settings["SPARE_CONTROL_BOUND"])
@@ -604,12 +674,13 @@ def check_spare_control(design, lefs, settings, core, by_pin, drivers, report):
     for name, component in design["components"].items():
         if not component["master"].startswith("SDF") or component["x"] is None:
             continue
-        if not name.startswith(SPARE) and not control.match(name):
+        spare = name in spares and spares[name]["role"] == "flop"
+        if not spare and (name in spares or not control.match(name)):
             continue
         box = box_of(component, lefs, dbu)
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         clock = clock_root(design, lefs, by_pin, drivers, name)
-        if name.startswith(SPARE):
+        if spare:
             spare_flops.append((clock, centre))
         else:
             key = (int((centre[0] - core[0]) // tile), int((centre[1] - core[1]) // tile), clock)
@@ -650,9 +721,10 @@ def write_spare_table(design, lefs, spares, positions, path):
             counts[cell] = counts.get(cell, 0) + 1
         mixes.add(", ".join(f"{number} {cell}" for cell, number in counts.items()))
         flops = [f"``scan_in[{positions[name][0]}]``, {positions[name][1]} of {positions[name][2]}"
-                 for name in sorted(names) if name.split("_")[2] == "flop"]
+                 for name in sorted(names) if spares[name]["role"] == "flop"]
         first = spares[names[0]]
-        rows.append((f"``spare_{int(cluster):02d}_*``", first["kind"], f"{x:.1f}, {y:.1f}", len(names),
+        label = f"``{os.path.commonprefix(names)}*``" if os.path.commonprefix(names) else str(cluster)
+        rows.append((label, first["kind"], f"{x:.1f}, {y:.1f}", len(names),
                      f"``{first['clock']}``", "; ".join(flops)))
     lines = [".. Generated by scripts/check_floorplan.py --spare-table from the final layout; do not edit.", ""]
     if len(mixes) == 1:
@@ -700,13 +772,13 @@ def main():
             positions = check_chains(design, lefs, settings, by_pin, drivers, loads, report)
             bands = check_slices(design, lefs, settings, record, report)
             spares = read_spares(Path(arguments.spares) if arguments.spares else
-                                 Path(arguments.def_file).with_name("2_place_spares.tsv"))
+                                 Path(arguments.def_file).with_name("2_place_spares.tsv"), lefs)
             check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positions, report)
-            check_spare_control(design, lefs, settings, core, by_pin, drivers, report)
+            check_spare_control(design, lefs, settings, core, spares, by_pin, drivers, report)
         if arguments.stage == "final":
             if arguments.cells is None:
                 raise ValueError("the final stage needs the plan's size of placed cells (--cells)")
-            check_cell_count(design, lefs, arguments.cells, arguments.cells_tolerance, root, report)
+            check_cell_count(design, lefs, spares, arguments.cells, arguments.cells_tolerance, root, report)
     except (Unreadable, OSError, KeyError, ValueError, TypeError) as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
         return 2

@@ -1,4 +1,4 @@
-# Spare cells moved, resized, removed, unfixed, unrecorded, rewired and in keep-outs, one fault a cell: the floorplan check at placement must fail on each.
+# Spare cells moved, resized, removed, unfixed, rewired and in keep-outs, one fault a cell, and two unrecorded cells named like spares: the floorplan check at placement must fail on each fault and take the two for ordinary cells.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
