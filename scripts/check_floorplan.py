@@ -10,6 +10,7 @@ SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)")
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CLOCK_PORTS = ("core_clk", "apb_clk")
+INVERTER = re.compile(r"^(INV|CKINV)")
 DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FE", "MXR90": "FW"}
 
 
@@ -509,7 +510,7 @@ def check_slices(design, lefs, settings, record, report):
 # The placement records every spare cell, FIXED, beside its DEF, and the record alone says which cells are
 # spares, of which cluster, and what each one is: a cell that it does not list is no spare, whatever its name.
 # No later stage may size, move or remove one, the logic stays tied off with open outputs, and every spare flop
-# is clocked and on a chain.
+# is clocked, on a chain and on the scan enable.
 def read_spares(path, lefs):
     if not path.exists():
         raise Unreadable(f"no spare record {path}")
@@ -541,6 +542,24 @@ def spare_role(macro, master):
     if "INPUT" not in macro["pins"].values():
         return "tie"
     return "logic"
+
+
+# Nets that scan_en reaches through buffers and inverters, each with the count of inverters on the way modulo 2
+def scan_enable_nets(design, loads, by_pin):
+    port_net = design["pins"].get("scan_en", {}).get("net")
+    if port_net is None:
+        return {}
+    parity = {port_net: 0}
+    nets = [port_net]
+    while nets:
+        current = nets.pop()
+        for owner, pin in loads.get(current, []):
+            master = design["components"][owner]["master"]
+            output = by_pin.get((owner, "Y"))
+            if pin == "A" and REPEATER.match(master) and output is not None and output not in parity:
+                parity[output] = parity[current] ^ (1 if INVERTER.match(master) else 0)
+                nets.append(output)
+    return parity
 
 
 # Each cluster's tie net: driven by its one recorded tie cell alone, and loaded only by inputs of its own
@@ -589,14 +608,18 @@ def check_tie_nets(design, lefs, spares, by_pin, report):
     return tie_nets, held
 
 
-def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positions, report):
+def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, positions, report):
     dbu = design["dbu"]
     components = design["components"]
     tie_nets, held = check_tie_nets(design, lefs, spares, by_pin, report)
+    enable_nets = scan_enable_nets(design, loads, by_pin)
+    flops = [name for name, spare in spares.items() if spare["role"] == "flop"]
+    report.check(not flops or enable_nets, "no scan_en port for the spare flops' scan enable")
     at_place = {}
     for name, component in components.items():
         if component["x"] is not None and name not in spares:
             at_place.setdefault((component["x"], component["y"], component["master"]), []).append(name)
+    enabled = 0
     for name, spare in spares.items():
         component = components.get(name)
         if component is None:
@@ -620,6 +643,15 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positio
             clock = clock_root(design, lefs, by_pin, drivers, name)
             report.check(clock == spare["clock"], f"spare flop {name} is clocked from {clock}, not {spare['clock']}")
             report.check(name in positions, f"spare flop {name} is on no scan chain")
+            enable = by_pin.get((name, "SE"))
+            if not report.check(enable is not None, f"spare flop {name} has no scan enable"):
+                continue
+            if not report.check(enable in enable_nets, f"spare flop {name} has its scan enable on {enable}, "
+                                                       f"off the scan_en network"):
+                continue
+            if report.check(enable_nets[enable] == 0, f"spare flop {name} has its scan enable on {enable}, which "
+                                                      f"scan_en reaches through an odd number of inverters"):
+                enabled += 1
         elif spare["role"] == "logic":
             for pin, direction in lefs[component["master"]]["pins"].items():
                 net = by_pin.get((name, pin))
@@ -658,7 +690,8 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positio
     share = 100.0 * area / cell_area if cell_area else math.inf
     print(f"spares: {cells} cells in {len(clusters)} clusters, {area:.1f} um2, {share:.2f}% of cell area, "
           f"{100.0 * cells / max(placed, 1):.2f}% of placed cells")
-    print(f"spare nets: {len(tie_nets)} tie nets holding {held} spare inputs")
+    print(f"spare nets: {len(tie_nets)} tie nets holding {held} spare inputs, {enabled} of {len(flops)} spare flops "
+          f"on the scan_en network")
     report.check(share <= 1.0, f"spare cells take {share:.2f}% of cell area, above 1%")
 
 
@@ -773,7 +806,7 @@ def main():
             bands = check_slices(design, lefs, settings, record, report)
             spares = read_spares(Path(arguments.spares) if arguments.spares else
                                  Path(arguments.def_file).with_name("2_place_spares.tsv"), lefs)
-            check_spares(design, lefs, settings, spares, bands, by_pin, drivers, positions, report)
+            check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, positions, report)
             check_spare_control(design, lefs, settings, core, spares, by_pin, drivers, report)
         if arguments.stage == "final":
             if arguments.cells is None:
