@@ -202,18 +202,22 @@ Spare cells
 
 The layout carries 26 clusters of spare cells for fixes in the metal layers alone, placed as the plan
 describes (Spare cells). Their instances are named ``spare_NN_KIND_I`` and each cluster's tie-low cell
-``spare_NN_tie`` drives the net ``spare_NN_low``. A fix must keep the following:
+``spare_NN_tie`` drives the net ``spare_NN_low``. The placement's record (``build/flow/2_place_spares.tsv``)
+lists every spare with its cluster, cell and place, and the floorplan check takes the spares, their clusters
+and their tie nets from it, never from the names. A fix must keep the following:
 
 - A logic spare's input is moved from ``spare_NN_low`` to the fix's net; every input that the fix does not
   use stays on ``spare_NN_low``, so the tie cell stays where it is. An output that the fix does not use stays
-  open.
+  open. Nothing else is connected to ``spare_NN_low``: the check fails a tie net with a second driver or with
+  a load that is not an input of its own cluster's spares.
 - A spare flop keeps its clock, ``scan_en`` and scan connections (SI from the flop before it, QN to the one
   after it), so the chains keep their order and length, and only its D moves from ``spare_NN_low`` to the
-  fix's logic. The tester's patterns then change only in the values that the flop captures.
+  fix's logic. The tester's patterns then change only in the values that the flop captures. The check traces
+  each spare flop's scan enable to the ``scan_en`` port through buffers and an even number of inverters.
 - A flop is taken from a cluster of the clock that the fix's logic uses. A fix that crosses between the
   clocks needs a synchroniser, which the spares do not give.
-- No spare is moved or resized: the fix is made in the metal layers alone, and the floorplan check compares
-  every spare with the placement's record.
+- No spare is moved, resized or renamed: the fix is made in the metal layers alone, and the check compares
+  every spare in the record with the layout, so a spare that is missing under its recorded name fails.
 
 .. include:: spare_clusters.rst
 

@@ -155,7 +155,9 @@ The project's own scripts cover what the sign-off command does not measure: a sh
 chains (`make check-scan`), a four-state simulation in which no control output is unknown after reset
 (`make check-reset`), the SLVT share (`make check-threshold`), and utilisation, pin sides and orders, macro
 orientation, routing layers, scan chains, slice bands, the spare cells and the placed cell count (`make check`
-after placement, `make check-layout` on the ECO stage's output and the final layout).
+after placement, `make check-layout` on the ECO stage's output and the final layout). It takes the spare cells
+from the placement's record, not from their names, and holds each one to its recorded cell and place, each tie
+net to its tie cell and its own cluster's spares, and each spare flop to its clock, a chain and `scan_en`.
 
 ## Repository
 
