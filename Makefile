@@ -210,6 +210,61 @@ scan-enable-arrival: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)_ss.spef scripts/scan
 	{ echo "scan enable arrival: a constraint matches nothing" >&2; rm -f $(SCAN_ENABLE_REPORT); exit 1; }
 	@sed -n '/^| pins/,/^SCAN ENABLE CYCLES/p' $(SCAN_ENABLE_REPORT)
 
+# CLOCK SKEW
+# The core clock's tree in the final layout, net by net and sink by sink at SS, on the extractor's parasitics,
+# which give sign-off's sink arrivals; the tree before the sizing pass, from a rerun of the clock tree stage
+# up to that pass; and sign-off's arrivals at every corner, read from SKEW_SIGNOFF, a sign-off run on the same
+# layout. The sessions take SKEW_THREADS threads.
+SKEW_DIR = build/skew
+SKEW_THREADS ?= 3
+SKEW_SIGNOFF ?= build/signoff/$(TOP)
+SKEW_RUN ?= $(SKEW_SIGNOFF)
+SKEW_ENV = HXE_SKEW_DIR=$(SKEW_DIR) HXE_CLOCK=core_clk HXE_SDC=$(SDC_FUNC) HXE_LIB_DIR=build/lib \
+	PLATFORM_DIR=$(PLATFORM_DIR)
+SKEW_TREE := $(foreach tree,built unsized,$(SKEW_DIR)/tree_nets_$(tree).tsv $(SKEW_DIR)/sinks_$(tree).tsv)
+SKEW_TIMING := $(foreach corner,SS TT FF,$(SKEW_SIGNOFF)/timing/func/$(corner)/sta.tsv)
+
+.PHONY: clock-skew
+
+clock-skew: FLOW_THREADS = $(SKEW_THREADS)
+clock-skew: $(SKEW_DIR)/clock_skew.rpt
+
+$(SKEW_DIR)/6_final.spef: build/flow/6_final.odb flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@echo "clock skew parasitics: flow/extract.tcl, log in $(SKEW_DIR)/extract.log"
+	@HXE_DEF=build/flow/6_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(EXTRACTOR) flow/extract.tcl > $(SKEW_DIR)/extract.log 2>&1 || { tail -20 $(SKEW_DIR)/extract.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "clock skew parasitics: $@ was not written" >&2; exit 1; }
+
+# The stage writes its results into HXE_OUT, so it runs in a folder of its own with a link to the placed database.
+$(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv &: build/flow/2_place.odb flow/3_cts.tcl $(FLOW_SHARED) \
+	$(ROUTER_HOOK) scripts/clock_tree_rebuild.tcl $(SDC_FILES) $(LIBERTY)
+	@rm -rf $(SKEW_DIR)/stage $(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv
+	@mkdir -p $(SKEW_DIR)/stage
+	@ln -s $(abspath build/flow/2_place.odb) $(SKEW_DIR)/stage/2_place.odb
+	@echo "clock tree before sizing: scripts/clock_tree_rebuild.tcl, log in $(SKEW_DIR)/rebuild.log"
+	@$(SKEW_ENV) HXE_OUT=$(SKEW_DIR)/stage HXE_THREADS=$(SKEW_THREADS) HXE_ROUTER_HOOK=$(ROUTER_HOOK) \
+	$(ROUTER) scripts/clock_tree_rebuild.tcl > $(SKEW_DIR)/rebuild.log 2>&1 || { tail -20 $(SKEW_DIR)/rebuild.log; exit 1; }
+	@! grep -E '$(CONSTRAINT_FAULTS)' $(SKEW_DIR)/rebuild.log || \
+	{ echo "clock tree before sizing: a constraint matches nothing" >&2; rm -f $(SKEW_DIR)/rebuilt_*.tsv; exit 1; }
+	@test -s $(SKEW_DIR)/rebuilt_cells.tsv && test -s $(SKEW_DIR)/rebuilt_sinks.tsv || \
+	{ echo "clock tree before sizing: no tables written" >&2; exit 1; }
+
+$(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt &: build/flow/6_final.odb $(SKEW_DIR)/6_final.spef $(SKEW_DIR)/rebuilt_cells.tsv \
+	scripts/clock_tree.tcl flow/settings.tcl $(SDC_FILES) $(LIBERTY)
+	@rm -f $(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt
+	@echo "clock tree: scripts/clock_tree.tcl, log in $(SKEW_DIR)/clock_tree.log"
+	@$(SKEW_ENV) HXE_DATABASE=build/flow/6_final.odb HXE_SPEF=$(SKEW_DIR)/6_final.spef \
+	HXE_REBUILT_CELLS=$(SKEW_DIR)/rebuilt_cells.tsv $(ROUTER) scripts/clock_tree.tcl > $(SKEW_DIR)/clock_tree.log 2>&1 \
+	|| { tail -20 $(SKEW_DIR)/clock_tree.log; exit 1; }
+	@! grep -E '$(CONSTRAINT_FAULTS)' $(SKEW_DIR)/clock_tree.log || \
+	{ echo "clock tree: a constraint matches nothing" >&2; rm -f $(SKEW_TREE); exit 1; }
+	@for file in $(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt; do test -s $$file || \
+	{ echo "clock tree: $$file was not written" >&2; exit 1; }; done
+
+$(SKEW_DIR)/clock_skew.rpt: $(SKEW_TREE) $(SKEW_DIR)/rebuilt_sinks.tsv $(SKEW_TIMING) scripts/clock_skew.py flow/picture.py
+	python3 scripts/clock_skew.py --signoff $(SKEW_SIGNOFF) --tree $(SKEW_DIR) --run "$(SKEW_RUN)" --out $@
+
 # EQUIVALENCE
 # The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_FILES) tools/tools.mk design.json $(RTL) $(LIBERTY)
