@@ -406,13 +406,14 @@ def main():
             parts[stage_kind(net)] += after - before
         changes[pin] = parts
     kinds = collections.Counter(stage_kind(net) for net in nets.values())
+    upper = ["root buffers", "trunk buffers", "delay buffers (fanout 1)", "leaf buffers at clock gates"]
     rows = []
-    for kind in sorted(kinds):
-        added = [changes[pin][kind] for pin in registers]
-        alone = [sinks_before[pin]["arrival_ps"] + changes[pin][kind] for pin in registers]
-        without = [sinks[pin]["arrival_ps"] - changes[pin][kind] for pin in registers]
-        rows.append([kind, kinds[kind], f"{statistics.mean(added):.1f}", f"{min(added):.1f}", f"{max(added):.1f}",
-                     f"{max(alone) - min(alone):.1f}", f"{max(without) - min(without):.1f}"])
+    for label, group in [(kind, [kind]) for kind in sorted(kinds)] + [("buffers above the register leaves", upper)]:
+        added = [sum(changes[pin][kind] for kind in group) for pin in registers]
+        alone = [sinks_before[pin]["arrival_ps"] + change for pin, change in zip(registers, added)]
+        without = [sinks[pin]["arrival_ps"] - change for pin, change in zip(registers, added)]
+        rows.append([label, sum(kinds[kind] for kind in group), f"{statistics.mean(added):.1f}", f"{min(added):.1f}",
+                     f"{max(added):.1f}", f"{max(alone) - min(alone):.1f}", f"{max(without) - min(without):.1f}"])
     report.append("Delay that the sizing pass added, by kind of stage, and the skew at SS with that kind's change "
                   "alone and with all changes but that kind's (first-order estimate)\n")
     report.append(table(["stage", "cells", "added mean ps", "least ps", "most ps", "skew with it alone ps",
