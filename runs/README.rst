@@ -540,3 +540,13 @@ final DEF.
      - 0 in every run; 287 of 325 squares drawn (88%), 243 of 258 not under a macro (94%)
      - not measured
      - ``drc_coverage.rst``
+   * - skew-1
+     - 6fa9867
+     - make clock-skew on release 1.2's final layout with signoff-10's timing: 76.3 ps of skew at SS, 28.4 ps for the same tree before the sizing pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``clock_skew.rst``

@@ -96,7 +96,8 @@ Other limits of this release:
   about 78% of the core and spares stay outside them.
 - The clock tree builder's leaf count follows the placement (396 leaves in release 1.1, 497 in release
   1.2, for the same sinks), and the sized tree's skew is 76 ps (signoff-10), which cost about 190 hold cells
-  (runs base0 and ctsbuf).
+  (runs base0 and ctsbuf). The sizing pass makes that skew: the same tree before it has 28.4 ps on the final
+  wires (run skew-1, `runs/clock_skew.rst`, with what would reduce it).
 - The bump array (40 um chessboard, 16 um pads) is an assumption of the drop check, stated in the
   integration notes.
 - The Liberty models time the reset inputs as ordinary inputs; the top level must keep each reset port's
@@ -134,6 +135,8 @@ make handoff       # the hand-off views in build/handoff/, read back and checked
                    # enable's arrival at SS (make scan-enable-arrival)
 make pictures      # runs/place.png and runs/layout.png from the placed and final layouts
 make spare-table   # doc/spare_clusters.rst, the spare clusters of the final layout
+make clock-skew    # the core clock's tree and sink arrivals in the final layout, against the sign-off run in
+                   # SKEW_SIGNOFF (build/signoff/hxe by default), outside CI
 make bench-size    # the bench in the simulator at NUM_CMUL = 3, outside CI
 make model         # the two Murphi models (needs Debian's rumur), outside CI
 make reference     # the reference model's self-check and the committed test cases
