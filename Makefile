@@ -210,6 +210,52 @@ scan-enable-arrival: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)_ss.spef scripts/scan
 	{ echo "scan enable arrival: a constraint matches nothing" >&2; rm -f $(SCAN_ENABLE_REPORT); exit 1; }
 	@sed -n '/^| pins/,/^SCAN ENABLE CYCLES/p' $(SCAN_ENABLE_REPORT)
 
+# PORT PATH HOLD AGAINST SIGN-OFF
+# The final layout timed in the router as the ECO stage times the routed one (functional constraints read
+# ahead of OpenROAD's extraction, both corners in one session), and each corner in a session of its own.
+# OpenROAD's timer, which sign-off runs, times the final DEF in the ECO's way too, and each corner alone with
+# the parasitics read ahead of the constraints, which stands in for sign-off on the port paths that sign-off's
+# table does not name.
+PORT_HOLD_DIR = build/port_hold
+PORT_HOLD_THREADS ?= 3
+OPENROAD = openroad -no_init -no_splash -exit -threads $(PORT_HOLD_THREADS)
+PORT_HOLD_ENV = HXE_SPEF=$(PORT_HOLD_DIR)/6_final.spef HXE_SDC=$(SDC_FUNC) HXE_OUT=$(PORT_HOLD_DIR) \
+	HXE_THREADS=$(PORT_HOLD_THREADS) HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) HXE_LEF="$(LEF)"
+PORT_HOLD_INPUTS = scripts/port_hold.tcl flow/settings.tcl flow/corners.tcl $(SDC_FILES) $(LIBERTY) \
+	$(PORT_HOLD_DIR)/6_final.spef
+PORT_HOLD_ROUTER_TABLES = $(addprefix $(PORT_HOLD_DIR)/,eco.tsv alone_slow.tsv alone_fast.tsv)
+PORT_HOLD_OPEN_TABLES = $(addprefix $(PORT_HOLD_DIR)/,open_eco.tsv open_alone_slow.tsv open_alone_fast.tsv)
+
+.PHONY: port-hold
+
+$(PORT_HOLD_DIR)/6_final.spef: build/flow/6_final.odb flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@echo "port hold, parasitics: flow/extract.tcl, log in $(PORT_HOLD_DIR)/extract.log"
+	@HXE_DEF=build/flow/6_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD) flow/extract.tcl > $(PORT_HOLD_DIR)/extract.log 2>&1 || \
+	{ tail -20 $(PORT_HOLD_DIR)/extract.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "port hold, parasitics: $@ was not written" >&2; exit 1; }
+
+# session, corners, database, timer, options
+define port_hold_session
+$(PORT_HOLD_DIR)/$(1).tsv: $$(PORT_HOLD_INPUTS) $(3)
+	@echo "port hold, session $(1): scripts/port_hold.tcl, log in $(PORT_HOLD_DIR)/$(1).log"
+	@$$(PORT_HOLD_ENV) HXE_SESSION=$(1) HXE_CORNERS="$(2)" HXE_DATABASE=$(3) $(5) $(4) scripts/port_hold.tcl \
+	> $(PORT_HOLD_DIR)/$(1).log 2>&1 || { tail -20 $(PORT_HOLD_DIR)/$(1).log; rm -f $$@; exit 1; }
+	@! grep -E '$$(CONSTRAINT_FAULTS)' $(PORT_HOLD_DIR)/$(1).log || \
+	{ echo "port hold, session $(1): a constraint matches nothing" >&2; rm -f $$@; exit 1; }
+endef
+
+$(PORT_HOLD_ROUTER_TABLES): private FLOW_THREADS = $(PORT_HOLD_THREADS)
+$(eval $(call port_hold_session,eco,slow fast,build/flow/6_final.odb,$$(ROUTER),))
+$(eval $(call port_hold_session,alone_slow,slow,build/flow/6_final.odb,$$(ROUTER),))
+$(eval $(call port_hold_session,alone_fast,fast,build/flow/6_final.odb,$$(ROUTER),))
+$(eval $(call port_hold_session,open_eco,slow fast,build/flow/6_final.def,$$(OPENROAD),))
+$(eval $(call port_hold_session,open_alone_slow,slow,build/flow/6_final.def,$$(OPENROAD),HXE_PARASITICS_FIRST=1))
+$(eval $(call port_hold_session,open_alone_fast,fast,build/flow/6_final.def,$$(OPENROAD),HXE_PARASITICS_FIRST=1))
+
+port-hold: $(PORT_HOLD_ROUTER_TABLES) $(PORT_HOLD_OPEN_TABLES)
+
 # EQUIVALENCE
 # The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_FILES) tools/tools.mk design.json $(RTL) $(LIBERTY)
