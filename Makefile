@@ -215,9 +215,11 @@ scan-enable-arrival: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)_ss.spef scripts/scan
 # ahead of OpenROAD's extraction, both corners in one session), and each corner in a session of its own.
 # OpenROAD's timer, which sign-off runs, times the final DEF in the ECO's way too, and each corner alone with
 # the parasitics read ahead of the constraints, which stands in for sign-off on the port paths that sign-off's
-# table does not name.
+# table does not name. The comparison reads sign-off's timing folder of the functional mode, PORT_HOLD_SIGNOFF.
+# port-hold-selftest passes only if the comparison stops on the bad case in tests/cases/port_hold_bad.
 PORT_HOLD_DIR = build/port_hold
 PORT_HOLD_THREADS ?= 3
+PORT_HOLD_SIGNOFF ?= build/signoff/$(TOP)/timing/func
 OPENROAD = openroad -no_init -no_splash -exit -threads $(PORT_HOLD_THREADS)
 PORT_HOLD_ENV = HXE_SPEF=$(PORT_HOLD_DIR)/6_final.spef HXE_SDC=$(SDC_FUNC) HXE_OUT=$(PORT_HOLD_DIR) \
 	HXE_THREADS=$(PORT_HOLD_THREADS) HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) HXE_LEF="$(LEF)"
@@ -226,7 +228,7 @@ PORT_HOLD_INPUTS = scripts/port_hold.tcl flow/settings.tcl flow/corners.tcl $(SD
 PORT_HOLD_ROUTER_TABLES = $(addprefix $(PORT_HOLD_DIR)/,eco.tsv alone_slow.tsv alone_fast.tsv)
 PORT_HOLD_OPEN_TABLES = $(addprefix $(PORT_HOLD_DIR)/,open_eco.tsv open_alone_slow.tsv open_alone_fast.tsv)
 
-.PHONY: port-hold
+.PHONY: port-hold port-hold-selftest
 
 $(PORT_HOLD_DIR)/6_final.spef: build/flow/6_final.odb flow/extract.tcl flow/settings.tcl
 	@mkdir -p $(@D)
@@ -254,7 +256,22 @@ $(eval $(call port_hold_session,open_eco,slow fast,build/flow/6_final.def,$$(OPE
 $(eval $(call port_hold_session,open_alone_slow,slow,build/flow/6_final.def,$$(OPENROAD),HXE_PARASITICS_FIRST=1))
 $(eval $(call port_hold_session,open_alone_fast,fast,build/flow/6_final.def,$$(OPENROAD),HXE_PARASITICS_FIRST=1))
 
-port-hold: $(PORT_HOLD_ROUTER_TABLES) $(PORT_HOLD_OPEN_TABLES)
+port-hold: $(PORT_HOLD_ROUTER_TABLES) $(PORT_HOLD_OPEN_TABLES) scripts/compare_port_hold.py
+	python3 scripts/compare_port_hold.py --signoff $(PORT_HOLD_SIGNOFF) \
+	--session eco $(PORT_HOLD_DIR)/eco.tsv \
+	--session alone $(PORT_HOLD_DIR)/alone_slow.tsv $(PORT_HOLD_DIR)/alone_fast.tsv \
+	--session open-eco $(PORT_HOLD_DIR)/open_eco.tsv \
+	--session open-alone $(PORT_HOLD_DIR)/open_alone_slow.tsv $(PORT_HOLD_DIR)/open_alone_fast.tsv \
+	--stand-in open-alone --tables $(PORT_HOLD_DIR)/tables.rst --pairs $(PORT_HOLD_DIR)/pairs.tsv
+
+port-hold-selftest: scripts/compare_port_hold.py
+	@mkdir -p $(PORT_HOLD_DIR)
+	@python3 scripts/compare_port_hold.py --signoff tests/cases/port_hold_bad/signoff \
+	--session bad tests/cases/port_hold_bad/session.tsv --tables $(PORT_HOLD_DIR)/selftest.rst \
+	--pairs $(PORT_HOLD_DIR)/selftest.tsv > $(PORT_HOLD_DIR)/selftest.log 2>&1; status=$$?; \
+	cat $(PORT_HOLD_DIR)/selftest.log; \
+	test $$status -ne 0 && grep -q 'unread line' $(PORT_HOLD_DIR)/selftest.log || \
+	{ echo "port-hold-selftest: the comparison did not stop on the unread line" >&2; exit 1; }
 
 # EQUIVALENCE
 # The synthesized netlist, the placed one with its scan chains and the final one, each proved against the RTL.
