@@ -540,3 +540,13 @@ final DEF.
      - 0 in every run; 287 of 325 squares drawn (88%), 243 of 258 not under a macro (94%)
      - not measured
      - ``drc_coverage.rst``
+   * - porthold-1
+     - 7af39f9
+     - make port-hold on release 1.2's final layout against signoff-10: every port path of the ECO's timing session paired with sign-off's
+     - not run
+     - not run
+     - +9.1 (FF, ECO's session), +8.2 at sign-off; port paths at most 1.4 ps (FF) and 0.7 ps (SS) worse at sign-off
+     - not run
+     - not run
+     - unchanged
+     - ``hold_margin.rst``
