@@ -99,6 +99,8 @@ $(eval $(call stage,6_final,5_eco))
 
 # PARASITICS FOR THE ECO
 # OpenROAD's extractor, which sign-off runs, on the routed DEF; the ECO stage repairs against its parasitics.
+# The ECO's stamp hashes the file, so its date line is replaced: a new extraction of the same layout then
+# leaves the ECO and final stages as they are.
 EXTRACTOR = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 build/flow/4_route.spef: build/flow/4_route.odb flow/extract.tcl flow/settings.tcl
@@ -107,6 +109,7 @@ build/flow/4_route.spef: build/flow/4_route.odb flow/extract.tcl flow/settings.t
 	$(EXTRACTOR) flow/extract.tcl > build/flow/4_route_extract.log 2>&1 || \
 	{ tail -20 build/flow/4_route_extract.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "4_route parasitics: $@ was not written" >&2; exit 1; }
+	@sed -i '1,10s/^\*DATE .*/*DATE "of 4_route.def"/' $@
 
 floorplan: build/flow/1_floorplan.odb
 place: build/flow/2_place.odb
