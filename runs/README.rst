@@ -540,3 +540,53 @@ final DEF.
      - 0 in every run; 287 of 325 squares drawn (88%), 243 of 258 not under a macro (94%)
      - not measured
      - ``drc_coverage.rst``
+   * - bench-restart
+     - 74f2dd9
+     - design, bench and coverage checks; 12 of 12 runs pass, loads run 16,723 cycles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - clear 3.001 to 4.000 T after e1 at 15 phases
+     - ``load_restart.rst``
+   * - gatesim-restart
+     - 74f2dd9
+     - gate-level check on release 1.2's synthesized and final netlists, 24 of 24 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the same 15 clears
+     - ``load_restart.rst``
+   * - bench-size-restart
+     - 74f2dd9
+     - make bench-size at K = 3, 12 of 12 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the same 15 clears
+     - ``load_restart.rst``
+   * - mutants-restart
+     - 74f2dd9
+     - mutants check, 30 of 30 and 20 of 20 caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``load_restart.rst``
+   * - restart-fault-1 to restart-fault-7
+     - 74f2dd9
+     - bench check with one planted fault each (tests/cases/load_restart_*.patch); the loads run fails in each
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``load_restart.rst``
