@@ -178,8 +178,9 @@ dropped, because its failing case does not occur (E2).
        so no test of the fix could fail.
      - serious
      - No logic change. The interface specification states the bound with its derivation.
-     - bench test of a restart with the source starting in the first cycle after the write ends and with a
-       beat in flight: open, since the bench is locked for this release; listed in the README
+     - ``test=loads``: restarts at 15 phases of ``apb_clk``, each clear held to the bound, and full loads
+       from the first cycle after the write ends, with the source idle and with a beat in flight
+       (``runs/load_restart.rst``)
    * - E3
      - The plan said that beats taken while the LOAD_CTRL write is open may be dropped. A beat whose handshake
        comes after the clear, which can still be inside the write, is written as beat 0 of address 0. A
@@ -188,8 +189,8 @@ dropped, because its failing case does not occur (E2).
      - The interface specification gives both outcomes (discarded before the clear, beat 0 of address 0
        after it) and requires the load source to be idle from the write's setup cycle until the write ends.
        The integration notes give the rule to the controller of the load stream.
-     - bench test of a restart with the source starting in the first cycle after the write ends and with a
-       beat in flight: open, since the bench is locked for this release; listed in the README
+     - ``test=loads``: a beat in flight from the write's setup cycle to its end, each outcome found at the
+       ports and modelled, and the load after it checked (``runs/load_restart.rst``)
    * - E4
      - A spare flop with tied scan pins that a later fix takes into use loads the same value in good and
        faulty parts during shift and capture, so a stuck-at fault on its output escapes test and can hang the

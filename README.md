@@ -14,8 +14,8 @@ clean checkout with an empty build folder, `make signoff` builds the layout, pas
 and ends with SIGNOFF PASS (run signoff-10, with `--record`, at commit a0e954b; 6a889ad adds the figures that
 it recorded, on top of commits that change records, documents, the pictures and their script only);
 `make handoff` then writes and checks the hand-off views (run handoff-6), and the release run
-`signoff run signoff/hxe.toml --release` ends with SIGNOFF PASS (run release-3). One bench test is open (see
-below).
+`signoff run signoff/hxe.toml --release` ends with SIGNOFF PASS (run release-3). The one bench test that
+it left open has since been added (see below).
 
 Release 1.2 keeps release 1.1's RTL and testbench, which are locked, and the same clock, port budgets,
 uncertainty, OCV, hold margins, outline and starting utilisation. It adds 26 clusters of spare cells for
@@ -79,11 +79,13 @@ Closed in release 1.2:
   LOAD_CTRL write is open; the load source must be idle from the write's setup cycle until it ends (e4bfb90,
   612e6cb). The design review gained rows E1 to E4 (e4bfb90).
 
-Open:
+Closed since the release, with the RTL unchanged:
 
-- The bench test of a load restart with the source starting in the first cycle after the write ends, and
-  with a beat in flight, waits until the bench is next opened: the testbench is locked for this release.
-  The design review lists it under E2 and E3.
+- The bench test of a load restart (design review E2 and E3), open at the release because the testbench was
+  locked, is in the loads run (74f2dd9). It places the restart at 15 phases of `apb_clk`, holds each clear to
+  the interface specification's bound, and checks full loads from the first cycle after the write, with the
+  source idle and with a beat in flight. It passes on the RTL and on release 1.2's netlists
+  (`runs/load_restart.rst`).
 
 Other limits of this release:
 
