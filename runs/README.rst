@@ -543,6 +543,23 @@ final DEF.
    * - skew-1
      - 6fa9867
      - make clock-skew on release 1.2's final layout with signoff-10's timing: 76.3 ps of skew at SS, 28.4 ps for the same tree before the sizing pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``clock_skew.rst``
+   * - porthold-1
+     - 7af39f9
+     - make port-hold on release 1.2's final layout against signoff-10: every port path of the ECO's timing session paired with sign-off's
+     - not run
+     - not run
+     - +9.1 (FF, ECO's session), +8.2 at sign-off; port paths at most 1.4 ps (FF) and 0.7 ps (SS) worse at sign-off
+     - not run
+     - not run
+     - unchanged
+     - ``hold_margin.rst``
    * - bench-restart
      - 74f2dd9
      - design, bench and coverage checks; 12 of 12 runs pass, loads run 16,723 cycles
@@ -582,17 +599,6 @@ final DEF.
      - not run
      - not run
      - not measured
-     - ``clock_skew.rst``
-   * - porthold-1
-     - 7af39f9
-     - make port-hold on release 1.2's final layout against signoff-10: every port path of the ECO's timing session paired with sign-off's
-     - not run
-     - not run
-     - +9.1 (FF, ECO's session), +8.2 at sign-off; port paths at most 1.4 ps (FF) and 0.7 ps (SS) worse at sign-off
-     - not run
-     - not run
-     - unchanged
-     - ``hold_margin.rst``
      - ``load_restart.rst``
    * - restart-fault-1 to restart-fault-7
      - 74f2dd9
