@@ -105,7 +105,9 @@ Load source (north)
    setup cycle of the LOAD_CTRL write until the write ends (``apb_pready`` high in its access cycle), and it
    may offer beat 0 of address 0 from the first ``apb_clk`` cycle after that. The core clears its load
    counters at a point inside the write that depends on the crossing, so a beat taken while the write is
-   open may continue the old word, be discarded or become beat 0 of address 0.
+   open may continue the old word, be discarded or become beat 0 of address 0. The bench's loads run tests
+   this rule at 1.125 GHz: restarts at 15 phases of ``apb_clk``, a whole load from the first ``core_clk``
+   cycle after the write, and every outcome of a beat in flight (``runs/load_restart.rst``).
 
 Software
    It writes CTRL, FACE_EN and CREDIT_LIMIT and then sets cfg_valid, after power-up and after every APB
@@ -154,8 +156,9 @@ Every input and output budget allows a minimum delay of 0 from the mean clock ar
 as early as that arrival. The block meets hold at every port at both corners with the specification's 10 ps
 of uncertainty and a further margin: its repair aims at 9 ps, before extraction and again on the extracted
 layout, so that at least 5 ps are left at sign-off for the top level's flat timing, which reads hold inside a
-block a few ps worse than the block alone. Sign-off's timer reads input paths up to 3.3 ps worse than the
-router's, which the other 4 ps cover. The worst hold slack at sign-off is +8.2 ps, at FF (run signoff-10).
+block a few ps worse than the block alone. Sign-off's timer reads input paths up to 1.4 ps worse at FF than
+the router's session of the ECO stage (run porthold-1; 3.3 ps on the layout of run base0), which the other
+4 ps cover. The worst hold slack at sign-off is +8.2 ps, at FF (run signoff-10).
 The top level should keep the same 10 ps of uncertainty at the block's ports and at least 5 ps of hold margin of its own, and must not
 count on the block's margin for skew between its tree and the block's clock pins.
 

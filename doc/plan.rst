@@ -392,10 +392,13 @@ The specification's hold uncertainty is 10 ps. Repair keeps more, for two reason
   (4.1 ps on the global route's estimate) and the worst 8.9 ps.
 
 Hold is therefore repaired to 5 + 4 = 9 ps at the clock tree and routing stages. The ECO stage repairs any
-endpoint under 9 ps on the extracted layout as well: sign-off's own timer places the reference pin of the
-port budgets up to 3.3 ps earlier at FF than the router's timer does, so an input path that the ECO had left
-at 5 ps read 2.0 ps at sign-off (run base0), and 4 ps are kept for it. Repair pads only the endpoints under the margin, not those
-that meet it narrowly. The ECO stage reads the routed layout's parasitics from OpenROAD's extractor, the one
+endpoint under 9 ps on the extracted layout as well. Its session picks the reference pin of the port budgets
+once for both corners, before the parasitics are read, where sign-off picks one for each corner on the
+extracted layout, so an input path reads worse at sign-off by the gap between the two pins' clock arrivals.
+On the layout of run base0 that gap was 3.3 ps at FF, and an input path that the ECO had left at 5 ps read
+2.0 ps at sign-off. Over every port path of release 1.2 it is at most 1.4 ps at FF and 0.7 ps at SS (run
+porthold-1, ``runs/hold_margin.rst``), so the 4 ps kept for it cover both. Repair pads only the endpoints
+under the margin, not those that meet it narrowly. The ECO stage reads the routed layout's parasitics from OpenROAD's extractor, the one
 that sign-off runs, since the router's own extraction read hold at FF up to 4.7 ps better on the same layout.
 Hold repair may use the kit's delay cells from the clock tree stage on; synthesis and setup repair may not.
 
@@ -413,6 +416,13 @@ packet and every returned spinor bit for bit. Its runs are listed in ``design.js
 measures the throughput and gives the activity for power. Two Murphi models, of the receive messages and of
 the lookup pipeline, run under ``make model``.
 
+Release 1.3 opens the bench with the RTL of release 1.1 locked. The loads run places the load restart's
+LOAD_CTRL write at 15 phases of ``apb_clk`` against ``core_clk``, holds each clear to the interface
+specification's bound, and checks a whole load that starts in the first cycle after the write, with the
+source idle and with a beat in flight (``runs/load_restart.rst``). Three further draws of the mutant check,
+outside CI, get tests for their survivors (``runs/mutant_draws.rst``). A test that failed on the locked RTL
+would be fixed by a functional ECO on release 1.2's database with the spare cells; none failed.
+
 Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``. The project's own scripts cover
 what it does not: a scan shift through every chain, a four-state simulation in which no control output is
 unknown after reset, utilisation, the SLVT share, slice bands, pin sides and orders, and the bench's latency
@@ -427,4 +437,4 @@ request queue (a proof, made for a surviving mutant, that the queue could never 
 checked in CI from then on. A later RTL change needs a reason from a report, a review or a failing test, and
 is recorded with it. Release 1.1 added clock gates on the deframers' word capture, opened by ``rx_valid``,
 and on the event counters, after the power report of release 1.0 (``runs/power.rst``).
-Release 1.2 keeps the RTL of release 1.1.
+Release 1.2 keeps the RTL of release 1.1, and release 1.3 keeps it too.
