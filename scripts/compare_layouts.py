@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Compares two builds' final layouts: the DEF byte for byte, the GDS record for record with the dates left out."""
 import argparse
 import hashlib
 import struct
@@ -37,7 +36,8 @@ def gds_records(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Compares two builds' final layouts: the DEF byte for byte, "
+                                     "the GDS record for record with its dates left out.")
     parser.add_argument("first", type=Path, help="build folder, holding flow/6_final.def and flow/6_final.gds")
     parser.add_argument("second", type=Path)
     arguments = parser.parse_args()
