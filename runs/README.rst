@@ -540,3 +540,23 @@ final DEF.
      - 0 in every run; 287 of 325 squares drawn (88%), 243 of 258 not under a macro (94%)
      - not measured
      - ``drc_coverage.rst``
+   * - mutants-seed1 to mutants-seed3, main, main-before
+     - eb112f9 (main-before d1d6dc0)
+     - mutant draws of seeds 1 to 3 and the main draw with coverage; 27, 30 and 30 of 30, 20, 19 and 19 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - main: 30 of 30, 20 of 20, lines 99.7%, branches 99.5%
+     - ``mutant_draws.rst``
+   * - gates-synth
+     - eb112f9
+     - the twelve bench runs on the netlist of make synth in the simulator, from an unknown and three random starts, all pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``mutant_draws.rst``
