@@ -612,7 +612,7 @@ final DEF.
      - ``load_restart.rst``
    * - mutants-seed1 to mutants-seed3, main, main-before
      - eb112f9 (main-before d1d6dc0)
-     - mutant draws of seeds 1 to 3 and the main draw with coverage; 27, 30 and 30 of 30, 20, 19 and 19 of 20
+     - mutant draws of seeds 1 to 3 and the main draw with coverage; 27, 30 and 30 of 30, 20, 19 and 19 of 20 (on d1d6dc0's bench 26, 28 and 29 of 30, 17, 18 and 18 of 20)
      - not run
      - not run
      - not run
