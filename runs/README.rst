@@ -630,3 +630,33 @@ final DEF.
      - not run
      - not measured
      - ``mutant_draws.rst``
+   * - signoff-11
+     - eca76fa
+     - make signoff --record, clean checkout, empty build, SIGNOFF PASS (release 1.3); figures as signoff-10's, final DEF byte for byte release 1.2's
+     - +36.8
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells, 416 spares), 28.52 mW
+     - ``release_1_3.rst``
+   * - handoff-7
+     - eca76fa
+     - make handoff after signoff-11, HANDOFF CHECK PASS; views equal to handoff-6's
+     - not recorded
+     - 0
+     - +8.2 (FF)
+     - not run
+     - not run
+     - models within 1.60 ps of the block
+     - ``release_1_3.rst``
+   * - release-4
+     - eca76fa
+     - signoff run --release, SIGNOFF PASS (release 1.3)
+     - +36.8
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells)
+     - ``release_1_3.rst``
