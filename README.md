@@ -9,23 +9,30 @@ multipliers.
 
 ![Final layout, cells coloured by unit](runs/layout.png)
 
-**Release 1.2** is commit 6a889ad, the base layout that would go to tape-out with the node ASIC. From a
-clean checkout with an empty build folder, `make signoff` builds the layout, passes the project's own checks
-and ends with SIGNOFF PASS (run signoff-10, with `--record`, at commit a0e954b; 6a889ad adds the figures that
-it recorded, on top of commits that change records, documents, the pictures and their script only);
-`make handoff` then writes and checks the hand-off views (run handoff-6), and the release run
-`signoff run signoff/hxe.toml --release` ends with SIGNOFF PASS (run release-3). The one bench test that
-it left open has since been added (see below).
+**Release 1.3** is commit eca76fa, release 1.2's layout with the testbench opened for the load restart's
+test and further mutant draws. From a clean checkout with an empty build folder, `make signoff` builds the
+layout, passes the project's own checks and ends with SIGNOFF PASS (run signoff-11, with `--record`, at
+commit eca76fa; the figures did not move); `make handoff` then writes and checks the hand-off views (run
+handoff-7), and the release run `signoff run signoff/hxe.toml --release` ends with SIGNOFF PASS (run
+release-4). The layout is release 1.2's: the final DEF is byte for byte the same, and the GDS the same record
+for record apart from its date fields (`scripts/compare_layouts.py` against release 1.2's build).
 
-Release 1.2 keeps release 1.1's RTL and testbench, which are locked, and the same clock, port budgets,
-uncertainty, OCV, hold margins, outline and starting utilisation. It adds 26 clusters of spare cells for
-metal-only fixes (416 cells, 0.59% of the cell area), repairs setup on the global routes only on the failing
-paths, sizes the clock buffers after the tree is built, and repairs hold in the ECO to the margin that
-sign-off reads (`runs/tapeout_base.rst`). The specification estimates about 52,000 placed cells; the plan
-corrects the planned size to 53,540 (the plan, section Planned size), and release 1.2 has 54,157 cells
-besides its spares, 1.2% above it.
+Release 1.3 keeps the RTL of release 1.1, which stays locked, and release 1.2's layout, constraints and flow
+settings. Its bench places the LOAD_CTRL restart at 15 phases of `apb_clk`, holds each clear to the interface
+specification's bound and checks whole loads that start in the first cycle after the write, with the source
+idle and with a beat in flight (`runs/load_restart.rst`); its answers to three further mutant draws are in
+`runs/mutant_draws.rst`. The floorplan check now takes the spare cells from the placement's record and holds
+their tie nets and scan enables. The ECO's hold margin was compared with sign-off's timer on every port path
+(`runs/hold_margin.rst`), and the clock skew read at its cause (`runs/clock_skew.rst`).
 
-| Target | Limit | Release 1.2 (signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
+Release 1.2 (commit 6a889ad) added 26 clusters of spare cells for metal-only fixes (416 cells, 0.59% of the
+cell area), repairs setup on the global routes only on the failing paths, sizes the clock buffers after the
+tree is built, and repairs hold in the ECO to the margin that sign-off reads (`runs/tapeout_base.rst`), with
+the same clock, port budgets, uncertainty, OCV, hold margins, outline and starting utilisation as release 1.1.
+The specification estimates about 52,000 placed cells; the plan corrects the planned size to 53,540 (the
+plan, section Planned size), and releases 1.2 and 1.3 have 54,157 cells besides their spares, 1.2% above it.
+
+| Target | Limit | Releases 1.3 and 1.2, one layout (signoff-11 at eca76fa, signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
 |---|---|---|---|
 | Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +495 ps (shift) | +69.6 ps (func), +514 ps (shift) |
 | Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +8.2 ps (FF), +20.7 ps (SS) | +5.2 ps (FF), +20.7 ps (SS) |
@@ -40,52 +47,72 @@ besides its spares, 1.2% above it.
 | Outline | 2:1, long side east-west | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
 | Signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7, cell pins M1 | the same |
 | Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.5%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout; signoff-11 drew signoff-10's windows again), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.5%; 30 of 30, 20 of 20 (further draws on release 1.3's bench: 27, 30 and 30 of 30, 20, 19 and 19 of 20, `runs/mutant_draws.rst`) | 99.7%, 99.5%; 30 of 30, 20 of 20 |
 | Power, workload at TT | none | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
 
-The release 1.1 column comes from signoff-9. Release 1.1 builds again from its commit b1396fa
-(`git checkout b1396fa`, then `make signoff` with an empty build folder): a clean `make gds` there gave
-signoff-9's final DEF byte for byte (run rebuild-1.1b). Release 1.0 builds from commit 1e267b5 in the same way
-(run rebuild-1.0). The RTL was frozen at e0fc5f5 and changed once since, in release 1.1, for the power report
-(see the plan). Figures that rest on the SRAM macros' views, which have typical timing only and power from
-the specification's figures, are estimates: the slack of paths at macro pins, the power and the drop near the
+The release 1.1 column comes from signoff-9. An earlier release builds again from its commit, checked out
+with an empty build folder, by `make signoff`: release 1.2 from 6a889ad, release 1.1 from b1396fa and release
+1.0 from 1e267b5. Release 1.3's clean build gave release 1.2's final DEF byte for byte (signoff-11), a clean
+`make gds` at b1396fa gave signoff-9's (run rebuild-1.1b), and release 1.0 was rebuilt in run rebuild-1.0.
+The RTL was frozen at e0fc5f5 and changed once since, in release 1.1, for the power report (see the plan).
+Figures that rest on the SRAM macros' views, which have typical timing only and power from the
+specification's figures, are estimates: the slack of paths at macro pins, the power and the drop near the
 macros. Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Closed and open
+
+Closed in release 1.3, with the RTL unchanged:
+
+- The load restart's bench test (design review E2 and E3), open in release 1.2 because the testbench was
+  locked, is in the loads run (74f2dd9, run bench-restart). It passes on the RTL, on release 1.2's netlists
+  and at K = 3, and each of its checks was seen to fail on a planted fault (runs restart-fault-1 to -7,
+  patches in `tests/cases/`; `runs/load_restart.rst`).
+- Three further mutant draws (seeds 1 to 3) left 14 survivors on release 1.2's bench; new checks in the
+  misses, apb, parity and stalls runs catch nine (e629ca9 to eb112f9), so the draws catch 27, 30 and 30 of
+  30 and 20, 19 and 19 of 20 in control logic. The main draw stays at 30 of 30 and 20 of 20 with the same
+  coverage (`runs/mutant_draws.rst`).
+- The ECO's 4 ps for sign-off's timer was compared on every port path of release 1.2's final layout: sign-off
+  reads at most 1.4 ps worse at FF and 0.7 ps at SS, from the reference pin that the ECO's session picks
+  once for both corners (run porthold-1, `runs/hold_margin.rst`). The margin stays at 9 ps.
+- The floorplan check takes the spare cells, their clusters and tie nets from the placement's record, not
+  their names, and holds each tie net to its tie cell and its own cluster's spares and each spare flop's
+  scan enable to `scan_en` (46cec40, 742394f), each with a bad case.
+- The clock skew of 76.3 ps comes from the clock-buffer sizing pass: the same tree before it has 28.4 ps on
+  the final wires (run skew-1, `runs/clock_skew.rst`, with what would reduce it). The layout is unchanged.
+- The ECO's parasitics carry a fixed date line, so that extracting the same routed layout again no longer
+  reruns the ECO and final stages (8953bb6).
 
 Closed in release 1.2:
 
 - Spare cells for metal-only fixes: 26 clusters of 16 LVT cells on a grid and at the control tiles, outside
   the slice bands and keep-outs, inputs tied, outputs open, flops on their region's clock and on the scan
-  chains, held by placement status (c698100, 557bff7; the plan, Spare cells). The floorplan check counts them
-  as their own class, fails on a spare that a later stage moved, resized or removed, and holds every control
-  tile to a spare flop within 35 um (15e7663); the integration notes list the clusters and what a fix must
-  keep. Their cost alone, with release 1.1's settings, is run spares in `runs/tapeout_base.rst`.
+  chains, held by placement status (c698100, 557bff7; the plan, Spare cells).
 - Setup repair on the global routes changes only the cells of failing paths (1c1579b, 0f0e273): the SLVT share
   stays at 5.6% from the clock tree to the end (17.7% in release 1.1), and setup at sign-off is +36.8 ps
   (signoff-10).
-- Clock buffers sized after the tree is built (e9fad16, runs ctsbuf and signoff-10): clock tree power 3.65 mW (signoff-9)
-  to 2.96 mW (signoff-10), clock slew 43.1 ps at typical against 60 ps.
-- The ECO repairs hold to 9 ps, since sign-off's timer reads input paths up to 3.3 ps worse than the router's
-  (5175825, run base0): hold at FF is +8.2 ps at sign-off, above the 5 ps kept for the top level.
+- Clock buffers sized after the tree is built (e9fad16, runs ctsbuf and signoff-10): clock tree power 3.65 mW
+  (signoff-9) to 2.96 mW (signoff-10), clock slew 43.1 ps at typical against 60 ps.
+- The ECO repairs hold to 9 ps (5175825, run base0): hold at FF is +8.2 ps at sign-off, above the 5 ps kept
+  for the top level.
 - The scan-enable tree takes eight buffers a buffer above its first level (228f4d9), after the spares
   regrouped it and its slew reached 410 ps (run spares).
-- The reorder macros stay where they are, with the reason (a0e954b, the plan's Outline): the lookup's own path
-  is compact (172.7 ps of slack at SS in signoff-9), the logic east of the macros is the receive side's tag-field array and packet register, and a
-  region that drew the array under the link store failed global routing (run tagregion).
-- The interface specification states when a load restart has cleared the load counters (at most 4.44 ns
-  after the write's setup edge at 1.125 GHz, before the write ends) and what happens to beats taken while the
-  LOAD_CTRL write is open; the load source must be idle from the write's setup cycle until it ends (e4bfb90,
-  612e6cb). The design review gained rows E1 to E4 (e4bfb90).
+- The reorder macros stay where they are, with the reason (a0e954b, the plan's Outline).
+- The interface specification states when a load restart has cleared the load counters and what happens to
+  beats taken while the LOAD_CTRL write is open (e4bfb90, 612e6cb). The design review gained rows E1 to E4.
 
-Closed since the release, with the RTL unchanged:
+Open:
 
-- The bench test of a load restart (design review E2 and E3), open at the release because the testbench was
-  locked, is in the loads run (74f2dd9). It places the restart at 15 phases of `apb_clk`, holds each clear to
-  the interface specification's bound, and checks full loads from the first cycle after the write, with the
-  source idle and with a beat in flight. It passes on the RTL and on release 1.2's netlists
-  (`runs/load_restart.rst`).
+- Five mutants of the further draws stay alive: three are equivalent, one shows only with `core_clk` below
+  about 800 MHz, and one is bit 10 of a packet counter, which needs 1,024 packets on one link. In general the
+  high bits of the event counters are not reached by a short run (`runs/mutant_draws.rst`).
+- The load restart's test runs at 1.125 GHz with a zero-delay crossing, so a clear later than e1 + 4T, which
+  a real synchroniser allows up to e1 + 5T, is not shown. A word discarded at the clear because a fetch is
+  pending is not tested, since the transmit side is idle at every restart.
+- The floorplan check holds every spare to its unused state, so a layout with a fix that takes a spare will
+  fail it until the fix's spares are listed to the check.
+- The skew's fix (sizing only the leaf buffers, or balancing after the sizing pass) was not tried, since
+  release 1.3 keeps release 1.2's layout.
 
 Other limits of this release:
 
@@ -94,12 +121,10 @@ Other limits of this release:
   beyond a stock block's. The other 38 were never drawn: 23 mostly under the macros, 8 on the die's edge, 7
   inside. The draw leans towards some windows, and the last 25 seeds added two squares or fewer each.
 - The spare flops near control logic inside the slice bands are up to 33.7 um away (signoff-10's floorplan
-  check), since the bands cover
-  about 78% of the core and spares stay outside them.
+  check), since the bands cover about 78% of the core and spares stay outside them.
 - The clock tree builder's leaf count follows the placement (396 leaves in release 1.1, 497 in release
-  1.2, for the same sinks), and the sized tree's skew is 76 ps (signoff-10), which cost about 190 hold cells
-  (runs base0 and ctsbuf). The sizing pass makes that skew: the same tree before it has 28.4 ps on the final
-  wires (run skew-1, `runs/clock_skew.rst`, with what would reduce it).
+  1.2, for the same sinks), and the sized tree's skew of 76 ps (signoff-10) cost about 190 hold cells (runs
+  base0 and ctsbuf).
 - The bump array (40 um chessboard, 16 um pads) is an assumption of the drop check, stated in the
   integration notes.
 - The Liberty models time the reset inputs as ordinary inputs; the top level must keep each reset port's
@@ -139,6 +164,8 @@ make pictures      # runs/place.png and runs/layout.png from the placed and fina
 make spare-table   # doc/spare_clusters.rst, the spare clusters of the final layout
 make clock-skew    # the core clock's tree and sink arrivals in the final layout, against the sign-off run in
                    # SKEW_SIGNOFF (build/signoff/hxe by default), outside CI
+make port-hold     # hold of every port path in the ECO's timing session against the sign-off run in
+                   # PORT_HOLD_SIGNOFF (build/signoff/hxe/timing/func by default), outside CI
 make bench-size    # the bench in the simulator at NUM_CMUL = 3, outside CI
 make model         # the two Murphi models (needs Debian's rumur), outside CI
 make reference     # the reference model's self-check and the committed test cases
