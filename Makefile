@@ -452,6 +452,31 @@ check: build/flow/2_place.odb
 	python3 scripts/check_floorplan.py build/flow/2_place.def --stage place --spares build/flow/2_place_spares.tsv \
 	--platform $(PLATFORM_DIR)
 
+# Each bad case in tests/cases must make the floorplan check fail (status 1, not "cannot run") with the finding
+# that it was written for: case, arguments, the finding's text.
+define floorplan_case
+	@python3 scripts/check_floorplan.py tests/cases/$(1).def $(2) --platform $(PLATFORM_DIR) \
+	> build/checks/floorplan_selftest/$(1).log 2>&1; status=$$?; \
+	test $$status -eq 1 && grep -q -- '$(3)' build/checks/floorplan_selftest/$(1).log || \
+	{ echo "floorplan-selftest: $(1) gave status $$status without '$(3)'" >&2; exit 1; }
+	@echo "floorplan-selftest: $(1) fails with '$(3)'"
+endef
+
+SPARE_CASE = --stage place --slices tests/cases/spares_bad_slices.tsv --spares tests/cases
+
+.PHONY: floorplan-selftest
+
+floorplan-selftest: scripts/check_floorplan.py flow/settings.tcl $(wildcard tests/cases/*.def tests/cases/*.tsv)
+	@mkdir -p build/checks/floorplan_selftest
+	$(call floorplan_case,floorplan_bad,--stage floorplan,macro u_reorder_data_0 in orientation S)
+	$(call floorplan_case,slices_bad,--stage final --slices tests/cases/slices_bad_slices.tsv \
+	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),lies outside its band)
+	$(call floorplan_case,spares_bad,$(SPARE_CASE)/spares_bad_spares.tsv,is resized to NAND2x2)
+	$(call floorplan_case,spare_record_bad,$(SPARE_CASE)/spare_record_bad_spares.tsv,but eco_nand_7 of its cell)
+	$(call floorplan_case,spare_tie_bad,$(SPARE_CASE)/spare_tie_bad_spares.tsv,is also driven by u_apb_regs.fix_inv)
+	$(call floorplan_case,spare_scan_enable_bad,$(SPARE_CASE)/spare_scan_enable_bad_spares.tsv,through an odd number of inverters)
+	$(call floorplan_case,spare_control_bad,$(SPARE_CASE)/spare_control_bad_spares.tsv,has no spare flop of its clock within 35 um)
+
 # The same targets on the ECO stage's output and the final layout, with the slice bands and spare cells that
 # placement set, and the placed cells without spares against the plan's size. The plan corrects the
 # specification's estimate of about 52,000 to the count that release 1.1 measured, with its causes (doc/plan.rst,
@@ -515,7 +540,7 @@ check-threshold: build/flow/$(CHECK_STAGE).odb
 	python3 scripts/check_threshold.py build/flow/$(CHECK_STAGE).def
 
 # CONTINUOUS INTEGRATION
-test: bench synth floorplan place equivalence early check
+test: bench synth floorplan place equivalence early check floorplan-selftest
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
 signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check \
