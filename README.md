@@ -77,8 +77,9 @@ Closed in release 1.3, with the RTL unchanged:
   once for both corners (run porthold-1, `runs/hold_margin.rst`). The margin stays at 9 ps.
 - The floorplan check takes the spare cells, their clusters and tie nets from the placement's record, not
   their names, and holds each tie net to its tie cell and its own cluster's spares and each spare flop's
-  scan enable to `scan_en` (46cec40, 742394f), each with a bad case. `make floorplan-selftest`, in CI, shows
-  every bad case of the check failing with its own finding.
+  scan enable to `scan_en` (46cec40, 742394f), each with a bad case. `make floorplan-selftest`, in CI since 085e3c8 (after
+  the release commit, and feeding no build output), shows every bad case of the check failing with its own
+  finding.
 - The clock skew of 76.3 ps comes from the clock-buffer sizing pass: the same tree before it has 28.4 ps on
   the final wires (run skew-1, `runs/clock_skew.rst`, with what would reduce it). The layout is unchanged.
 - The ECO's parasitics carry a fixed date line, so that extracting the same routed layout again no longer
