@@ -111,6 +111,18 @@ build/flow/4_route.spef: build/flow/4_route.odb flow/extract.tcl flow/settings.t
 	@test -s $@ || { echo "4_route parasitics: $@ was not written" >&2; exit 1; }
 	@sed -i '1,10s/^\*DATE .*/*DATE "of 4_route.def"/' $@
 
+# The final layout's parasitics from the same extractor, for the reports that time the final layout
+# (clock-skew, port-hold); no stage reads them.
+FINAL_SPEF = build/extract/6_final.spef
+
+$(FINAL_SPEF): build/flow/6_final.odb flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@echo "6_final parasitics: flow/extract.tcl, log in $(@D)/6_final_extract.log"
+	@HXE_DEF=build/flow/6_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(EXTRACTOR) flow/extract.tcl > $(@D)/6_final_extract.log 2>&1 || \
+	{ tail -20 $(@D)/6_final_extract.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "6_final parasitics: $@ was not written" >&2; exit 1; }
+
 floorplan: build/flow/1_floorplan.odb
 place: build/flow/2_place.odb
 cts: build/flow/3_cts.odb
@@ -232,13 +244,6 @@ SKEW_TIMING := $(foreach corner,SS TT FF,$(SKEW_SIGNOFF)/timing/func/$(corner)/s
 clock-skew: FLOW_THREADS = $(SKEW_THREADS)
 clock-skew: $(SKEW_DIR)/clock_skew.rpt
 
-$(SKEW_DIR)/6_final.spef: build/flow/6_final.odb flow/extract.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	@echo "clock skew parasitics: flow/extract.tcl, log in $(SKEW_DIR)/extract.log"
-	@HXE_DEF=build/flow/6_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(EXTRACTOR) flow/extract.tcl > $(SKEW_DIR)/extract.log 2>&1 || { tail -20 $(SKEW_DIR)/extract.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "clock skew parasitics: $@ was not written" >&2; exit 1; }
-
 # The stage writes its results into HXE_OUT, so it runs in a folder of its own with a link to the placed database.
 $(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv &: build/flow/2_place.odb flow/3_cts.tcl $(FLOW_SHARED) \
 	$(ROUTER_HOOK) scripts/clock_tree_rebuild.tcl $(SDC_FILES) $(LIBERTY)
@@ -253,11 +258,12 @@ $(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv &: build/flow/2_plac
 	@test -s $(SKEW_DIR)/rebuilt_cells.tsv && test -s $(SKEW_DIR)/rebuilt_sinks.tsv || \
 	{ echo "clock tree before sizing: no tables written" >&2; exit 1; }
 
-$(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt &: build/flow/6_final.odb $(SKEW_DIR)/6_final.spef $(SKEW_DIR)/rebuilt_cells.tsv \
+$(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt &: build/flow/6_final.odb $(FINAL_SPEF) $(SKEW_DIR)/rebuilt_cells.tsv \
 	scripts/clock_tree.tcl flow/settings.tcl $(SDC_FILES) $(LIBERTY)
 	@rm -f $(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt
+	@mkdir -p $(SKEW_DIR)
 	@echo "clock tree: scripts/clock_tree.tcl, log in $(SKEW_DIR)/clock_tree.log"
-	@$(SKEW_ENV) HXE_DATABASE=build/flow/6_final.odb HXE_SPEF=$(SKEW_DIR)/6_final.spef \
+	@$(SKEW_ENV) HXE_DATABASE=build/flow/6_final.odb HXE_SPEF=$(FINAL_SPEF) \
 	HXE_REBUILT_CELLS=$(SKEW_DIR)/rebuilt_cells.tsv $(ROUTER) scripts/clock_tree.tcl > $(SKEW_DIR)/clock_tree.log 2>&1 \
 	|| { tail -20 $(SKEW_DIR)/clock_tree.log; exit 1; }
 	@! grep -E '$(CONSTRAINT_FAULTS)' $(SKEW_DIR)/clock_tree.log || \
@@ -279,26 +285,19 @@ PORT_HOLD_DIR = build/port_hold
 PORT_HOLD_THREADS ?= 3
 PORT_HOLD_SIGNOFF ?= build/signoff/$(TOP)/timing/func
 OPENROAD = openroad -no_init -no_splash -exit -threads $(PORT_HOLD_THREADS)
-PORT_HOLD_ENV = HXE_SPEF=$(PORT_HOLD_DIR)/6_final.spef HXE_SDC=$(SDC_FUNC) HXE_OUT=$(PORT_HOLD_DIR) \
+PORT_HOLD_ENV = HXE_SPEF=$(FINAL_SPEF) HXE_SDC=$(SDC_FUNC) HXE_OUT=$(PORT_HOLD_DIR) \
 	HXE_THREADS=$(PORT_HOLD_THREADS) HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) HXE_LEF="$(LEF)"
 PORT_HOLD_INPUTS = scripts/port_hold.tcl flow/settings.tcl flow/corners.tcl $(SDC_FILES) $(LIBERTY) \
-	$(PORT_HOLD_DIR)/6_final.spef
+	$(FINAL_SPEF)
 PORT_HOLD_ROUTER_TABLES = $(addprefix $(PORT_HOLD_DIR)/,eco.tsv alone_slow.tsv alone_fast.tsv)
 PORT_HOLD_OPEN_TABLES = $(addprefix $(PORT_HOLD_DIR)/,open_eco.tsv open_alone_slow.tsv open_alone_fast.tsv)
 
 .PHONY: port-hold port-hold-selftest
 
-$(PORT_HOLD_DIR)/6_final.spef: build/flow/6_final.odb flow/extract.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	@echo "port hold, parasitics: flow/extract.tcl, log in $(PORT_HOLD_DIR)/extract.log"
-	@HXE_DEF=build/flow/6_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD) flow/extract.tcl > $(PORT_HOLD_DIR)/extract.log 2>&1 || \
-	{ tail -20 $(PORT_HOLD_DIR)/extract.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "port hold, parasitics: $@ was not written" >&2; exit 1; }
-
 # session, corners, database, timer, options
 define port_hold_session
 $(PORT_HOLD_DIR)/$(1).tsv: $$(PORT_HOLD_INPUTS) $(3)
+	@mkdir -p $(PORT_HOLD_DIR)
 	@echo "port hold, session $(1): scripts/port_hold.tcl, log in $(PORT_HOLD_DIR)/$(1).log"
 	@$$(PORT_HOLD_ENV) HXE_SESSION=$(1) HXE_CORNERS="$(2)" HXE_DATABASE=$(3) $(5) $(4) scripts/port_hold.tcl \
 	> $(PORT_HOLD_DIR)/$(1).log 2>&1 || { tail -20 $(PORT_HOLD_DIR)/$(1).log; rm -f $$@; exit 1; }
