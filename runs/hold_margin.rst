@@ -611,4 +611,6 @@ A weakness of the build was found on the way. ``5_eco.sha256`` hashes ``4_route.
 date of extraction, and that SPEF is remade whenever ``flow/extract.tcl`` or ``flow/settings.tcl`` is newer
 than it. In a worktree checked out after its build, as here, ``make port-hold`` would have extracted the
 routed DEF again and rerun the ECO and final stages on an identical SPEF. For this run ``4_route.spef`` was
-given a new time stamp, its content unchanged, and make rebuilt no stage. The Makefile was not changed for it.
+given a new time stamp, its content unchanged, and make rebuilt no stage. Since 8953bb6 the ECO's SPEF has a
+fixed date line, so extracting the same routed layout again leaves the ECO and final stages as they are, and
+since 99c7218 the port-hold and clock-skew reports share one extraction of the final layout.

@@ -56,6 +56,19 @@ that signoff-10 judged) gave:
        11344393 records, 293 with dates (both)
    LAYOUTS EQUAL
 
+Lines of signoff-11's report:
+
+.. code-block:: text
+
+   setup/func/SS   0.036841 ns  u_premul.g_cmul[3].u_cmul.opnd_half_im[9]$_DFF_P_/QN to ...prod_im_save[18]$_DFF_P_/D
+   hold/func/FF    0.008157 ns  rx_valid[6] to u_rx_deframe.g_link[6].u_capture_gate.u_icg/ENA
+   hold/func/SS    0.020679 ns  ld_data[61] to u_link_load.g_beat[3].g_full.beat_data[61]$_DFF_P_/D
+   ir drop/VSS     1.0017 % (at most 3), 7.01 mV at u_tx_frame.g_staging[1].u_staging.u_macro
+   clocks slew/func/TT  43.08 ps (at most 60); 0 of 12516 pins over
+   drc: the deck ran on 65 of the die's 325 windows; 83787 markers lie in 18 rules that stock blocks break too
+   PASS  mutants      2 of 2 items passed (30 of 30, 20 of 20)
+   PASS  gatesim      24 of 24 items passed
+
 The GDS files differ only in the dates of their library and structure records. The hand-off views (LEF,
 both Liberty models, netlist, SPEF, both SDC files) have the same sha256 as handoff-6's. Every figure of
 signoff-11's report equals signoff-10's except the bench's simulation time (2.04 s against 1.37 s on a busy

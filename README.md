@@ -70,20 +70,22 @@ Closed in release 1.3, with the RTL unchanged:
   patches in `tests/cases/`; `runs/load_restart.rst`).
 - Three further mutant draws (seeds 1 to 3) left 14 survivors on release 1.2's bench; new checks in the
   misses, apb, parity and stalls runs catch nine (e629ca9 to eb112f9), so the draws catch 27, 30 and 30 of
-  30 and 20, 19 and 19 of 20 in control logic. The main draw stays at 30 of 30 and 20 of 20 with the same
-  coverage (`runs/mutant_draws.rst`).
+  30 and 20, 19 and 19 of 20 in control logic (runs mutants-seed1 to mutants-seed3 at eb112f9). The main
+  draw stays at 30 of 30 and 20 of 20 with the same coverage (signoff-11; `runs/mutant_draws.rst`).
 - The ECO's 4 ps for sign-off's timer was compared on every port path of release 1.2's final layout: sign-off
   reads at most 1.4 ps worse at FF and 0.7 ps at SS, from the reference pin that the ECO's session picks
-  once for both corners (run porthold-1, `runs/hold_margin.rst`). The margin stays at 9 ps.
+  once for both corners (7af39f9, run porthold-1, `runs/hold_margin.rst`). The margin stays at 9 ps.
 - The floorplan check takes the spare cells, their clusters and tie nets from the placement's record, not
   their names, and holds each tie net to its tie cell and its own cluster's spares and each spare flop's
-  scan enable to `scan_en` (46cec40, 742394f), each with a bad case. `make floorplan-selftest`, in CI since 085e3c8 (after
+  scan enable to `scan_en` (46cec40, 742394f; release 1.3's layouts pass it in signoff-11), each with a bad
+  case. `make floorplan-selftest`, in CI since 085e3c8 (after
   the release commit, and feeding no build output), shows every bad case of the check failing with its own
   finding.
 - The clock skew of 76.3 ps comes from the clock-buffer sizing pass: the same tree before it has 28.4 ps on
-  the final wires (run skew-1, `runs/clock_skew.rst`, with what would reduce it). The layout is unchanged.
+  the final wires (6fa9867, run skew-1, `runs/clock_skew.rst`, with what would reduce it). The layout is
+  unchanged.
 - The ECO's parasitics carry a fixed date line, so that extracting the same routed layout again no longer
-  reruns the ECO and final stages (8953bb6).
+  reruns the ECO and final stages (8953bb6, in signoff-11's build).
 
 Closed in release 1.2:
 
@@ -107,14 +109,15 @@ Open:
 
 - Five mutants of the further draws stay alive: three are equivalent, one shows only with `core_clk` below
   about 800 MHz, and one is bit 10 of a packet counter, which needs 1,024 packets on one link. In general the
-  high bits of the event counters are not reached by a short run (`runs/mutant_draws.rst`).
+  high bits of the event counters are not reached by a short run (runs mutants-seed1 to mutants-seed3 at
+  eb112f9, `runs/mutant_draws.rst`).
 - The load restart's test runs at 1.125 GHz with a zero-delay crossing, so a clear later than e1 + 4T, which
   a real synchroniser allows up to e1 + 5T, is not shown. A word discarded at the clear because a fetch is
-  pending is not tested, since the transmit side is idle at every restart.
+  pending is not tested, since the transmit side is idle at every restart (run bench-restart at 74f2dd9).
 - The floorplan check holds every spare to its unused state, so a layout with a fix that takes a spare will
-  fail it until the fix's spares are listed to the check.
+  fail it until the fix's spares are listed to the check (46cec40).
 - The skew's fix (sizing only the leaf buffers, or balancing after the sizing pass) was not tried, since
-  release 1.3 keeps release 1.2's layout.
+  release 1.3 keeps release 1.2's layout (run skew-1 gives the estimates).
 
 Other limits of this release:
 
