@@ -660,3 +660,23 @@ final DEF.
      - 0
      - 9,117 (54,573 cells)
      - ``release_1_3.rst``
+   * - rebuild-1.3a
+     - e796711
+     - make gds check-layout on a clean checkout with an empty build: final DEF byte for byte release 1.2's, GDS equal without its dates (scripts/compare_layouts.py); FLOORPLAN CHECK PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 54,573 cells
+     - ``release_1_3.rst``
+   * - porthold-2, skew-2
+     - 99c7218
+     - make port-hold clock-skew on signoff-11's build, with the one shared extraction of the final layout: the figures of porthold-1 and skew-1 (port paths at most 1.38 ps worse at FF and 0.74 ps at SS at sign-off; skew 28.4 ps before sizing, 76.3 ps at sign-off)
+     - not run
+     - not run
+     - +8.2 (FF) at sign-off
+     - not run
+     - not run
+     - unchanged
+     - ``hold_margin.rst``, ``clock_skew.rst``
