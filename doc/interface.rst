@@ -514,7 +514,8 @@ written while the one before it is in flight end with wait states. An unmapped a
      -
    * - 0x010
      - STATUS
-     - [0] configured, [1] parity change waits, [2] applied parity, [10:8] load beat, [23:16] load address
+     - [0] configured, [1] parity change waits, [2] applied parity, [3] load complete, [10:8] load beat,
+       [23:16] load address
      - RO, core
      - 0 at core reset
    * - 0x040 + 4n
@@ -617,6 +618,29 @@ while the write is open therefore continues the old word, which may still be wri
 discarded, or is written as beat 0 of address 0, depending on where the crossing falls. The load source must keep ``ld_valid`` low from the start of the write's setup cycle until
 the write ends. It may offer beat 0 of address 0 from the first ``core_clk`` edge after the write ends, and
 that beat's handshake then comes after the clear.
+
+Load complete
+~~~~~~~~~~~~~
+
+STATUS[3] tells software whether the configuration load since the last load restart or core reset has
+finished. The flag belongs to the ECO level, release 1.4. Release 1.3's layout reads it as zero.
+
+The flag is set at the edge that ends the cycle in which the link store writes the load word of address 255,
+which is the edge at which the load address steps from 255 to 0. A word of address 255 that is assembled but
+waits behind a fetch does not set it, and its write does. The flag stays set when the stream goes on and
+writes address 0 again, so every configuration load must start with a load restart or a core reset, and the
+flag tells whether the load since the last of these has finished.
+
+The flag is cleared at the edge at which a load restart clears the beat and address counters (c0 + 3T above),
+and by a core reset. An APB reset alone leaves it as it is. When that clear and the write of address 255 fall
+in one cycle, that is a word of address 255 still waiting at the clear and written at its old address because
+no fetch is pending, the clear wins. The word is written and the flag reads 0, because the restart begins a
+new load.
+
+The flag is registered beside the load address and reaches STATUS with the same delay, so a STATUS read
+returns both from the same cycle. A read that shows a load address of 0 with the flag set follows a finished
+load. Core register reads return zero until the core side of the handshakes has left its reset (see Resets),
+so a read that shows the flag cleared by a core reset must start after that.
 
 Resets
 ------
