@@ -538,6 +538,9 @@ check-reset: tests/reset_check_tb.sv build/synth/$(TOP).v $(CELL_MODELS)
 check-threshold: build/flow/$(CHECK_STAGE).odb
 	python3 scripts/check_threshold.py build/flow/$(CHECK_STAGE).def
 
+# ECO LEVEL
+include eco/eco.mk
+
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place equivalence early check floorplan-selftest
 

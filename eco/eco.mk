@@ -1,0 +1,55 @@
+# ECO 1: LOAD COMPLETE (release 1.4)
+# The frozen design is built by the stages above from the locked RTL. The ECO's RTL and bench are the locked
+# ones with the patches in eco/ applied to copies under build/eco/src; its layout is release 1.3's final
+# database with the ECO's stages run on it.
+ECO_NAME = hxe_eco1
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/$(ECO_NAME)_rtl.patch $(wildcard eco/$(ECO_NAME)_tb.patch)
+ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
+ECO_DESIGN = $(ECO_DIR)/design.json
+
+.PHONY: eco-sources eco-synth
+
+# PATCHED SOURCES
+$(ECO_DIR)/sources.sha256: $(RTL) $(BENCH_FILES) design.json $(ECO_PATCHES) FORCE
+	$(call record_hash,)
+
+$(ECO_DESIGN): $(ECO_DIR)/sources.sha256
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp --parents $(RTL) $(BENCH_FILES) $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO_DIR)/patch.log 2>&1 || \
+	{ cat $(ECO_DIR)/patch.log; echo "eco: $$patch does not apply to the locked sources" >&2; exit 1; }; done
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
+	design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
+	json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	@echo "eco: $(ECO_PATCHES) applied under $(ECO_SRC)"
+
+eco-sources: $(ECO_DESIGN)
+
+# SYNTHESIS OF THE PATCHED RTL
+# The reference for the ECO's equivalence; no layout is built from it.
+$(ECO_RTL): $(ECO_DESIGN) ;
+
+$(ECO_DIR)/synth/inputs.sha256: tools/synth.tcl tools/tools.mk $(ECO_RTL) $(SDC_FILES) $(LIBERTY) FORCE
+	$(call record_hash,NUM_CMUL=$(NUM_CMUL))
+
+$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha256
+	rm -rf $(ECO_DIR)/synth/stages
+	@echo "synthesis of the patched $(TOP), NUM_CMUL=$(NUM_CMUL), log in $(ECO_DIR)/synth/synth.log"
+	@HXE_SYNTH_OUT=$(ECO_DIR)/synth HXE_TOP=$(TOP) HXE_NUM_CMUL=$(NUM_CMUL) HXE_THREADS=$(SYNTHESIS_THREADS) \
+	HXE_SDC=$(SDC_FUNC) HXE_RTL="$(ECO_RTL)" HXE_LIBERTY="$(LIBERTY)" HXE_LEF="$(LEF)" \
+	$(SYNTHESIS) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -30 $(ECO_DIR)/synth/synth.log; exit 1; }
+	@cat $(ECO_DIR)/synth/summary.txt
+
+eco-synth: $(ECO_DIR)/synth/$(TOP).v
+
+# ECO BENCH
+# The patched bench on the patched RTL, the ECO level's part of continuous integration.
+.PHONY: eco-bench
+
+eco-bench: $(ECO_DESIGN) $(POWER_VIEWS)
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO_DIR)/signoff/bench
