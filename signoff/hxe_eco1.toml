@@ -1,0 +1,32 @@
+include = ["signoff/hxe.limits.toml", "signoff/hxe.power.toml", "signoff/hxe.common.toml"]
+name = "hxe-eco1"
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/hxe.v"
+def = "build/eco/flow/eco1_final.def"
+gds = "build/eco/flow/eco1_final.gds"
+
+# FROZEN LAYOUT
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "a functional change in the metal layers alone on release 1.3's final layout, built from its spare cells"
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
