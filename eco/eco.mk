@@ -53,3 +53,41 @@ eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
 eco-bench: $(ECO_DESIGN) $(POWER_VIEWS)
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO_DIR)/signoff/bench
+
+# ECO STAGES
+# Each stage is one script in eco/, run from the repository root in one process of the router, on release
+# 1.3's final database and the stage before it; it writes its results under build/eco/flow.
+#   eco1_edit   the flag's logic built from spare cells, their record, the changed nets without wires
+#   eco1_route  the changed nets routed with every other net held, spliced into the edited layout
+#   eco1_final  checks, database, netlist and GDS
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_ENV = HXE_START=build/flow HXE_OUT=$(ECO_FLOW) HXE_SPARES=build/flow/2_place_spares.tsv HXE_SDC=$(SDC_FUNC) \
+	HXE_THREADS=$(FLOW_THREADS) HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
+ECO_SHARED = flow/settings.tcl flow/corners.tcl flow/gds.py
+ECO_STAGES := eco1_edit eco1_route eco1_final
+
+# stage, previous stage, other inputs
+define eco_stage
+$(ECO_FLOW)/$(1).sha256: $(wildcard eco/$(1).tcl) $(ECO_SHARED) build/flow/6_final.odb build/flow/2_place_spares.tsv \
+	$(SDC_FILES) $(LIBERTY) $(if $(2),$(ECO_FLOW)/$(2).odb) $(3) FORCE
+	$$(call record_hash,)
+
+$(ECO_FLOW)/$(1).odb: $(ECO_FLOW)/$(1).sha256
+	@test -f eco/$(1).tcl || { echo "$(1): the stage script eco/$(1).tcl is not written yet" >&2; exit 1; }
+	@echo "$(1): eco/$(1).tcl, log in $(ECO_FLOW)/$(1).log"
+	@$$(ECO_ENV) $$(ROUTER) eco/$(1).tcl > $(ECO_FLOW)/$(1).log 2>&1 || { tail -30 $(ECO_FLOW)/$(1).log; exit 1; }
+	@test -f $(ECO_FLOW)/$(1).def || { echo "$(1): $(ECO_FLOW)/$(1).def was not written" >&2; exit 1; }
+	@! grep -E '$$(CONSTRAINT_FAULTS)' $(ECO_FLOW)/$(1).log || { echo "$(1): a constraint matches nothing" >&2; \
+	rm -f $(ECO_FLOW)/$(1).odb; exit 1; }
+endef
+
+$(eval $(call eco_stage,eco1_edit,))
+$(eval $(call eco_stage,eco1_route,eco1_edit,$(wildcard eco/*.py)))
+$(eval $(call eco_stage,eco1_final,eco1_route))
+
+.PHONY: eco eco-gds
+
+eco: $(ECO_FLOW)/eco1_final.odb
+
+eco-gds: $(ECO_FLOW)/eco1_final.odb
+	@test -f $(ECO_FLOW)/eco1_final.gds || { echo "eco-gds: $(ECO_FLOW)/eco1_final.gds was not written" >&2; exit 1; }
