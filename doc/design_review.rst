@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading the requirements and the pla
 cases through it. Three rounds were held. The first covered ordinary operation, limits and mode changes, and
 the timing and area budgets (R1 to R13). The second worked resets and stale state through the plan (S1 to S4).
 The third took the plan for release 1.2, its spare cells and the load restart, through the interface
-specification and the RTL and flow of release 1.1 (E1 to E4). Each row gives the failing case, its severity,
+specification and the RTL and flow of release 1.1 (E1 to E4). A fourth round took the load-complete ECO of
+release 1.4 through the plan, the interface specification and release 1.3's RTL and flow (L1 to L8). Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. Bench runs are named as in
 ``design.json`` (``test=NAME``); the protocol models run under ``make model``.
 
@@ -199,3 +200,74 @@ dropped, because its failing case does not occur (E2).
      - As for E1, spare flops are on the scan chains from the base layout, so a fix that uses one needs no
        scan change.
      - ``make check-scan`` of release 1.2 (run signoff-10)
+
+Fourth round
+------------
+
+Release 1.4 adds the load-complete flag, STATUS[3], as a functional ECO in the metal layers alone on release
+1.3's final layout, built from its spare cells, with the RTL and bench changes as patches in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The base flow's ECO stage destroys the changed nets' wires and runs a detailed route of the whole
+       block, which also moves neighbouring nets and the core clock's trunks on M6 and M7 over the link store.
+       Hold at FF has 8.2 ps and the port registers sit 36.3 ps from the mean clock arrival against a bound
+       of 44.4 ps, so a few picoseconds of change fail, and the ECO may add no cell to repair them.
+     - serious
+     - Only the changed nets are routed, in a session where every other net is held as special wiring, and
+       their wires are spliced into the edited layout. The frozen check's count of rerouted nets is held to
+       the number of changed nets.
+     - ``hxe-eco1``'s frozen check and goals, and its timing (run eco1-signoff)
+   * - L2
+     - The spares and their tie nets are dont_touch from placement on, so the first reconnection stops.
+     - minor
+     - The ECO lifts dont_touch on the spares and tie nets that it takes, and runs no sizing or repair.
+     - The ECO's edit stage (``eco/eco1_edit.tcl``) and its record
+   * - L3
+     - The flag's logic is about thirteen gates with five NOR functions (every flop has QN only, so the
+       address compare alone takes seven), more than one cluster gives.
+     - minor
+     - Two or three clusters next to the load unit serve; an AOI21 with joined inputs serves as a NOR2.
+     - The ECO's record of spares taken (``runs/eco1.rst``)
+   * - L4
+     - Set from the word of address 255 waiting behind a fetch, the flag rises a cycle early, and in a restart
+       cycle with a fetch pending it pulses for a word that the restart discards.
+     - minor
+     - The set comes from the link store's write of the load word. The clear wins when both fall in one
+       cycle.
+     - ``test=loads`` of the patched bench: the collision with and without a fetch pending
+   * - L5
+     - A STATUS read in the first cycle after a core reset returns zero whatever the flag holds, so it cannot
+       show that the reset cleared the flag.
+     - minor
+     - The clear by a core reset is read after core reads return data again, following a whole load. The
+       access in the first cycle after the reset stays as the reset test.
+     - ``test=reset_core`` of the patched bench
+   * - L6
+     - The bench has the twelve runs that sign-off allows, so a new run fails the design check.
+     - minor
+     - The flag's checks go into the loads, reset_core, reset_apb and apb runs.
+     - Sign-off's design and bench checks on ``hxe-eco1``
+   * - L7
+     - Sign-off's DRC draws a sample of about a fifth of the windows a run, so the ECO's new wires may never be
+       drawn.
+     - minor
+     - The windows that hold changed wires are drawn on purpose by choosing draws that include them, and
+       counted with ``scripts/drc_coverage.py``.
+     - The ECO's DRC runs (``runs/eco1.rst``)
+   * - L8
+     - A second configuration streamed without a restart reads complete from its first word, and one
+       specification serves two levels.
+     - minor
+     - The interface specification says that every configuration load starts with a restart or a core reset
+       and that the flag counts from the last of these, and states STATUS[3] for the ECO level, which release
+       1.3 reads as zero.
+     - ``test=loads`` of the patched bench: a wrap without a restart keeps the flag set
