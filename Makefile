@@ -150,13 +150,14 @@ pictures: build/flow/2_place.odb build/flow/6_final.odb
 # SDC, resolved on the final clock tree with both corners loaded, and a second session of the router a corner
 # writes that corner's timing model from the functional ones. HANDOFF_FROM, HANDOFF_DIR and HANDOFF_LIB_DIR
 # let the views be made from a copy of the final layout.
-HANDOFF_FROM ?= build/flow
+HANDOFF_FROM ?= build/eco/flow
+HANDOFF_STAGE ?= eco1_final
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LIB_DIR ?= build/lib
 HANDOFF_STA = sta -no_init -no_splash -exit
-HANDOFF_ENV = HXE_OUT=$(HANDOFF_FROM) HXE_HANDOFF=$(HANDOFF_DIR) HXE_THREADS=$(FLOW_THREADS) \
+HANDOFF_ENV = HXE_OUT=$(HANDOFF_FROM) HXE_STAGE=$(HANDOFF_STAGE) HXE_HANDOFF=$(HANDOFF_DIR) HXE_THREADS=$(FLOW_THREADS) \
 	HXE_LIB_DIR=$(HANDOFF_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
-HANDOFF_INPUTS = $(HANDOFF_FROM)/6_final.odb flow/handoff.tcl flow/settings.tcl
+HANDOFF_INPUTS = $(HANDOFF_FROM)/$(HANDOFF_STAGE).odb flow/handoff.tcl flow/settings.tcl
 HANDOFF := $(HANDOFF_DIR)/$(TOP)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF),.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
@@ -192,7 +193,7 @@ $(HANDOFF)_ff.lib: $(HANDOFF)_func.sdc $(HANDOFF)_ff.spef $(HANDOFF_INPUTS) $(FA
 # against the project's own. handoff-selftest makes bad views from the good ones and passes only if the check
 # fails on each as tests/cases/handoff_bad_views.toml says.
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) --settings flow/settings.tcl \
-	--placement $(HANDOFF_FROM)/6_final.def --database $(HANDOFF_FROM)/6_final.odb --tech-lef $(firstword $(LEF)) \
+	--placement $(HANDOFF_FROM)/$(HANDOFF_STAGE).def --database $(HANDOFF_FROM)/$(HANDOFF_STAGE).odb --tech-lef $(firstword $(LEF)) \
 	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lib-dir $(HANDOFF_LIB_DIR) --router "$(ROUTER)" \
 	--sta "$(HANDOFF_STA)" --jobs 4
 HANDOFF_SCRIPTS = scripts/check_handoff.py scripts/handoff_timing.tcl
@@ -215,10 +216,10 @@ SCAN_ENABLE_REPORT := $(HANDOFF_DIR)/scan_enable_arrival.rpt
 
 .PHONY: scan-enable-arrival
 
-scan-enable-arrival: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)_ss.spef scripts/scan_enable_arrival.tcl $(SDC_FILES) $(LIBERTY)
+scan-enable-arrival: $(HANDOFF_FROM)/$(HANDOFF_STAGE).odb $(HANDOFF)_ss.spef scripts/scan_enable_arrival.tcl $(SDC_FILES) $(LIBERTY)
 	@rm -f $(SCAN_ENABLE_REPORT)
 	@echo "scan enable arrival: scripts/scan_enable_arrival.tcl, log in $(HANDOFF_DIR)/scan_enable_arrival.log"
-	@HXE_DATABASE=$(HANDOFF_FROM)/6_final.odb HXE_SPEF=$(HANDOFF)_ss.spef HXE_SDC=$(SCAN_ENABLE_SDC) \
+	@HXE_DATABASE=$(HANDOFF_FROM)/$(HANDOFF_STAGE).odb HXE_SPEF=$(HANDOFF)_ss.spef HXE_SDC=$(SCAN_ENABLE_SDC) \
 	HXE_LIB_DIR=$(HANDOFF_LIB_DIR) HXE_REPORT=$(SCAN_ENABLE_REPORT) $(ROUTER) scripts/scan_enable_arrival.tcl \
 	> $(HANDOFF_DIR)/scan_enable_arrival.log 2>&1 || { tail -5 $(HANDOFF_DIR)/scan_enable_arrival.log; exit 1; }
 	@! grep -E '$(CONSTRAINT_FAULTS)' $(HANDOFF_DIR)/scan_enable_arrival.log || \
@@ -232,6 +233,8 @@ scan-enable-arrival: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)_ss.spef scripts/scan
 # layout. The sessions take SKEW_THREADS threads.
 SKEW_DIR = build/skew
 SKEW_THREADS ?= 3
+SKEW_STAGE ?= build/flow/6_final
+SKEW_SPEF ?= $(FINAL_SPEF)
 SKEW_SIGNOFF ?= build/signoff/$(TOP)
 SKEW_RUN ?= $(SKEW_SIGNOFF)
 SKEW_ENV = HXE_SKEW_DIR=$(SKEW_DIR) HXE_CLOCK=core_clk HXE_SDC=$(SDC_FUNC) HXE_LIB_DIR=build/lib \
@@ -258,12 +261,12 @@ $(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv &: build/flow/2_plac
 	@test -s $(SKEW_DIR)/rebuilt_cells.tsv && test -s $(SKEW_DIR)/rebuilt_sinks.tsv || \
 	{ echo "clock tree before sizing: no tables written" >&2; exit 1; }
 
-$(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt &: build/flow/6_final.odb $(FINAL_SPEF) $(SKEW_DIR)/rebuilt_cells.tsv \
+$(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt &: $(SKEW_STAGE).odb $(SKEW_SPEF) $(SKEW_DIR)/rebuilt_cells.tsv \
 	scripts/clock_tree.tcl flow/settings.tcl $(SDC_FILES) $(LIBERTY)
 	@rm -f $(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt
 	@mkdir -p $(SKEW_DIR)
 	@echo "clock tree: scripts/clock_tree.tcl, log in $(SKEW_DIR)/clock_tree.log"
-	@$(SKEW_ENV) HXE_DATABASE=build/flow/6_final.odb HXE_SPEF=$(FINAL_SPEF) \
+	@$(SKEW_ENV) HXE_DATABASE=$(SKEW_STAGE).odb HXE_SPEF=$(SKEW_SPEF) \
 	HXE_REBUILT_CELLS=$(SKEW_DIR)/rebuilt_cells.tsv $(ROUTER) scripts/clock_tree.tcl > $(SKEW_DIR)/clock_tree.log 2>&1 \
 	|| { tail -20 $(SKEW_DIR)/clock_tree.log; exit 1; }
 	@! grep -E '$(CONSTRAINT_FAULTS)' $(SKEW_DIR)/clock_tree.log || \
@@ -542,12 +545,15 @@ check-threshold: build/flow/$(CHECK_STAGE).odb
 include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-test: bench synth floorplan place equivalence early check floorplan-selftest
+test: bench synth floorplan place equivalence early check floorplan-selftest eco-bench
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
+# Release 1.3's level first, then the ECO's, each with the project's own checks.
 signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check \
-	spare-table-check $(POWER_VIEWS)
+	spare-table-check eco-checks $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) eco-clock-skew
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff

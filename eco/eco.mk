@@ -91,3 +91,45 @@ eco: $(ECO_FLOW)/eco1_final.odb
 
 eco-gds: $(ECO_FLOW)/eco1_final.odb
 	@test -f $(ECO_FLOW)/eco1_final.gds || { echo "eco-gds: $(ECO_FLOW)/eco1_final.gds was not written" >&2; exit 1; }
+
+# OWN CHECKS ON THE ECO LEVEL
+# The floorplan check holds the spares that the ECO took to the ECO's record and every other spare to its
+# unused state; the scan shift, threshold and clock-skew reports read the ECO's final layout, and the reset
+# check the patched RTL and its synthesis.
+ECO_SPEF = $(ECO_DIR)/extract/eco1_final.spef
+
+$(ECO_SPEF): $(ECO_FLOW)/eco1_final.odb flow/extract.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@echo "eco1_final parasitics: flow/extract.tcl, log in $(@D)/eco1_final_extract.log"
+	@HXE_DEF=$(ECO_FLOW)/eco1_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(EXTRACTOR) flow/extract.tcl > $(@D)/eco1_final_extract.log 2>&1 || \
+	{ tail -20 $(@D)/eco1_final_extract.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "eco1_final parasitics: $@ was not written" >&2; exit 1; }
+
+build/checks/eco1_final.v: $(ECO_FLOW)/eco1_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	HXE_DATABASE=$< HXE_VERILOG=$@ $(ROUTER) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+.PHONY: eco-checks eco-check-layout eco-check-scan eco-check-reset eco-check-threshold eco-clock-skew
+
+eco-check-layout: $(ECO_FLOW)/eco1_final.odb
+	python3 scripts/check_floorplan.py $(ECO_FLOW)/eco1_final.def --stage final --slices build/flow/2_place_slices.tsv \
+	--spares build/flow/2_place_spares.tsv --eco-spares $(ECO_FLOW)/eco1_spares.tsv --cells $(PLANNED_CELLS) \
+	--platform $(PLATFORM_DIR) --spare-table $(ECO_FLOW)/eco1_final_spares.rst
+
+eco-check-scan:
+	$(MAKE) check-scan CHECK_STAGE=eco1_final
+
+eco-check-reset: tests/reset_check_tb.sv $(ECO_DIR)/synth/$(TOP).v $(CELL_MODELS)
+	$(call reset_check,eco_rtl,$(ECO_RTL))
+	$(call reset_check,eco_synth,$(ECO_DIR)/synth/$(TOP).v)
+
+eco-check-threshold: $(ECO_FLOW)/eco1_final.odb
+	python3 scripts/check_threshold.py $(ECO_FLOW)/eco1_final.def
+
+# Reads the ECO level's sign-off run, so it follows that run.
+eco-clock-skew: $(ECO_SPEF)
+	$(MAKE) clock-skew SKEW_STAGE=$(ECO_FLOW)/eco1_final SKEW_SPEF=$(ECO_SPEF) SKEW_DIR=$(ECO_DIR)/skew \
+	SKEW_SIGNOFF=build/signoff/hxe-eco1
+
+eco-checks: eco-gds eco-synth eco-check-layout eco-check-scan eco-check-reset eco-check-threshold

@@ -2,6 +2,7 @@ source flow/settings.tcl
 set_thread_count $::env(HXE_THREADS)
 set platform $::env(PLATFORM_DIR)
 set out $::env(HXE_OUT)
+set stage [expr {[info exists ::env(HXE_STAGE)] ? $::env(HXE_STAGE) : "6_final"}]
 set handoff $::env(HXE_HANDOFF)
 set corner $::env(HXE_CORNER)
 set step $::env(HXE_STEP)
@@ -27,7 +28,7 @@ foreach flavour $VT_FLAVOURS {
 foreach macro $MACRO_CELLS {
   read_liberty $LIB_DIR/$macro.lib
 }
-read_db $out/6_final.odb
+read_db $out/$stage.odb
 set spef $handoff/${DESIGN_NAME}_$suffix.spef
 
 # PARASITICS AND LAYOUT VIEWS
@@ -43,7 +44,7 @@ if {$step eq "parasitics"} {
     write_abstract_lef $handoff/$DESIGN_NAME.lef
     puts "handoff: $handoff/$DESIGN_NAME.lef in [expr {[clock seconds] - $start}] s"
     # The copies take the time of writing, so that make sees them as new as the other views.
-    foreach {from to} [list $out/6_final.v $handoff/$DESIGN_NAME.v $out/6_final.gds $handoff/$DESIGN_NAME.gds] {
+    foreach {from to} [list $out/$stage.v $handoff/$DESIGN_NAME.v $out/$stage.gds $handoff/$DESIGN_NAME.gds] {
       file copy -force $from $to
       file mtime $to [clock seconds]
     }
