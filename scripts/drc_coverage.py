@@ -136,6 +136,42 @@ def macro_squares(die, components, sizes, blocks, columns, rows):
     return covered
 
 
+def net_squares(path, names, die, columns, rows):
+    """Squares that the routed wires and vias of the named nets reach, by net."""
+    text = Path(path).read_text()
+    scale = float(picture.statement("UNITS", r" DISTANCE MICRONS (\d+)", text, path).group(1))
+    section = picture.statement("NETS", r" \d+ ;(.*?)^END NETS", text, path).group(1)
+    width = (die[2] - die[0]) / columns
+    height = (die[3] - die[1]) / rows
+    point = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
+    found = {}
+    for entry in section.split(";\n"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match or match.group(1) not in names:
+            continue
+        squares = set()
+        for part in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            part = part.split(" + ")[0]
+            last = [None, None]
+            coordinates = []
+            for x, y in point.findall(part.split(" RECT ")[0]):
+                last = [last[0] if x == "*" else int(x) / scale, last[1] if y == "*" else int(y) / scale]
+                if None in last:
+                    raise Unusable(f"{path}: net {match.group(1)} has a wire point without coordinates")
+                coordinates.append(tuple(last))
+            for (x1, y1), (x2, y2) in zip(coordinates, coordinates[1:] or coordinates):
+                for column in range(int((min(x1, x2) - die[0]) // width), int((max(x1, x2) - die[0]) // width) + 1):
+                    for row in range(int((min(y1, y2) - die[1]) // height), int((max(y1, y2) - die[1]) // height) + 1):
+                        squares.add((min(column, columns - 1), min(row, rows - 1)))
+        if not squares:
+            raise Unusable(f"{path}: net {match.group(1)} has no routed wire")
+        found[match.group(1)] = squares
+    missing = sorted(set(names) - set(found))
+    if missing:
+        raise Unusable(f"{path}: no net {', '.join(missing[:5])} in its NETS section")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Counts the squares of the die that drc runs have drawn.")
     parser.add_argument("runs", nargs="+", type=Path, help="output folders of drc runs, in order")
@@ -143,6 +179,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
     parser.add_argument("--lyt", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "KLayout", "asap7.lyt"),
                         help="the kit's KLayout technology, for its layer map")
+    parser.add_argument("--nets", type=Path, help="nets, one a line, whose wires must lie in drawn squares")
     arguments = parser.parse_args()
 
     try:
@@ -164,6 +201,12 @@ def main():
             new = squares - drawn
             drawn |= squares
             print(f"{folder.name:<24}{len(squares):>8}{len(new):>6}{len(drawn):>8}{judged:>8}{stock:>8}  pass")
+        wanted = {}
+        if arguments.nets:
+            names = [line.strip() for line in arguments.nets.read_text().splitlines() if line.strip()]
+            if not names:
+                raise Unusable(f"{arguments.nets}: no net named")
+            wanted = net_squares(arguments.def_file, names, die, columns, rows)
     except (OSError, ValueError, KeyError, Unusable) as error:
         print(f"DRC COVERAGE CANNOT RUN: {error}")
         return 2
@@ -180,6 +223,20 @@ def main():
     print(f"\nsquares of {(die[2] - die[0]) / columns:.2f} x {(die[3] - die[1]) / rows:.2f} um: "
           f"{len(drawn)} of {total} drawn ({100 * len(drawn) / total:.0f}%), "
           f"{open_drawn} of the {open_squares} not mostly under a macro ({100 * open_drawn / open_squares:.0f}%)")
+
+    # SQUARES OF THE NAMED NETS
+    if wanted:
+        squares = set().union(*wanted.values())
+        undrawn = sorted(squares - drawn)
+        print(f"\nthe wires of {len(wanted)} named nets lie in {len(squares)} squares "
+              f"(column, row): {' '.join(f'{c},{r}' for c, r in sorted(squares))}")
+        for square in undrawn:
+            nets = sorted(name for name, held in wanted.items() if square in held)
+            print(f"square {square[0]},{square[1]} is drawn by no run; it holds {', '.join(nets[:6])}")
+        if undrawn:
+            print(f"DRC COVERAGE FAIL: {len(undrawn)} of the {len(squares)} squares of the named nets not drawn")
+            return 1
+        print(f"DRC COVERAGE PASS: every square of the named nets is drawn")
     return 0
 
 
