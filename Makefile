@@ -200,7 +200,7 @@ HANDOFF_SCRIPTS = scripts/check_handoff.py scripts/handoff_timing.tcl
 
 .PHONY: handoff handoff-selftest
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scan-enable-arrival
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scan-enable-arrival handoff-lef-compare
 	$(HANDOFF_CHECK)
 
 handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scripts/handoff_selftest.py tests/cases/handoff_bad_views.toml

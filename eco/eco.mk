@@ -133,3 +133,19 @@ eco-clock-skew: $(ECO_SPEF)
 	SKEW_SIGNOFF=build/signoff/hxe-eco1
 
 eco-checks: eco-gds eco-synth eco-check-layout eco-check-scan eco-check-reset eco-check-threshold
+
+# HAND-OFF OF THE ECO LEVEL
+# The ECO changes no pin or obstruction, so its abstract must equal release 1.3's, written from build/flow by
+# the same session; both pin orders are held by the hand-off check and by the frozen table.
+BASE_HANDOFF_DIR = build/handoff_base
+
+.PHONY: handoff-lef-compare
+
+$(BASE_HANDOFF_DIR)/$(TOP).lef: build/flow/6_final.odb flow/handoff.tcl flow/settings.tcl $(LIBERTY)
+	$(MAKE) $(BASE_HANDOFF_DIR)/$(TOP)_ss.spef HANDOFF_FROM=build/flow HANDOFF_STAGE=6_final \
+	HANDOFF_DIR=$(BASE_HANDOFF_DIR)
+
+handoff-lef-compare: $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef
+	@cmp $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef || \
+	{ echo "hand-off: $(HANDOFF).lef differs from release 1.3's $(BASE_HANDOFF_DIR)/$(TOP).lef" >&2; exit 1; }
+	@echo "hand-off: $(HANDOFF).lef equals release 1.3's abstract"
