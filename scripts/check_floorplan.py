@@ -563,8 +563,9 @@ def scan_enable_nets(design, loads, by_pin):
 
 
 # Each cluster's tie net: driven by its one recorded tie cell alone, and loaded only by inputs of its own
-# cluster's spares, logic inputs and flop data. A fix may take inputs off it.
-def check_tie_nets(design, lefs, spares, by_pin, report):
+# cluster's spares, logic inputs and flop data. A fix may take inputs off it. An input of a spare that the ECO
+# took may stay on it (an inverter of the tie-low gives a logic one), and is compared with the ECO record later.
+def check_tie_nets(design, lefs, spares, taken, by_pin, report):
     components = design["components"]
     ties = {}
     for name, spare in spares.items():
@@ -572,7 +573,7 @@ def check_tie_nets(design, lefs, spares, by_pin, report):
         if spare["role"] == "tie":
             ties[spare["cluster"]].append(name)
     tie_nets = {}
-    held = 0
+    held = held_taken = 0
     for cluster, names in sorted(ties.items()):
         if not report.check(len(names) == 1, f"cluster {cluster} has {len(names)} tie cells in the spare record, not 1"):
             continue
@@ -603,15 +604,17 @@ def check_tie_nets(design, lefs, spares, by_pin, report):
             elif spare["role"] == "flop" and pin != "D":
                 report.check(False, f"tie net {net} of cluster {cluster} reaches spare flop {owner} on pin {pin}, "
                                     f"not D")
+            elif owner in taken:
+                held_taken += 1
             else:
                 held += 1
-    return tie_nets, held
+    return tie_nets, held, held_taken
 
 
-def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, positions, report):
+def check_spares(design, lefs, settings, spares, eco, bands, by_pin, drivers, loads, positions, report):
     dbu = design["dbu"]
     components = design["components"]
-    tie_nets, held = check_tie_nets(design, lefs, spares, by_pin, report)
+    tie_nets, held, held_taken = check_tie_nets(design, lefs, spares, eco or {}, by_pin, report)
     enable_nets = scan_enable_nets(design, loads, by_pin)
     flops = [name for name, spare in spares.items() if spare["role"] == "flop"]
     report.check(not flops or enable_nets, "no scan_en port for the spare flops' scan enable")
@@ -620,6 +623,7 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, 
         if component["x"] is not None and name not in spares:
             at_place.setdefault((component["x"], component["y"], component["master"]), []).append(name)
     enabled = 0
+    used = set()
     for name, spare in spares.items():
         component = components.get(name)
         if component is None:
@@ -638,8 +642,19 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, 
         # Connections
         # A cluster without its tie net has failed above, so its inputs are not compared with it.
         tie = tie_nets.get(spare["cluster"])
+        row = eco.get(name) if eco is not None else None
+        if eco is not None and spare["role"] != "tie" and spare_taken(design, lefs, spares, by_pin, name, tie):
+            used.add(name)
+            report.check(row is not None, f"spare {name} is taken in the layout but missing from the ECO record")
+        if row is not None and spare["role"] != "tie" and \
+                report.check(name in used, f"ECO record names spare {name}, which the layout leaves unused"):
+            for pin, net in sorted(row["pins"].items()):
+                actual = by_pin.get((name, pin))
+                report.check(same_net(actual, net), f"spare {name} has pin {pin} on {actual}, the ECO record "
+                                                    f"gives {net}")
         if spare["role"] == "flop":
-            report.check(tie is None or by_pin.get((name, "D")) == tie, f"spare flop {name} has its D off {tie}")
+            report.check(tie is None or row is not None or by_pin.get((name, "D")) == tie,
+                         f"spare flop {name} has its D off {tie}")
             clock = clock_root(design, lefs, by_pin, drivers, name)
             report.check(clock == spare["clock"], f"spare flop {name} is clocked from {clock}, not {spare['clock']}")
             report.check(name in positions, f"spare flop {name} is on no scan chain")
@@ -652,7 +667,7 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, 
             if report.check(enable_nets[enable] == 0, f"spare flop {name} has its scan enable on {enable}, which "
                                                       f"scan_en reaches through an odd number of inverters"):
                 enabled += 1
-        elif spare["role"] == "logic":
+        elif spare["role"] == "logic" and row is None:
             for pin, direction in lefs[component["master"]]["pins"].items():
                 net = by_pin.get((name, pin))
                 if direction == "INPUT":
@@ -693,11 +708,86 @@ def check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, 
     print(f"spare nets: {len(tie_nets)} tie nets holding {held} spare inputs, {enabled} of {len(flops)} spare flops "
           f"on the scan_en network")
     report.check(share <= 1.0, f"spare cells take {share:.2f}% of cell area, above 1%")
+    if eco is not None:
+        print(f"eco spares: {len(eco)} in the record with {held_taken} of their inputs on tie nets, {len(used)} taken "
+              f"in the layout in {len({spares[name]['cluster'] for name in used})} clusters")
+
+
+# ECO SPARES
+# The ECO's edit stage records each spare that it takes, with every signal pin as connected after the ECO
+# (PIN=net, an open pin as PIN=). Each row must name a logic spare or spare flop of the placement record, with its
+# cell and cluster, and list exactly the signal pins of that cell. Its role and distance are read but not held.
+def read_eco_spares(path):
+    if not path.exists():
+        raise Unreadable(f"no ECO spare record {path}")
+    lines = path.read_text().splitlines()
+    if lines[:1] != ["instance\tcell\tcluster\trole\tpins\tdistance_um"]:
+        raise Unreadable(f"{path}: no header line")
+    taken = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6 or not re.fullmatch(r"\d+", fields[2]) or not re.fullmatch(r"\d+(\.\d*)?", fields[5]):
+            raise Unreadable(f"{path}: unreadable line {line!r}")
+        name, master, cluster, _, pins, _ = fields
+        if name in taken:
+            raise Unreadable(f"{path}: {name} is listed twice")
+        connections = {}
+        for pair in pins.split():
+            pin, equals, net = pair.partition("=")
+            if not pin or not equals or pin in connections:
+                raise Unreadable(f"{path}: unreadable pin {pair!r} of {name}")
+            connections[pin] = net or None
+        taken[name] = {"master": master, "cluster": int(cluster), "pins": connections}
+    return taken
+
+
+def check_eco_record(lefs, spares, eco, report):
+    for name, row in sorted(eco.items()):
+        spare = spares.get(name)
+        if not report.check(spare is not None, f"ECO record names {name}, which is no spare of the placement record"):
+            continue
+        report.check(spare["role"] != "tie", f"ECO record names tie cell {name}, which no ECO may take")
+        report.check(row["master"] == spare["master"], f"ECO record gives {name} as {row['master']}, the placement "
+                                                       f"record as {spare['master']}")
+        report.check(row["cluster"] == spare["cluster"], f"ECO record puts {name} in cluster {row['cluster']}, the "
+                                                         f"placement record in cluster {spare['cluster']}")
+        signal = sorted(pin for pin, direction in lefs[spare["master"]]["pins"].items()
+                        if direction in ("INPUT", "OUTPUT"))
+        report.check(sorted(row["pins"]) == signal, f"ECO record lists pins {' '.join(sorted(row['pins']))} of "
+                                                    f"{name}, its cell has {' '.join(signal)}")
+
+
+# A spare is taken once an input leaves its tie net or an output drives a load. A spare flop always drives its
+# chain, so loads of its QN count only where they are not scan inputs, a scan output or an ordinary repeater.
+def spare_taken(design, lefs, spares, by_pin, name, tie):
+    flop = spares[name]["role"] == "flop"
+    for pin, direction in lefs[design["components"][name]["master"]]["pins"].items():
+        net = by_pin.get((name, pin))
+        if direction == "INPUT" and tie is not None and net != tie and (not flop or pin == "D"):
+            return True
+        if direction != "OUTPUT" or net is None:
+            continue
+        if not flop:
+            return True
+        for owner, load in design["nets"][net]["connections"]:
+            if owner == name or load == "SI" or (owner == "PIN" and load.startswith("scan_out")):
+                continue
+            if owner != "PIN" and owner not in spares and load == "A" and \
+                    REPEATER.match(design["components"][owner]["master"]):
+                continue
+            return True
+    return False
+
+
+# The record may carry a net name with or without the escapes of the DEF.
+def same_net(first, second):
+    return (first or "").replace("\\", "") == (second or "").replace("\\", "")
 
 
 # Every control tile (SPARE_CONTROL_TILE squares from the core's corner holding SPARE_CONTROL_REGISTERS or more
-# control registers of one clock) has a spare flop of that clock near its registers' centroid.
-def check_spare_control(design, lefs, settings, core, spares, by_pin, drivers, report):
+# control registers of one clock) has a spare flop of that clock near its registers' centroid. A flop that the
+# ECO took no longer counts.
+def check_spare_control(design, lefs, settings, core, spares, taken, by_pin, drivers, report):
     dbu = design["dbu"]
     tile = float(settings["SPARE_CONTROL_TILE"]) * dbu
     bound = float(settings["SPARE_CONTROL_BOUND"])
@@ -708,7 +798,7 @@ def check_spare_control(design, lefs, settings, core, spares, by_pin, drivers, r
         if not component["master"].startswith("SDF") or component["x"] is None:
             continue
         spare = name in spares and spares[name]["role"] == "flop"
-        if not spare and (name in spares or not control.match(name)):
+        if name in taken or (not spare and (name in spares or not control.match(name))):
             continue
         box = box_of(component, lefs, dbu)
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
@@ -737,7 +827,7 @@ def check_spare_control(design, lefs, settings, core, spares, by_pin, drivers, r
               f"{worst[0]:.1f} um from its nearest spare flop (bound {bound:g} um)")
 
 
-def write_spare_table(design, lefs, spares, positions, path):
+def write_spare_table(design, lefs, spares, eco, positions, path):
     dbu = design["dbu"]
     clusters = {}
     for name, spare in spares.items():
@@ -749,21 +839,30 @@ def write_spare_table(design, lefs, spares, positions, path):
         x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2 / dbu
         y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2 / dbu
         counts = {}
+        taken = {}
         for name in names:
             cell = spares[name]["master"].split("_ASAP7")[0]
             counts[cell] = counts.get(cell, 0) + 1
+            if eco is not None and name in eco:
+                taken[cell] = taken.get(cell, 0) + 1
         mixes.add(", ".join(f"{number} {cell}" for cell, number in counts.items()))
         flops = [f"``scan_in[{positions[name][0]}]``, {positions[name][1]} of {positions[name][2]}"
                  for name in sorted(names) if spares[name]["role"] == "flop"]
         first = spares[names[0]]
         label = f"``{os.path.commonprefix(names)}*``" if os.path.commonprefix(names) else str(cluster)
-        rows.append((label, first["kind"], f"{x:.1f}, {y:.1f}", len(names),
-                     f"``{first['clock']}``", "; ".join(flops)))
-    lines = [".. Generated by scripts/check_floorplan.py --spare-table from the final layout; do not edit.", ""]
+        row = [label, first["kind"], f"{x:.1f}, {y:.1f}", len(names), f"``{first['clock']}``", "; ".join(flops)]
+        if eco is not None:
+            row += [", ".join(f"{number} {cell}" for cell, number in taken.items()) or "none",
+                    len(names) - sum(taken.values())]
+        rows.append(row)
+    source = "the final layout" if eco is None else "the ECO layout and its spare record"
+    lines = [f".. Generated by scripts/check_floorplan.py --spare-table from {source}; do not edit.", ""]
     if len(mixes) == 1:
         lines += [f"Each cluster holds {mixes.pop()}, all at LVT.", ""]
     lines += [".. list-table::", "   :header-rows: 1", ""]
-    headings = ("Cluster", "Kind", "Centre (um)", "Cells", "Clock of its flops", "Flops: chain and place from its scan input")
+    headings = ["Cluster", "Kind", "Centre (um)", "Cells", "Clock of its flops", "Flops: chain and place from its scan input"]
+    if eco is not None:
+        headings += ["Taken by the ECO", "Left unused"]
     for row in [headings] + rows:
         lines += [f"   {'*' if index == 0 else ' '} - {value}" for index, value in enumerate(row)]
     Path(path).write_text("\n".join(lines) + "\n")
@@ -775,6 +874,7 @@ def main():
     parser.add_argument("--stage", choices=("floorplan", "place", "final"), required=True)
     parser.add_argument("--slices", help="the placement's record of slice bands (default: beside the DEF)")
     parser.add_argument("--spares", help="the placement's record of spare cells (default: 2_place_spares.tsv beside the DEF)")
+    parser.add_argument("--eco-spares", help="the ECO's record of the spare cells it takes; the rest stay unused")
     parser.add_argument("--spare-table", help="writes the spare clusters as a reStructuredText table after a pass")
     parser.add_argument("--cells", type=int, help="the plan's size of placed cells, needed at the final stage")
     parser.add_argument("--cells-tolerance", type=float, default=2.0, help="percent above the plan that passes")
@@ -783,6 +883,8 @@ def main():
     arguments = parser.parse_args()
     if arguments.spare_table and arguments.stage == "floorplan":
         parser.error("--spare-table needs the place or final stage")
+    if arguments.eco_spares and arguments.stage == "floorplan":
+        parser.error("--eco-spares needs the place or final stage")
     root = Path(arguments.settings).resolve().parent.parent
     report = Report()
     try:
@@ -806,8 +908,11 @@ def main():
             bands = check_slices(design, lefs, settings, record, report)
             spares = read_spares(Path(arguments.spares) if arguments.spares else
                                  Path(arguments.def_file).with_name("2_place_spares.tsv"), lefs)
-            check_spares(design, lefs, settings, spares, bands, by_pin, drivers, loads, positions, report)
-            check_spare_control(design, lefs, settings, core, spares, by_pin, drivers, report)
+            eco = read_eco_spares(Path(arguments.eco_spares)) if arguments.eco_spares else None
+            if eco is not None:
+                check_eco_record(lefs, spares, eco, report)
+            check_spares(design, lefs, settings, spares, eco, bands, by_pin, drivers, loads, positions, report)
+            check_spare_control(design, lefs, settings, core, spares, eco or {}, by_pin, drivers, report)
         if arguments.stage == "final":
             if arguments.cells is None:
                 raise ValueError("the final stage needs the plan's size of placed cells (--cells)")
@@ -826,7 +931,7 @@ def main():
         print(f"FLOORPLAN CHECK FAIL: {len(report.failures)} findings")
         return 1
     if arguments.spare_table:
-        write_spare_table(design, lefs, spares, positions, arguments.spare_table)
+        write_spare_table(design, lefs, spares, eco, positions, arguments.spare_table)
     print("FLOORPLAN CHECK PASS")
     return 0
 
