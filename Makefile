@@ -462,6 +462,7 @@ define floorplan_case
 endef
 
 SPARE_CASE = --stage place --slices tests/cases/spares_bad_slices.tsv --spares tests/cases
+ECO_SPARE_CASE = $(SPARE_CASE)/spare_eco_bad_spares.tsv --eco-spares tests/cases
 
 .PHONY: floorplan-selftest
 
@@ -475,6 +476,9 @@ floorplan-selftest: scripts/check_floorplan.py flow/settings.tcl $(wildcard test
 	$(call floorplan_case,spare_tie_bad,$(SPARE_CASE)/spare_tie_bad_spares.tsv,is also driven by u_apb_regs.fix_inv)
 	$(call floorplan_case,spare_scan_enable_bad,$(SPARE_CASE)/spare_scan_enable_bad_spares.tsv,through an odd number of inverters)
 	$(call floorplan_case,spare_control_bad,$(SPARE_CASE)/spare_control_bad_spares.tsv,has no spare flop of its clock within 35 um)
+	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_omitted.tsv,spare spare_00_nand_0 is taken in the layout but missing from the ECO record)
+	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_unused.tsv,ECO record names spare spare_00_nor_0)
+	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_unused.tsv,spare spare_00_nand_0 has pin A on addr_n)
 
 # The same targets on the ECO stage's output and the final layout, with the slice bands and spare cells that
 # placement set, and the placed cells without spares against the plan's size. The plan corrects the
