@@ -222,6 +222,16 @@ and their tie nets from it, never from the names. A fix must keep the following:
 - No spare is moved, resized or renamed: the fix is made in the metal layers alone, and the check compares
   every spare in the record with the layout, so a spare that is missing under its recorded name fails.
 
+A fix lists the spares that it takes in a record of its own, one row a spare, with the spare's cell, cluster
+and every signal pin as the fix connects it. The ECO's edit stage writes it as ``build/eco/flow/eco1_spares.tsv``,
+and the floorplan check reads it with ``--eco-spares``. A listed spare must be in the placement's record with
+the same cell, cluster and place, and its pins must be connected exactly as listed. A listed flop keeps the
+rules above for its clock, scan enable and chain. Its cluster's tie net may still reach an input that the
+record puts on it, such as an inverter of the tie-low that gives a logic one, but nothing outside the cluster.
+Every spare that is not listed keeps its unused state. The check fails a spare that the layout shows taken but
+the record leaves out, and a listed spare that the layout leaves unused. Given the record, the spare table that
+the check writes gains the cells that the fix took from each cluster and the number left unused.
+
 .. include:: spare_clusters.rst
 
 Power
