@@ -81,7 +81,7 @@ $(ECO_FLOW)/$(1).odb: $(ECO_FLOW)/$(1).sha256
 	rm -f $(ECO_FLOW)/$(1).odb; exit 1; }
 endef
 
-$(eval $(call eco_stage,eco1_edit,))
+$(eval $(call eco_stage,eco1_edit,,flow/scan.tcl))
 $(eval $(call eco_stage,eco1_route,eco1_edit,$(wildcard eco/*.py)))
 $(eval $(call eco_stage,eco1_final,eco1_route))
 
