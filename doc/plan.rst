@@ -438,3 +438,33 @@ checked in CI from then on. A later RTL change needs a reason from a report, a r
 is recorded with it. Release 1.1 added clock gates on the deframers' word capture, opened by ``rx_valid``,
 and on the event counters, after the power report of release 1.0 (``runs/power.rst``).
 Release 1.2 keeps the RTL of release 1.1, and release 1.3 keeps it too.
+
+Load-complete ECO
+-----------------
+
+Release 1.4 adds the load-complete flag, STATUS[3] (interface specification, Load complete), as a functional
+ECO in the metal layers alone on release 1.3's final layout. Release 1.3's RTL and bench stay locked and its
+scripts stay as they are, so make still builds its database. The ECO is a second level beside it:
+
+- ``eco/hxe_eco1_rtl.patch`` adds the flag register to the load unit and bit 3 to the STATUS read, and
+  ``eco/hxe_eco1_tb.patch`` adds the flag's checks to the loads, reset and APB runs of the bench. Make applies
+  both to copies under ``build/eco/src`` and writes the level's design file.
+- The patched RTL is synthesised as the reference for the equivalence proof. No layout is built from it.
+- Three stages in ``eco/`` run on release 1.3's final database. The edit builds the flag's logic from spare
+  cells and records what it took, the route stage routes only the nets that the edit changed with every other
+  net held, and the final stage checks the layout and writes its netlist and GDS.
+- ``signoff/hxe_eco1.toml`` (level ``hxe-eco1``) signs the ECO off with the same limits and power settings,
+  a frozen table on release 1.3's final layout and the ECO's own goals: no cell added, removed, resized or
+  moved, and no net rerouted beyond those that the edit changed.
+
+The flag needs one flop and about thirteen gates. Every flop has QN only, so the compare of the load address
+with 255 is a NOR tree over the address registers' QN outputs (seven gates), the set, clear and hold of the
+flag take three more, and the STATUS read three. That is more NOR functions than one cluster holds, so the
+edit takes the clusters nearest the load unit and the core side of the register read, and uses an AOI21 with
+joined inputs as a NOR2 where it needs one. The spare flop keeps its clock, scan enable and place on its chain.
+
+A detailed route of the whole block after the edit would move neighbouring nets and the core clock's trunks
+over the link store, on which release 1.3's hold at FF and the port registers' clock offsets rest (design
+review L1). The route stage therefore reads the edited layout in a session of its own, makes every other net
+special wiring, routes the changed nets, and splices their wires into the edited layout.
+
