@@ -91,3 +91,23 @@ eco: $(ECO_FLOW)/eco1_final.odb
 
 eco-gds: $(ECO_FLOW)/eco1_final.odb
 	@test -f $(ECO_FLOW)/eco1_final.gds || { echo "eco-gds: $(ECO_FLOW)/eco1_final.gds was not written" >&2; exit 1; }
+
+# HELD NETS SELF-TEST
+# The route and final stages compare every net that the ECO does not list with release 1.3's DEF. The
+# comparison must fail on the bad case in tests/cases/eco_nets_bad with status 1 and every finding that
+# the case's findings.txt lists.
+ECO_NETS_CASE = tests/cases/eco_nets_bad
+
+.PHONY: eco-nets-selftest
+
+test: eco-nets-selftest
+
+eco-nets-selftest: eco/compare_nets.py eco/splice_routes.py $(wildcard $(ECO_NETS_CASE)/*)
+	@mkdir -p $(ECO_DIR)/checks
+	@python3 eco/compare_nets.py --reference $(ECO_NETS_CASE)/reference.def --layout $(ECO_NETS_CASE)/layout.def \
+	--nets $(ECO_NETS_CASE)/nets.txt > $(ECO_DIR)/checks/eco_nets_selftest.log 2>&1; status=$$?; \
+	test $$status -eq 1 || { echo "eco-nets-selftest: status $$status, not 1" >&2; exit 1; }; \
+	while read -r finding; do grep -qxF "compare: $$finding" $(ECO_DIR)/checks/eco_nets_selftest.log || \
+	grep -qxF "$$finding" $(ECO_DIR)/checks/eco_nets_selftest.log || \
+	{ echo "eco-nets-selftest: no finding '$$finding'" >&2; exit 1; }; done < $(ECO_NETS_CASE)/findings.txt
+	@echo "eco-nets-selftest: the comparison fails on $(ECO_NETS_CASE) with all $$(wc -l < $(ECO_NETS_CASE)/findings.txt) findings"
