@@ -83,7 +83,7 @@ endef
 
 $(eval $(call eco_stage,eco1_edit,))
 $(eval $(call eco_stage,eco1_route,eco1_edit,$(wildcard eco/*.py)))
-$(eval $(call eco_stage,eco1_final,eco1_route))
+$(eval $(call eco_stage,eco1_final,eco1_route,$(wildcard eco/*.py)))
 
 .PHONY: eco eco-gds
 
