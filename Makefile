@@ -549,7 +549,7 @@ check-threshold: build/flow/$(CHECK_STAGE).odb
 include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
-test: bench synth floorplan place equivalence early check floorplan-selftest eco-bench
+test: bench synth floorplan place equivalence early check floorplan-selftest eco-bench eco-nets-selftest
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
 # Release 1.3's level first, then the ECO's, each with the project's own checks.

@@ -83,7 +83,7 @@ endef
 
 $(eval $(call eco_stage,eco1_edit,,flow/scan.tcl))
 $(eval $(call eco_stage,eco1_route,eco1_edit,$(wildcard eco/*.py)))
-$(eval $(call eco_stage,eco1_final,eco1_route))
+$(eval $(call eco_stage,eco1_final,eco1_route,$(wildcard eco/*.py)))
 
 .PHONY: eco eco-gds
 
@@ -149,3 +149,21 @@ handoff-lef-compare: $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef
 	@cmp $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef || \
 	{ echo "hand-off: $(HANDOFF).lef differs from release 1.3's $(BASE_HANDOFF_DIR)/$(TOP).lef" >&2; exit 1; }
 	@echo "hand-off: $(HANDOFF).lef equals release 1.3's abstract"
+
+# HELD NETS SELF-TEST
+# The route and final stages compare every net that the ECO does not list with release 1.3's DEF. The
+# comparison must fail on the bad case in tests/cases/eco_nets_bad with status 1 and every finding that
+# the case's findings.txt lists.
+ECO_NETS_CASE = tests/cases/eco_nets_bad
+
+.PHONY: eco-nets-selftest
+
+eco-nets-selftest: eco/compare_nets.py eco/splice_routes.py $(wildcard $(ECO_NETS_CASE)/*)
+	@mkdir -p $(ECO_DIR)/checks
+	@python3 eco/compare_nets.py --reference $(ECO_NETS_CASE)/reference.def --layout $(ECO_NETS_CASE)/layout.def \
+	--nets $(ECO_NETS_CASE)/nets.txt > $(ECO_DIR)/checks/eco_nets_selftest.log 2>&1; status=$$?; \
+	test $$status -eq 1 || { echo "eco-nets-selftest: status $$status, not 1" >&2; exit 1; }; \
+	while read -r finding; do grep -qxF "compare: $$finding" $(ECO_DIR)/checks/eco_nets_selftest.log || \
+	grep -qxF "$$finding" $(ECO_DIR)/checks/eco_nets_selftest.log || \
+	{ echo "eco-nets-selftest: no finding '$$finding'" >&2; exit 1; }; done < $(ECO_NETS_CASE)/findings.txt
+	@echo "eco-nets-selftest: the comparison fails on $(ECO_NETS_CASE) with all $$(wc -l < $(ECO_NETS_CASE)/findings.txt) findings"
