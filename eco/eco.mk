@@ -60,9 +60,11 @@ eco-bench: $(ECO_DESIGN) $(POWER_VIEWS)
 #   eco1_edit   the flag's logic built from spare cells, their record, the changed nets without wires
 #   eco1_route  the changed nets routed with every other net held, spliced into the edited layout
 #   eco1_final  checks, database, netlist and GDS
+# The router repeats its result only at a fixed thread count, so the stages take four whatever FLOW_THREADS says.
 ECO_FLOW = $(ECO_DIR)/flow
+ECO_THREADS = 4
 ECO_ENV = HXE_START=build/flow HXE_OUT=$(ECO_FLOW) HXE_SPARES=build/flow/2_place_spares.tsv HXE_SDC=$(SDC_FUNC) \
-	HXE_THREADS=$(FLOW_THREADS) HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
+	HXE_THREADS=$(ECO_THREADS) HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
 ECO_SHARED = flow/settings.tcl flow/corners.tcl flow/gds.py
 ECO_STAGES := eco1_edit eco1_route eco1_final
 
@@ -70,7 +72,7 @@ ECO_STAGES := eco1_edit eco1_route eco1_final
 define eco_stage
 $(ECO_FLOW)/$(1).sha256: $(wildcard eco/$(1).tcl) $(ECO_SHARED) build/flow/6_final.odb build/flow/2_place_spares.tsv \
 	$(SDC_FILES) $(LIBERTY) $(if $(2),$(ECO_FLOW)/$(2).odb) $(3) FORCE
-	$$(call record_hash,)
+	$$(call record_hash,threads=$(ECO_THREADS))
 
 $(ECO_FLOW)/$(1).odb: $(ECO_FLOW)/$(1).sha256
 	@test -f eco/$(1).tcl || { echo "$(1): the stage script eco/$(1).tcl is not written yet" >&2; exit 1; }
