@@ -234,6 +234,43 @@ the check writes gains the cells that the fix took from each cluster and the num
 
 .. include:: spare_clusters.rst
 
+Load complete and the ECO level
+-------------------------------
+
+Release 1.4 adds the load-complete flag, STATUS[3], to release 1.3 as a change in the metal layers alone, and
+its hand-off views are the ECO layout's. The flag is 1 once the load since the last load restart or core
+reset has written the link word of address 255, and it stays 1 if the stream goes on. Software that reloads
+the gauge links must therefore start every configuration load with a LOAD_CTRL restart or a core reset, and
+can poll STATUS[3] instead of counting beats. An APB reset alone leaves the flag as it is. Release 1.3's
+layout reads the bit as zero, so software can tell the two apart by a whole load. The interface
+specification gives the rules (Load complete).
+
+The ECO took six spare cells from two clusters and changed 14 nets. Every pin, the abstract, the pin orders,
+the placement, the clock tree and M8 and M9 are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+   * - ``spare_21_flop_0``
+     - the flag's register (QN is the inverted flag), on ``core_clk`` and on its scan chain as before
+   * - ``spare_21_nor_0``
+     - load address equal to 255, from the address incrementer's carry and address bit 7
+   * - ``spare_21_nand_0``
+     - not (link store load write and address 255)
+   * - ``spare_21_aoi_0``
+     - the flag's next state: cleared by a restart or core reset, else set or held
+   * - ``spare_14_inv_0``
+     - the inverse of release 1.3's next state of ``read_data[3]``
+   * - ``spare_14_oai_0``
+     - the next state of ``read_data[3]`` with the flag in the STATUS read
+
+Cluster 21 keeps twelve of its 16 cells and cluster 14 fourteen, and every other cluster is unused. The table
+below is the spare table of the ECO level, written by the floorplan check from the ECO's record.
+
+.. include:: spare_clusters_eco1.rst
+
 Power
 -----
 

@@ -134,7 +134,7 @@ eco-clock-skew: $(ECO_SPEF)
 	$(MAKE) clock-skew SKEW_STAGE=$(ECO_FLOW)/eco1_final SKEW_SPEF=$(ECO_SPEF) SKEW_DIR=$(ECO_DIR)/skew \
 	SKEW_SIGNOFF=build/signoff/hxe-eco1
 
-eco-checks: eco-gds eco-synth eco-check-layout eco-check-scan eco-check-reset eco-check-threshold
+eco-checks: eco-gds eco-synth eco-check-layout eco-check-scan eco-check-reset eco-check-threshold eco-spare-table-check
 
 # HAND-OFF OF THE ECO LEVEL
 # The ECO changes no pin or obstruction, so its abstract must equal release 1.3's, written from build/flow by
@@ -169,3 +169,15 @@ eco-nets-selftest: eco/compare_nets.py eco/splice_routes.py $(wildcard $(ECO_NET
 	grep -qxF "$$finding" $(ECO_DIR)/checks/eco_nets_selftest.log || \
 	{ echo "eco-nets-selftest: no finding '$$finding'" >&2; exit 1; }; done < $(ECO_NETS_CASE)/findings.txt
 	@echo "eco-nets-selftest: the comparison fails on $(ECO_NETS_CASE) with all $$(wc -l < $(ECO_NETS_CASE)/findings.txt) findings"
+
+# SPARE TABLE OF THE ECO LEVEL
+# doc/spare_clusters_eco1.rst, the spare table after the ECO in the integration notes, is written by the
+# floorplan check from the ECO's final layout and record; eco-spare-table-check fails when they give another.
+.PHONY: eco-spare-table eco-spare-table-check
+
+eco-spare-table: eco-check-layout
+	cp $(ECO_FLOW)/eco1_final_spares.rst doc/spare_clusters_eco1.rst
+
+eco-spare-table-check: eco-check-layout
+	@cmp -s $(ECO_FLOW)/eco1_final_spares.rst doc/spare_clusters_eco1.rst || \
+	{ echo "doc/spare_clusters_eco1.rst is not the ECO layout's: make eco-spare-table" >&2; exit 1; }
