@@ -137,20 +137,31 @@ eco-clock-skew: $(ECO_SPEF)
 eco-checks: eco-gds eco-synth eco-check-layout eco-check-scan eco-check-reset eco-check-threshold eco-spare-table-check
 
 # HAND-OFF OF THE ECO LEVEL
-# The ECO changes no pin or obstruction, so its abstract must equal release 1.3's, written from build/flow by
-# the same session; both pin orders are held by the hand-off check and by the frozen table.
+# The ECO changes no pin, so its abstract must have release 1.3's header and pins, written by the same session
+# from build/flow, and obstructions that differ only around the changed nets' wires. Both pin orders are held
+# by the hand-off check and by the frozen table. abstract-compare-selftest moves a pin and adds an obstruction
+# away from the ECO in a copy of the abstract, and passes only if the comparison fails on both.
 BASE_HANDOFF_DIR = build/handoff_base
+COMPARE_ABSTRACTS = python3 scripts/compare_abstracts.py --reference $(BASE_HANDOFF_DIR)/$(TOP).lef \
+	--reference-def build/flow/6_final.def --def $(HANDOFF_FROM)/$(HANDOFF_STAGE).def --nets $(ECO_FLOW)/eco1_nets.txt
 
-.PHONY: handoff-lef-compare
+.PHONY: handoff-lef-compare abstract-compare-selftest
 
 $(BASE_HANDOFF_DIR)/$(TOP).lef: build/flow/6_final.odb flow/handoff.tcl flow/settings.tcl $(LIBERTY)
 	$(MAKE) $(BASE_HANDOFF_DIR)/$(TOP)_ss.spef HANDOFF_FROM=build/flow HANDOFF_STAGE=6_final \
 	HANDOFF_DIR=$(BASE_HANDOFF_DIR)
 
-handoff-lef-compare: $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef
-	@cmp $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef || \
-	{ echo "hand-off: $(HANDOFF).lef differs from release 1.3's $(BASE_HANDOFF_DIR)/$(TOP).lef" >&2; exit 1; }
-	@echo "hand-off: $(HANDOFF).lef equals release 1.3's abstract"
+handoff-lef-compare: $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef scripts/compare_abstracts.py $(ECO_FLOW)/eco1_nets.txt
+	$(COMPARE_ABSTRACTS) $(HANDOFF).lef
+
+abstract-compare-selftest: $(HANDOFF).lef $(BASE_HANDOFF_DIR)/$(TOP).lef scripts/compare_abstracts.py \
+	tests/cases/make_abstract_bad.py
+	@mkdir -p $(HANDOFF_DIR)/selftest
+	python3 tests/cases/make_abstract_bad.py $(HANDOFF).lef $(HANDOFF_DIR)/selftest/bad.lef
+	@$(COMPARE_ABSTRACTS) $(HANDOFF_DIR)/selftest/bad.lef > $(HANDOFF_DIR)/selftest/abstract.log; status=$$?; \
+	cat $(HANDOFF_DIR)/selftest/abstract.log; test $$status -eq 1 && grep -q '^pin ld_ready differs' \
+	$(HANDOFF_DIR)/selftest/abstract.log && grep -q '^M4 obstructions differ at (10.000, ' \
+	$(HANDOFF_DIR)/selftest/abstract.log || { echo "abstract-compare-selftest: the comparison passed a bad abstract" >&2; exit 1; }
 
 # HELD NETS SELF-TEST
 # The route and final stages compare every net that the ECO does not list with release 1.3's DEF. The

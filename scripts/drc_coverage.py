@@ -136,20 +136,19 @@ def macro_squares(die, components, sizes, blocks, columns, rows):
     return covered
 
 
-def net_squares(path, names, die, columns, rows):
-    """Squares that the routed wires and vias of the named nets reach, by net."""
+def net_boxes(path, names, missing_allowed=False):
+    """Boxes in um of the routed segments and vias of the named nets, by net; with missing_allowed, a net that
+    the layout lacks is left out."""
     text = Path(path).read_text()
     scale = float(picture.statement("UNITS", r" DISTANCE MICRONS (\d+)", text, path).group(1))
     section = picture.statement("NETS", r" \d+ ;(.*?)^END NETS", text, path).group(1)
-    width = (die[2] - die[0]) / columns
-    height = (die[3] - die[1]) / rows
     point = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
     found = {}
     for entry in section.split(";\n"):
         match = re.match(r"\s*- (\S+)", entry)
         if not match or match.group(1) not in names:
             continue
-        squares = set()
+        boxes = []
         for part in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
             part = part.split(" + ")[0]
             last = [None, None]
@@ -160,15 +159,28 @@ def net_squares(path, names, die, columns, rows):
                     raise Unusable(f"{path}: net {match.group(1)} has a wire point without coordinates")
                 coordinates.append(tuple(last))
             for (x1, y1), (x2, y2) in zip(coordinates, coordinates[1:] or coordinates):
-                for column in range(int((min(x1, x2) - die[0]) // width), int((max(x1, x2) - die[0]) // width) + 1):
-                    for row in range(int((min(y1, y2) - die[1]) // height), int((max(y1, y2) - die[1]) // height) + 1):
-                        squares.add((min(column, columns - 1), min(row, rows - 1)))
-        if not squares:
+                boxes.append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        if not boxes:
             raise Unusable(f"{path}: net {match.group(1)} has no routed wire")
-        found[match.group(1)] = squares
+        found[match.group(1)] = boxes
     missing = sorted(set(names) - set(found))
-    if missing:
+    if missing and not missing_allowed:
         raise Unusable(f"{path}: no net {', '.join(missing[:5])} in its NETS section")
+    return found
+
+
+def net_squares(path, names, die, columns, rows):
+    """Squares that the routed wires and vias of the named nets reach, by net."""
+    width = (die[2] - die[0]) / columns
+    height = (die[3] - die[1]) / rows
+    found = {}
+    for name, boxes in net_boxes(path, names).items():
+        squares = set()
+        for x1, y1, x2, y2 in boxes:
+            for column in range(int((x1 - die[0]) // width), int((x2 - die[0]) // width) + 1):
+                for row in range(int((y1 - die[1]) // height), int((y2 - die[1]) // height) + 1):
+                    squares.add((min(column, columns - 1), min(row, rows - 1)))
+        found[name] = squares
     return found
 
 
