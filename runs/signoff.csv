@@ -16,3 +16,20 @@ hxe,setup_slack_ns,0.036841
 hxe,synth_cells,48821
 hxe,timed_endpoints,53024
 hxe,wire_length_um,519654
+hxe-eco1,bench_cycles,4060
+hxe-eco1,bench_premul_interval_cycles,3
+hxe-eco1,bench_rx_hit_latency_cycles,5
+hxe-eco1,bench_tx_latency_cycles,12
+hxe-eco1,cell_area_um2,9116.82
+hxe-eco1,core_area_um2,28021.9
+hxe-eco1,die_area_um2,31165.6
+hxe-eco1,excepted_endpoints,356
+hxe-eco1,exceptions,8
+hxe-eco1,hold_slack_ns,0.009111
+hxe-eco1,max_delays_ns,0.888889
+hxe-eco1,period_ns,0.888889
+hxe-eco1,power_mw,28.5243
+hxe-eco1,setup_slack_ns,0.036841
+hxe-eco1,synth_cells,48375
+hxe-eco1,timed_endpoints,53026
+hxe-eco1,wire_length_um,519794
