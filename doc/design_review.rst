@@ -225,7 +225,8 @@ Release 1.4 adds the load-complete flag, STATUS[3], as a functional ECO in the m
      - Only the changed nets are routed, in a session where every other net is held as special wiring, and
        their wires are spliced into the edited layout. The frozen check's count of rerouted nets is held to
        the number of changed nets.
-     - ``hxe-eco1``'s frozen check and goals, and its timing (run eco1-signoff)
+     - ``hxe-eco1``'s frozen check, goals and timing (runs eco1-signoff-1 and signoff-12); the held-net
+       comparison of the route and final stages (``runs/eco1.rst``)
    * - L2
      - The spares and their tie nets are dont_touch from placement on, so the first reconnection stops.
      - minor
@@ -235,8 +236,9 @@ Release 1.4 adds the load-complete flag, STATUS[3], as a functional ECO in the m
      - The flag's logic is about thirteen gates with five NOR functions (every flop has QN only, so the
        address compare alone takes seven), more than one cluster gives.
      - minor
-     - Two or three clusters next to the load unit serve; an AOI21 with joined inputs serves as a NOR2.
-     - The ECO's record of spares taken (``runs/eco1.rst``)
+     - Two clusters serve. The edit also takes three functions from existing nets of release 1.3 (the
+       address carry, the load clear, the STATUS decode), so five gates and one flop suffice.
+     - The ECO's record of spares taken and the floorplan check (``runs/eco1.rst``)
    * - L4
      - Set from the word of address 255 waiting behind a fetch, the flag rises a cycle early, and in a restart
        cycle with a fetch pending it pulses for a word that the restart discards.
@@ -262,7 +264,7 @@ Release 1.4 adds the load-complete flag, STATUS[3], as a functional ECO in the m
      - minor
      - The windows that hold changed wires are drawn on purpose by choosing draws that include them, and
        counted with ``scripts/drc_coverage.py``.
-     - The ECO's DRC runs (``runs/eco1.rst``)
+     - Runs eco1-drc-30, -19, -120, -27 and -116 with ``scripts/drc_coverage.py --nets`` (``runs/eco1.rst``)
    * - L8
      - A second configuration streamed without a restart reads complete from its first word, and one
        specification serves two levels.

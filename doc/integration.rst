@@ -8,8 +8,11 @@ interface specification.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/`` from the final layout and then reads them back as a
-top-level flow would (``scripts/check_handoff.py``; results in ``runs/handoff.rst``).
+``make handoff`` writes every view into ``build/handoff/`` from the final layout of release 1.4, the ECO's
+(``build/eco/flow/eco1_final.*``), and then reads them back as a top-level flow would
+(``scripts/check_handoff.py``; results in ``runs/handoff.rst`` and ``runs/release_1_4.rst``). Its pins, pin
+orders, outline and placement are release 1.3's, and its abstract differs from release 1.3's only in the
+obstructions around the ECO's 14 changed nets.
 
 .. list-table::
    :header-rows: 1

@@ -423,7 +423,8 @@ source idle and with a beat in flight (``runs/load_restart.rst``). Three further
 outside CI, get tests for their survivors (``runs/mutant_draws.rst``). A test that failed on the locked RTL
 would be fixed by a functional ECO on release 1.2's database with the spare cells; none failed.
 
-Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``. The project's own scripts cover
+Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``, and ``signoff/hxe_eco1.toml`` for the
+ECO level. The project's own scripts cover
 what it does not: a scan shift through every chain, a four-state simulation in which no control output is
 unknown after reset, utilisation, the SLVT share, slice bands, pin sides and orders, and the bench's latency
 and throughput figures.
@@ -437,7 +438,8 @@ request queue (a proof, made for a surviving mutant, that the queue could never 
 checked in CI from then on. A later RTL change needs a reason from a report, a review or a failing test, and
 is recorded with it. Release 1.1 added clock gates on the deframers' word capture, opened by ``rx_valid``,
 and on the event counters, after the power report of release 1.0 (``runs/power.rst``).
-Release 1.2 keeps the RTL of release 1.1, and release 1.3 keeps it too.
+Release 1.2 keeps the RTL of release 1.1, and release 1.3 keeps it too. Release 1.4 leaves it locked and
+adds the load-complete flag as a patch in ``eco/``, which make applies to a copy (see Load-complete ECO).
 
 Load-complete ECO
 -----------------
@@ -457,11 +459,14 @@ scripts stay as they are, so make still builds its database. The ECO is a second
   a frozen table on release 1.3's final layout and the ECO's own goals: no cell added, removed, resized or
   moved, and no net rerouted beyond those that the edit changed.
 
-The flag needs one flop and about thirteen gates. Every flop has QN only, so the compare of the load address
-with 255 is a NOR tree over the address registers' QN outputs (seven gates), the set, clear and hold of the
-flag take three more, and the STATUS read three. That is more NOR functions than one cluster holds, so the
-edit takes the clusters nearest the load unit and the core side of the register read, and uses an AOI21 with
-joined inputs as a NOR2 where it needs one. The spare flop keeps its clock, scan enable and place on its chain.
+The flag needs one flop and, built from scratch, about thirteen gates: every flop has QN only, so the compare
+of the load address with 255 is a tree of seven gates over the address registers' QN outputs, the set, clear
+and hold take three more, and the STATUS read three. That is more NOR functions than one cluster holds. The
+edit first looks for the functions that release 1.3's netlist already computes, by evaluating the Liberty
+functions of the gates near the registers: the address incrementer's carry into bit 7, the load unit's clear
+and the read multiplexer's decode of STATUS all exist as nets, so the flag takes five gates from the clusters
+nearest the load unit (21) and the read multiplexer (14), and no buffer for hold (``runs/eco1.rst``). The
+spare flop keeps its clock, scan enable and place on its chain.
 
 A detailed route of the whole block after the edit would move neighbouring nets and the core clock's trunks
 over the link store, on which release 1.3's hold at FF and the port registers' clock offsets rest (design
