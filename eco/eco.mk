@@ -5,7 +5,7 @@
 ECO_NAME = hxe_eco1
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/$(ECO_NAME)_rtl.patch $(wildcard eco/$(ECO_NAME)_tb.patch)
+ECO_PATCHES = eco/$(ECO_NAME)_rtl.patch eco/$(ECO_NAME)_tb.patch
 ECO_RTL := $(RTL:%=$(ECO_SRC)/%)
 ECO_DESIGN = $(ECO_DIR)/design.json
 
