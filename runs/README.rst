@@ -680,3 +680,113 @@ final DEF.
      - not run
      - unchanged
      - ``hold_margin.rst``, ``clock_skew.rst``
+   * - bench-eco1
+     - 2db3404
+     - the ECO level (hxe-eco1) lock, design and bench checks with the patched bench on the patched RTL: pass, twelve runs in 1.83 s; gate simulation of the patched synthesis from three random starts and all ones: pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``eco1.rst``
+   * - complete-fault-1 to -12
+     - 1846edf, 61d7c8c
+     - the patched bench with one planted fault of tests/cases/load_complete_*.patch each: every run fails in the check it was written for
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``eco1.rst``
+   * - eco1-edit
+     - 629f8f0
+     - ECO edit stage on release 1.3's final database: 6 spares taken, 14 changed nets; equiv and rtl pass on the edited DEF, equiv fails on a NOR fed from the wrong address bit
+     - +68.6 (estimate, new paths)
+     - 0
+     - +51.7 (FF, estimate)
+     - not run
+     - not run
+     - unchanged
+     - ``eco1.rst``
+   * - eco1-route-trial, eco1-route
+     - aecb275, 30cff66
+     - the changed nets routed in a second session with 58,922 nets held as special wiring, spliced; every held net equal to release 1.3's; 0 router violations; frozen 0 cells added, removed, resized, moved, 14 nets rerouted
+     - +36.8
+     - 0
+     - +9.1 (FF)
+     - 0 (14 nets)
+     - 0 router
+     - 9,117 (54,573 cells)
+     - ``eco1.rst``
+   * - eco1-signoff-1
+     - 3dea68a
+     - signoff run signoff/hxe_eco1.toml on the working build: every check passes but record (no row yet)
+     - +36.8
+     - 0
+     - +9.1 (FF)
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells), 28.52 mW
+     - ``eco1.rst``
+   * - eco1-drc-30, -19, -120, -27, -116
+     - 3dea68a
+     - signoff --only drc --seed N on the ECO's layout, seeds chosen so that their draws hold the changed wires: with sign-off's draw they hold all 15 squares of the changed wires (scripts/drc_coverage.py --nets: DRC COVERAGE PASS), 186 of 325 squares in all
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's
+     - unchanged
+     - ``eco1.rst``
+   * - ci-1.4
+     - c4eb256
+     - .ci/run on a clean clone with an empty HOME: make test passed in 350 s, the ECO level's lock, design and bench checks and the held-net comparison's bad case included
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - ``release_1_4.rst``
+   * - signoff-12
+     - c4eb256
+     - make signoff --record, clean checkout, empty build and HOME: SIGNOFF PASS hxe (28 passed) and hxe-eco1 (29 passed), the project's checks on both levels; release 1.3's final DEF byte for byte, the ECO's equal to eco1-signoff-1's; runs/signoff.csv gains the hxe-eco1 rows (commit 4761a44)
+     - +36.8
+     - 0
+     - +9.1 (FF, ECO), +8.2 (FF, release 1.3)
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells), 28.52 mW
+     - ``release_1_4.rst``
+   * - handoff-8
+     - c4eb256
+     - make handoff after signoff-12, from the ECO's layout: ABSTRACT COMPARISON PASS, HANDOFF CHECK PASS
+     - not recorded
+     - 0
+     - +9.1 (FF)
+     - not run
+     - not run
+     - models within 1.60 ps of the block
+     - ``release_1_4.rst``
+   * - release-5
+     - 4761a44 (clean checkout of c4eb256 with its record)
+     - signoff run signoff/hxe.toml --release: SIGNOFF PASS hxe: 29 passed, record 19 of 19
+     - +36.8
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells)
+     - ``release_1_4.rst``
+   * - release-6
+     - 4761a44 (clean checkout of c4eb256 with its record)
+     - signoff run signoff/hxe_eco1.toml --release: SIGNOFF PASS hxe-eco1: 30 passed, record 19 of 19
+     - +36.8
+     - 0
+     - +9.1
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells)
+     - ``release_1_4.rst``

@@ -9,21 +9,25 @@ multipliers.
 
 ![Final layout, cells coloured by unit](runs/layout.png)
 
-**Release 1.3** is commit eca76fa, release 1.2's layout with the testbench opened for the load restart's
-test and further mutant draws. From a clean checkout with an empty build folder, `make signoff` builds the
-layout, passes the project's own checks and ends with SIGNOFF PASS (run signoff-11, with `--record`, at
-commit eca76fa; the figures did not move); `make handoff` then writes and checks the hand-off views (run
-handoff-7), and the release run `signoff run signoff/hxe.toml --release` ends with SIGNOFF PASS (run
-release-4). The layout is release 1.2's: the final DEF is byte for byte the same, and the GDS the same record
-for record apart from its date fields (`scripts/compare_layouts.py` against release 1.2's build).
+**Release 1.4** adds the load-complete flag, STATUS[3], to release 1.3 as a functional ECO in the metal layers
+alone (`runs/eco1.rst`). Release 1.3's RTL and bench stay locked and its scripts unchanged, so make still
+builds release 1.3's layout; the RTL and bench changes are patches in `eco/` that make applies to copies under
+`build/eco/src`, and three stages in `eco/` build the flag from six spare cells on release 1.3's final
+database and route only the 14 nets that they change, with every other net held. The ECO has its own sign-off
+level, `hxe-eco1` (`signoff/hxe_eco1.toml`): the same limits, a frozen table on release 1.3's final layout,
+and no cell added, removed, resized or moved. Release 1.4 is commit 4761a44. From a clean checkout with an
+empty build folder and an empty HOME, `make signoff` builds release 1.3's layout, byte for byte as before,
+then the ECO, passes the project's own checks on both and ends with SIGNOFF PASS for `hxe` and for `hxe-eco1`
+(run signoff-12, at c4eb256 with `--record`, whose figures are the only change in 4761a44); `make handoff`
+writes and checks the views from the ECO's layout (run handoff-8), and the release runs of both configurations
+end with SIGNOFF PASS (runs release-5 and release-6; `runs/release_1_4.rst`).
 
-Release 1.3 keeps the RTL of release 1.1, which stays locked, and release 1.2's layout, constraints and flow
-settings. Its bench places the LOAD_CTRL restart at 15 phases of `apb_clk`, holds each clear to the interface
-specification's bound and checks whole loads that start in the first cycle after the write, with the source
-idle and with a beat in flight (`runs/load_restart.rst`); its answers to three further mutant draws are in
-`runs/mutant_draws.rst`. The floorplan check now takes the spare cells from the placement's record and holds
-their tie nets and scan enables. The ECO's hold margin was compared with sign-off's timer on every port path
-(`runs/hold_margin.rst`), and the clock skew read at its cause (`runs/clock_skew.rst`).
+Release 1.3 (commit eca76fa) is release 1.2's layout with the testbench opened for the load restart's test
+and further mutant draws (`runs/release_1_3.rst`): its bench places the LOAD_CTRL restart at 15 phases of
+`apb_clk` and checks whole loads that start in the first cycle after the write (`runs/load_restart.rst`), and
+answers three further mutant draws (`runs/mutant_draws.rst`). It also compared the ECO's hold margin with
+sign-off's timer on every port path (`runs/hold_margin.rst`) and read the clock skew at its cause
+(`runs/clock_skew.rst`).
 
 Release 1.2 (commit 6a889ad) added 26 clusters of spare cells for metal-only fixes (416 cells, 0.59% of the
 cell area), repairs setup on the global routes only on the failing paths, sizes the clock buffers after the
@@ -32,28 +36,33 @@ the same clock, port budgets, uncertainty, OCV, hold margins, outline and starti
 The specification estimates about 52,000 placed cells; the plan corrects the planned size to 53,540 (the
 plan, section Planned size), and releases 1.2 and 1.3 have 54,157 cells besides their spares, 1.2% above it.
 
-| Target | Limit | Releases 1.3 and 1.2, one layout (signoff-11 at eca76fa, signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
-|---|---|---|---|
-| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +495 ps (shift) | +69.6 ps (func), +514 ps (shift) |
-| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +8.2 ps (FF), +20.7 ps (SS) | +5.2 ps (FF), +20.7 ps (SS) |
-| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 (6 at K = 3, bench-k3-b at deddff3, the same RTL) | 3 (6 at K = 3, bench-k3-b) |
-| Transmit latency, idle link | <= 17 cycles | 12 (14 at K = 3, bench-k3-b) | 12 (14 at K = 3, bench-k3-b) |
-| Receive hit latency | <= 8 cycles | 5 | 5 |
-| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, of which 416 spare cells (54,157 without) | 53,442 (no spares) |
-| Cell area | none | 9,116.8 um2, of which spares 53.8 um2 | 9,116.7 um2 |
-| Utilisation | 52% at the floorplan | 52.0% from synthesis, 57.1% placed, 57.9% final | 52.0% from synthesis, 56.8% placed, 57.9% final |
-| SLVT share of cells | <= 28% | 5.6% | 17.7% |
-| Static IR drop per rail | <= 3% | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.01% (VSS, 7.08 mV), 0.82% (VDD) |
-| Outline | 2:1, long side east-west | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
-| Signal layers | M1 to M7, power on M8 and M9 | signals M2 to M7, cell pins M1 | the same |
-| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout; signoff-11 drew signoff-10's windows again), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.7%, 99.5%; 30 of 30, 20 of 20 (further draws on release 1.3's bench: 27, 30 and 30 of 30, 20, 19 and 19 of 20, `runs/mutant_draws.rst`) | 99.7%, 99.5%; 30 of 30, 20 of 20 |
-| Power, workload at TT | none | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
+| Target | Limit | Release 1.4, ECO level hxe-eco1 (signoff-12 at c4eb256) | Releases 1.3 and 1.2, one layout (signoff-11 at eca76fa, signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
+|---|---|---|---|---|
+| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +494 ps (shift) | +36.8 ps (func), +495 ps (shift) | +69.6 ps (func), +514 ps (shift) |
+| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +9.1 ps (FF), +21.0 ps (SS); the FF gain is a new reference pin for port paths, not the layout | +8.2 ps (FF), +20.7 ps (SS) | +5.2 ps (FF), +20.7 ps (SS) |
+| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 (6 at K = 3, bench-k3-b at deddff3, the same RTL) | 3 (6 at K = 3, bench-k3-b) |
+| Transmit latency, idle link | <= 17 cycles | 12 | 12 (14 at K = 3, bench-k3-b) | 12 (14 at K = 3, bench-k3-b) |
+| Receive hit latency | <= 8 cycles | 5 | 5 | 5 |
+| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, the same cells in the same places; 6 spares taken (410 left) | 54,573, of which 416 spare cells (54,157 without) | 53,442 (no spares) |
+| Cell area | none | 9,116.8 um2 | 9,116.8 um2, of which spares 53.8 um2 | 9,116.7 um2 |
+| Utilisation | 52% at the floorplan | 57.9% final | 52.0% from synthesis, 57.1% placed, 57.9% final | 52.0% from synthesis, 56.8% placed, 57.9% final |
+| SLVT share of cells | <= 28% | 5.6% | 5.6% | 17.7% |
+| Static IR drop per rail | <= 3% | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.01% (VSS, 7.08 mV), 0.82% (VDD) |
+| Outline | 2:1, long side east-west | the same | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
+| Signal layers | M1 to M7, power on M8 and M9 | the same; M8 and M9 frozen | signals M2 to M7, cell pins M1 | the same |
+| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116); LVS and routing pass | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout; signoff-11 drew signoff-10's windows again), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 (further draws on release 1.3's bench: 27, 30 and 30 of 30, 20, 19 and 19 of 20, `runs/mutant_draws.rst`) | 99.7%, 99.5%; 30 of 30, 20 of 20 |
+| Power, workload at TT | none | 28.52 mW, of which clock tree 2.96 mW | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
+| ECO: cells added, removed, resized, moved; nets rerouted | 0; no more than the nets the ECO changed | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO |
 
-The release 1.1 column comes from signoff-9. An earlier release builds again from its commit, checked out
-with an empty build folder, by `make signoff`: release 1.2 from 6a889ad, release 1.1 from b1396fa and release
-1.0 from 1e267b5. Release 1.3's clean build gave release 1.2's final DEF byte for byte (signoff-11), a clean
+The release 1.1 column comes from signoff-9. Release 1.3 without the ECO is built by this checkout too:
+`make gds` writes its layout to `build/flow`, `make check-layout check-scan check-reset check-threshold` runs
+its own checks, `signoff run signoff/hxe.toml` signs it off, and its hand-off views come as the Hand-off
+section below says; release 1.4's clean build gave release 1.3's final DEF byte for byte and its GDS record for record apart from the dates (signoff-12). An earlier release builds again from its commit,
+checked out with an empty build folder, by `make signoff`: release 1.3 from eca76fa, release 1.2 from
+6a889ad, release 1.1 from b1396fa and release 1.0 from 1e267b5. Release 1.3's clean build gave release 1.2's
+final DEF byte for byte (signoff-11), a clean
 `make gds` at b1396fa gave signoff-9's (run rebuild-1.1b), and release 1.0 was rebuilt in run rebuild-1.0.
 The RTL was frozen at e0fc5f5 and changed once since, in release 1.1, for the power report (see the plan).
 Figures that rest on the SRAM macros' views, which have typical timing only and power from the
@@ -61,6 +70,25 @@ specification's figures, are estimates: the slack of paths at macro pins, the po
 macros. Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Closed and open
+
+Closed in release 1.4:
+
+- The load-complete flag, STATUS[3], as the interface specification states it (Load complete): a patch of the
+  locked RTL (`eco/hxe_eco1_rtl.patch`) and of the locked bench (`eco/hxe_eco1_tb.patch`, checks in the loads,
+  reset_core, reset_apb and apb runs), each new check seen failing on one of twelve planted faults (runs
+  complete-fault-1 to -12, `tests/cases/load_complete_*.patch`). Design review rows L1 to L8.
+- The ECO stages (`eco/eco1_edit.tcl`, `eco1_route.tcl`, `eco1_final.tcl`) on release 1.3's final database: the
+  flag from one spare flop and five spare gates of clusters 21 and 14, found by the placement's record and by
+  the logic function of existing nets; dont_touch lifted only on what they take; no sizing or repair; only the
+  14 changed nets routed, with every other net held and compared with release 1.3's DEF (run eco1-signoff-1;
+  `runs/eco1.rst`).
+- The floorplan check reads the ECO's record of taken spares and holds every other spare to its unused state
+  (`--eco-spares`, with bad cases in `make floorplan-selftest`); `doc/spare_clusters_eco1.rst` is the spare
+  table after the ECO.
+- The windows of sign-off's DRC that hold the changed wires were drawn on purpose and counted
+  (`scripts/drc_coverage.py --nets`, runs eco1-drc-30, -19, -120, -27 and -116).
+- The hand-off views come from the ECO's layout; its abstract has release 1.3's pins and header, and
+  obstructions that differ only around the changed wires (`scripts/compare_abstracts.py`).
 
 Closed in release 1.3, with the RTL unchanged:
 
@@ -114,10 +142,17 @@ Open:
 - The load restart's test runs at 1.125 GHz with a zero-delay crossing, so a clear later than e1 + 4T, which
   a real synchroniser allows up to e1 + 5T, is not shown. A word discarded at the clear because a fetch is
   pending is not tested, since the transmit side is idle at every restart (run bench-restart at 74f2dd9).
-- The floorplan check holds every spare to its unused state, so a layout with a fix that takes a spare will
-  fail it until the fix's spares are listed to the check (46cec40).
 - The skew's fix (sizing only the leaf buffers, or balancing after the sizing pass) was not tried, since
   release 1.3 keeps release 1.2's layout (run skew-1 gives the estimates).
+
+- The ECO's bench does not test the exact edge of a restart's clear (the first read after the LOAD_CTRL write
+  samples about 13 T after it), a core reset in mid-load with the flag at 0, or an APB reset while the flag is 0
+  (`runs/eco1.rst`). None of the main mutant draw's mutants falls in the flag's lines; the planted faults
+  stand in for them.
+- The ECO's route session routes without timing, and has no fallback for a pin without an access point. The
+  edit depends on three nets of release 1.3's netlist, found by their function, and stops if one is missing.
+- The ECO's hold at FF reads 0.95 ps better than release 1.3's because sign-off's reference pin for the port
+  paths moved, not because of the layout; a later change can move it back.
 
 Other limits of this release:
 
@@ -138,9 +173,13 @@ Other limits of this release:
 
 ## Hand-off
 
-`make handoff` writes the views into `build/handoff/` from the final layout and reads them back as a top-level
-flow would: the LEF against the pin orders, the GDS against the LEF, and each Liberty arc against the block's
-own timing (`scripts/check_handoff.py`). `make handoff-selftest` shows the check failing on bad views.
+`make handoff` writes the views into `build/handoff/` from the ECO's final layout (`build/eco/flow/eco1_final.*`)
+and reads them back as a top-level flow would: the LEF against the pin orders, the GDS against the LEF, and
+each Liberty arc against the block's own timing (`scripts/check_handoff.py`). It also writes release 1.3's
+abstract from `build/flow` and holds the ECO's to it: the same header and pins, and obstructions that differ
+only within 2 um of the changed nets' wires (`scripts/compare_abstracts.py`). `make handoff-selftest` and `make
+abstract-compare-selftest` show both checks failing on bad views. Release 1.3's views come from
+`make handoff HANDOFF_FROM=build/flow HANDOFF_STAGE=6_final HANDOFF_DIR=build/handoff13`.
 
 | View | File |
 |---|---|
@@ -160,10 +199,14 @@ What the top level must do with them, and what the block assumes of its neighbou
 
 ```
 make test          # what CI runs: bench, mutants and coverage, synthesis, floorplan, placement,
-                   # equivalence, the early constraints check, the floorplan and scan check, and the
-                   # floorplan check's bad cases (make floorplan-selftest)
-make gds           # the layout stages to build/flow/6_final.gds
-make signoff       # everything to GDS, the project's own checks, then the whole sign-off run
+                   # equivalence, the early constraints check, the floorplan and scan check, the
+                   # floorplan check's bad cases (make floorplan-selftest), the ECO level's lock, design
+                   # and bench checks (make eco-bench) and the held-net comparison's bad case
+make gds           # release 1.3's layout stages to build/flow/6_final.gds
+make eco-gds       # the ECO on it: build/eco/flow/eco1_final.gds, after make eco-sources (the patched
+                   # copies) and make eco-synth (the patched RTL's synthesis, for equivalence)
+make signoff       # both levels to GDS with the project's own checks on each, then the whole sign-off run
+                   # of hxe (release 1.3) and of hxe-eco1 (release 1.4), and the ECO's clock-skew report
 make handoff       # the hand-off views in build/handoff/, read back and checked, and the scan
                    # enable's arrival at SS (make scan-enable-arrival)
 make pictures      # runs/place.png and runs/layout.png from the placed and final layouts
@@ -182,8 +225,10 @@ one; no database, netlist or GDS is committed.
 
 ## Tools
 
-Sign-off is the installed `signoff` command with `signoff/hxe.toml`, which includes the specification's
-locked limits `signoff/hxe.limits.toml` and the bump feed points `signoff/hxe.power.toml`. Only its SIGNOFF
+Sign-off is the installed `signoff` command with `signoff/hxe.toml` (release 1.3's level) and
+`signoff/hxe_eco1.toml` (the ECO's level, `hxe-eco1`). Both include the specification's locked limits
+`signoff/hxe.limits.toml`, the bump feed points `signoff/hxe.power.toml` and the settings that they share,
+`signoff/hxe.common.toml`. Only its SIGNOFF
 PASS counts as signed off. Synthesis, layout, four-state simulation and equivalence run on the tools named in
 `tools/README.rst`, with their versions and the step that each runs. Verilator, Yosys, OpenROAD, OpenSTA and
 KLayout are used as installed, OpenROAD also extracts the routed layout for the ECO stage, and `make model`
@@ -193,7 +238,8 @@ The project's own scripts cover what the sign-off command does not measure: a sh
 chains (`make check-scan`), a four-state simulation in which no control output is unknown after reset
 (`make check-reset`), the SLVT share (`make check-threshold`), and utilisation, pin sides and orders, macro
 orientation, routing layers, scan chains, slice bands, the spare cells and the placed cell count (`make check`
-after placement, `make check-layout` on the ECO stage's output and the final layout). It takes the spare cells
+after placement, `make check-layout` on the ECO stage's output and the final layout, `make eco-checks` on the
+load-complete ECO's layout). It takes the spare cells
 from the placement's record, not from their names, and holds each one to its recorded cell and place, each tie
 net to its tie cell and its own cluster's spares, and each spare flop to its clock, a chain and `scan_en`.
 
