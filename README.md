@@ -143,8 +143,7 @@ Open:
   a real synchroniser allows up to e1 + 5T, is not shown. A word discarded at the clear because a fetch is
   pending is not tested, since the transmit side is idle at every restart (run bench-restart at 74f2dd9).
 - The skew's fix (sizing only the leaf buffers, or balancing after the sizing pass) was not tried, since
-  release 1.3 keeps release 1.2's layout (run skew-1 gives the estimates).
-
+  releases 1.3 and 1.4 keep release 1.2's placement and clock tree (run skew-1 gives the estimates).
 - The ECO's bench does not test the exact edge of a restart's clear (the first read after the LOAD_CTRL write
   samples about 13 T after it), a core reset in mid-load with the flag at 0, or an APB reset while the flag is 0
   (`runs/eco1.rst`). None of the main mutant draw's mutants falls in the flag's lines; the planted faults
