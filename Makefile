@@ -112,16 +112,20 @@ build/flow/4_route.spef: build/flow/4_route.odb flow/extract.tcl flow/settings.t
 	@sed -i '1,10s/^\*DATE .*/*DATE "of 4_route.def"/' $@
 
 # The final layout's parasitics from the same extractor, for the reports that time the final layout
-# (clock-skew, port-hold); no stage reads them.
-FINAL_SPEF = build/extract/6_final.spef
+# (clock-skew, port-hold); no stage reads them. The ECO level's final layout gets the same rule.
+# parasitics, layout without its suffix
+define final_extraction
+$(1): $(2).odb flow/extract.tcl flow/settings.tcl
+	@mkdir -p $$(@D)
+	@echo "$$(notdir $(2)) parasitics: flow/extract.tcl, log in $$(basename $$@)_extract.log"
+	@HXE_DEF=$(2).def HXE_SPEF=$$@ HXE_LEF="$$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$$(PLATFORM_DIR) \
+	$$(EXTRACTOR) flow/extract.tcl > $$(basename $$@)_extract.log 2>&1 || \
+	{ tail -20 $$(basename $$@)_extract.log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "$$(notdir $(2)) parasitics: $$@ was not written" >&2; exit 1; }
+endef
 
-$(FINAL_SPEF): build/flow/6_final.odb flow/extract.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	@echo "6_final parasitics: flow/extract.tcl, log in $(@D)/6_final_extract.log"
-	@HXE_DEF=build/flow/6_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(EXTRACTOR) flow/extract.tcl > $(@D)/6_final_extract.log 2>&1 || \
-	{ tail -20 $(@D)/6_final_extract.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "6_final parasitics: $@ was not written" >&2; exit 1; }
+FINAL_SPEF = build/extract/6_final.spef
+$(eval $(call final_extraction,$(FINAL_SPEF),build/flow/6_final))
 
 floorplan: build/flow/1_floorplan.odb
 place: build/flow/2_place.odb

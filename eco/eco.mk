@@ -100,13 +100,7 @@ eco-gds: $(ECO_FLOW)/eco1_final.odb
 # check the patched RTL and its synthesis.
 ECO_SPEF = $(ECO_DIR)/extract/eco1_final.spef
 
-$(ECO_SPEF): $(ECO_FLOW)/eco1_final.odb flow/extract.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	@echo "eco1_final parasitics: flow/extract.tcl, log in $(@D)/eco1_final_extract.log"
-	@HXE_DEF=$(ECO_FLOW)/eco1_final.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(EXTRACTOR) flow/extract.tcl > $(@D)/eco1_final_extract.log 2>&1 || \
-	{ tail -20 $(@D)/eco1_final_extract.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "eco1_final parasitics: $@ was not written" >&2; exit 1; }
+$(eval $(call final_extraction,$(ECO_SPEF),$(ECO_FLOW)/eco1_final))
 
 build/checks/eco1_final.v: $(ECO_FLOW)/eco1_final.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
