@@ -7,7 +7,7 @@ are filed in a reorder buffer and returned to the stencil engine, rebuilt to ful
 flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and `NUM_CMUL` = 6 complex
 multipliers.
 
-![Final layout, cells coloured by unit](runs/layout.png)
+![Final layout of release 1.4, cells coloured by unit](runs/layout.png)
 
 **Release 1.4** adds the load-complete flag, STATUS[3], to release 1.3 as a functional ECO in the metal layers
 alone (`runs/eco1.rst`). Release 1.3's RTL and bench stay locked and its scripts unchanged, so make still
@@ -76,19 +76,24 @@ Closed in release 1.4:
 - The load-complete flag, STATUS[3], as the interface specification states it (Load complete): a patch of the
   locked RTL (`eco/hxe_eco1_rtl.patch`) and of the locked bench (`eco/hxe_eco1_tb.patch`, checks in the loads,
   reset_core, reset_apb and apb runs), each new check seen failing on one of twelve planted faults (runs
-  complete-fault-1 to -12, `tests/cases/load_complete_*.patch`). Design review rows L1 to L8.
+  complete-fault-1 to -12, `tests/cases/load_complete_*.patch`; patches 6e77242 and 2db3404, faults 1846edf
+  and 61d7c8c, run bench-eco1). The interface specification's section Load complete (87672db); design review
+  rows L1 to L8 (ac0c09e). Release 1.4's bench passes on the patched RTL, its synthesis and the ECO's netlist
+  (signoff-12).
 - The ECO stages (`eco/eco1_edit.tcl`, `eco1_route.tcl`, `eco1_final.tcl`) on release 1.3's final database: the
   flag from one spare flop and five spare gates of clusters 21 and 14, found by the placement's record and by
   the logic function of existing nets; dont_touch lifted only on what they take; no sizing or repair; only the
-  14 changed nets routed, with every other net held and compared with release 1.3's DEF (run eco1-signoff-1;
-  `runs/eco1.rst`).
+  14 changed nets routed, with every other net held and compared with release 1.3's DEF (629f8f0, aecb275,
+  30cff66; runs eco1-edit, eco1-route, eco1-signoff-1 and signoff-12; `runs/eco1.rst`).
 - The floorplan check reads the ECO's record of taken spares and holds every other spare to its unused state
-  (`--eco-spares`, with bad cases in `make floorplan-selftest`); `doc/spare_clusters_eco1.rst` is the spare
-  table after the ECO.
+  (`--eco-spares`, with bad cases in `make floorplan-selftest`; 8539c0e, 0810fe5, passing in signoff-12);
+  `doc/spare_clusters_eco1.rst` is the spare table after the ECO (f28ce7e).
 - The windows of sign-off's DRC that hold the changed wires were drawn on purpose and counted
-  (`scripts/drc_coverage.py --nets`, runs eco1-drc-30, -19, -120, -27 and -116).
+  (`scripts/drc_coverage.py --nets`, 34eb7df; runs eco1-drc-30, -19, -120, -27 and -116 at 3dea68a, on the
+  layout that signoff-12 rebuilt).
 - The hand-off views come from the ECO's layout; its abstract has release 1.3's pins and header, and
-  obstructions that differ only around the changed wires (`scripts/compare_abstracts.py`).
+  obstructions that differ only around the changed wires (`scripts/compare_abstracts.py`, 8cf08fd; run
+  handoff-8).
 
 Closed in release 1.3, with the RTL unchanged:
 
@@ -146,12 +151,14 @@ Open:
   releases 1.3 and 1.4 keep release 1.2's placement and clock tree (run skew-1 gives the estimates).
 - The ECO's bench does not test the exact edge of a restart's clear (the first read after the LOAD_CTRL write
   samples about 13 T after it), a core reset in mid-load with the flag at 0, or an APB reset while the flag is 0
-  (`runs/eco1.rst`). None of the main mutant draw's mutants falls in the flag's lines; the planted faults
+  (run bench-eco1 at 2db3404, `runs/eco1.rst`). None of the main mutant draw's mutants falls in the flag's lines; the planted faults
   stand in for them.
 - The ECO's route session routes without timing, and has no fallback for a pin without an access point. The
-  edit depends on three nets of release 1.3's netlist, found by their function, and stops if one is missing.
+  edit depends on three nets of release 1.3's netlist, found by their function, and stops if one is missing
+  (629f8f0, 30cff66; runs eco1-route and signoff-12).
 - The ECO's hold at FF reads 0.95 ps better than release 1.3's because sign-off's reference pin for the port
-  paths moved, not because of the layout; a later change can move it back.
+  paths moved, not because of the layout; a later change can move it back (eco1-signoff-1 at 3dea68a and
+  signoff-12 at c4eb256, against signoff-11).
 
 Other limits of this release:
 
