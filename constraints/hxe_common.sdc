@@ -87,17 +87,17 @@ set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[16]}]
 # RESETS
 # Each reset port feeds only the two-flop reset synchroniser of its domain, so it is asynchronous at the
 # port; the bound keeps its route within one period of the faster clock.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # No hold check on an asynchronous reset input: the synchroniser takes either value on any edge.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # CROSSINGS BETWEEN CORE_CLK AND APB_CLK
 # The configuration copy crosses by a toggle through a two-flop synchroniser, with its data held until the
 # acknowledge returns; the bound keeps every bit of the word within one core_clk period of the toggle.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The acknowledge and the read-back word return by the same toggle scheme, with the same bound.
-set_max_delay 888.889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name core_clk -period 888.889 [get_ports core_clk]
+# The functional core period also bounds the crossings and the reset ports.
+set functional_period 888.889
+create_clock -name core_clk -period $functional_period [get_ports core_clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 
 # MODE

@@ -1,4 +1,6 @@
 # CLOCKS
+# The crossings and the reset ports keep the bound of the functional core period.
+set functional_period 888.889
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
