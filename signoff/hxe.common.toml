@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/hxe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hxe_shift.sdc"]
-
 # PORT BUDGETS IN SCAN SHIFT AND OF THE SCAN PORTS
 # Shift keeps the functional budgets of the west edge on every port; the scan ports enter on the north edge
 # and take its 480 ps budget in functional mode, where they are held or unused.

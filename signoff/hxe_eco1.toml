@@ -36,3 +36,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 14
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hxe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hxe_shift.sdc"]
