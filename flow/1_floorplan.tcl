@@ -53,15 +53,25 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set core_height [expr {round(sqrt($core_target * $CORE_ASPECT_RATIO) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
 set core_x0 $CORE_MARGIN
 set core_y0 $CORE_MARGIN
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $CORE_MARGIN}]
-set die_y1 [expr {$core_y1 + $CORE_MARGIN}]
+if {$FRAME eq ""} {
+  set core_target [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+  set core_height [expr {round(sqrt($core_target * $CORE_ASPECT_RATIO) / $row_height) * $row_height}]
+  set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set core_y1 [expr {$core_y0 + $core_height}]
+  set die_x1 [expr {$core_x1 + $CORE_MARGIN}]
+  set die_y1 [expr {$core_y1 + $CORE_MARGIN}]
+} else {
+  source $FRAME
+  lassign $frame_die - - die_x1 die_y1
+  set core_x1 [expr {$die_x1 - $CORE_MARGIN}]
+  set core_y1 [expr {$die_y1 - $CORE_MARGIN}]
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  puts "floorplan: die and pins from $FRAME"
+}
 initialize_floorplan -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site $PLACE_SITE
 source $platform/openRoad/make_tracks.tcl
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um = %.1f um2, die %.3f x %.3f um, utilisation %.1f%%" \
@@ -295,6 +305,16 @@ place_pin_row $scan north [expr {0.05 * $die_x1}] [expr {0.95 * $die_x1}] {M7}
 set placed [expr {[llength $west] + [llength $east] + [llength $apb] + [llength $control] + [llength $load] + [llength $scan]}]
 if {$placed != [llength [$block getBTerms]]} {
   error "$placed of [llength [$block getBTerms]] ports placed"
+}
+
+# Within a frame every pin takes the frame's layer and place, the scan ports' too.
+if {$FRAME ne ""} {
+  if {[llength $frame_pins] != 4 * [llength [$block getBTerms]]} {
+    error "the frame holds [expr {[llength $frame_pins] / 4}] pins, the netlist [llength [$block getBTerms]] ports"
+  }
+  foreach {name layer x y} $frame_pins {
+    place_pin -pin_name $name -layer $layer -location "$x $y" -force_to_die_boundary
+  }
 }
 
 # POWER GRID

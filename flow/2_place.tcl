@@ -71,6 +71,9 @@ buffer_ports -inputs -outputs
 # from a placement that meets the clock; the slice registers keep their sites.
 estimate_parasitics -placement
 repair_design
+if {$PLACE_SNAPSHOT} {
+  write_def $out/2_place_unrepaired.def
+}
 set start [clock seconds]
 repair_timing -setup -setup_margin $SETUP_MARGIN_PLACE
 puts "place: timing repair [expr {[clock seconds] - $start}] s"

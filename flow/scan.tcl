@@ -184,7 +184,11 @@ proc scan_remove_idle_ties {block} {
   }
 }
 
+# Within a frame the scan ports keep the frame's places.
 proc scan_move_port {block name x layer} {
+  if {$::FRAME ne ""} {
+    return
+  }
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   place_pin -pin_name $name -layer $layer -location "[expr {double($x) / $dbu}] [expr {double([$die yMax]) / $dbu}]" \

@@ -10,6 +10,9 @@ set CORE_ASPECT_RATIO 0.5
 set UTILIZATION_GROWTH 8
 set MACRO_AREA_UM2 6977
 set CORE_MARGIN 4.32
+# Die and pins taken from another layout, for a level that must drop into that layout's place; empty
+# derives them from the netlist.
+set FRAME {}
 set PLACE_SITE asap7sc7p5t
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 0.81
@@ -77,6 +80,8 @@ set SLICE_PATH_DEPTH 5
 set SLICE_PASSES 2
 set SETUP_MARGIN_PLACE 0
 set SLICE_PREFIXES {opnd_ prod_ sum_ pkt_}
+# A diagnosis of the placement reads it before timing repair from 2_place_unrepaired.def.
+set PLACE_SNAPSHOT 0
 
 # SPARE CELLS
 # About 1% of the cells in clusters of 16 at the LVT threshold: a grid over the core, and a cluster more at each
@@ -164,3 +169,9 @@ set BUMP_SHIFT_Y 0.0
 
 # GDS
 set GDS_EMPTY_CELLS {fake.*}
+
+# LEVEL SETTINGS
+# A level built by the same stages with settings of its own names its file here, read last.
+if {[info exists ::env(HXE_SETTINGS)] && $::env(HXE_SETTINGS) ne ""} {
+  source $::env(HXE_SETTINGS)
+}
