@@ -1,4 +1,4 @@
-# Three SLVT cells of ten (30%), tap cells and a macro aside: the threshold check must fail.
+# Three SLVT cells of ten (30%), tap cells and a macro aside, and no NETS section: the threshold check cannot run, since its table by unit follows the nets.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
