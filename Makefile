@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 4
 TOP := hxe
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/hxe_func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := constraints/hxe_common.sdc constraints/hxe_func.sdc constraints/hxe_shift.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: all test synth floorplan place cts route eco final gds equivalence equivalence-synth equivalence-final model bench \
@@ -55,13 +55,18 @@ synth: build/synth/$(TOP).v
 build/synth/inputs.sha256: tools/synth.tcl tools/tools.mk design.json $(RTL) $(SDC_FILES) $(LIBERTY) FORCE
 	$(call record_hash,NUM_CMUL=$(NUM_CMUL))
 
-build/synth/$(TOP).v: build/synth/inputs.sha256
-	rm -rf build/synth/stages
-	@echo "synthesis of $(TOP), NUM_CMUL=$(NUM_CMUL), log in build/synth/synth.log"
-	@HXE_SYNTH_OUT=build/synth HXE_TOP=$(TOP) HXE_NUM_CMUL=$(NUM_CMUL) HXE_THREADS=$(SYNTHESIS_THREADS) \
-	HXE_SDC=$(SDC_FUNC) HXE_RTL="$(RTL)" HXE_LIBERTY="$(LIBERTY)" HXE_LEF="$(LEF)" \
-	$(SYNTHESIS) > build/synth/synth.log 2>&1 || { tail -30 build/synth/synth.log; exit 1; }
-	@cat build/synth/summary.txt
+# folder, RTL, functional constraints, what the log names
+define synthesis
+$(1)/$(TOP).v: $(1)/inputs.sha256
+	rm -rf $(1)/stages
+	@echo "synthesis of $(4), NUM_CMUL=$$(NUM_CMUL), log in $(1)/synth.log"
+	@HXE_SYNTH_OUT=$(1) HXE_TOP=$$(TOP) HXE_NUM_CMUL=$$(NUM_CMUL) HXE_THREADS=$$(SYNTHESIS_THREADS) \
+	HXE_SDC=$(3) HXE_RTL="$(2)" HXE_LIBERTY="$$(LIBERTY)" HXE_LEF="$$(LEF)" \
+	$$(SYNTHESIS) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	@cat $(1)/summary.txt
+endef
+
+$(eval $(call synthesis,build/synth,$(RTL),$(SDC_FUNC),$(TOP)))
 
 # LAYOUT STAGES
 # Each stage is one script, flow/N_STAGE.tcl, run from the repository root in one process of the router. It
@@ -75,20 +80,23 @@ STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl flow/picture.py \
 	flow/extract.tcl,$(wildcard flow/*))
 
-# stage, previous stage, other inputs
-define stage
-build/flow/$(1).sha256: $(wildcard flow/$(1).tcl) $$(FLOW_SHARED) $(ROUTER_HOOK) build/synth/$(TOP).v $(SDC_FILES) \
-	$(LIBERTY) $(if $(2),build/flow/$(2).odb) $(3) FORCE
+# folder, stage, previous stage, the level's netlist and constraints, other inputs, environment
+define layout_stage
+$(1)/$(2).sha256: $(wildcard flow/$(2).tcl) $$(FLOW_SHARED) $(ROUTER_HOOK) $(4) $(LIBERTY) $(if $(3),$(1)/$(3).odb) \
+	$(5) FORCE
 	$$(call record_hash,NUM_CMUL=$(NUM_CMUL))
 
-build/flow/$(1).odb: build/flow/$(1).sha256
-	@test -f flow/$(1).tcl || { echo "$(1): the stage script flow/$(1).tcl is not written yet" >&2; exit 1; }
-	@echo "$(1): flow/$(1).tcl, log in build/flow/$(1).log"
-	@$$(FLOW_ENV) $$(ROUTER) flow/$(1).tcl > build/flow/$(1).log 2>&1 || { tail -30 build/flow/$(1).log; exit 1; }
-	@test -f build/flow/$(1).def || { echo "$(1): build/flow/$(1).def was not written" >&2; exit 1; }
-	@! grep -E '$$(CONSTRAINT_FAULTS)' build/flow/$(1).log || { echo "$(1): a constraint matches nothing" >&2; \
-	rm -f build/flow/$(1).odb; exit 1; }
+$(1)/$(2).odb: $(1)/$(2).sha256
+	@test -f flow/$(2).tcl || { echo "$(2): the stage script flow/$(2).tcl is not written yet" >&2; exit 1; }
+	@echo "$(2): flow/$(2).tcl, log in $(1)/$(2).log"
+	@$$($(6)) $$(ROUTER) flow/$(2).tcl > $(1)/$(2).log 2>&1 || { tail -30 $(1)/$(2).log; exit 1; }
+	@test -f $(1)/$(2).def || { echo "$(2): $(1)/$(2).def was not written" >&2; exit 1; }
+	@! grep -E '$$(CONSTRAINT_FAULTS)' $(1)/$(2).log || { echo "$(2): a constraint matches nothing" >&2; \
+	rm -f $(1)/$(2).odb; exit 1; }
 endef
+
+# stage, previous stage, other inputs
+stage = $(call layout_stage,build/flow,$(1),$(2),build/synth/$(TOP).v $(SDC_FILES),$(3),FLOW_ENV)
 
 $(eval $(call stage,1_floorplan,))
 $(eval $(call stage,2_place,1_floorplan))
@@ -103,18 +111,9 @@ $(eval $(call stage,6_final,5_eco))
 # leaves the ECO and final stages as they are.
 EXTRACTOR = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-build/flow/4_route.spef: build/flow/4_route.odb flow/extract.tcl flow/settings.tcl
-	@echo "4_route parasitics: flow/extract.tcl, log in build/flow/4_route_extract.log"
-	@HXE_DEF=build/flow/4_route.def HXE_SPEF=$@ HXE_LEF="$(LEF)" HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(EXTRACTOR) flow/extract.tcl > build/flow/4_route_extract.log 2>&1 || \
-	{ tail -20 build/flow/4_route_extract.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "4_route parasitics: $@ was not written" >&2; exit 1; }
-	@sed -i '1,10s/^\*DATE .*/*DATE "of 4_route.def"/' $@
-
-# The final layout's parasitics from the same extractor, for the reports that time the final layout
-# (clock-skew, port-hold); no stage reads them. The ECO level's final layout gets the same rule.
-# parasitics, layout without its suffix
-define final_extraction
+# parasitics, layout without its suffix, "stamp" where a stage hashes the file
+comma := ,
+define extraction
 $(1): $(2).odb flow/extract.tcl flow/settings.tcl
 	@mkdir -p $$(@D)
 	@echo "$$(notdir $(2)) parasitics: flow/extract.tcl, log in $$(basename $$@)_extract.log"
@@ -122,7 +121,14 @@ $(1): $(2).odb flow/extract.tcl flow/settings.tcl
 	$$(EXTRACTOR) flow/extract.tcl > $$(basename $$@)_extract.log 2>&1 || \
 	{ tail -20 $$(basename $$@)_extract.log; rm -f $$@; exit 1; }
 	@test -s $$@ || { echo "$$(notdir $(2)) parasitics: $$@ was not written" >&2; exit 1; }
+	$(if $(3),@sed -i '1$(comma)10s/^\*DATE .*/*DATE "of $$(notdir $(2)).def"/' $$@)
 endef
+
+$(eval $(call extraction,build/flow/4_route.spef,build/flow/4_route,stamp))
+
+# The final layout's parasitics from the same extractor, for the reports that time the final layout
+# (clock-skew, port-hold); no stage reads them. The ECO level's final layout gets the same rule.
+final_extraction = $(call extraction,$(1),$(2),)
 
 FINAL_SPEF = build/extract/6_final.spef
 $(eval $(call final_extraction,$(FINAL_SPEF),build/flow/6_final))
@@ -242,8 +248,12 @@ SKEW_STAGE ?= build/flow/6_final
 SKEW_SPEF ?= $(FINAL_SPEF)
 SKEW_SIGNOFF ?= build/signoff/$(TOP)
 SKEW_RUN ?= $(SKEW_SIGNOFF)
-SKEW_ENV = HXE_SKEW_DIR=$(SKEW_DIR) HXE_CLOCK=core_clk HXE_SDC=$(SDC_FUNC) HXE_LIB_DIR=build/lib \
-	PLATFORM_DIR=$(PLATFORM_DIR)
+SKEW_PLACE ?= build/flow/2_place.odb
+SKEW_SDC ?= $(SDC_FUNC)
+SKEW_SDC_FILES ?= $(SDC_FILES)
+SKEW_SETTINGS ?=
+SKEW_ENV = HXE_SKEW_DIR=$(SKEW_DIR) HXE_CLOCK=core_clk HXE_SDC=$(SKEW_SDC) HXE_SETTINGS=$(SKEW_SETTINGS) \
+	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
 SKEW_TREE := $(foreach tree,built unsized,$(SKEW_DIR)/tree_nets_$(tree).tsv $(SKEW_DIR)/sinks_$(tree).tsv)
 SKEW_TIMING := $(foreach corner,SS TT FF,$(SKEW_SIGNOFF)/timing/func/$(corner)/sta.tsv)
 
@@ -253,11 +263,11 @@ clock-skew: FLOW_THREADS = $(SKEW_THREADS)
 clock-skew: $(SKEW_DIR)/clock_skew.rpt
 
 # The stage writes its results into HXE_OUT, so it runs in a folder of its own with a link to the placed database.
-$(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv &: build/flow/2_place.odb flow/3_cts.tcl $(FLOW_SHARED) \
-	$(ROUTER_HOOK) scripts/clock_tree_rebuild.tcl $(SDC_FILES) $(LIBERTY)
+$(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv &: $(SKEW_PLACE) flow/3_cts.tcl $(FLOW_SHARED) \
+	$(ROUTER_HOOK) scripts/clock_tree_rebuild.tcl $(SKEW_SDC_FILES) $(SKEW_SETTINGS) $(LIBERTY)
 	@rm -rf $(SKEW_DIR)/stage $(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv
 	@mkdir -p $(SKEW_DIR)/stage
-	@ln -s $(abspath build/flow/2_place.odb) $(SKEW_DIR)/stage/2_place.odb
+	@ln -s $(abspath $(SKEW_PLACE)) $(SKEW_DIR)/stage/2_place.odb
 	@echo "clock tree before sizing: scripts/clock_tree_rebuild.tcl, log in $(SKEW_DIR)/rebuild.log"
 	@$(SKEW_ENV) HXE_OUT=$(SKEW_DIR)/stage HXE_THREADS=$(SKEW_THREADS) HXE_ROUTER_HOOK=$(ROUTER_HOOK) \
 	$(ROUTER) scripts/clock_tree_rebuild.tcl > $(SKEW_DIR)/rebuild.log 2>&1 || { tail -20 $(SKEW_DIR)/rebuild.log; exit 1; }
@@ -267,7 +277,7 @@ $(SKEW_DIR)/rebuilt_cells.tsv $(SKEW_DIR)/rebuilt_sinks.tsv &: build/flow/2_plac
 	{ echo "clock tree before sizing: no tables written" >&2; exit 1; }
 
 $(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt &: $(SKEW_STAGE).odb $(SKEW_SPEF) $(SKEW_DIR)/rebuilt_cells.tsv \
-	scripts/clock_tree.tcl flow/settings.tcl $(SDC_FILES) $(LIBERTY)
+	scripts/clock_tree.tcl flow/settings.tcl $(SKEW_SDC_FILES) $(LIBERTY)
 	@rm -f $(SKEW_TREE) $(SKEW_DIR)/extreme_paths.rpt
 	@mkdir -p $(SKEW_DIR)
 	@echo "clock tree: scripts/clock_tree.tcl, log in $(SKEW_DIR)/clock_tree.log"
@@ -547,14 +557,27 @@ check-reset: tests/reset_check_tb.sv build/synth/$(TOP).v $(CELL_MODELS)
 	$(call reset_check,rtl,$(RTL))
 	$(call reset_check,synth,build/synth/$(TOP).v)
 
+# threshold-selftest passes only if the check fails on the 30% case and cannot run on the case without nets.
+.PHONY: threshold-selftest
+
+threshold-selftest: scripts/check_threshold.py tests/cases/threshold_bad.def tests/cases/threshold_nets_bad.def
+	@python3 scripts/check_threshold.py tests/cases/threshold_nets_bad.def --platform $(PLATFORM_DIR) > /dev/null; \
+	test $$? -eq 1 || { echo "threshold-selftest: the check passed the 30% case" >&2; exit 1; }
+	@python3 scripts/check_threshold.py tests/cases/threshold_bad.def --platform $(PLATFORM_DIR) > /dev/null; \
+	test $$? -eq 2 || { echo "threshold-selftest: the check ran without nets" >&2; exit 1; }
+	@echo "threshold-selftest: the check fails on the 30% case and cannot run without nets"
+
 check-threshold: build/flow/$(CHECK_STAGE).odb
-	python3 scripts/check_threshold.py build/flow/$(CHECK_STAGE).def
+	python3 scripts/check_threshold.py build/flow/$(CHECK_STAGE).def --platform $(PLATFORM_DIR)
 
 # ECO LEVEL
 include eco/eco.mk
 
+# SPEED GRADE
+include grade/grade.mk
+
 # CONTINUOUS INTEGRATION
-test: bench synth floorplan place equivalence early check floorplan-selftest eco-bench eco-nets-selftest
+test: bench synth floorplan place equivalence early check floorplan-selftest threshold-selftest eco-bench eco-nets-selftest
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
 # Release 1.3's level first, then the ECO's, each with the project's own checks.

@@ -12,7 +12,7 @@ ECO_DESIGN = $(ECO_DIR)/design.json
 .PHONY: eco-sources eco-synth
 
 # PATCHED SOURCES
-$(ECO_DIR)/sources.sha256: $(RTL) $(BENCH_FILES) design.json $(ECO_PATCHES) FORCE
+$(ECO_DIR)/sources.sha256: $(RTL) $(BENCH_FILES) design.json $(ECO_PATCHES) scripts/level_design.py FORCE
 	$(call record_hash,)
 
 $(ECO_DESIGN): $(ECO_DIR)/sources.sha256
@@ -22,10 +22,7 @@ $(ECO_DESIGN): $(ECO_DIR)/sources.sha256
 	@for patch in $(ECO_PATCHES); do \
 	patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO_DIR)/patch.log 2>&1 || \
 	{ cat $(ECO_DIR)/patch.log; echo "eco: $$patch does not apply to the locked sources" >&2; exit 1; }; done
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	design["bench"]["files"] = [sys.argv[1] + "/" + name for name in design["bench"]["files"]]; \
-	json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	@python3 scripts/level_design.py --prefix $(ECO_SRC) --out $@
 	@echo "eco: $(ECO_PATCHES) applied under $(ECO_SRC)"
 
 eco-sources: $(ECO_DESIGN)
@@ -37,13 +34,7 @@ $(ECO_RTL): $(ECO_DESIGN) ;
 $(ECO_DIR)/synth/inputs.sha256: tools/synth.tcl tools/tools.mk $(ECO_RTL) $(SDC_FILES) $(LIBERTY) FORCE
 	$(call record_hash,NUM_CMUL=$(NUM_CMUL))
 
-$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha256
-	rm -rf $(ECO_DIR)/synth/stages
-	@echo "synthesis of the patched $(TOP), NUM_CMUL=$(NUM_CMUL), log in $(ECO_DIR)/synth/synth.log"
-	@HXE_SYNTH_OUT=$(ECO_DIR)/synth HXE_TOP=$(TOP) HXE_NUM_CMUL=$(NUM_CMUL) HXE_THREADS=$(SYNTHESIS_THREADS) \
-	HXE_SDC=$(SDC_FUNC) HXE_RTL="$(ECO_RTL)" HXE_LIBERTY="$(LIBERTY)" HXE_LEF="$(LEF)" \
-	$(SYNTHESIS) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -30 $(ECO_DIR)/synth/synth.log; exit 1; }
-	@cat $(ECO_DIR)/synth/summary.txt
+$(eval $(call synthesis,$(ECO_DIR)/synth,$(ECO_RTL),$(SDC_FUNC),the patched $(TOP)))
 
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
@@ -121,7 +112,7 @@ eco-check-reset: tests/reset_check_tb.sv $(ECO_DIR)/synth/$(TOP).v $(CELL_MODELS
 	$(call reset_check,eco_synth,$(ECO_DIR)/synth/$(TOP).v)
 
 eco-check-threshold: $(ECO_FLOW)/eco1_final.odb
-	python3 scripts/check_threshold.py $(ECO_FLOW)/eco1_final.def
+	python3 scripts/check_threshold.py $(ECO_FLOW)/eco1_final.def --platform $(PLATFORM_DIR)
 
 # Reads the ECO level's sign-off run, so it follows that run.
 eco-clock-skew: $(ECO_SPEF)

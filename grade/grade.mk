@@ -1,0 +1,145 @@
+# SPEED GRADE OF 1.25 GHZ (release 1.5)
+# Release 1.4's function, the locked RTL and bench with the ECO's patches, implemented again at a core clock
+# of 800 ps in release 1.3's die and pins. The grade's sources are copies under build/1g25/src, its
+# constraints constraints/hxe_1g25_*.sdc, and its layout comes from the stages in flow/ with the settings of
+# grade/hxe_1g25_settings.tcl, read after flow/settings.tcl.
+GRADE_NAME = hxe_1g25
+GRADE_DIR = build/1g25
+GRADE_SRC = $(GRADE_DIR)/src
+GRADE_PATCHES = $(ECO_PATCHES)
+GRADE_RTL := $(RTL:%=$(GRADE_SRC)/%)
+GRADE_DESIGN = $(GRADE_DIR)/design.json
+GRADE_PERIOD_NS = 0.8
+GRADE_SDC_FUNC = constraints/$(GRADE_NAME)_func.sdc
+GRADE_SDC_FILES = constraints/hxe_common.sdc $(GRADE_SDC_FUNC) constraints/$(GRADE_NAME)_shift.sdc
+GRADE_SETTINGS = grade/$(GRADE_NAME)_settings.tcl
+GRADE_FRAME = grade/$(GRADE_NAME)_frame.tcl
+
+.PHONY: grade-sources grade-synth grade-frame grade-frame-check grade-bench grade-early grade-check
+
+# PATCHED SOURCES AT THE GRADE'S CLOCK
+$(GRADE_DIR)/sources.sha256: $(RTL) $(BENCH_FILES) design.json $(GRADE_PATCHES) scripts/level_design.py FORCE
+	$(call record_hash,core_clk=$(GRADE_PERIOD_NS))
+
+$(GRADE_DESIGN): $(GRADE_DIR)/sources.sha256
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp --parents $(RTL) $(BENCH_FILES) $(GRADE_SRC)
+	@for patch in $(GRADE_PATCHES); do \
+	patch -d $(GRADE_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(GRADE_DIR)/patch.log 2>&1 || \
+	{ cat $(GRADE_DIR)/patch.log; echo "grade: $$patch does not apply to the locked sources" >&2; exit 1; }; done
+	@python3 scripts/level_design.py --prefix $(GRADE_SRC) --clock core_clk=$(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_FUNC) \
+	--out $@
+	@echo "grade: $(GRADE_PATCHES) applied under $(GRADE_SRC), core_clk at $(GRADE_PERIOD_NS) ns"
+
+$(GRADE_RTL): $(GRADE_DESIGN) ;
+
+grade-sources: $(GRADE_DESIGN)
+
+# SYNTHESIS AT 800 PS
+$(GRADE_DIR)/synth/inputs.sha256: tools/synth.tcl tools/tools.mk $(GRADE_RTL) $(GRADE_SDC_FILES) $(LIBERTY) FORCE
+	$(call record_hash,NUM_CMUL=$(NUM_CMUL))
+
+$(eval $(call synthesis,$(GRADE_DIR)/synth,$(GRADE_RTL),$(GRADE_SDC_FUNC),the $(GRADE_NAME) grade))
+
+grade-synth: $(GRADE_DIR)/synth/$(TOP).v
+
+# FRAME
+# The die and the pins of release 1.3's final layout, which the grade keeps. The file is committed, so that the
+# grade builds without release 1.3's layout; grade-frame-check fails when that layout gives another.
+$(GRADE_DIR)/frame.tcl: build/flow/6_final.odb grade/write_frame.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	HXE_DEF=build/flow/6_final.def HXE_FRAME=$@ HXE_OUT=$(GRADE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(EXTRACTOR) grade/write_frame.tcl > $(GRADE_DIR)/frame.log 2>&1 || { tail -5 $(GRADE_DIR)/frame.log; rm -f $@; exit 1; }
+
+grade-frame: $(GRADE_DIR)/frame.tcl
+	cp $< $(GRADE_FRAME)
+
+grade-frame-check: $(GRADE_DIR)/frame.tcl
+	@cmp -s $< $(GRADE_FRAME) || { echo "$(GRADE_FRAME) is not release 1.3's frame: make grade-frame" >&2; exit 1; }
+
+# LAYOUT STAGES
+GRADE_FLOW = $(GRADE_DIR)/flow
+GRADE_FLOW_ENV = HXE_OUT=$(GRADE_FLOW) HXE_NETLIST=$(GRADE_DIR)/synth/$(TOP).v HXE_SDC=$(GRADE_SDC_FUNC) \
+	HXE_THREADS=$(FLOW_THREADS) HXE_ROUTER_HOOK=$(ROUTER_HOOK) HXE_ECO_SPEF=$(GRADE_FLOW)/4_route.spef \
+	HXE_SETTINGS=$(GRADE_SETTINGS) HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
+
+# stage, previous stage, other inputs
+grade_stage = $(call layout_stage,$(GRADE_FLOW),$(1),$(2),$(GRADE_DIR)/synth/$(TOP).v $(GRADE_SDC_FILES) \
+	$(GRADE_SETTINGS) $(GRADE_FRAME),$(3),GRADE_FLOW_ENV)
+
+$(eval $(call grade_stage,1_floorplan,))
+$(eval $(call grade_stage,2_place,1_floorplan))
+$(eval $(call grade_stage,3_cts,2_place))
+$(eval $(call grade_stage,4_route,3_cts))
+$(eval $(call grade_stage,5_eco,4_route,$(GRADE_FLOW)/4_route.spef))
+$(eval $(call grade_stage,6_final,5_eco))
+$(eval $(call extraction,$(GRADE_FLOW)/4_route.spef,$(GRADE_FLOW)/4_route,stamp))
+
+.PHONY: grade-floorplan grade-place grade-cts grade-route grade-final
+
+grade-floorplan: $(GRADE_FLOW)/1_floorplan.odb
+grade-place: $(GRADE_FLOW)/2_place.odb
+grade-cts: $(GRADE_FLOW)/3_cts.odb
+grade-route: $(GRADE_FLOW)/4_route.odb
+grade-final: $(GRADE_FLOW)/6_final.odb
+
+# BENCH AND EARLY CHECKS
+# The patched bench at 800 ps on the patched RTL, and the grade's constraints on its placed layout.
+grade-bench: $(GRADE_DESIGN) $(POWER_VIEWS)
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE_DIR)/signoff/bench
+
+grade-early: $(GRADE_FLOW)/2_place.odb $(GRADE_DESIGN) $(POWER_VIEWS)
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) --early $(GRADE_FLOW)/2_place.def \
+	--out $(GRADE_DIR)/signoff/early
+
+grade-check: $(GRADE_FLOW)/2_place.odb
+	python3 scripts/check_floorplan.py $(GRADE_FLOW)/2_place.def --stage place --spares $(GRADE_FLOW)/2_place_spares.tsv \
+	--platform $(PLATFORM_DIR)
+
+# PATH CAUSES
+# The worst paths of a layout at one corner, in OpenROAD's timer, sorted by cause and by unit with a histogram
+# of the endpoints' slacks: the placement before its timing repair on placement estimates, and the final
+# layout on its extracted parasitics. CAUSES_TARGET is the slack in ps below which a path counts as failing.
+GRADE_SPEF = $(GRADE_DIR)/extract/6_final.spef
+CAUSES_PATHS ?= 2000
+CAUSES_TARGET ?= 0
+CAUSES_THREADS ?= 4
+CAUSES_DIR ?= $(GRADE_DIR)/causes
+$(eval $(call final_extraction,$(GRADE_SPEF),$(GRADE_FLOW)/6_final))
+
+# name, DEF, parasitics or nothing, corner, check
+define path_causes
+$(CAUSES_DIR)/$(1)/paths.rpt: $(2) $(3) scripts/path_causes.tcl flow/settings.tcl flow/corners.tcl \
+	$(GRADE_SDC_FILES) $(LIBERTY)
+	@mkdir -p $$(@D)
+	@echo "path causes, $(1): scripts/path_causes.tcl, log in $$(@D)/causes.log"
+	@HXE_OUT=$$(@D) HXE_DEF=$(2) HXE_SPEF=$(3) HXE_CORNER=$(4) HXE_CHECK=$(5) HXE_PATHS=$$(CAUSES_PATHS) \
+	HXE_SDC=$$(GRADE_SDC_FUNC) HXE_LEF="$$(LEF)" HXE_THREADS=$$(CAUSES_THREADS) HXE_LIB_DIR=build/lib \
+	PLATFORM_DIR=$$(PLATFORM_DIR) openroad -no_init -no_splash -exit -threads $$(CAUSES_THREADS) scripts/path_causes.tcl \
+	> $$(@D)/causes.log 2>&1 || { tail -20 $$(@D)/causes.log; rm -f $$@; exit 1; }
+	@! grep -E '$$(CONSTRAINT_FAULTS)' $$(@D)/causes.log || { echo "path causes: a constraint matches nothing" >&2; \
+	rm -f $$@; exit 1; }
+
+.PHONY: grade-causes-$(1)
+
+grade-causes-$(1): $(CAUSES_DIR)/$(1)/paths.rpt scripts/path_causes.py
+	python3 scripts/path_causes.py $$(<D) --check $(5) --target $$(CAUSES_TARGET)
+endef
+
+$(eval $(call path_causes,place,$(GRADE_FLOW)/2_place_unrepaired.def,,slow,setup))
+$(eval $(call path_causes,setup,$(GRADE_FLOW)/6_final.def,$(GRADE_SPEF),slow,setup))
+$(eval $(call path_causes,hold,$(GRADE_FLOW)/6_final.def,$(GRADE_SPEF),fast,hold))
+
+$(GRADE_FLOW)/2_place_unrepaired.def: $(GRADE_FLOW)/2_place.odb
+
+# CLOCK SKEW
+# The project's skew report on the grade's final layout, with sign-off's arrivals from GRADE_SKEW_SIGNOFF.
+GRADE_SKEW_SIGNOFF ?= build/signoff/hxe-1g25
+
+.PHONY: grade-clock-skew
+
+grade-clock-skew: $(GRADE_SPEF)
+	$(MAKE) clock-skew SKEW_STAGE=$(GRADE_FLOW)/6_final SKEW_SPEF=$(GRADE_SPEF) SKEW_DIR=$(GRADE_DIR)/skew \
+	SKEW_SIGNOFF=$(GRADE_SKEW_SIGNOFF) SKEW_PLACE=$(GRADE_FLOW)/2_place.odb SKEW_SDC=$(GRADE_SDC_FUNC) \
+	SKEW_SDC_FILES="$(GRADE_SDC_FILES)" SKEW_SETTINGS=$(GRADE_SETTINGS)
