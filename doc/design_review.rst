@@ -2,13 +2,15 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the plan and working concrete
-cases through it. Three rounds were held. The first covered ordinary operation, limits and mode changes, and
+cases through it. Five rounds were held. The first covered ordinary operation, limits and mode changes, and
 the timing and area budgets (R1 to R13). The second worked resets and stale state through the plan (S1 to S4).
 The third took the plan for release 1.2, its spare cells and the load restart, through the interface
-specification and the RTL and flow of release 1.1 (E1 to E4). A fourth round took the load-complete ECO of
-release 1.4 through the plan, the interface specification and release 1.3's RTL and flow (L1 to L8). Each row gives the failing case, its severity,
-the fix or the reason for none, and the test or run that covers it. Bench runs are named as in
-``design.json`` (``test=NAME``); the protocol models run under ``make model``.
+specification and the RTL and flow of release 1.1 (E1 to E4). The fourth took the load-complete ECO of
+release 1.4 through the plan, the interface specification and release 1.3's RTL and flow (L1 to L8). The
+fifth took the speed grade of release 1.5 through the plan, the grade's draft limits and the released design's
+documents and scripts (G1 to G8). Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named as in ``design.json`` (``test=NAME``); the
+protocol models run under ``make model``.
 
 First round
 -----------
@@ -273,3 +275,88 @@ Release 1.4 adds the load-complete flag, STATUS[3], as a functional ECO in the m
        and that the flag counts from the last of these, and states STATUS[3] for the ECO level, which release
        1.3 reads as zero.
      - ``test=loads`` of the patched bench: a wrap without a restart keeps the flag set
+
+Fifth round: speed grade at 1.25 GHz
+------------------------------------
+
+Release 1.5 adds the level ``hxe-1g25``, a second implementation of release 1.4's function with ``core_clk`` at
+800 ps, in release 1.3's die and pins and with limits of its own. No sign-off run of the grade has been made
+yet, so the last column names the checks that will cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The common sign-off settings carried both modes on the 1.125 GHz constraints. Included settings add up
+       and none overrides another, so the grade would keep ``constraints/hxe_func.sdc``, whose 888.889 ps
+       fails the sdc check against the grade's 0.8 ns. The bench takes its period from the design
+       description, which for the ECO level says 0.88889 ns, so the grade would also be simulated and its
+       power taken at 1.125 GHz.
+     - serious
+     - The common settings hold no mode, and each level's configuration names its own constraints for both
+       modes. The grade has its own design description, with ``core_clk`` at 0.8 ns.
+     - The sdc, bench, gatesim and power checks of the grade's sign-off run
+   * - G2
+     - The floorplan stage sizes the core from its own netlist at 52%. Release 1.3's die is 31,166 um2, 34 um2
+       under the 31,200 um2 goal, so a netlist grown by synthesis at 800 ps adds rows, takes the die past the
+       goal and moves every pin, and the grade no longer fits release 1.3's place in the node ASIC.
+     - serious
+     - The grade's floorplan takes the die, the core and every pin from release 1.3's final layout, through a
+       frame file held to that layout by ``make grade-frame-check``. A frozen table on release 1.3's final
+       layout keeps the ports, pins, pin order and outline.
+     - The frozen check, and the hand-off's comparison of the LEF with release 1.3's
+   * - G3
+     - The macros' views carry no power, so the SRAM figures are the macros' whole power, 16.5 of release
+       1.4's 28.52 mW. Left at their 1.125 GHz values, they understate the grade's power by about 1.8 mW and
+       flatter its energy per packet and the drop around the staging macros.
+     - serious
+     - The grade's limits scale each figure by 1.25 / 1.125 and round it up (4.45, 2.78, 1.67, 1.12 and
+       0.56 mW, 18.37 mW in all), which can only make the power and drop checks harder.
+     - The grade's power and ir checks
+   * - G4
+     - The crossings' maximum delay and the reset ports' bound were written as 888.889 ps, 1.11 periods at
+       800 ps. A crossing could then take longer than the one core period that the handshakes and the load
+       restart's derivation allow.
+     - minor
+     - Both bounds are the level's functional period, 888.889 ps in the base and 800 ps in the grade. The
+       interface specification derives the restart's bound for both grades (at most 5T after the write's
+       setup edge, 4.00 ns at 1.25 GHz, within the 5 ns write).
+     - The grade's constraints, and the bench at 800 ps
+   * - G5
+     - Sign-off's window for the port registers is 5% of the period, 40 ps at 800 ps against 44.4 ps, and
+       release 1.4's port registers already sit 36.3 ps from the mean arrival. Skewing large register groups
+       moves that mean, from which every port budget counts.
+     - minor
+     - Port registers take no useful skew. Useful skew elsewhere is listed by register group with its gain and
+       cost, and the tree's skew is removed at its cause.
+     - Sign-off's clocks check, and the project's skew report
+   * - G6
+     - The six multipliers hold about a third of the cells and fail alike, so a threshold swap of all their
+       trees takes the SLVT share past 28% without showing where it went, and SLVT cells that synthesis
+       chooses fall outside the repair's rule of failing endpoints only.
+     - minor
+     - SLVT goes only to failing endpoints. The threshold check reports the share by unit and counts the
+       cells that synthesis chose with the rest.
+     - The project's threshold report by unit
+   * - G7
+     - The bench is locked, so a mutant that survives in the lines of an RTL patch cannot get a better test,
+       and a goal of catching no fewer mutants than release 1.4 may be out of reach.
+     - minor
+     - Survivors in a patch's lines are listed with their reasons. Mutants and coverage stay within
+       sign-off's bars.
+     - The grade's mutants and coverage checks
+   * - G8
+     - As first planned, an RTL change could move the reorder lookup's compare out of its one fixed cycle and
+       add pipeline registers outside the slices, moving macros conflicted with keeping the same nine, and a
+       comparison of the whole abstract with release 1.3's fails on the grade's own obstructions.
+     - minor
+     - The lookup keeps its compare and way select in one cycle. A new stage's datapath registers go into
+       slices and its latency into the interface specification. A macro moves only where a run shows the gain.
+       The grade's abstract is compared with release 1.3's in size, header and pins.
+     - The grade's run records and its hand-off check

@@ -24,7 +24,7 @@ registers and the address.
      - in
      - 1
      - north
-     - 1.125 GHz (888.889 ps), the link PHYs' word clock
+     - 1.125 GHz (888.889 ps), the link PHYs' word clock, and 1.25 GHz (800 ps) in the speed grade
    * - ``apb_clk``
      - in
      - 1
@@ -573,9 +573,9 @@ We call e1 the ``apb_clk`` edge at which the write toggles the restart request a
 Without wait states it is the edge that ends the setup cycle. The write ends at the next edge, e1 + 5 ns. The
 request crosses to ``core_clk`` through a two-flop synchroniser. T is the ``core_clk`` period and d the delay
 from the request register to the first flop of the synchroniser, setup included, which the constraints bound
-to 888.889 ps. The first ``core_clk`` edge at least d after e1 takes the new level, and an earlier edge after
-e1 may take it too, so the edge c0 at which the first flop holds the new level lies after e1 and no later than
-e1 + d + T. From c0 the core counts whole cycles:
+to one period of ``core_clk``. The first ``core_clk`` edge at least d after e1 takes the new level, and an
+earlier edge after e1 may take it too, so the edge c0 at which the first flop holds the new level lies after
+e1 and no later than e1 + d + T. From c0 the core counts whole cycles:
 
 .. list-table::
    :header-rows: 1
@@ -599,10 +599,14 @@ e1 + d + T. From c0 the core counts whole cycles:
      - The earliest handshake of beat 0 of address 0.
 
 The counters are therefore clear from an edge between e1 + 3T and e1 + 4T + d. With d at its bound of one
-period this is at most 5T = 4.44 ns after e1 at 1.125 GHz, at least 0.56 ns before the write ends. The clear
-comes before the end of the write while 4T + 888.889 ps is less than 5 ns, that is for ``core_clk`` above
-973 MHz, or above 1 GHz where the bound on d is kept at one period. At a slower ``core_clk`` the rule below
-holds with the end of the write replaced by e1 + 4T + d.
+period, 4T + d is 5T:
+
+- at 1.125 GHz, 4 x 888.889 ps + 888.889 ps = 4.44 ns after e1, at least 0.56 ns before the write ends;
+- at 1.25 GHz, 4 x 800 ps + 800 ps = 4.00 ns after e1, at least 1.00 ns before the write ends.
+
+The clear comes before the end of the write while 5T is less than 5 ns, that is for ``core_clk`` above
+1 GHz, so in both grades. At a slower ``core_clk`` the rule below holds with the end of the write replaced by
+e1 + 4T + d.
 
 ``ld_ready`` is not held low for the write. It is low only in the cycle after the clear and otherwise follows
 its usual rule, so beats are taken while the write is open. Around the clear:
@@ -613,9 +617,10 @@ its usual rule, so beats are taken while the write is open. Around the clear:
   otherwise.
 - Beats accepted from the edge c0 + 5T on are written from beat 0 of address 0.
 
-The edge c0 + 5T is more than 5T = 4.44 ns after e1 and can still come before the write ends. A beat accepted
-while the write is open therefore continues the old word, which may still be written at its old address, is
-discarded, or is written as beat 0 of address 0, depending on where the crossing falls. The load source must keep ``ld_valid`` low from the start of the write's setup cycle until
+The edge c0 + 5T is more than 5T after e1 (4.44 ns, or 4.00 ns at 1.25 GHz) and can still come before the
+write ends. A beat accepted while the write is open therefore continues the old word, which may still be
+written at its old address, is discarded, or is written as beat 0 of address 0, depending on where the
+crossing falls. The load source must keep ``ld_valid`` low from the start of the write's setup cycle until
 the write ends. It may offer beat 0 of address 0 from the first ``core_clk`` edge after the write ends, and
 that beat's handshake then comes after the clear.
 
@@ -623,7 +628,8 @@ Load complete
 ~~~~~~~~~~~~~
 
 STATUS[3] tells software whether the configuration load since the last load restart or core reset has
-finished. The flag belongs to the ECO level, release 1.4. Release 1.3's layout reads it as zero.
+finished. The flag belongs to the ECO level, release 1.4, and to the speed grade. Release 1.3's layout reads
+it as zero.
 
 The flag is set at the edge that ends the cycle in which the link store writes the load word of address 255,
 which is the edge at which the load address steps from 255 to 0. A word of address 255 that is assembled but
@@ -671,3 +677,47 @@ The core side of the handshakes is held in reset for 24 ``core_clk`` cycles afte
 is longer than an ``apb_clk`` period. A core reset of a few cycles is therefore always seen by the APB side,
 which then sends the configuration again. The copy starts three ``apb_clk`` cycles after both domains are out
 of reset.
+
+Speed grade
+-----------
+
+The speed grade ``hxe-1g25`` of release 1.5 runs ``core_clk`` at 1.25 GHz (800 ps), the word clock of
+20 Gb/s lanes. It implements release 1.4's function in release 1.3's die and pins, so its ports, registers
+and rules are those above, STATUS[3] included. These stay as they are:
+
+- the port budgets in picoseconds (320 ps on the west edge, 400 ps on the east edge, 480 ps on the load
+  stream, 2.5 ns on APB), counted from the mean clock arrival at the port registers;
+- ``apb_clk`` at 200 MHz, and scan shift with both clocks at 100 MHz;
+- every figure in cycles and its bound: 3 cycles a half-spinor at K = 6, transmit latency at most 17 cycles
+  and receive hit latency at most 8 cycles.
+
+The crossings between the clocks are bounded to one ``core_clk`` period, and so is the route from each reset
+port to its synchroniser: 888.889 ps at 1.125 GHz and 800 ps in the grade. The load restart's bound is
+derived for both grades under Load restart.
+
+The testbench measures its figures in cycles, at the clock of the level that it runs on. In time they come
+to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - 1.125 GHz
+     - 1.25 GHz
+   * - pre-multiply interval at K = 6
+     - 3
+     - 2.67 ns
+     - 2.40 ns
+   * - transmit latency, bound
+     - 17
+     - 15.11 ns
+     - 13.60 ns
+   * - transmit latency of the design at K = 6
+     - 12
+     - 10.67 ns
+     - 9.60 ns
+   * - receive hit latency, bound
+     - 8
+     - 7.11 ns
+     - 6.40 ns

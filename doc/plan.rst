@@ -6,7 +6,8 @@ the stencil engine on its west edge, projects each to a half-spinor for its face
 the four backward faces by the site's gauge link, and sends them as 256-bit packets on eight 16-bit torus
 links on its east edge. In the other direction it deframes the eight receive links, holds the packets in a
 reorder buffer and returns rebuilt full spinors to the stencil engine on demand. It is one flat block in
-ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and a planned 52,000 placed cells.
+ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and a planned 52,000 placed cells. Release 1.5
+adds a speed grade at 1.25 GHz in the same die (see Speed grade).
 
 What the block shows at its ports and registers is in the interface specification; this plan covers how it
 is built, and derives its sizes and margins. The review of the plan is kept in the design review.
@@ -115,7 +116,7 @@ Clocks and modes
      - Source
      - Domain
    * - ``core_clk``
-     - 888.889 ps (1.125 GHz)
+     - 888.889 ps (1.125 GHz), 800 ps (1.25 GHz) in the speed grade
      - the link PHYs' 16-bit word clock
      - everything but the APB registers
    * - ``apb_clk``
@@ -423,8 +424,8 @@ source idle and with a beat in flight (``runs/load_restart.rst``). Three further
 outside CI, get tests for their survivors (``runs/mutant_draws.rst``). A test that failed on the locked RTL
 would be fixed by a functional ECO on release 1.2's database with the spare cells; none failed.
 
-Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``, and ``signoff/hxe_eco1.toml`` for the
-ECO level. The project's own scripts cover
+Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``, ``signoff/hxe_eco1.toml`` for the
+ECO level and ``signoff/hxe_1g25.toml`` for the speed grade. The project's own scripts cover
 what it does not: a scan shift through every chain, a four-state simulation in which no control output is
 unknown after reset, utilisation, the SLVT share, slice bands, pin sides and orders, and the bench's latency
 and throughput figures.
@@ -473,3 +474,144 @@ over the link store, on which release 1.3's hold at FF and the port registers' c
 review L1). The route stage therefore reads the edited layout in a session of its own, makes every other net
 special wiring, routes the changed nets, and splices their wires into the edited layout.
 
+Speed grade
+-----------
+
+The node ASIC's faster bin runs its torus links at 20 Gb/s, a word clock of 1.25 GHz. Release 1.5 adds a
+second implementation of release 1.4's function for it, the level ``hxe-1g25``, with ``core_clk`` at 800 ps.
+The neighbours do not change, so the block absorbs the whole speed-up, its port paths included. Release 1.3's
+layout and its ECO must still build byte for byte, so a script that the grade shares with them changes only
+where their outputs stay the same.
+
+What stays from releases 1.3 and 1.4:
+
+- the die, the core, every pin, both pin orders and the LEF's size and pins, so that the grade drops into the
+  same place in the node ASIC's floorplan (die 245.592 x 126.900 um, 31,166 um2 against the specification's
+  31,200 um2, core 28,022 um2);
+- the nine macros (see Memories);
+- the uncertainty of 27 ps for setup and 10 ps for hold, 5% OCV, the port budgets in picoseconds, ``apb_clk``
+  at 200 MHz and scan shift at 100 MHz;
+- SLVT at most 28% of the cells, static drop at most 3% per rail, and signals up to M7;
+- the bench's cycle figures and their bounds (3 cycles a half-spinor at K = 6, transmit 17, receive hit 8).
+
+Since the port budgets stay in picoseconds, a west input leaves the block 800 - 320 - 27 = 453 ps of the
+period, against 541.9 ps at 1.125 GHz.
+
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``grade/grade.mk`` copies the locked RTL and bench to ``build/1g25/src``, applies the ECO's two patches and
+writes the grade's design description with ``core_clk`` at 0.8 ns. The bench, the netlist simulations and the
+power workload therefore run at the grade's clock, and the crossings and the load restart are exercised at
+6.25 core cycles an APB cycle instead of 5.625.
+
+``constraints/hxe_1g25_func.sdc`` and ``constraints/hxe_1g25_shift.sdc`` set ``functional_period`` to 800 and
+source ``constraints/hxe_common.sdc``, as the base level's files set it to 888.889. The crossings' maximum
+delay and the reset ports' bound are ``$functional_period`` in both modes, one core period in either level.
+The interface specification derives the load restart's bound from it for both grades: the counters clear at
+most 5T after the write's setup edge, 4.00 ns at 1.25 GHz against 4.44 ns, within the 5 ns write.
+
+``signoff/hxe_1g25.toml`` includes the locked ``signoff/hxe-1g25.limits.toml``, the power settings and the
+common settings, and names the grade's constraints for both modes. The common settings hold no mode, because
+included settings add up and none overrides another, so each level names its own (design review G1). The
+grade's frozen table on release 1.3's final layout keeps the ports, pins, pin order and outline, and nothing
+else.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage would derive the outline from the grade's netlist, which grows with synthesis at 800 ps,
+and release 1.3's die lies only 34 um2 under the specification's 31,200 um2. The grade's settings
+(``grade/hxe_1g25_settings.tcl``) therefore set ``FRAME`` to ``grade/hxe_1g25_frame.tcl``, from which
+``flow/1_floorplan.tcl`` takes the die, the core and the place and layer of every pin. The frame is written
+from release 1.3's final layout by ``make grade-frame`` and held to it by ``make grade-frame-check``. The grade
+starts above 52% utilisation by its netlist's growth, and the outline is not derived again.
+
+Power
+~~~~~
+
+The macros are accessed as often in each cycle as at 1.125 GHz, so the grade's limits scale the SRAM figures
+with the clock, by 1.25 / 1.125, and round them up. Rounding up can only make the power and drop checks
+harder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - 1.125 GHz (mW)
+     - 1.25 GHz (mW)
+   * - fakeram7_256x256
+     - 1
+     - 4.0
+     - 4.45
+   * - fakeram7_256x32
+     - 1
+     - 1.0
+     - 1.12
+   * - fakeram_256x128
+     - 2
+     - 2.5
+     - 2.78
+   * - fakeram7_64x28
+     - 1
+     - 0.5
+     - 0.56
+   * - fakeregfile_64x64
+     - 4
+     - 1.5
+     - 1.67
+   * - all nine
+     -
+     - 16.5
+     - 18.37
+
+The macros' part of the block's power thus rises from 16.5 mW to about 18.4 mW. Release 1.4 drew 28.52 mW at
+TT on the workload (signoff-12), and its worst rail dropped 1.002% (eco1-signoff-1). The grade's power at TT
+on the workload at 1.25 GHz is reported beside it, with the energy per packet of the logic and of the whole
+block, and its drop is held to 3%.
+
+Closing timing
+~~~~~~~~~~~~~~
+
+Release 1.4 met 888.889 ps with 36.8 ps of setup slack at SS (signoff-12). The period is 88.9 ps shorter, so
+the same layout would miss by about 52 ps, and every path within 88.9 ps of the worst fails. The worst paths
+of release 1.0 (signoff-7) were the multipliers' partial-product and adder trees, the spinor-in ready logic
+behind its input port's hold delay cells, and the tag macro's access, compare and way select, which had 164 ps
+of slack and would keep about 75 ps at 800 ps. We read the failing paths of a first placement at
+800 ps before choosing a means, and take the means cheapest first, each only where a failing path asks for
+it:
+
+- Synthesis at the grade's period, with its functional constraints.
+- The clock tree with its skew removed at its cause. Release 1.4 keeps release 1.2's tree, which the builder
+  balanced to 28.4 ps and the sizing pass, sizing each buffer for slew alone, took to 76.3 ps (skew-1,
+  ``runs/clock_skew.rst``). We aim at 40 ps or less at SS in the project's skew report. A balanced tree also
+  needs fewer hold cells, which mostly serve late-clocked registers, those at the ports among them. Sign-off
+  holds the port registers within 5% of the period of the mean arrival, 40 ps at 800 ps, and release 1.4's lay
+  36.3 ps from it (eco1-signoff-1).
+- SLVT on failing endpoints only, within 28%. Release 1.4 has 5.6% (signoff-12). Setup repair's sizing and
+  threshold swaps act on failing endpoints only, as in release 1.2. The six multipliers fail alike and hold
+  about a third of the cells, so a swap of their trees alone could pass the share. The threshold check therefore
+  reports the share by unit, and counts the SLVT cells that synthesis chose with the rest.
+- Useful skew only where it is planned, listed by register group with what it gains and what it costs the
+  paths on the other side. Port registers take none, because large skewed groups move the mean arrival from
+  which every port budget counts.
+- A floorplan move, judged at placement, where a failing data flow is long. A macro moves only where a run
+  shows the gain, and the outline and pins stay.
+- Last, an RTL change, only for a path that the reports show to be logic depth rather than wire or threshold.
+  It is a patch against the locked RTL on top of the load-complete patch, kept in ``grade/``, with the bench
+  unchanged and passing and the cycle figures within their bounds. The reorder lookup keeps its compare and
+  way select in one cycle. A new pipeline stage gets its latency in the interface specification and its
+  datapath registers in slices. Since the bench is locked, a mutant that survives in the patch's lines is
+  listed with its reason, and mutants and coverage stay within sign-off's bars.
+
+Hold at FF keeps the 5 ps for the top level and is repaired to 9 ps as in Hold margin. The grade is a
+tape-out base as well, with spare clusters by release 1.2's rules, held by the floorplan check.
+
+Hand-off
+~~~~~~~~
+
+The grade's hand-off views are written from its own layout. Its LEF's size, header and pins and both pin
+orders equal release 1.3's, and its obstructions are its own, so the abstract comparison for the grade covers
+size, header and pins. A target that three well-founded attempts miss stays on the grade's pending list with
+its best figure and what limits it, and release 1.5's README then says that the grade is not signed off.
