@@ -712,7 +712,7 @@ def check_timing(arguments, views, ports, declarations, work, faults):
                 jobs.append((f"shift_top_{corner}", "sta", {**top_view, "HXE_TIMING_SDC": str(zero_shift)}))
         if "sdc" in arguments.parts:
             for mode in arguments.modes:
-                for kind, sdc in (("project", pathlib.Path(arguments.constraints) / f"{arguments.top}_{mode}.sdc"),
+                for kind, sdc in (("project", pathlib.Path(arguments.constraints) / f"{arguments.sdc_name or arguments.top}_{mode}.sdc"),
                                   ("handoff", views[f"{mode}_sdc"])):
                     jobs.append((f"sdc_{kind}_{mode}_{corner}", "sta",
                                  {**common, "HXE_VIEW": "netlist", "HXE_NETLIST": str(views["netlist"]),
@@ -806,6 +806,7 @@ def main():
     parser.add_argument("--lyt", required=True, help="the kit's KLayout technology, for its layer map")
     parser.add_argument("--lib-dir", required=True, help="folder of the cell and macro Liberty files")
     parser.add_argument("--constraints", default="constraints", help="folder of the project's own constraints")
+    parser.add_argument("--sdc-name", help="the level's constraints are NAME_MODE.sdc; default the top's name")
     parser.add_argument("--router", required=True, help="command that runs a Tcl script in the router")
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
     parser.add_argument("--openroad", default="openroad -no_init -no_splash -exit")

@@ -37,20 +37,53 @@ class Abstract:
                 raise Unusable(f"{path}: OBS line {number} not read: {line.strip()[:60]!r}")
 
 
+def pin_findings(new, old):
+    findings = []
+    if new.name != old.name:
+        findings.append(f"macro {new.name}, the reference has {old.name}")
+    if new.header != old.header:
+        findings.append("the macro's header (class, origin, size, site or symmetry) differs")
+    for pin in sorted(set(new.pins) | set(old.pins)):
+        if pin not in new.pins or pin not in old.pins:
+            findings.append(f"pin {pin} is only in {'the reference' if pin in old.pins else 'the abstract'}")
+        elif new.pins[pin] != old.pins[pin]:
+            findings.append(f"pin {pin} differs in direction, use or shapes")
+    return findings
+
+
+def compare_pins(new, old):
+    findings = pin_findings(new, old)
+    print(f"abstract: {len(new.pins)} pins, the same as the reference's: {len(new.pins) == len(old.pins)}; "
+          f"header and pins compared, obstructions left out as the layout's own")
+    for finding in findings[:40]:
+        print(finding)
+    if findings:
+        print(f"ABSTRACT COMPARISON FAIL: {len(findings)} findings")
+        return 1
+    print("ABSTRACT COMPARISON PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a block's abstract to an earlier one: the same macro header "
                                      "and pins, and obstructions that differ only where the named nets are routed.")
     parser.add_argument("lef", help="the abstract to check")
     parser.add_argument("--reference", required=True, help="the earlier abstract")
-    parser.add_argument("--def", dest="def_file", required=True, help="the layout of the abstract to check")
-    parser.add_argument("--reference-def", required=True, help="the layout of the earlier abstract")
-    parser.add_argument("--nets", required=True, type=Path, help="the changed nets, one a line")
+    parser.add_argument("--def", dest="def_file", help="the layout of the abstract to check")
+    parser.add_argument("--reference-def", help="the layout of the earlier abstract")
+    parser.add_argument("--nets", type=Path, help="the changed nets, one a line")
     parser.add_argument("--margin", type=float, default=2.0, help="um around each changed wire's box")
+    parser.add_argument("--pins-only", action="store_true",
+                        help="compare the header and pins alone, for a layout whose obstructions are its own")
     arguments = parser.parse_args()
 
     try:
         new = Abstract(arguments.lef)
         old = Abstract(arguments.reference)
+        if arguments.pins_only:
+            return compare_pins(new, old)
+        if not (arguments.def_file and arguments.reference_def and arguments.nets):
+            raise Unusable("comparing obstructions needs --def, --reference-def and --nets")
         names = [line.strip() for line in arguments.nets.read_text().splitlines() if line.strip()]
         if not names:
             raise Unusable(f"{arguments.nets}: no net named")
@@ -63,16 +96,7 @@ def main():
         print(f"ABSTRACT COMPARISON CANNOT RUN: {error}")
         return 2
 
-    findings = []
-    if new.name != old.name:
-        findings.append(f"macro {new.name}, the reference has {old.name}")
-    if new.header != old.header:
-        findings.append("the macro's header (class, origin, size, site or symmetry) differs")
-    for pin in sorted(set(new.pins) | set(old.pins)):
-        if pin not in new.pins or pin not in old.pins:
-            findings.append(f"pin {pin} is only in {'the reference' if pin in old.pins else 'the abstract'}")
-        elif new.pins[pin] != old.pins[pin]:
-            findings.append(f"pin {pin} differs in direction, use or shapes")
+    findings = pin_findings(new, old)
     if set(new.obstructions) != set(old.obstructions):
         findings.append(f"obstruction layers {sorted(new.obstructions)}, the reference has {sorted(old.obstructions)}")
 
