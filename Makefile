@@ -165,6 +165,9 @@ HANDOFF_FROM ?= build/eco/flow
 HANDOFF_STAGE ?= eco1_final
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LIB_DIR ?= build/lib
+HANDOFF_SDC_NAME ?= $(TOP)
+HANDOFF_SDC_FILES ?= $(SDC_FILES)
+HANDOFF_LEF_COMPARE ?= handoff-lef-compare
 HANDOFF_STA = sta -no_init -no_splash -exit
 HANDOFF_ENV = HXE_OUT=$(HANDOFF_FROM) HXE_STAGE=$(HANDOFF_STAGE) HXE_HANDOFF=$(HANDOFF_DIR) HXE_THREADS=$(FLOW_THREADS) \
 	HXE_LIB_DIR=$(HANDOFF_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -186,7 +189,7 @@ $(HANDOFF)_ss.spef $(HANDOFF).lef $(HANDOFF).v $(HANDOFF).gds &: $(HANDOFF_INPUT
 $(HANDOFF)_ff.spef: $(HANDOFF_INPUTS) $(FAST_LIBERTY) $(LIBERTY)
 	$(call handoff_session,FF,parasitics)
 
-$(HANDOFF)_%.sdc: constraints/$(TOP)_%.sdc $(SDC_FILES) scripts/handoff_sdc.tcl flow/settings.tcl $(HANDOFF).v \
+$(HANDOFF)_%.sdc: constraints/$(HANDOFF_SDC_NAME)_%.sdc $(HANDOFF_SDC_FILES) scripts/handoff_sdc.tcl flow/settings.tcl $(HANDOFF).v \
 	$(HANDOFF)_ss.spef $(HANDOFF)_ff.spef $(LIBERTY) $(FAST_LIBERTY)
 	@echo "handoff, $* constraints: scripts/handoff_sdc.tcl, log in $@.log"
 	@HXE_HANDOFF=$(HANDOFF_DIR) HXE_LIB_DIR=$(HANDOFF_LIB_DIR) HXE_SDC=$< HXE_HANDOFF_SDC=$@ \
@@ -206,12 +209,15 @@ $(HANDOFF)_ff.lib: $(HANDOFF)_func.sdc $(HANDOFF)_ff.spef $(HANDOFF_INPUTS) $(FA
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) --settings flow/settings.tcl \
 	--placement $(HANDOFF_FROM)/$(HANDOFF_STAGE).def --database $(HANDOFF_FROM)/$(HANDOFF_STAGE).odb --tech-lef $(firstword $(LEF)) \
 	--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lib-dir $(HANDOFF_LIB_DIR) --router "$(ROUTER)" \
-	--sta "$(HANDOFF_STA)" --jobs 4
+	--sta "$(HANDOFF_STA)" --sdc-name $(HANDOFF_SDC_NAME) --jobs 4
 HANDOFF_SCRIPTS = scripts/check_handoff.py scripts/handoff_timing.tcl
 
-.PHONY: handoff handoff-selftest
+.PHONY: handoff handoff-level handoff-selftest
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scan-enable-arrival handoff-lef-compare
+# The views of release 1.4, the ECO's, and then those of the speed grade.
+handoff: handoff-level grade-handoff
+
+handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scan-enable-arrival $(HANDOFF_LEF_COMPARE)
 	$(HANDOFF_CHECK)
 
 handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scripts/handoff_selftest.py tests/cases/handoff_bad_views.toml
@@ -222,12 +228,13 @@ handoff-selftest: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scripts/handoff_selftest.p
 # The latest change of scan_en at every scan-enable pin at SS, timed in the shift mode with scan_en set free,
 # and the shift cycles that the tester must allow after it. tests/cases/scan_enable_bad.sdc given as
 # SCAN_ENABLE_SDC must make it fail.
-SCAN_ENABLE_SDC ?= constraints/$(TOP)_shift.sdc
+SCAN_ENABLE_SDC ?= constraints/$(HANDOFF_SDC_NAME)_shift.sdc
 SCAN_ENABLE_REPORT := $(HANDOFF_DIR)/scan_enable_arrival.rpt
 
 .PHONY: scan-enable-arrival
 
-scan-enable-arrival: $(HANDOFF_FROM)/$(HANDOFF_STAGE).odb $(HANDOFF)_ss.spef scripts/scan_enable_arrival.tcl $(SDC_FILES) $(LIBERTY)
+scan-enable-arrival: $(HANDOFF_FROM)/$(HANDOFF_STAGE).odb $(HANDOFF)_ss.spef scripts/scan_enable_arrival.tcl $(HANDOFF_SDC_FILES) \
+	$(LIBERTY)
 	@rm -f $(SCAN_ENABLE_REPORT)
 	@echo "scan enable arrival: scripts/scan_enable_arrival.tcl, log in $(HANDOFF_DIR)/scan_enable_arrival.log"
 	@HXE_DATABASE=$(HANDOFF_FROM)/$(HANDOFF_STAGE).odb HXE_SPEF=$(HANDOFF)_ss.spef HXE_SDC=$(SCAN_ENABLE_SDC) \

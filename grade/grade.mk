@@ -136,10 +136,73 @@ $(GRADE_FLOW)/2_place_unrepaired.def: $(GRADE_FLOW)/2_place.odb
 # CLOCK SKEW
 # The project's skew report on the grade's final layout, with sign-off's arrivals from GRADE_SKEW_SIGNOFF.
 GRADE_SKEW_SIGNOFF ?= build/signoff/hxe-1g25
+GRADE_SKEW_DIR ?= $(GRADE_DIR)/skew
 
 .PHONY: grade-clock-skew
 
 grade-clock-skew: $(GRADE_SPEF)
-	$(MAKE) clock-skew SKEW_STAGE=$(GRADE_FLOW)/6_final SKEW_SPEF=$(GRADE_SPEF) SKEW_DIR=$(GRADE_DIR)/skew \
+	$(MAKE) clock-skew SKEW_STAGE=$(GRADE_FLOW)/6_final SKEW_SPEF=$(GRADE_SPEF) SKEW_DIR=$(GRADE_SKEW_DIR) \
 	SKEW_SIGNOFF=$(GRADE_SKEW_SIGNOFF) SKEW_PLACE=$(GRADE_FLOW)/2_place.odb SKEW_SDC=$(GRADE_SDC_FUNC) \
 	SKEW_SDC_FILES="$(GRADE_SDC_FILES)" SKEW_SETTINGS=$(GRADE_SETTINGS)
+
+# OWN CHECKS ON THE GRADE
+# The floorplan check on the ECO stage's output and the final layout, with the grade's slice bands and spare
+# cells, the scan shift through every chain of the final netlist, the reset check on the patched RTL and its
+# synthesis at 800 ps, and the SLVT share by unit. The grade's planned size is its own (doc/plan.rst, Speed
+# grade), since synthesis at 800 ps grows the netlist.
+GRADE_PLANNED_CELLS = 53540
+GRADE_CHECKS = $(GRADE_DIR)/checks
+GRADE_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --stage final --slices $(GRADE_FLOW)/2_place_slices.tsv \
+	--spares $(GRADE_FLOW)/2_place_spares.tsv --cells $(GRADE_PLANNED_CELLS) --platform $(PLATFORM_DIR)
+
+.PHONY: grade-checks grade-check-layout grade-check-scan grade-check-reset grade-check-threshold grade-gds
+
+grade-gds: $(GRADE_FLOW)/6_final.odb
+	@test -f $(GRADE_FLOW)/6_final.gds || { echo "grade-gds: $(GRADE_FLOW)/6_final.gds was not written" >&2; exit 1; }
+
+grade-check-layout: $(GRADE_FLOW)/5_eco.odb $(GRADE_FLOW)/6_final.odb
+	$(GRADE_FLOORPLAN_CHECK) $(GRADE_FLOW)/5_eco.def
+	$(GRADE_FLOORPLAN_CHECK) $(GRADE_FLOW)/6_final.def --spare-table $(GRADE_FLOW)/6_final_spares.rst
+
+$(GRADE_CHECKS)/6_final.v: $(GRADE_FLOW)/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	HXE_DATABASE=$< HXE_VERILOG=$@ $(ROUTER) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+grade-check-scan: $(GRADE_CHECKS)/6_final.v $(CELL_LIBERTY)
+	python3 scripts/scan_shift.py $< --liberty $(CELL_LIBERTY) --models $(MACRO_MODELS) \
+	--work $(GRADE_CHECKS)/scan --jobs 4
+
+grade-check-reset: tests/reset_check_tb.sv $(GRADE_DIR)/synth/$(TOP).v $(CELL_MODELS)
+	$(call reset_check,grade_rtl,$(GRADE_RTL))
+	$(call reset_check,grade_synth,$(GRADE_DIR)/synth/$(TOP).v)
+
+grade-check-threshold: $(GRADE_FLOW)/6_final.odb
+	python3 scripts/check_threshold.py $(GRADE_FLOW)/6_final.def --platform $(PLATFORM_DIR)
+
+grade-checks: grade-gds grade-frame-check grade-check-layout grade-check-scan grade-check-reset grade-check-threshold
+
+# HAND-OFF OF THE GRADE
+# The grade's views come from its own final layout by the same rules, with its own constraints. Its abstract
+# must have release 1.3's header and pins, written by the same session from build/flow; its obstructions are
+# its own. grade-handoff-selftest moves a pin in a copy of the abstract and passes only if the comparison fails.
+GRADE_HANDOFF_DIR = $(GRADE_DIR)/handoff
+GRADE_HANDOFF = $(MAKE) handoff-level HANDOFF_FROM=$(GRADE_FLOW) HANDOFF_STAGE=6_final HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
+	HANDOFF_SDC_NAME=$(GRADE_NAME) HANDOFF_SDC_FILES="$(GRADE_SDC_FILES)" HANDOFF_LEF_COMPARE=grade-lef-compare
+COMPARE_GRADE_ABSTRACT = python3 scripts/compare_abstracts.py --reference $(BASE_HANDOFF_DIR)/$(TOP).lef --pins-only
+
+.PHONY: grade-handoff grade-lef-compare grade-handoff-selftest
+
+grade-handoff:
+	$(GRADE_HANDOFF)
+
+grade-lef-compare: $(GRADE_HANDOFF_DIR)/$(TOP).lef $(BASE_HANDOFF_DIR)/$(TOP).lef scripts/compare_abstracts.py
+	$(COMPARE_GRADE_ABSTRACT) $(GRADE_HANDOFF_DIR)/$(TOP).lef
+
+grade-handoff-selftest: $(GRADE_HANDOFF_DIR)/$(TOP).lef $(BASE_HANDOFF_DIR)/$(TOP).lef scripts/compare_abstracts.py \
+	tests/cases/make_abstract_bad.py
+	@mkdir -p $(GRADE_HANDOFF_DIR)/selftest
+	python3 tests/cases/make_abstract_bad.py $(GRADE_HANDOFF_DIR)/$(TOP).lef $(GRADE_HANDOFF_DIR)/selftest/bad.lef
+	@$(COMPARE_GRADE_ABSTRACT) $(GRADE_HANDOFF_DIR)/selftest/bad.lef > $(GRADE_HANDOFF_DIR)/selftest/abstract.log; \
+	status=$$?; cat $(GRADE_HANDOFF_DIR)/selftest/abstract.log; test $$status -eq 1 && \
+	grep -q '^pin ld_ready differs' $(GRADE_HANDOFF_DIR)/selftest/abstract.log || \
+	{ echo "grade-handoff-selftest: the comparison passed a bad abstract" >&2; exit 1; }
