@@ -25,7 +25,7 @@ report_stage "route, global"
 # REPAIR ON GLOBAL ROUTES
 set start [clock seconds]
 global_route -start_incremental
-repair_design
+repair_design {*}$ROUTE_REPAIR_DESIGN_OPTIONS
 # Setup repair here runs only where the global routes show a miss, since setup has gained about 20 ps
 # from global to detailed routes on this block, and it changes only the cells of the failing paths. Sized
 # for slack and area over the whole design, it had moved paths that met to SLVT (9.1% to 17.7% of the

@@ -150,6 +150,9 @@ if {[info exists ::env(HXE_ROUTER_HOOK)] && $::env(HXE_ROUTER_HOOK) ne ""} {
 }
 
 # GLOBAL ROUTING
+# Slew and load repair on the global routes may keep part of each limit in hand for what detailed routing
+# adds (repair_design's options).
+set ROUTE_REPAIR_DESIGN_OPTIONS {}
 set ROUTING_ADJUSTMENT 0.25
 set ROUTING_ADJUSTMENT_M2 0.45
 set ROUTING_ADJUSTMENT_M3 0.35

@@ -11,3 +11,8 @@ set CTS_BUFFER_SIZES {BUFx12f_ASAP7_75t_L}
 # PLACEMENT
 # The diagnosis of the grade reads the placement before its timing repair.
 set PLACE_SNAPSHOT 1
+
+# GLOBAL ROUTING
+# The scan enable's leaf nets run up to 80 um, and repair on the global routes sized one driver for a slew
+# that the detailed routes then took 16% over its limit of 320 ps at SS; a fifth of the limit is kept in hand.
+set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}

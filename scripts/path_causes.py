@@ -141,7 +141,7 @@ def main():
         print(f"PATH CAUSES CANNOT RUN: {folder}: {error}")
         return 2
 
-    failing = [path for path in paths if path["slack"] < arguments.target]
+    failing = sorted((path for path in paths if path["slack"] < arguments.target), key=lambda path: path["slack"])
     worst = min(slacks)
     print(f"{arguments.check}: {len(slacks)} endpoints, worst {worst:.1f} ps, "
           f"{sum(slack < arguments.target for slack in slacks)} below {arguments.target:.0f} ps; "
