@@ -94,8 +94,8 @@ grade-early: $(GRADE_FLOW)/2_place.odb $(GRADE_DESIGN) $(POWER_VIEWS)
 	--out $(GRADE_DIR)/signoff/early
 
 grade-check: $(GRADE_FLOW)/2_place.odb
-	python3 scripts/check_floorplan.py $(GRADE_FLOW)/2_place.def --stage place --spares $(GRADE_FLOW)/2_place_spares.tsv \
-	--platform $(PLATFORM_DIR)
+	python3 scripts/check_floorplan.py $(GRADE_FLOW)/2_place.def --settings flow/settings.tcl $(GRADE_SETTINGS) --stage place \
+	--spares $(GRADE_FLOW)/2_place_spares.tsv --platform $(PLATFORM_DIR)
 
 # PATH CAUSES
 # The worst paths of a layout at one corner, in OpenROAD's timer, sorted by cause and by unit with a histogram
@@ -152,7 +152,8 @@ grade-clock-skew: $(GRADE_SPEF)
 # grade), since synthesis at 800 ps grows the netlist.
 GRADE_PLANNED_CELLS = 53540
 GRADE_CHECKS = $(GRADE_DIR)/checks
-GRADE_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --stage final --slices $(GRADE_FLOW)/2_place_slices.tsv \
+GRADE_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl $(GRADE_SETTINGS) --stage final \
+	--slices $(GRADE_FLOW)/2_place_slices.tsv \
 	--spares $(GRADE_FLOW)/2_place_spares.tsv --cells $(GRADE_PLANNED_CELLS) --platform $(PLATFORM_DIR)
 
 .PHONY: grade-checks grade-check-layout grade-check-scan grade-check-reset grade-check-threshold grade-gds

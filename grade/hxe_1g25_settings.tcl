@@ -16,3 +16,9 @@ set PLACE_SNAPSHOT 1
 # The scan enable's leaf nets run up to 80 um, and repair on the global routes sized one driver for a slew
 # that the detailed routes then took 16% over its limit of 320 ps at SS; a fifth of the limit is kept in hand.
 set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}
+
+# SPARE CELLS
+# The grade's slice bands fill the reorder channel and the rows beside the staging macros, where the nearest
+# free two-row site of four control tiles lies 35.1 to 42.5 um away (release 1.3: up to 33.7 um); the grade
+# holds its spare flops to 45 um of every control tile.
+set SPARE_CONTROL_BOUND 45

@@ -19,9 +19,8 @@ class Unreadable(Exception):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings_file(path, settings):
     text = Path(path).read_text()
-    settings = {}
     for match in re.finditer(r"^set\s+([A-Z][A-Z0-9_]*)\s+", text, re.M):
         start = match.end()
         if text[start] == "{":
@@ -34,6 +33,13 @@ def read_settings(path):
         else:
             value = text[start:text.index("\n", start)]
         settings[match.group(1)] = value.strip()
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        read_settings_file(path, settings)
+    path = paths[0]
     for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
                  "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CORE_MARGIN", "MACRO_CELLS", "PDN_LAYERS", "SCAN_CHAINS_CORE", "SCAN_CHAINS_APB",
                  "SCAN_SYNC_FIRST_STAGE", "SLICE_PREFIXES", "UTILIZATION_GROWTH",
@@ -878,14 +884,15 @@ def main():
     parser.add_argument("--spare-table", help="writes the spare clusters as a reStructuredText table after a pass")
     parser.add_argument("--cells", type=int, help="the plan's size of placed cells, needed at the final stage")
     parser.add_argument("--cells-tolerance", type=float, default=2.0, help="percent above the plan that passes")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="the flow's settings, and a level's own read after them")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     arguments = parser.parse_args()
     if arguments.spare_table and arguments.stage == "floorplan":
         parser.error("--spare-table needs the place or final stage")
     if arguments.eco_spares and arguments.stage == "floorplan":
         parser.error("--eco-spares needs the place or final stage")
-    root = Path(arguments.settings).resolve().parent.parent
+    root = Path(arguments.settings[0]).resolve().parent.parent
     report = Report()
     try:
         settings = read_settings(arguments.settings)
