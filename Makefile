@@ -584,15 +584,18 @@ include eco/eco.mk
 include grade/grade.mk
 
 # CONTINUOUS INTEGRATION
-test: bench synth floorplan place equivalence early check floorplan-selftest threshold-selftest eco-bench eco-nets-selftest
+test: bench synth floorplan place equivalence early check floorplan-selftest threshold-selftest eco-bench eco-nets-selftest \
+	grade-bench grade-place grade-early grade-check
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
-# Release 1.3's level first, then the ECO's, each with the project's own checks.
+# Release 1.3's level first, then the ECO's and the speed grade's, each with the project's own checks.
 signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check \
-	spare-table-check eco-checks $(POWER_VIEWS)
+	spare-table-check eco-checks grade-checks $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) eco-clock-skew
+	$(MAKE) grade-clock-skew
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff

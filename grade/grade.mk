@@ -180,7 +180,29 @@ grade-check-reset: tests/reset_check_tb.sv $(GRADE_DIR)/synth/$(TOP).v $(CELL_MO
 grade-check-threshold: $(GRADE_FLOW)/6_final.odb
 	python3 scripts/check_threshold.py $(GRADE_FLOW)/6_final.def --platform $(PLATFORM_DIR)
 
-grade-checks: grade-gds grade-frame-check grade-check-layout grade-check-scan grade-check-reset grade-check-threshold
+# The grade's power grid is release 1.3's, so its feed points must give signoff/hxe.power.toml, which its
+# configuration includes; its spare table in the integration notes is doc/spare_clusters_1g25.rst.
+$(GRADE_DIR)/power_sources.toml: $(GRADE_FLOW)/6_final.odb flow/supply_sources.tcl flow/settings.tcl
+	@{ printf '%s\n' $(POWER_SOURCES_HEADER); \
+	HXE_OUT=$(GRADE_FLOW) HXE_STAGE=6_final $(ROUTER) flow/supply_sources.tcl | grep -E '^(#|sources)'; } > $@.new
+	@grep -q '^sources.VDD' $@.new && grep -q '^sources.VSS' $@.new || { echo "power sources: none written" >&2; exit 1; }
+	mv $@.new $@
+
+.PHONY: grade-power-sources-check grade-spare-table grade-spare-table-check
+
+grade-power-sources-check: $(GRADE_DIR)/power_sources.toml
+	@cmp -s $< signoff/$(TOP).power.toml || { echo "the grade's feed points are not signoff/$(TOP).power.toml" >&2; exit 1; }
+	@echo "grade-power-sources-check: the grade's feed points are those of signoff/$(TOP).power.toml"
+
+grade-spare-table: grade-check-layout
+	cp $(GRADE_FLOW)/6_final_spares.rst doc/spare_clusters_1g25.rst
+
+grade-spare-table-check: grade-check-layout
+	@cmp -s $(GRADE_FLOW)/6_final_spares.rst doc/spare_clusters_1g25.rst || \
+	{ echo "doc/spare_clusters_1g25.rst is not the grade layout's: make grade-spare-table" >&2; exit 1; }
+
+grade-checks: grade-gds grade-frame-check grade-check-layout grade-check-scan grade-check-reset grade-check-threshold \
+	grade-power-sources-check grade-spare-table-check
 
 # HAND-OFF OF THE GRADE
 # The grade's views come from its own final layout by the same rules, with its own constraints. Its abstract
