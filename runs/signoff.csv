@@ -16,6 +16,23 @@ hxe,setup_slack_ns,0.036841
 hxe,synth_cells,48821
 hxe,timed_endpoints,53024
 hxe,wire_length_um,519654
+hxe-1g25,bench_cycles,4155
+hxe-1g25,bench_premul_interval_cycles,3
+hxe-1g25,bench_rx_hit_latency_cycles,5
+hxe-1g25,bench_tx_latency_cycles,12
+hxe-1g25,cell_area_um2,9202.34
+hxe-1g25,core_area_um2,28021.9
+hxe-1g25,die_area_um2,31165.6
+hxe-1g25,excepted_endpoints,356
+hxe-1g25,exceptions,8
+hxe-1g25,hold_slack_ns,0.009237
+hxe-1g25,max_delays_ns,0.8
+hxe-1g25,period_ns,0.8
+hxe-1g25,power_mw,32.433
+hxe-1g25,setup_slack_ns,0.004077
+hxe-1g25,synth_cells,49291
+hxe-1g25,timed_endpoints,53012
+hxe-1g25,wire_length_um,512041
 hxe-eco1,bench_cycles,4060
 hxe-eco1,bench_premul_interval_cycles,3
 hxe-eco1,bench_rx_hit_latency_cycles,5
