@@ -145,15 +145,19 @@ gds: build/flow/6_final.odb
 	@test -f build/flow/6_final.gds || { echo "gds: build/flow/6_final.gds was not written" >&2; exit 1; }
 
 # PICTURES
-# The placed layout and release 1.4's final layout, the ECO's, with the cells coloured by unit, drawn again on
-# every call.
-PICTURE = python3 flow/picture.py --lef $(LEF) --slices build/flow/2_place_slices.tsv
+# The placed layout, release 1.4's final layout, the ECO's, and the speed grade's, with the cells coloured by
+# unit, drawn again on every call.
+PICTURE = python3 flow/picture.py --lef $(LEF)
 
 .PHONY: pictures
 
-pictures: build/flow/2_place.odb build/eco/flow/eco1_final.odb
-	$(PICTURE) --def build/flow/2_place.def --title "Placed layout" --out runs/place.png
-	$(PICTURE) --def build/eco/flow/eco1_final.def --title "Final layout, release 1.4" --out runs/layout.png
+pictures: build/flow/2_place.odb build/eco/flow/eco1_final.odb build/1g25/flow/6_final.odb
+	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/flow/2_place.def --title "Placed layout" \
+	--out runs/place.png
+	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/eco/flow/eco1_final.def \
+	--title "Final layout, release 1.4" --out runs/layout.png
+	$(PICTURE) --slices build/1g25/flow/2_place_slices.tsv --def build/1g25/flow/6_final.def \
+	--title "Final layout, speed grade of release 1.5" --out runs/layout_1g25.png
 
 # HAND-OFF VIEWS
 # One session of the router a corner extracts that corner's parasitics; the slow corner's session also writes
