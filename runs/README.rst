@@ -790,3 +790,73 @@ placed DEF and release 1.4's final DEF, the ECO's (the final DEF of signoff-12, 
      - 0
      - 9,117 (54,573 cells)
      - ``release_1_4.rst``
+   * - grade-trial
+     - 7e47d94 with the grade's clock tree block taken out
+     - 1.25 GHz grade, first trial to final layout: synthesis at 800 ps in release 1.3's frame, placement before repair -400.7 ps, flow's final +7.8 ps
+     - +7.8 (flow)
+     - 0
+     - +7.3 (FF, flow)
+     - 3,861
+     - 0 (router)
+     - 9,179 (55,158 cells)
+     - ``grade_diagnosis.rst``
+   * - grade-trial-timing
+     - 7e47d94 as above
+     - signoff --only slack, clocks, electrical, sdc, constrained, exceptions, parasitics, corners on grade-trial: 8 passed; skew 79.3 ps
+     - +20.0
+     - 0
+     - +4.7 (FF)
+     - 3,861
+     - not run
+     - 9,179 (55,158 cells)
+     - ``grade_diagnosis.rst``
+   * - grade-attempt-1
+     - 7e47d94
+     - clock tree kept at BUFx12f, no sizing pass, to final layout
+     - -7.4 (flow)
+     - -7.4 (flow)
+     - +8.7 (FF, flow)
+     - 2,744
+     - 0 (router)
+     - 9,203 (54,736 cells)
+     - ``grade_clock_tree.rst``
+   * - grade-attempt-1-timing
+     - 7e47d94
+     - signoff --only slack, clocks on grade-attempt-1: both pass; skew 25.7 ps
+     - +4.8
+     - 0
+     - +9.2 (FF)
+     - 2,744
+     - not run
+     - 9,203 (54,736 cells)
+     - ``grade_clock_tree.rst``
+   * - grade-full-1
+     - 7e47d94
+     - whole sign-off of grade-attempt-1: SIGNOFF FAIL, electrical (scan enable slew 370.6 ps against 320 ps) and record (no row yet); 28 passed, 32.44 mW
+     - +4.8
+     - 0
+     - +9.2 (FF)
+     - 2,744
+     - 0
+     - 9,203 (54,736 cells)
+     - ``grade_slew_margin.rst``
+   * - grade-attempt-2
+     - c2996d1
+     - slew and load repair on the global routes with 20% in hand, to final layout
+     - -9.4 (flow)
+     - -17.1 (flow)
+     - +9.5 (FF, flow)
+     - 2,744
+     - 0 (router)
+     - 9,202 (54,732 cells)
+     - ``grade_slew_margin.rst``
+   * - grade-signoff-1
+     - c2996d1
+     - signoff run signoff/hxe_1g25.toml --record on grade-attempt-2: SIGNOFF PASS hxe-1g25, 29 passed; skew 26.2 ps, 32.43 mW
+     - +4.1
+     - 0
+     - +9.2 (FF)
+     - 2,744
+     - 0
+     - 9,202 (54,732 cells)
+     - ``grade_signoff.rst``

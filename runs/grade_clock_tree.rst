@@ -45,6 +45,9 @@ in sign-off's timer (run grade-attempt-1-timing, ``--only slack,clocks``) and in
    * - hold buffers in the final layout
      - 1,709
      - 1,283
+   * - placed cells without spares (the plan's 53,540, 2% allowed)
+     - 54,806 (+2.4%)
+     - 54,384 (+1.6%)
    * - sign-off: setup at SS
      - +20.0 ps
      - +4.8 ps
@@ -57,7 +60,7 @@ in sign-off's timer (run grade-attempt-1-timing, ``--only slack,clocks``) and in
 
 The skew falls to a third, and with it the lateness of the port registers behind the reference register, which
 set the hold misses. Hold at FF meets the 9 ps, the tree stage needs 412 fewer hold buffers, and the final layout 426
-fewer. Setup at SS falls from +20.0 to +4.8 ps. The worst setup paths are now the load stream's, ``ld_data``
+fewer, which also brings the cell count back within the floorplan check's 2% of the plan. Setup at SS falls from +20.0 to +4.8 ps. The worst setup paths are now the load stream's, ``ld_data``
 into the beat registers of ``u_link_load``: a 480 ps budget, 3 or 4 cells, and 38 to 41 ps between the
 reference register's late arrival and the capture register's early one, most of it the 5% derate on a
 latency of about 240 ps. The delay cells that hold repair put on each of these paths for FF take about

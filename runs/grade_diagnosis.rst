@@ -129,8 +129,8 @@ The trial was taken on to its final layout to see what the tree and the routes a
      - 11.4%
 
 Global routing ended with 3,861 tracks of overflow (release 1.3: 4,300) and detailed routing with no
-violation. The trial's final layout has 55,041 cells and 9,314 um2 of cells, and 1,709 hold buffers, where
-release 1.3 has 1,363. In sign-off's timer setup passes at every corner, the port registers lie within the
+violation. The trial's final layout has 55,158 cells and 9,179 um2 of cells, 54,806 cells without its spares (2.4%
+above the plan's 53,540, over the floorplan check's 2%), and 1,709 hold buffers, where release 1.3 has 1,363. In sign-off's timer setup passes at every corner, the port registers lie within the
 clocks check's 40 ps of the mean arrival, and hold at SS is +18.1 ps. Two targets are missed:
 
 - Hold at FF is +4.7 ps, under the 5 ps kept for the top level and the 9 ps that the ECO stage repairs to.
