@@ -280,8 +280,8 @@ Fifth round: speed grade at 1.25 GHz
 ------------------------------------
 
 Release 1.5 adds the level ``hxe-1g25``, a second implementation of release 1.4's function with ``core_clk`` at
-800 ps, in release 1.3's die and pins and with limits of its own. No sign-off run of the grade has been made
-yet, so the last column names the checks that will cover each row.
+800 ps, in release 1.3's die and pins and with limits of its own. Its sign-off is run grade-signoff-1
+(``runs/grade_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,8 @@ yet, so the last column names the checks that will cover each row.
      - serious
      - The common settings hold no mode, and each level's configuration names its own constraints for both
        modes. The grade has its own design description, with ``core_clk`` at 0.8 ns.
-     - The sdc, bench, gatesim and power checks of the grade's sign-off run
+     - The sdc, bench, gatesim and power checks of grade-signoff-1, which time, simulate and take the power at
+       0.8 ns
    * - G2
      - The floorplan stage sizes the core from its own netlist at 52%. Release 1.3's die is 31,166 um2, 34 um2
        under the 31,200 um2 goal, so a netlist grown by synthesis at 800 ps adds rows, takes the die past the
@@ -310,7 +311,9 @@ yet, so the last column names the checks that will cover each row.
      - The grade's floorplan takes the die, the core and every pin from release 1.3's final layout, through a
        frame file held to that layout by ``make grade-frame-check``. A frozen table on release 1.3's final
        layout keeps the ports, pins, pin order and outline.
-     - The frozen check, and the hand-off's comparison of the LEF with release 1.3's
+     - The frozen check of grade-signoff-1 (no change to ports, pins, pin order or outline), the floorplan check
+       on its layout (outline and pins as release 1.3's), and the comparison of the LEF with release 1.3's in
+       the hand-off of release 1.5
    * - G3
      - The macros' views carry no power, so the SRAM figures are the macros' whole power, 16.5 of release
        1.4's 28.52 mW. Left at their 1.125 GHz values, they understate the grade's power by about 1.8 mW and
@@ -318,7 +321,8 @@ yet, so the last column names the checks that will cover each row.
      - serious
      - The grade's limits scale each figure by 1.25 / 1.125 and round it up (4.45, 2.78, 1.67, 1.12 and
        0.56 mW, 18.37 mW in all), which can only make the power and drop checks harder.
-     - The grade's power and ir checks
+     - The power and ir checks of grade-signoff-1: 32.43 mW at TT with 18.44 mW in the macros, and a drop of
+       0.92% on VDD and 1.12% on VSS
    * - G4
      - The crossings' maximum delay and the reset ports' bound were written as 888.889 ps, 1.11 periods at
        800 ps. A crossing could then take longer than the one core period that the handshakes and the load
@@ -327,7 +331,8 @@ yet, so the last column names the checks that will cover each row.
      - Both bounds are the level's functional period, 888.889 ps in the base and 800 ps in the grade. The
        interface specification derives the restart's bound for both grades (at most 5T after the write's
        setup edge, 4.00 ns at 1.25 GHz, within the 5 ns write).
-     - The grade's constraints, and the bench at 800 ps
+     - The grade's constraints, whose bounds are ``$functional_period``, and the sdc, exceptions and bench
+       checks of grade-signoff-1 (every maximum delay 0.8 ns, the loads run at 0.8 ns)
    * - G5
      - Sign-off's window for the port registers is 5% of the period, 40 ps at 800 ps against 44.4 ps, and
        release 1.4's port registers already sit 36.3 ps from the mean arrival. Skewing large register groups
@@ -335,7 +340,9 @@ yet, so the last column names the checks that will cover each row.
      - minor
      - Port registers take no useful skew. Useful skew elsewhere is listed by register group with its gain and
        cost, and the tree's skew is removed at its cause.
-     - Sign-off's clocks check, and the project's skew report
+     - The clocks check of grade-signoff-1 (port registers within 12.0 ps of the mean arrival, against 40 ps),
+       and the project's skew report: 79.3 ps at SS in grade-trial, 25.7 ps with the unsized tree in
+       grade-attempt-1 and 26.2 ps in grade-signoff-1. No useful skew was needed.
    * - G6
      - The six multipliers hold about a third of the cells and fail alike, so a threshold swap of all their
        trees takes the SLVT share past 28% without showing where it went, and SLVT cells that synthesis
@@ -343,14 +350,16 @@ yet, so the last column names the checks that will cover each row.
      - minor
      - SLVT goes only to failing endpoints. The threshold check reports the share by unit and counts the
        cells that synthesis chose with the rest.
-     - The project's threshold report by unit
+     - The threshold check by unit on grade-signoff-1's layout (``runs/grade_signoff.rst``): 11.3% in all, the
+       multipliers at 20.5% to 35.6% each
    * - G7
      - The bench is locked, so a mutant that survives in the lines of an RTL patch cannot get a better test,
        and a goal of catching no fewer mutants than release 1.4 may be out of reach.
      - minor
      - Survivors in a patch's lines are listed with their reasons. Mutants and coverage stay within
        sign-off's bars.
-     - The grade's mutants and coverage checks
+     - The mutants and coverage checks of grade-signoff-1: 30 of 30 and 20 of 20 mutants caught, 100% of lines
+       and 99.7% of branches. No RTL patch was needed, so no survivor can lie in a patch's lines.
    * - G8
      - As first planned, an RTL change could move the reorder lookup's compare out of its one fixed cycle and
        add pipeline registers outside the slices, moving macros conflicted with keeping the same nine, and a
@@ -359,4 +368,6 @@ yet, so the last column names the checks that will cover each row.
      - The lookup keeps its compare and way select in one cycle. A new stage's datapath registers go into
        slices and its latency into the interface specification. A macro moves only where a run shows the gain.
        The grade's abstract is compared with release 1.3's in size, header and pins.
-     - The grade's run records and its hand-off check
+     - No RTL change and no macro move were needed, since no path failed after repair (grade-trial,
+       ``runs/grade_diagnosis.rst``). The abstract comparison in the hand-off of release 1.5 holds the header
+       and pins only.

@@ -12,7 +12,8 @@ Hand-off views
 (``build/eco/flow/eco1_final.*``), and then reads them back as a top-level flow would
 (``scripts/check_handoff.py``; results in ``runs/handoff.rst`` and ``runs/release_1_4.rst``). Its pins, pin
 orders, outline and placement are release 1.3's, and its abstract differs from release 1.3's only in the
-obstructions around the ECO's 14 changed nets.
+obstructions around the ECO's 14 changed nets. The same target then writes the speed grade's views (see Speed
+grade).
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +274,98 @@ Cluster 21 keeps twelve of its 16 cells and cluster 14 fourteen, and every other
 below is the spare table of the ECO level, written by the floorplan check from the ECO's record.
 
 .. include:: spare_clusters_eco1.rst
+
+Speed grade
+-----------
+
+Release 1.5 adds the speed grade ``hxe-1g25`` for the node ASIC's faster bin. It is release 1.4's function,
+STATUS[3] included, with ``core_clk`` at 1.25 GHz (800 ps), laid out afresh in release 1.3's die and on release
+1.3's pins, so it takes the same place in the top level's floorplan. It was signed off in run grade-signoff-1
+(``runs/grade_signoff.rst``). The notes above hold for the grade except where this section says otherwise.
+
+``make handoff`` writes the grade's views into ``build/1g25/handoff/`` from the grade's final layout
+(``build/1g25/flow/6_final.*``), by the rules of Hand-off views and from the grade's own constraints:
+``hxe.gds``, ``hxe.lef``, ``hxe_ss.lib``, ``hxe_ff.lib``, ``hxe.v``, ``hxe_ss.spef``, ``hxe_ff.spef``,
+``hxe_func.sdc`` and ``hxe_shift.sdc``. The LEF has release 1.3's size, header and pins, and its obstructions
+are those of the grade's own cells and wires. Both pin orders are release 1.3's, so
+``flow/pins_west.txt`` and ``flow/pins_east.txt`` serve both grades. The hand-off check reads the grade's views
+back in the same way as release 1.4's: the abstract, the GDS and the Liberty models against the final layout,
+the pin orders and the block's own timing, and the hand-off constraints against the project's own. The
+grade's abstract comparison with release 1.3's holds the header and pins only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Speed grade
+   * - ``core_clk`` period
+     - 888.889 ps
+     - 800 ps
+   * - port budgets
+     - 320 ps west, 400 ps east, 480 ps on the load stream, 2.5 ns on APB
+     - the same
+   * - bound on the crossings and on each reset port
+     - 888.889 ps
+     - 800 ps
+   * - mean ``core_clk`` arrival at SS
+     - 266.2 ps
+     - 237.1 ps
+   * - port registers from the mean arrival at SS, and sign-off's bound
+     - 36.3 ps, 44.4 ps
+     - 12.0 ps, 40 ps
+   * - worst hold at FF
+     - +9.1 ps
+     - +9.2 ps
+   * - power at TT on the workload, and the macros' part
+     - 28.52 mW, 16.57 mW
+     - 32.43 mW, 18.44 mW
+   * - static drop, VDD and VSS
+     - 0.81%, 1.00%
+     - 0.92%, 1.12%
+   * - spare clusters, and the bound from a control tile to a spare flop of its clock
+     - 26, 35 um
+     - 22, 45 um
+   * - scan chains
+     - 17
+     - 17
+
+The grade's figures are those of grade-signoff-1. Release 1.4's are those of signoff-12 and eco1-signoff-1,
+except the mean arrival, which run skew-1 measured on release 1.2's layout, whose clock tree releases 1.3 and
+1.4 keep.
+
+The grade's tree keeps every buffer at the tree builder's size, BUFx12f, and the core clock arrives about
+29 ps earlier at SS than in release 1.4. The port budgets still count from the mean arrival at the port
+registers, so a top level that balances its clock to the block's clock pins must take the insertion delay from
+the grade's Liberty views, not from release 1.4's. The port registers lie well inside sign-off's 5% of the
+period around that mean.
+
+The crossings and the route from each reset port to its synchroniser are bounded to one core period. A top
+level that reads the grade's models must therefore keep each reset port within 800 ps of the D pin of its
+synchroniser, setup included, in place of the 888.889 ps given under Clocks and resets. The load source keeps
+its rule, the interface specification derives the load restart's bound at 1.25 GHz, and the bench's loads run
+passed at the grade's clock in grade-signoff-1.
+
+Hold at the ports is met as before, with a minimum delay of 0 from the mean arrival, the specification's
+10 ps of uncertainty and repair to 9 ps, so that at least 5 ps are left for the top level's flat timing. The
+top level keeps the same margins of its own.
+
+The grade's grid and supply feed points are release 1.3's (``signoff/hxe.power.toml``). Its power rises with
+the clock. The macros' part is the specification's SRAM figures scaled by 1.25 / 1.125, and it is an estimate
+as before (see Estimates). The worst rail, VSS, takes a little more than a third of the 3%.
+
+Scan keeps its 17 chains and ports: 16 chains on ``core_clk`` of 775 or 776 flops (12,409 in all, 42 spare
+flops among them) and one on ``apb_clk`` of 100 flops (2 spare flops). The chains are the grade's own, so the
+tester takes each chain's inversions from the grade's final netlist (``make grade-check-scan``).
+
+The grade carries its own spare clusters, placed by release 1.2's rules and listed in the table below. Its
+slice bands fill the reorder channel and the rows beside the staging macros, where the nearest free two-row
+site of four control tiles lies 35.1 to 42.5 um away, so the floorplan check holds every control tile to a
+spare flop of its clock within 45 um instead of 35 um. The worst is 42.5 um (grade-signoff-1). STATUS[3] is
+part of the grade's synthesised logic and reads as at the ECO level, so every spare is unused. A fix keeps the
+rules of Spare cells, with ``build/1g25/flow/2_place_spares.tsv`` as the placement's record.
+
+.. include:: spare_clusters_1g25.rst
 
 Power
 -----

@@ -721,3 +721,10 @@ to:
      - 8
      - 7.11 ns
      - 6.40 ns
+   * - receive hit latency of the design
+     - 5
+     - 4.44 ns
+     - 4.00 ns
+
+The bench measured 3, 12 and 5 cycles at both clocks, in release 1.4's run signoff-12 and in the grade's run
+grade-signoff-1.

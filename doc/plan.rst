@@ -527,6 +527,11 @@ and release 1.3's die lies only 34 um2 under the specification's 31,200 um2. The
 from release 1.3's final layout by ``make grade-frame`` and held to it by ``make grade-frame-check``. The grade
 starts above 52% utilisation by its netlist's growth, and the outline is not derived again.
 
+Synthesis at 800 ps gave 49,291 cells against 48,821 at 888.889 ps, and 0.4% more area (7,626.8 against
+7,593.2 um2), which the frame holds at 52.1% (grade-trial). The grade keeps the plan's size of 53,540 placed
+cells without spares (see Planned size), and the floorplan check holds its layout to at most 2% above it. The
+grade has 54,380, 1.6% above (grade-signoff-1), where release 1.3 has 54,157, 1.2% above (signoff-11).
+
 Power
 ~~~~~
 
@@ -567,9 +572,15 @@ harder.
      - 18.37
 
 The macros' part of the block's power thus rises from 16.5 mW to about 18.4 mW. Release 1.4 drew 28.52 mW at
-TT on the workload (signoff-12), and its worst rail dropped 1.002% (eco1-signoff-1). The grade's power at TT
-on the workload at 1.25 GHz is reported beside it, with the energy per packet of the logic and of the whole
-block, and its drop is held to 3%.
+TT on the workload (signoff-12), and its worst rail dropped 1.002% (eco1-signoff-1). The grade draws 32.43 mW
+at TT on the workload at 1.25 GHz, 18.44 mW of it in the macros, and its worst rail, VSS, drops 1.12%
+(grade-signoff-1).
+
+The workload of 800 spinors each way takes 4,864 ns at 1.25 GHz against release 1.3's 5,289 ns, so the
+energy rises less than the power. The block uses 197 pJ a packet against 189 pJ, and the logic and its
+clock alone, the block less the macros' figures, 85.1 pJ against 79.0 pJ (13.99 against 11.95 mW). Of the
+logic's 2.04 mW more, 1.09 mW is the clock tree (4.05 against 2.96 mW), whose buffers all keep the builder's
+size in the grade (see Closing timing).
 
 Closing timing
 ~~~~~~~~~~~~~~
@@ -578,9 +589,8 @@ Release 1.4 met 888.889 ps with 36.8 ps of setup slack at SS (signoff-12). The p
 the same layout would miss by about 52 ps, and every path within 88.9 ps of the worst fails. The worst paths
 of release 1.0 (signoff-7) were the multipliers' partial-product and adder trees, the spinor-in ready logic
 behind its input port's hold delay cells, and the tag macro's access, compare and way select, which had 164 ps
-of slack and would keep about 75 ps at 800 ps. We read the failing paths of a first placement at
-800 ps before choosing a means, and take the means cheapest first, each only where a failing path asks for
-it:
+of slack and would keep about 75 ps at 800 ps. We read the failing paths of a first trial at 800 ps
+before choosing a means, and took the means cheapest first, each only where a failing path asked for it:
 
 - Synthesis at the grade's period, with its functional constraints.
 - The clock tree with its skew removed at its cause. Release 1.4 keeps release 1.2's tree, which the builder
@@ -605,13 +615,62 @@ it:
   datapath registers in slices. Since the bench is locked, a mutant that survives in the patch's lines is
   listed with its reason, and mutants and coverage stay within sign-off's bars.
 
+The first trial (grade-trial, ``runs/grade_diagnosis.rst``) was release 1.4's function synthesised at 800 ps
+and laid out by the base level's stages in release 1.3's frame. At placement, before timing repair and with
+ideal clocks, 1,217 of 27,154 endpoints failed at SS, the worst by 400.7 ps in the projection, behind the
+input queue's read select with its 161 loads. Every failing path was logic depth, macro access or a port
+budget, and none was wire or clock arrival. Repair on the failing endpoints alone then met the clock at
+placement (+9.1 ps), and the finished trial had +20.0 ps of setup at SS in sign-off's timer at 11.4% SLVT
+(grade-trial-timing). No path failed after repair, so useful skew, a floorplan move and an RTL change were
+not needed. No register group was given useful skew, no macro moved, and the grade's RTL carries the
+load-complete patch alone.
+
+The trial missed two targets, both through the clock tree's sizing pass: 79.3 ps of skew at SS against the
+40 ps aim, and +4.7 ps of hold at FF against the 9 ps of repair. Attempt 1 (grade-attempt-1,
+``runs/grade_clock_tree.rst``) keeps every buffer at BUFx12f, the builder's size. It took the skew to 25.7 ps
+and hold at FF to +9.2 ps with 426 fewer hold buffers (grade-attempt-1, grade-attempt-1-timing). The unsized
+tree costs about 0.77 mW of clock power, and the same layout's sign-off (grade-full-1) found a scan enable
+leaf net at 370.6 ps against the slew limit of 320 ps at SS, which repair on the global routes had met too
+narrowly for the detailed routes. Attempt 2
+(grade-attempt-2, ``runs/grade_slew_margin.rst``) keeps a fifth of each slew and capacitance limit in hand in
+that repair, and its layout is the one that was signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Grade (grade-signoff-1)
+   * - setup at SS, worst
+     - +36.8 ps
+     - +4.1 ps (``ld_data[38]`` into the load unit)
+   * - hold at FF, worst
+     - +9.1 ps
+     - +9.2 ps
+   * - skew at SS, project's report
+     - 76.3 ps
+     - 26.2 ps
+   * - port registers from the mean arrival at SS
+     - 36.3 ps of 44.4 ps
+     - 12.0 ps of 40 ps
+   * - cells in the final layout, SLVT share
+     - 54,573, 5.6%
+     - 54,732, 11.3%
+
+Release 1.4's figures are those of signoff-12 and eco1-signoff-1. The threshold check by unit finds the six
+multipliers at 31% of the cells and 71% of the SLVT cells, each multiplier's own share between 20.5% and
+35.6%, the projection at 22.7%, and every other unit under 9% (grade-signoff-1).
+
 Hold at FF keeps the 5 ps for the top level and is repaired to 9 ps as in Hold margin. The grade is a
-tape-out base as well, with spare clusters by release 1.2's rules, held by the floorplan check.
+tape-out base as well, with 22 spare clusters by release 1.2's rules, held by the floorplan check. Its slice
+bands fill the reorder channel and the rows beside the staging macros, where the nearest free two-row site of
+four control tiles lies 35.1 to 42.5 um away, so the check holds every control tile to a spare flop of its
+clock within 45 um instead of 35 um (``grade/hxe_1g25_settings.tcl``). The worst is 42.5 um (grade-signoff-1).
 
 Hand-off
 ~~~~~~~~
 
 The grade's hand-off views are written from its own layout. Its LEF's size, header and pins and both pin
 orders equal release 1.3's, and its obstructions are its own, so the abstract comparison for the grade covers
-size, header and pins. A target that three well-founded attempts miss stays on the grade's pending list with
-its best figure and what limits it, and release 1.5's README then says that the grade is not signed off.
+size, header and pins. The grade met every target at its second attempt and was signed off in
+grade-signoff-1, so no target stays on a pending list.

@@ -29,7 +29,7 @@ Figures
      - +4.1 ps (``ld_data[38]`` into the load unit)
    * - hold at FF and SS, worst
      - +9.1, +21.0 ps
-     - +9.2, +28.7 ps
+     - +9.2, +27.5 ps
    * - port registers from the mean arrival at SS (at most 5% of the period)
      - 36.3 ps (of 44.4)
      - 12.0 ps (of 40)
