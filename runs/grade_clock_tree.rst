@@ -39,7 +39,7 @@ in sign-off's timer (run grade-attempt-1-timing, ``--only slack,clocks``) and in
    * - global routes, before repair: setup WNS, hold at FF
      - -6.5, -16.9 ps
      - -12.7, -12.0 ps
-   * - global routing overflow
+   * - global routing, demand over the adjusted capacities (no edge short of tracks in either)
      - 3,861 tracks
      - 2,744 tracks
    * - hold buffers in the final layout

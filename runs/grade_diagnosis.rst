@@ -128,8 +128,8 @@ The trial was taken on to its final layout to see what the tree and the routes a
      - +4.7
      - 11.4%
 
-Global routing ended with 3,861 tracks of overflow (release 1.3: 4,300) and detailed routing with no
-violation. The trial's final layout has 55,158 cells and 9,179 um2 of cells, 54,806 cells without its spares (2.4%
+Global routing ended with 3,861 tracks of demand over the adjusted capacities (release 1.3: 4,300) and no
+gcell edge short of its physical tracks, and detailed routing with no violation. The trial's final layout has 55,158 cells and 9,179 um2 of cells, 54,806 cells without its spares (2.4%
 above the plan's 53,540, over the floorplan check's 2%), and 1,709 hold buffers, where release 1.3 has 1,363. In sign-off's timer setup passes at every corner, the port registers lie within the
 clocks check's 40 ps of the mean arrival, and hold at SS is +18.1 ps. Two targets are missed:
 
