@@ -860,3 +860,13 @@ placed DEF and release 1.4's final DEF, the ECO's (the final DEF of signoff-12, 
      - 0
      - 9,202 (54,732 cells)
      - ``grade_signoff.rst``
+   * - grade-drc-1 to grade-drc-12
+     - c2996d1 (the layout of grade-signoff-1)
+     - signoff run signoff/hxe_1g25.toml -j 2 --only drc --seed 1 to 12: each passes; with grade-signoff-1's draw 223 of 325 squares (69%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's
+     - 9,202 (54,732 cells)
+     - ``grade_signoff.rst``

@@ -83,4 +83,55 @@ On the same layout (``make grade-checks``):
 - feed points: those of ``signoff/hxe.power.toml``, since the grid is release 1.3's;
 - the spare table ``doc/spare_clusters_1g25.rst``, written from the final layout.
 
-Sign-off's DRC draws 65 of the die's 325 windows a run; the draws for the grade are counted below.
+DRC draws
+---------
+
+Sign-off's ``drc`` check runs the deck on 65 of the die's 325 windows a run. The grade's die is release
+1.3's, so we drew further windows as release 1.2's record did (runs/drc_coverage.rst), with seeds 1 to 12,
+each run alone on the same layout with its own output folder, two cores a run and six at once (runs
+grade-drc-1 to grade-drc-12, 1,086 to 1,205 s each):
+
+.. code-block:: text
+
+   signoff run signoff/hxe_1g25.toml -j 2 --only drc --seed N --out build/1g25/signoff/drc-N
+
+``scripts/drc_coverage.py`` counted the squares, with grade-signoff-1's own draw first:
+
+.. code-block:: text
+
+   run                      windows   new  so far  judged   stock  drc
+   full2                         65    65      65       0   80451  pass
+   drc-1                         65    40     105       0   83941  pass
+   drc-2                         65    28     133       0   80796  pass
+   drc-3                         65    20     153       0   82516  pass
+   drc-4                         65    15     168       0   78670  pass
+   drc-5                         65    13     181       0   77007  pass
+   drc-6                         65     7     188       0   80417  pass
+   drc-7                         65     6     194       0   78786  pass
+   drc-8                         65     3     197       0   81336  pass
+   drc-9                         65     8     205       0   76358  pass
+   drc-10                        65     3     208       0   81502  pass
+   drc-11                        65     7     215       0   77216  pass
+   drc-12                        65     8     223       0   76082  pass
+   north row first: # drawn, . not drawn, M drawn and m not drawn, both mostly under a macro
+    12 .#############MmM###.#..#
+    11 .###m#########mmmm##M#...
+    10 ####m.########mmmM##M###.
+     9 ####M##M######mmmm##M#...
+     8 ###.##Mm#.m#..mmmm##M#..#
+     7 ######Mm##m.##mMmM##m##..
+     6 ######Mm##m.##mmm########
+     5 .#####mm##m###mMm#######.
+     4 ..####mm##M###mMm########
+     3 ######mm#.m#...##########
+     2 .#####mM##m....#########.
+     1 ######Mm..m....#########.
+     0 #......m##m.#.#.######.##
+   squares of 9.82 x 9.76 um: 223 of 325 drawn (69%), 204 of the 258 not mostly under a macro (79%)
+
+No run found a marker beyond those that stock blocks also give. The 13 draws covered 223 of the 325 squares
+(69%) and 204 of the 258 squares not mostly under a macro (79%); release 1.2's 55 draws covered 88% and 94%.
+The first five seeds brought 13 to 40 new squares each and the last seven 3 to 8, as on release 1.2's layout.
+The 102 squares not drawn were not checked by the deck: 48 lie mostly under the macros, which are black boxes
+taken as their LEF pins, and of the 54 others 25 are on the die's edge rows and columns and 11 in the band south of the link store
+(columns 10 to 14, rows 1 to 3).
