@@ -217,6 +217,7 @@ COMPARE_GRADE_ABSTRACT = python3 scripts/compare_abstracts.py --reference $(BASE
 
 grade-handoff:
 	$(GRADE_HANDOFF)
+	$(MAKE) grade-handoff-selftest
 
 grade-lef-compare: $(GRADE_HANDOFF_DIR)/$(TOP).lef $(BASE_HANDOFF_DIR)/$(TOP).lef scripts/compare_abstracts.py
 	$(COMPARE_GRADE_ABSTRACT) $(GRADE_HANDOFF_DIR)/$(TOP).lef

@@ -4,8 +4,9 @@ Runs
 One row for each run that decided something. Figures are at the slow corner unless a column says
 otherwise; WNS and TNS at placement are estimates without a clock tree. The record of each run is in the file
 named in the last column. ``signoff.csv`` holds the figures of the last recorded sign-off run of each level,
-and the pictures ``place.png`` and ``layout.png`` are drawn by ``make pictures`` (``flow/picture.py``) from the
-placed DEF and release 1.4's final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...).
+and the pictures ``place.png``, ``layout.png`` and ``layout_1g25.png`` are drawn by ``make pictures``
+(``flow/picture.py``) from the placed DEF, release 1.4's final DEF, the ECO's (the final DEF of signoff-12,
+sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 79672479...).
 
 .. list-table::
    :header-rows: 1
