@@ -5,9 +5,20 @@ stencil engine on the west edge, are projected to half-spinors, pre-multiplied b
 backward faces, and leave as 256-bit packets on eight 16-bit torus links on the east edge. Received packets
 are filed in a reorder buffer and returned to the stencil engine, rebuilt to full spinors, on demand. It is one
 flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and `NUM_CMUL` = 6 complex
-multipliers.
+multipliers, and a speed grade of the same function at 1.25 GHz in the same die and pins.
 
 ![Final layout of release 1.4, cells coloured by unit](runs/layout.png)
+
+**Release 1.5** adds the speed grade `hxe-1g25` for the node ASIC's faster bin, 20 Gb/s links on a 1.25 GHz
+word clock (800 ps), beside releases 1.3 and 1.4, which stay as they are. The grade is release 1.4's function,
+the locked RTL and bench with the ECO's patches, synthesised at 800 ps and laid out afresh by the same stages in
+release 1.3's die and on its pins, with its own constraints (`constraints/hxe_1g25_*.sdc`), settings
+(`grade/hxe_1g25_settings.tcl`), build folder (`build/1g25`) and sign-off level (`signoff/hxe_1g25.toml`,
+including the locked `signoff/hxe-1g25.limits.toml`). Every other bar is release 1.4's, the port budgets in
+picoseconds included. A first trial met setup after repair of the failing endpoints alone; its misses were the
+clock tree's (79 ps of skew and +4.7 ps of hold at FF), fixed by keeping the balanced tree without its sizing
+pass, and one scan enable net's slew, fixed by a slew margin on the global routes (`runs/grade_*.rst`). The
+grade's layout is in `runs/layout_1g25.png`.
 
 **Release 1.4** adds the load-complete flag, STATUS[3], to release 1.3 as a functional ECO in the metal layers
 alone (`runs/eco1.rst`). Release 1.3's RTL and bench stay locked and its scripts unchanged, so make still
@@ -36,25 +47,27 @@ the same clock, port budgets, uncertainty, OCV, hold margins, outline and starti
 The specification estimates about 52,000 placed cells; the plan corrects the planned size to 53,540 (the
 plan, section Planned size), and releases 1.2 and 1.3 have 54,157 cells besides their spares, 1.2% above it.
 
-| Target | Limit | Release 1.4, ECO level hxe-eco1 (signoff-12 at c4eb256) | Releases 1.3 and 1.2, one layout (signoff-11 at eca76fa, signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
-|---|---|---|---|---|
-| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +494 ps (shift) | +36.8 ps (func), +495 ps (shift) | +69.6 ps (func), +514 ps (shift) |
-| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +9.1 ps (FF), +21.0 ps (SS); the FF gain is a new reference pin for port paths, not the layout | +8.2 ps (FF), +20.7 ps (SS) | +5.2 ps (FF), +20.7 ps (SS) |
-| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 (6 at K = 3, bench-k3-b at deddff3, the same RTL) | 3 (6 at K = 3, bench-k3-b) |
-| Transmit latency, idle link | <= 17 cycles | 12 | 12 (14 at K = 3, bench-k3-b) | 12 (14 at K = 3, bench-k3-b) |
-| Receive hit latency | <= 8 cycles | 5 | 5 | 5 |
-| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, the same cells in the same places; 6 spares taken (410 left) | 54,573, of which 416 spare cells (54,157 without) | 53,442 (no spares) |
-| Cell area | none | 9,116.8 um2 | 9,116.8 um2, of which spares 53.8 um2 | 9,116.7 um2 |
-| Utilisation | 52% at the floorplan | 57.9% final | 52.0% from synthesis, 57.1% placed, 57.9% final | 52.0% from synthesis, 56.8% placed, 57.9% final |
-| SLVT share of cells | <= 28% | 5.6% | 5.6% | 17.7% |
-| Static IR drop per rail | <= 3% | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.01% (VSS, 7.08 mV), 0.82% (VDD) |
-| Outline | 2:1, long side east-west | the same | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
-| Signal layers | M1 to M7, power on M8 and M9 | the same; M8 and M9 frozen | signals M2 to M7, cell pins M1 | the same |
-| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116); LVS and routing pass | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout; signoff-11 drew signoff-10's windows again), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 (further draws on release 1.3's bench: 27, 30 and 30 of 30, 20, 19 and 19 of 20, `runs/mutant_draws.rst`) | 99.7%, 99.5%; 30 of 30, 20 of 20 |
-| Power, workload at TT | none | 28.52 mW, of which clock tree 2.96 mW | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
-| ECO: cells added, removed, resized, moved; nets rerouted | 0; no more than the nets the ECO changed | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO |
+| Target | Limit | Release 1.5, speed grade hxe-1g25, 800 ps (grade-signoff-1 at c2996d1) | Release 1.4, ECO level hxe-eco1 (signoff-12 at c4eb256) | Releases 1.3 and 1.2, one layout (signoff-11 at eca76fa, signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
+|---|---|---|---|---|---|
+| Core clock | 1.125 GHz; 1.25 GHz in the speed grade | 800 ps | 888.889 ps | 888.889 ps | 888.889 ps |
+| Clock skew at SS, project's report | aim 40 ps in the speed grade | 26.2 ps | 76.3 ps | 76.3 ps | 25.9 ps |
+| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +4.1 ps (func), +477 ps (shift) | +36.8 ps (func), +494 ps (shift) | +36.8 ps (func), +495 ps (shift) | +69.6 ps (func), +514 ps (shift) |
+| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +9.2 ps (FF), +27.5 ps (SS) | +9.1 ps (FF), +21.0 ps (SS); the FF gain is a new reference pin for port paths, not the layout | +8.2 ps (FF), +20.7 ps (SS) | +5.2 ps (FF), +20.7 ps (SS) |
+| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 | 3 (6 at K = 3, bench-k3-b at deddff3, the same RTL) | 3 (6 at K = 3, bench-k3-b) |
+| Transmit latency, idle link | <= 17 cycles | 12 (9.6 ns) | 12 | 12 (14 at K = 3, bench-k3-b) | 12 (14 at K = 3, bench-k3-b) |
+| Receive hit latency | <= 8 cycles | 5 (4.0 ns) | 5 | 5 | 5 |
+| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,732, of which 352 spare cells (54,380 without, +1.6% against the plan) | 54,573, the same cells in the same places; 6 spares taken (410 left) | 54,573, of which 416 spare cells (54,157 without) | 53,442 (no spares) |
+| Cell area | none | 9,202.3 um2, of which spares 45.5 um2 | 9,116.8 um2 | 9,116.8 um2, of which spares 53.8 um2 | 9,116.7 um2 |
+| Utilisation | 52% at the floorplan | 52.1% from synthesis in release 1.3's core, 57.1% placed, 57.7% final | 57.9% final | 52.0% from synthesis, 57.1% placed, 57.9% final | 52.0% from synthesis, 56.8% placed, 57.9% final |
+| SLVT share of cells | <= 28% | 11.3% (the multipliers 20.5% to 35.6% each, `runs/grade_signoff.rst`) | 5.6% | 5.6% | 17.7% |
+| Static IR drop per rail | <= 3% | 1.12% (VSS, 7.82 mV), 0.92% (VDD) | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.01% (VSS, 7.08 mV), 0.82% (VDD) |
+| Outline | 2:1, long side east-west | release 1.3's die, core and pins (frozen outline, pins and pin order) | the same | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
+| Signal layers | M1 to M7, power on M8 and M9 | the same | the same; M8 and M9 frozen | signals M2 to M7, cell pins M1 | the same |
+| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and 12 further draws (grade-drc-1 to -12), 69% of the die (79% of it not under a macro); LVS and routing pass | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116); LVS and routing pass | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout; signoff-11 drew signoff-10's windows again), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 (further draws on release 1.3's bench: 27, 30 and 30 of 30, 20, 19 and 19 of 20, `runs/mutant_draws.rst`) | 99.7%, 99.5%; 30 of 30, 20 of 20 |
+| Power, workload at TT | none | 32.43 mW, of which macros 18.44 mW (estimate, the grade's SRAM figures), clock tree 4.05 mW; 197 pJ a packet | 28.52 mW, of which clock tree 2.96 mW | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
+| ECO: cells added, removed, resized, moved; nets rerouted | 0; no more than the nets the ECO changed | not an ECO | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO |
 
 The release 1.1 column comes from signoff-9. Release 1.3 without the ECO is built by this checkout too:
 `make gds` writes its layout to `build/flow`, `make check-layout check-scan check-reset check-threshold` runs
@@ -70,6 +83,32 @@ specification's figures, are estimates: the slack of paths at macro pins, the po
 macros. Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Closed and open
+
+Closed in release 1.5, with releases 1.3 and 1.4 unchanged:
+
+- The speed grade's limits from the lock (`signoff/hxe-1g25.limits.toml`, 88e0495) and its configuration
+  `signoff/hxe_1g25.toml`, with its own constraints for both modes (0e71764) and a frozen table on release
+  1.3's final layout that keeps ports, pins, pin order and outline (7e47d94). The shared sign-off settings hold
+  no mode; each configuration names its own (890d0c5). The crossings' and reset ports' bound is the functional
+  core period, 800 ps in the grade (design review G1 and G4).
+- The grade's build (`grade/grade.mk`, 7e47d94): release 1.4's patched sources with `core_clk` at 800 ps,
+  synthesis at 800 ps, release 1.3's die and pins from a committed frame (`grade/hxe_1g25_frame.tcl`, held by
+  `make grade-frame-check`), and the base stages with the grade's settings read after the shared ones
+  (`FRAME`, `HXE_SETTINGS`, 7ec2200); release 1.3's layout and the ECO on it rebuild byte for byte (G2).
+- The first trial's diagnosis by cause and unit with the endpoints' slack histogram (`scripts/path_causes.*`,
+  dc974b6; runs grade-trial and grade-trial-timing, `runs/grade_diagnosis.rst`).
+- Closure at its causes: the clock tree kept balanced without its sizing pass, skew 79.3 to 26.2 ps and hold
+  at FF +4.7 to +9.2 ps (attempt 1 at 7e47d94, `runs/grade_clock_tree.rst`); a slew margin on the global
+  routes for a scan enable net (attempt 2, c2996d1, `runs/grade_slew_margin.rst`). No useful skew, no floorplan
+  move and no RTL change, since no path failed after repair (G5, G8).
+- The threshold check gives the SLVT share by unit, each multiplier on its own (cd367dc, G6).
+- Spares by release 1.2's rules in the grade's own layout, held by the floorplan check with the grade's bound of
+  45 um (63ad3b1), and the grade's spare table `doc/spare_clusters_1g25.rst`.
+- The grade's hand-off views and their check, with the abstract held to release 1.3's header and pins
+  (af36bac, 049d447); `make signoff` signs off all three levels and CI runs the grade's bench at 800 ps, its
+  placement, early check and floorplan check (714c746).
+- The grade's sign-off (grade-signoff-1, `runs/grade_signoff.rst`) and 12 further DRC draws (grade-drc-1 to
+  -12).
 
 Closed in release 1.4:
 
@@ -140,6 +179,16 @@ Closed in release 1.2:
 
 Open:
 
+- The grade's worst setup paths have 4.1 ps: the load stream's inputs, whose 480 ps budget leaves 293 ps, of
+  which the hold delay cells that FF asks for take about 196 ps (grade-signoff-1, `runs/grade_slew_margin.rst`).
+- The grade's balanced clock tree costs 1.09 mW more clock power than release 1.3's sized tree (4.05 against
+  2.96 mW, about 0.77 mW after scaling to the clock). A sizing pass that sizes for delay as well as slew was not
+  tried (`runs/grade_clock_tree.rst`).
+- The grade holds its spare flops to 45 um of every control tile, where release 1.3 holds 35 um: its slice
+  bands leave four tiles' nearest free two-row site 35.1 to 42.5 um away (grade-signoff-1).
+- The grade's DRC draws cover 223 of the die's 325 squares (69%), against release 1.2's 88% in 55 draws
+  (grade-drc-1 to -12).
+- In the grade the multipliers' own SLVT shares reach 35.6% (multiplier 3), within the block's 11.3%.
 - Five mutants of the further draws stay alive: three are equivalent, one shows only with `core_clk` below
   about 800 MHz, and one is bit 10 of a packet counter, which needs 1,024 packets on one link. In general the
   high bits of the event counters are not reached by a short run (runs mutants-seed1 to mutants-seed3 at
@@ -185,7 +234,10 @@ each Liberty arc against the block's own timing (`scripts/check_handoff.py`). It
 abstract from `build/flow` and holds the ECO's to it: the same header and pins, and obstructions that differ
 only within 2 um of the changed nets' wires (`scripts/compare_abstracts.py`). `make handoff-selftest` and `make
 abstract-compare-selftest` show both checks failing on bad views. Release 1.3's views come from
-`make handoff HANDOFF_FROM=build/flow HANDOFF_STAGE=6_final HANDOFF_DIR=build/handoff13`.
+`make handoff HANDOFF_FROM=build/flow HANDOFF_STAGE=6_final HANDOFF_DIR=build/handoff13`. The same target then
+writes the speed grade's views into `build/1g25/handoff/` from its final layout (`build/1g25/flow/6_final.*`)
+and the grade's constraints, checks them the same way, and holds its abstract to release 1.3's header and pins
+(`make grade-handoff-selftest` shows that comparison failing on a moved pin).
 
 | View | File |
 |---|---|
@@ -207,14 +259,19 @@ What the top level must do with them, and what the block assumes of its neighbou
 make test          # what CI runs: bench, mutants and coverage, synthesis, floorplan, placement,
                    # equivalence, the early constraints check, the floorplan and scan check, the
                    # floorplan check's bad cases (make floorplan-selftest), the ECO level's lock, design
-                   # and bench checks (make eco-bench) and the held-net comparison's bad case
+                   # and bench checks (make eco-bench), the held-net comparison's bad case, the threshold
+                   # check's bad cases, and the speed grade's bench at 800 ps, placement, early check and
+                   # floorplan check
 make gds           # release 1.3's layout stages to build/flow/6_final.gds
 make eco-gds       # the ECO on it: build/eco/flow/eco1_final.gds, after make eco-sources (the patched
                    # copies) and make eco-synth (the patched RTL's synthesis, for equivalence)
-make signoff       # both levels to GDS with the project's own checks on each, then the whole sign-off run
-                   # of hxe (release 1.3) and of hxe-eco1 (release 1.4), and the ECO's clock-skew report
-make handoff       # the hand-off views in build/handoff/, read back and checked, and the scan
-                   # enable's arrival at SS (make scan-enable-arrival)
+make grade-final   # the speed grade's layout in build/1g25/flow, after make grade-synth
+make signoff       # the three levels to GDS with the project's own checks on each, then the whole sign-off
+                   # run of hxe (release 1.3), hxe-eco1 (release 1.4) and hxe-1g25 (the speed grade), and
+                   # the ECO's and the grade's clock-skew reports
+make handoff       # the hand-off views in build/handoff/ (release 1.4) and build/1g25/handoff/ (the
+                   # grade), read back and checked, and the scan enable's arrival at SS
+make grade-causes-setup  # the grade's worst paths by cause and unit (also -place and -hold), outside CI
 make pictures      # runs/place.png and runs/layout.png from the placed and final layouts
 make spare-table   # doc/spare_clusters.rst, the spare clusters of the final layout
 make clock-skew    # the core clock's tree and sink arrivals in the final layout, against the sign-off run in
@@ -231,10 +288,11 @@ one; no database, netlist or GDS is committed.
 
 ## Tools
 
-Sign-off is the installed `signoff` command with `signoff/hxe.toml` (release 1.3's level) and
-`signoff/hxe_eco1.toml` (the ECO's level, `hxe-eco1`). Both include the specification's locked limits
-`signoff/hxe.limits.toml`, the bump feed points `signoff/hxe.power.toml` and the settings that they share,
-`signoff/hxe.common.toml`. Only its SIGNOFF
+Sign-off is the installed `signoff` command with `signoff/hxe.toml` (release 1.3's level),
+`signoff/hxe_eco1.toml` (the ECO's level, `hxe-eco1`) and `signoff/hxe_1g25.toml` (the speed grade,
+`hxe-1g25`). The first two include the specification's locked limits `signoff/hxe.limits.toml`, the grade
+its own locked `signoff/hxe-1g25.limits.toml`; all three include the bump feed points `signoff/hxe.power.toml`
+and the settings that they share, `signoff/hxe.common.toml`, and name their own constraints. Only its SIGNOFF
 PASS counts as signed off. Synthesis, layout, four-state simulation and equivalence run on the tools named in
 `tools/README.rst`, with their versions and the step that each runs. Verilator, Yosys, OpenROAD, OpenSTA and
 KLayout are used as installed, OpenROAD also extracts the routed layout for the ECO stage, and `make model`
@@ -259,7 +317,8 @@ net to its tie cell and its own cluster's spares, and each spare flop to its clo
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/` | test inputs written by the project (`tests/cases/`), and the reset check's harness |
-| `constraints/` | the SDC of each mode |
+| `constraints/` | the SDC of each mode, for 1.125 GHz and for the speed grade |
+| `grade/` | the speed grade's make rules, settings and frame |
 | `flow/` | the layout stages from floorplan to final, the power grid, scan, slices, pin orders, hand-off, pictures |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | the sign-off configuration, the locked limits and the feed points |
