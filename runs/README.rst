@@ -871,3 +871,23 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - 0 beyond a stock block's
      - 9,202 (54,732 cells)
      - ``grade_signoff.rst``
+   * - ci-1.5
+     - ab63562
+     - .ci/run on a clean clone with an empty HOME: make test passed in 465 s, with the grade's bench at 800 ps, placement, early check and floorplan check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``grade_signoff.rst``
+   * - grade-handoff-1
+     - 692ff5d
+     - make handoff on the working build: release 1.4's views and the grade's, ABSTRACT COMPARISON PASS and HANDOFF CHECK PASS for both; the grade's models within 2.33 ps of the router
+     - not recorded
+     - 0
+     - +9.2 (FF)
+     - not run
+     - not run
+     - 9,202 (54,732 cells)
+     - ``grade_signoff.rst``

@@ -135,3 +135,23 @@ The first five seeds brought 13 to 40 new squares each and the last seven 3 to 8
 The 102 squares not drawn were not checked by the deck: 48 lie mostly under the macros, which are black boxes
 taken as their LEF pins, and of the 54 others 25 are on the die's edge rows and columns and 11 in the band south of the link store
 (columns 10 to 14, rows 1 to 3).
+
+Hand-off
+--------
+
+``make handoff`` on the working build at 692ff5d (run grade-handoff-1, 11 min 47 s with release 1.4's views)
+wrote the grade's views into ``build/1g25/handoff/`` and read them back:
+
+.. code-block:: text
+
+   abstract: 941 pins, the same as the reference's: True; header and pins compared, obstructions left out
+   ABSTRACT COMPARISON PASS
+   | LEF | 245.592 x 126.9 um, 941 pins, 1101 shapes, 465 west and 288 east pins in order |
+   | arcs against the router | 7472 compared, 0 absent from both views, largest 2.33 ps, tolerance 5.0 ps |
+   | scan arcs against the router in shift | 272 compared, largest 2.33 ps, tolerance 5.0 ps |
+   | clock pins against the router | 28 figures compared, largest 2.71 ps, tolerance 5.0 ps |
+   HANDOFF CHECK PASS
+
+The scan enable's latest change reaches its pins 780.6 ps after the edge at SS, so the tester allows one
+shift cycle after it, as for release 1.4. ``make grade-handoff-selftest`` fails the abstract comparison on a
+copy with ``ld_ready`` moved.
