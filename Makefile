@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# The reports import flow/picture.py, and a byte-code folder in flow/ would count as an input of every stage.
+export PYTHONDONTWRITEBYTECODE = 1
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CMUL ?= 6
@@ -78,7 +81,7 @@ FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUN
 	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
 STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl flow/picture.py \
-	flow/extract.tcl,$(wildcard flow/*))
+	flow/extract.tcl,$(sort $(wildcard flow/*.tcl flow/*.py flow/*.txt)))
 
 # folder, stage, previous stage, the level's netlist and constraints, other inputs, environment
 define layout_stage
