@@ -891,3 +891,13 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - not run
      - 9,202 (54,732 cells)
      - ``grade_signoff.rst``
+   * - grade-drc-13 to grade-drc-26
+     - 384d5b2 (the grade's layout of signoff-14, the DEF of grade-signoff-1)
+     - signoff run signoff/hxe_1g25.toml -j 2 --only drc --seed 13 to 26, with seeds 1 to 12 drawn again to the same windows: each passes; with signoff-14's and release-9's draws 263 of 325 squares (81%), 230 of the 258 not mostly under a macro (89%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's
+     - 9,202 (54,732 cells)
+     - ``grade_signoff.rst``

@@ -87,20 +87,23 @@ DRC draws
 ---------
 
 Sign-off's ``drc`` check runs the deck on 65 of the die's 325 windows a run. The grade's die is release
-1.3's, so we drew further windows as release 1.2's record did (runs/drc_coverage.rst), with seeds 1 to 12,
-each run alone on the same layout with its own output folder, two cores a run and six at once (runs
-grade-drc-1 to grade-drc-12, 1,086 to 1,205 s each):
+1.3's, so we drew further windows as release 1.2's record did (runs/drc_coverage.rst), each seed run alone on
+the same layout with its own output folder, two cores a run and six at once:
 
 .. code-block:: text
 
    signoff run signoff/hxe_1g25.toml -j 2 --only drc --seed N --out build/1g25/signoff/drc-N
 
-``scripts/drc_coverage.py`` counted the squares, with grade-signoff-1's own draw first:
+Seeds 1 to 12 ran first on the working build of grade-signoff-1 (runs grade-drc-1 to grade-drc-12, 1,086 to
+1,205 s each). On the clean build of release 1.5 (signoff-14, whose grade layout is the same DEF byte for
+byte) we drew seeds 1 to 26 (runs grade-drc-13 to grade-drc-26 for the new seeds, 921 to 1,110 s each); seeds
+1 to 12 drew the same windows as before. ``scripts/drc_coverage.py`` counted the squares, with signoff-14's
+own draw first and release-9's last:
 
 .. code-block:: text
 
    run                      windows   new  so far  judged   stock  drc
-   full2                         65    65      65       0   80451  pass
+   hxe-1g25                      65    65      65       0   80451  pass
    drc-1                         65    40     105       0   83941  pass
    drc-2                         65    28     133       0   80796  pass
    drc-3                         65    20     153       0   82516  pass
@@ -113,28 +116,45 @@ grade-drc-1 to grade-drc-12, 1,086 to 1,205 s each):
    drc-10                        65     3     208       0   81502  pass
    drc-11                        65     7     215       0   77216  pass
    drc-12                        65     8     223       0   76082  pass
-   north row first: # drawn, . not drawn, M drawn and m not drawn, both mostly under a macro
-    12 .#############MmM###.#..#
-    11 .###m#########mmmm##M#...
-    10 ####m.########mmmM##M###.
-     9 ####M##M######mmmm##M#...
-     8 ###.##Mm#.m#..mmmm##M#..#
-     7 ######Mm##m.##mMmM##m##..
-     6 ######Mm##m.##mmm########
-     5 .#####mm##m###mMm#######.
-     4 ..####mm##M###mMm########
-     3 ######mm#.m#...##########
-     2 .#####mM##m....#########.
-     1 ######Mm..m....#########.
-     0 #......m##m.#.#.######.##
-   squares of 9.82 x 9.76 um: 223 of 325 drawn (69%), 204 of the 258 not mostly under a macro (79%)
+   drc-13                        65     4     227       0   78966  pass
+   drc-14                        65     5     232       0   76950  pass
+   drc-15                        65     4     236       0   80656  pass
+   drc-16                        65     1     237       0   83053  pass
+   drc-17                        65     0     237       0   84714  pass
+   drc-18                        65     4     241       0   81353  pass
+   drc-19                        65     2     243       0   77409  pass
+   drc-20                        65     3     246       0   79578  pass
+   drc-21                        65     5     251       0   77102  pass
+   drc-22                        65     6     257       0   79856  pass
+   drc-23                        65     2     259       0   77008  pass
+   drc-24                        65     1     260       0   80587  pass
+   drc-25                        65     1     261       0   81701  pass
+   drc-26                        65     2     263       0   77842  pass
+   release-hxe_1g25              65     0     263       0   80451  pass
 
-No run found a marker beyond those that stock blocks also give. The 13 draws covered 223 of the 325 squares
-(69%) and 204 of the 258 squares not mostly under a macro (79%); release 1.2's 55 draws covered 88% and 94%.
-The first five seeds brought 13 to 40 new squares each and the last seven 3 to 8, as on release 1.2's layout.
-The 102 squares not drawn were not checked by the deck: 48 lie mostly under the macros, which are black boxes
-taken as their LEF pins, and of the 54 others 25 are on the die's edge rows and columns and 11 in the band south of the link store
-(columns 10 to 14, rows 1 to 3).
+   north row first: # drawn, . not drawn, M drawn and m not drawn, both mostly under a macro
+    12 .#############MmM#####..#
+    11 ####M#########mmmM##M#..#
+    10 ####M.########mmmM##M####
+     9 ####M##M######mmmm##M##..
+     8 ######MM##m###mmMM##M##.#
+     7 ######Mm##m###mMmM##M###.
+     6 ######Mm##M###mmm########
+     5 .#####Mm##m###mMM########
+     4 ..####Mm##M###mMm########
+     3 ######Mm#.m##..##########
+     2 .#####mM##M..#.##########
+     1 ######Mm#.m#..###########
+     0 ##.#.#.M##m##.########.##
+
+   squares of 9.82 x 9.76 um: 263 of 325 drawn (81%), 230 of the 258 not mostly under a macro (89%)
+
+No run found a marker beyond those that stock blocks also give. The 28 runs covered 263 of the 325 squares
+(81%) and 230 of the 258 squares not mostly under a macro (89%); release 1.2's 55 draws covered 88% and 94%.
+The first five seeds brought 13 to 40 new squares each, seeds 13 to 26 none to 6, and release-9 drew
+sign-off's own windows again. The 62 squares not drawn were not checked by the deck: 34 lie mostly under the
+macros, which are black boxes taken as their LEF pins, and of the 28 others 13 are on the die's edge rows and
+columns and 9 in the band south of the link store (columns 9 to 14, rows 1 to 3).
 
 Hand-off
 --------

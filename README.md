@@ -64,7 +64,7 @@ plan, section Planned size), and releases 1.2 and 1.3 have 54,157 cells besides 
 | Outline | 2:1, long side east-west | release 1.3's die, core and pins (frozen outline, pins and pin order) | the same | 236.95 x 118.26 um core, 31,166 um2 die (goal <= 31,200) | the same |
 | Signal layers | M1 to M7, power on M8 and M9 | the same | the same; M8 and M9 frozen | signals M2 to M7, cell pins M1 | the same |
 | Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and 12 further draws (grade-drc-1 to -12), 69% of the die (79% of it not under a macro); LVS and routing pass | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116); LVS and routing pass | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout; signoff-11 drew signoff-10's windows again), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and 26 further draws (grade-drc-1 to -26), 81% of the die (89% of it not under a macro); LVS and routing pass | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116); LVS and routing pass | 0 in 55 draws of 65 windows (signoff-10 and drc-12-1 to drc-12-126 on its layout; signoff-11 drew signoff-10's windows again), 88% of the die (94% of it not under a macro) | 0 (sign-off's draw of 65 windows) |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 99.7%, 99.5%; 30 of 30, 20 of 20 (further draws on release 1.3's bench: 27, 30 and 30 of 30, 20, 19 and 19 of 20, `runs/mutant_draws.rst`) | 99.7%, 99.5%; 30 of 30, 20 of 20 |
 | Power, workload at TT | none | 32.43 mW, of which macros 18.44 mW (estimate, the grade's SRAM figures), clock tree 4.05 mW; 197 pJ a packet | 28.52 mW, of which clock tree 2.96 mW | 28.52 mW, of which macros 16.57 mW (estimate), clock tree 2.96 mW | 29.45 mW, of which macros 16.57 mW, clock tree 3.65 mW |
 | ECO: cells added, removed, resized, moved; nets rerouted | 0; no more than the nets the ECO changed | not an ECO | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO |
@@ -107,8 +107,8 @@ Closed in release 1.5, with releases 1.3 and 1.4 unchanged:
 - The grade's hand-off views and their check, with the abstract held to release 1.3's header and pins
   (af36bac, 049d447); `make signoff` signs off all three levels and CI runs the grade's bench at 800 ps, its
   placement, early check and floorplan check (714c746).
-- The grade's sign-off (grade-signoff-1, `runs/grade_signoff.rst`) and 12 further DRC draws (grade-drc-1 to
-  -12).
+- The grade's sign-off (grade-signoff-1, `runs/grade_signoff.rst`) and 26 further DRC draws (grade-drc-1 to
+  -26).
 
 Closed in release 1.4:
 
@@ -186,8 +186,9 @@ Open:
   tried (`runs/grade_clock_tree.rst`).
 - The grade holds its spare flops to 45 um of every control tile, where release 1.3 holds 35 um: its slice
   bands leave four tiles' nearest free two-row site 35.1 to 42.5 um away (grade-signoff-1).
-- The grade's DRC draws cover 223 of the die's 325 squares (69%), against release 1.2's 88% in 55 draws
-  (grade-drc-1 to -12).
+- The grade's DRC draws cover 263 of the die's 325 squares (81%, and 89% of those not mostly under a macro),
+  against release 1.2's 88% and 94% in 55 draws; seeds 16 to 26 added none to 6 squares each
+  (grade-drc-1 to -26).
 - In the grade the multipliers' own SLVT shares reach 35.6% (multiplier 3), within the block's 11.3%.
 - Five mutants of the further draws stay alive: three are equivalent, one shows only with `core_clk` below
   about 800 MHz, and one is bit 10 of a packet counter, which needs 1,024 packets on one link. In general the
