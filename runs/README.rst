@@ -891,6 +891,66 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - not run
      - 9,202 (54,732 cells)
      - ``grade_signoff.rst``
+   * - signoff-13
+     - 692ff5d
+     - make signoff --record, clean checkout, empty build and HOME: SIGNOFF PASS hxe, hxe-eco1 and hxe-1g25 with the project's checks on all three, then the grade's skew report stopped on a byte-code folder in flow/ that the ECO level's skew report had left (fixed in 384d5b2)
+     - +4.1 (grade), +36.8
+     - 0
+     - +9.2 (FF, grade)
+     - not recorded
+     - 0
+     - 9,202 (54,732 cells, grade)
+     - ``release_1_5.rst``
+   * - signoff-14
+     - 384d5b2
+     - make signoff --record, clean checkout, empty build and HOME: SIGNOFF PASS hxe (28 passed), hxe-eco1 (29) and hxe-1g25 (29), the project's checks on all three levels, skew 76.3 ps (ECO level) and 26.2 ps (grade) at SS; runs/signoff.csv written again unchanged; the three final DEFs byte for byte those of signoff-12 and grade-signoff-1
+     - +4.1 (grade), +36.8
+     - 0
+     - +9.2 (FF, grade), +9.1 (FF, ECO)
+     - not recorded
+     - 0
+     - 9,202 (54,732 cells, grade), 32.43 mW
+     - ``release_1_5.rst``
+   * - handoff-9
+     - 384d5b2
+     - make handoff after signoff-14: release 1.4's views and the grade's, ABSTRACT COMPARISON PASS and HANDOFF CHECK PASS for both; models within 1.60 ps (release 1.4) and 2.33 ps (grade) of the router
+     - not recorded
+     - 0
+     - +9.2 (FF, grade)
+     - not run
+     - not run
+     - 9,202 (54,732 cells, grade)
+     - ``release_1_5.rst``
+   * - release-7
+     - 384d5b2
+     - signoff run signoff/hxe.toml --release: SIGNOFF PASS hxe: 29 passed, record 19 of 19
+     - +36.8
+     - 0
+     - +8.2
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells)
+     - ``release_1_5.rst``
+   * - release-8
+     - 384d5b2
+     - signoff run signoff/hxe_eco1.toml --release: SIGNOFF PASS hxe-eco1: 30 passed, record 19 of 19
+     - +36.8
+     - 0
+     - +9.1
+     - not recorded
+     - 0
+     - 9,117 (54,573 cells)
+     - ``release_1_5.rst``
+   * - release-9
+     - 384d5b2
+     - signoff run signoff/hxe_1g25.toml --release: SIGNOFF PASS hxe-1g25: 30 passed, record 19 of 19
+     - +4.1
+     - 0
+     - +9.2
+     - not recorded
+     - 0
+     - 9,202 (54,732 cells)
+     - ``release_1_5.rst``
    * - grade-drc-13 to grade-drc-26
      - 384d5b2 (the grade's layout of signoff-14, the DEF of grade-signoff-1)
      - signoff run signoff/hxe_1g25.toml -j 2 --only drc --seed 13 to 26, with seeds 1 to 12 drawn again to the same windows: each passes; with signoff-14's and release-9's draws 263 of 325 squares (81%), 230 of the 258 not mostly under a macro (89%)

@@ -18,7 +18,11 @@ including the locked `signoff/hxe-1g25.limits.toml`). Every other bar is release
 picoseconds included. A first trial met setup after repair of the failing endpoints alone; its misses were the
 clock tree's (79 ps of skew and +4.7 ps of hold at FF), fixed by keeping the balanced tree without its sizing
 pass, and one scan enable net's slew, fixed by a slew margin on the global routes (`runs/grade_*.rst`). The
-grade's layout is in `runs/layout_1g25.png`.
+grade's layout is in `runs/layout_1g25.png`. Release 1.5 is commit 384d5b2. From a clean checkout with an
+empty build folder and an empty HOME, `make signoff` gave SIGNOFF PASS at all three levels with the project's
+own checks passing (run signoff-14), `make handoff` passed its checks on release 1.4's views and the grade's
+(handoff-9), and the release runs of the three configurations ended with SIGNOFF PASS (release-7 to
+release-9; `runs/release_1_5.rst`).
 
 **Release 1.4** adds the load-complete flag, STATUS[3], to release 1.3 as a functional ECO in the metal layers
 alone (`runs/eco1.rst`). Release 1.3's RTL and bench stay locked and its scripts unchanged, so make still
@@ -47,7 +51,7 @@ the same clock, port budgets, uncertainty, OCV, hold margins, outline and starti
 The specification estimates about 52,000 placed cells; the plan corrects the planned size to 53,540 (the
 plan, section Planned size), and releases 1.2 and 1.3 have 54,157 cells besides their spares, 1.2% above it.
 
-| Target | Limit | Release 1.5, speed grade hxe-1g25, 800 ps (grade-signoff-1 at c2996d1) | Release 1.4, ECO level hxe-eco1 (signoff-12 at c4eb256) | Releases 1.3 and 1.2, one layout (signoff-11 at eca76fa, signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
+| Target | Limit | Release 1.5, speed grade hxe-1g25, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | Release 1.4, ECO level hxe-eco1 (signoff-12 at c4eb256) | Releases 1.3 and 1.2, one layout (signoff-11 at eca76fa, signoff-10 at a0e954b) | Release 1.1 (signoff-9 at deddff3) |
 |---|---|---|---|---|---|
 | Core clock | 1.125 GHz; 1.25 GHz in the speed grade | 800 ps | 888.889 ps | 888.889 ps | 888.889 ps |
 | Clock skew at SS, project's report | aim 40 ps in the speed grade | 26.2 ps | 76.3 ps | 76.3 ps | 25.9 ps |
@@ -73,8 +77,9 @@ The release 1.1 column comes from signoff-9. Release 1.3 without the ECO is buil
 `make gds` writes its layout to `build/flow`, `make check-layout check-scan check-reset check-threshold` runs
 its own checks, `signoff run signoff/hxe.toml` signs it off, and its hand-off views come as the Hand-off
 section below says; release 1.4's clean build gave release 1.3's final DEF byte for byte and its GDS record for record apart from the dates (signoff-12). An earlier release builds again from its commit,
-checked out with an empty build folder, by `make signoff`: release 1.3 from eca76fa, release 1.2 from
-6a889ad, release 1.1 from b1396fa and release 1.0 from 1e267b5. Release 1.3's clean build gave release 1.2's
+checked out with an empty build folder, by `make signoff`: release 1.4 from 4761a44, release 1.3 from eca76fa,
+release 1.2 from 6a889ad, release 1.1 from b1396fa and release 1.0 from 1e267b5. Release 1.5's clean build gave
+release 1.3's and release 1.4's final DEF byte for byte (signoff-14). Release 1.3's clean build gave release 1.2's
 final DEF byte for byte (signoff-11), a clean
 `make gds` at b1396fa gave signoff-9's (run rebuild-1.1b), and release 1.0 was rebuilt in run rebuild-1.0.
 The RTL was frozen at e0fc5f5 and changed once since, in release 1.1, for the power report (see the plan).
@@ -108,7 +113,8 @@ Closed in release 1.5, with releases 1.3 and 1.4 unchanged:
   (af36bac, 049d447); `make signoff` signs off all three levels and CI runs the grade's bench at 800 ps, its
   placement, early check and floorplan check (714c746).
 - The grade's sign-off (grade-signoff-1, `runs/grade_signoff.rst`) and 26 further DRC draws (grade-drc-1 to
-  -26).
+  -26), and release 1.5 from a clean checkout (signoff-14, handoff-9, release-7 to release-9,
+  `runs/release_1_5.rst`).
 
 Closed in release 1.4:
 
@@ -194,7 +200,7 @@ Open:
   about 800 MHz, and one is bit 10 of a packet counter, which needs 1,024 packets on one link. In general the
   high bits of the event counters are not reached by a short run (runs mutants-seed1 to mutants-seed3 at
   eb112f9, `runs/mutant_draws.rst`).
-- The load restart's test runs at 1.125 GHz with a zero-delay crossing, so a clear later than e1 + 4T, which
+- The load restart's test runs at each grade's clock with a zero-delay crossing, so a clear later than e1 + 4T, which
   a real synchroniser allows up to e1 + 5T, is not shown. A word discarded at the clear because a fetch is
   pending is not tested, since the transmit side is idle at every restart (run bench-restart at 74f2dd9).
 - The skew's fix (sizing only the leaf buffers, or balancing after the sizing pass) was not tried, since
