@@ -961,3 +961,13 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - 0 beyond a stock block's
      - 9,202 (54,732 cells)
      - ``grade_signoff.rst``
+   * - ci-1.5b
+     - 937cedf
+     - .ci/run on a clean clone with an empty HOME: make test passed in 455 s, with the grade's bench at 800 ps, placement, early check and floorplan check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_5.rst``

@@ -93,3 +93,6 @@ Lines of signoff-14's report for the grade:
    cell_area_um2=9202.3 wire_length_um=5.1204e+05 power_mw=32.433 period_ns=0.8
    setup_slack_ns=0.004077 hold_slack_ns=0.009237 ...
    SIGNOFF PASS hxe-1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at 937cedf, the release record's commit, whose
+build inputs are 384d5b2's: ``make test`` in 455 s (run ci-1.5b).
