@@ -971,3 +971,13 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - not run
      - not run
      - ``release_1_5.rst``
+   * - grade-attempt-3
+     - d913ff8 with the grade's clock buffer sizes set to BUFx8, BUFx10 and BUFx12f (not committed)
+     - clock tree sized without BUFx4 and BUFx6f, to final layout, then signoff --only slack, clocks, electrical, power, ir (all pass) and the skew report: skew 60.8 ps against the aim of 40, clock tree 3.55 mW (-0.50), block 31.91 mW; not taken
+     - +20.8
+     - 0
+     - +6.9 (FF)
+     - not recorded
+     - not run
+     - 9,173 (54,772 cells)
+     - ``grade_clock_tree.rst``

@@ -73,4 +73,48 @@ on the workload at 1.25 GHz, where release 1.3's sized tree read 2.96 mW at 1.12
 The same sign-off run failed one check that the trial had passed: the slew at a scan enable leaf net, 370.6 ps
 against 320 ps at SS. That is attempt 2 (runs/grade_slew_margin.rst).
 
-Not tried: a sizing pass that sizes for delay as well as slew, which could keep part of the 0.77 mW.
+Attempt 3, not taken
+--------------------
+
+BUFx4 and BUFx6f are the sizes whose extra delay spread the sinks in the trial, so attempt 3 (run
+grade-attempt-3, on commit d913ff8 with one line of ``grade/hxe_1g25_settings.tcl`` changed, not committed)
+let the sizing pass choose among BUFx8, BUFx10 and BUFx12f only:
+
+.. code-block:: text
+
+   set CTS_BUFFER_SIZES {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+The placement was the release's byte for byte. The pass made 387 BUFx8, 41 BUFx10 and 38 BUFx12f of the 466
+buffers. We read the layout in sign-off's timer (``--only slack,clocks,electrical,power,ir``, all five pass)
+and in the project's skew report, against signoff-14 on the release's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (signoff-14)
+     - Attempt 3
+   * - skew at SS, project's report
+     - 26.2 ps (222.5 to 248.6)
+     - 60.8 ps (229.2 to 290.0)
+   * - port register skew at SS, sign-off
+     - 12.0 ps
+     - 28.9 ps
+   * - hold buffers added at the clock tree stage
+     - 789
+     - 942
+   * - setup at SS, hold at FF, sign-off
+     - +4.1, +9.2 ps
+     - +20.8, +6.9 ps
+   * - clock tree power at TT, whole block
+     - 4.05, 32.43 mW
+     - 3.55, 31.91 mW
+   * - cell area, placed cells without spares
+     - 9,202.3 um2, 54,380
+     - 9,173.1 um2, 54,420
+
+BUFx8 alone still spreads the sinks: the skew is 60.8 ps against the aim of 40 ps, and hold at FF falls below
+the 9 ps that the ECO stage repairs to in the router's timer. Setup gains 16.7 ps, and its worst path is still
+on the load stream (``ld_valid`` into a beat's clock gate); we did not read why it gained. The attempt saves 0.52 mW
+(1.6%), so a tree that keeps both would need a pass that sizes for delay as well as slew, which was not tried.
+Release 1.5 keeps the balanced tree of attempt 1.

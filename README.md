@@ -188,7 +188,8 @@ Open:
 - The grade's worst setup paths have 4.1 ps: the load stream's inputs, whose 480 ps budget leaves 293 ps, of
   which the hold delay cells that FF asks for take about 196 ps (grade-signoff-1, `runs/grade_slew_margin.rst`).
 - The grade's balanced clock tree costs 1.09 mW more clock power than release 1.3's sized tree (4.05 against
-  2.96 mW, about 0.77 mW after scaling to the clock). A sizing pass that sizes for delay as well as slew was not
+  2.96 mW, about 0.77 mW after scaling to the clock). Sizing with BUFx8 as the smallest size saved 0.52 mW but
+  took the skew to 60.8 ps (grade-attempt-3, not taken); a pass that sizes for delay as well as slew was not
   tried (`runs/grade_clock_tree.rst`).
 - The grade holds its spare flops to 45 um of every control tile, where release 1.3 holds 35 um: its slice
   bands leave four tiles' nearest free two-row site 35.1 to 42.5 um away (grade-signoff-1).
