@@ -76,12 +76,13 @@ $(eval $(call synthesis,build/synth,$(RTL),$(SDC_FUNC),$(TOP)))
 # reads the netlist, the constraints and the previous stage's database, and writes build/flow/N_STAGE.odb and
 # .def. Every other file in flow/ counts as an input of every stage, but the hand-off, feed-point and picture
 # scripts, which read the stages' results and feed none, and the extraction script, which feeds the ECO alone.
+# Files only: a folder such as Python's byte-code cache is no input and cannot be hashed.
 FLOW_ENV = HXE_OUT=build/flow HXE_NETLIST=build/synth/$(TOP).v HXE_SDC=$(SDC_FUNC) HXE_THREADS=$(FLOW_THREADS) \
 	HXE_ROUTER_HOOK=$(ROUTER_HOOK) HXE_ECO_SPEF=build/flow/4_route.spef \
 	HXE_LIB_DIR=build/lib PLATFORM_DIR=$(PLATFORM_DIR)
 STAGES := 1_floorplan 2_place 3_cts 4_route 5_eco 6_final
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/handoff.tcl flow/supply_sources.tcl flow/picture.py \
-	flow/extract.tcl,$(sort $(wildcard flow/*.tcl flow/*.py flow/*.txt)))
+	flow/extract.tcl,$(sort $(shell find flow -maxdepth 1 -type f)))
 
 # folder, stage, previous stage, the level's netlist and constraints, other inputs, environment
 define layout_stage
