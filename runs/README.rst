@@ -981,3 +981,13 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - not run
      - 9,173 (54,772 cells)
      - ``grade_clock_tree.rst``
+   * - ci-1.5c
+     - 86ac8d4
+     - .ci/run on a clean clone with an empty HOME: make test passed in 508 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_5.rst``

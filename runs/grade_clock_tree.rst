@@ -113,6 +113,22 @@ and in the project's skew report, against signoff-14 on the release's layout:
      - 9,202.3 um2, 54,380
      - 9,173.1 um2, 54,420
 
+Lines of the attempt's sign-off report and skew report:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   setup/func/SS   0.020785 ns (at least 0), ld_valid to u_link_load.g_beat[4].u_beat_gate.u_icg/ENA
+   hold/func/FF    0.006899 ns (at least 0), ld_data[49] to u_link_load.g_beat[1].g_full.beat_data[49]$_DFF_P_/D
+   port_skew/func/SS/core_clk  0.0289 ns (at most 0.04), u_rx_rebuild.second_beat$_DFFE_PP_/CLK at 0.2389, mean 0.2678
+   total           31.91 mW on the run test=workload, mode func, corner TT
+   corner  sinks  earliest ps  mean ps  latest ps  skew ps
+   SS      12409  229.2        267.8    290.0      60.8
+
 BUFx8 alone still spreads the sinks: the skew is 60.8 ps against the aim of 40 ps, and hold at FF falls below
 the 9 ps that the ECO stage repairs to in the router's timer. Setup gains 16.7 ps, and its worst path is still
 on the load stream (``ld_valid`` into a beat's clock gate); we did not read why it gained. The attempt saves 0.52 mW

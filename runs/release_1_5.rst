@@ -95,4 +95,4 @@ Lines of signoff-14's report for the grade:
    SIGNOFF PASS hxe-1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed at 937cedf, the release record's commit, whose
-build inputs are 384d5b2's: ``make test`` in 455 s (run ci-1.5b).
+build inputs are 384d5b2's: ``make test`` in 455 s (run ci-1.5b), and again at 86ac8d4 in 508 s (ci-1.5c).

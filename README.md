@@ -188,7 +188,7 @@ Open:
 - The grade's worst setup paths have 4.1 ps: the load stream's inputs, whose 480 ps budget leaves 293 ps, of
   which the hold delay cells that FF asks for take about 196 ps (grade-signoff-1, `runs/grade_slew_margin.rst`).
 - The grade's balanced clock tree costs 1.09 mW more clock power than release 1.3's sized tree (4.05 against
-  2.96 mW, about 0.77 mW after scaling to the clock). Sizing with BUFx8 as the smallest size saved 0.52 mW but
+  2.96 mW in grade-signoff-1 against signoff-12, about 0.77 mW after scaling to the clock). Sizing with BUFx8 as the smallest size saved 0.52 mW but
   took the skew to 60.8 ps (grade-attempt-3, not taken); a pass that sizes for delay as well as slew was not
   tried (`runs/grade_clock_tree.rst`).
 - The grade holds its spare flops to 45 um of every control tile, where release 1.3 holds 35 um: its slice
@@ -196,7 +196,8 @@ Open:
 - The grade's DRC draws cover 263 of the die's 325 squares (81%, and 89% of those not mostly under a macro),
   against release 1.2's 88% and 94% in 55 draws; seeds 16 to 26 added none to 6 squares each
   (grade-drc-1 to -26).
-- In the grade the multipliers' own SLVT shares reach 35.6% (multiplier 3), within the block's 11.3%.
+- In the grade the multipliers' own SLVT shares reach 35.6% (multiplier 3), within the block's 11.3%
+  (threshold check in grade-signoff-1 and signoff-14).
 - Five mutants of the further draws stay alive: three are equivalent, one shows only with `core_clk` below
   about 800 MHz, and one is bit 10 of a packet counter, which needs 1,024 packets on one link. In general the
   high bits of the event counters are not reached by a short run (runs mutants-seed1 to mutants-seed3 at
