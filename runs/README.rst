@@ -991,3 +991,13 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - not run
      - not run
      - ``release_1_5.rst``
+   * - ci-1.5d
+     - ff48987
+     - .ci/run on a clean clone with an empty HOME after the stages' shared inputs were found by file type: make test passed in 485 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_5.rst``
