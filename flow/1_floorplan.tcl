@@ -55,7 +55,15 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_x0 $CORE_MARGIN
 set core_y0 $CORE_MARGIN
-if {$FRAME eq ""} {
+if {$FRAME eq "" && $CORE_ROWS ne ""} {
+  set core_height [expr {$CORE_ROWS * $row_height}]
+  set core_width [expr {$CORE_SITES * $site_width}]
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set core_y1 [expr {$core_y0 + $core_height}]
+  set die_x1 [expr {$core_x1 + $CORE_MARGIN}]
+  set die_y1 [expr {$core_y1 + $CORE_MARGIN}]
+  puts "floorplan: core of $CORE_ROWS rows by $CORE_SITES sites from the settings"
+} elseif {$FRAME eq ""} {
   set core_target [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
   set core_height [expr {round(sqrt($core_target * $CORE_ASPECT_RATIO) / $row_height) * $row_height}]
   set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
@@ -173,41 +181,88 @@ lassign [macro_size $reorder_data_0] reorder_width reorder_height
 lassign [macro_size $staging_0] staging_width staging_height
 set centre [expr {($core_x0 + $core_x1) / 2}]
 
-# Reorder data on the south edge, just west of centre, pins facing west towards the rebuild.
-# The second macro's pins need a channel of their own in front of them.
-set reorder_east [snap [expr {$centre - $LINK_STORE_BAY_MIN / 2}] $site_width]
-set reorder_x1 [expr {$reorder_east - $reorder_width}]
-set reorder_x0 [snap [expr {$reorder_x1 - $REORDER_CHANNEL - $reorder_width}] $site_width]
-put_macro $reorder_data_0 $reorder_x0 $core_y0 R0 up
-put_macro $reorder_data_1 $reorder_x1 $core_y0 R0 up
+if {$MACRO_ARRANGEMENT eq "square"} {
+  # Two lanes across the square core, transmit in the north and receive in the south. Built from
+  # the east: the staging pairs leave ROW_MIN_WIDTH of rows at the east edge, the link store abuts
+  # their west column, and the reorder column stands south-west of the link store, so that the
+  # multiplier bay lies over the reorder column in front of the link store's pins.
+  set staging_east [snap [expr {$core_x1 - $ROW_MIN_WIDTH - $staging_width}] $site_width]
+  set link_x [snap [expr {$staging_east - $STAGING_CHANNEL - $staging_width - $link_width}] $site_width]
+  set staging_west [expr {$link_x + $link_width}]
 
-# Tag store on top of the first data macro, its pins beside the data macros' address pins.
-put_macro $reorder_tag $reorder_x0 [expr {[top_of $reorder_data_0] + $MACRO_TRACK_GAP}] R0 up
+  # Staging: two columns of two from the north edge, the west column mirrored, both facing the
+  # serializer channel between them; links 0 to 3 in the top row.
+  set staging_top [expr {$core_y1 - $staging_height}]
+  put_macro $staging_0 $staging_east $staging_top R0 down
+  put_macro $staging_1 $staging_west $staging_top MY down
+  set staging_low [expr {[bottom_of $staging_0] - $MACRO_TRACK_GAP - $staging_height}]
+  put_macro $staging_2 $staging_east $staging_low R0 down
+  put_macro $staging_3 $staging_west $staging_low MY down
 
-# Link store on the north edge east of centre, pins facing west into the multiplier bay
-# that lies north of the reorder macros.
-set link_x [expr {$reorder_east + $LINK_STORE_BAY_MIN}]
-put_macro $link_data $link_x [expr {$core_y1 - $link_height}] R0 down
+  # Link store from the north edge, pins facing west into the bay.
+  put_macro $link_data $link_x [expr {$core_y1 - $link_height}] R0 down
 
-# Entry 8 of the link word: on the north edge west of the reorder column, mirrored so that
-# its pins face east across a channel into the same bay.
-set last_x [snap [expr {$reorder_x0 - $REORDER_CHANNEL - $last_width}] $site_width]
-put_macro $link_last $last_x [expr {$core_y1 - $last_height}] MY down
+  # Reorder data on the south edge, pins facing west towards the rebuild; the west macro's pins get
+  # a channel of their own in front of them. The link store's lowest read-data pin is 0.05 um above
+  # its foot, level with the east macro's top, so that macro stands a pin keep-out west of the link
+  # store's pin edge.
+  set reorder_x1 [expr {$link_x - $MACRO_PIN_KEEPOUT - $reorder_width}]
+  set reorder_x0 [snap [expr {$reorder_x1 - $REORDER_CHANNEL - $reorder_width}] $site_width]
+  put_macro $reorder_data_0 $reorder_x0 $core_y0 R0 up
+  put_macro $reorder_data_1 $reorder_x1 $core_y0 R0 up
+  put_macro $reorder_tag $reorder_x0 [expr {[top_of $reorder_data_0] + $MACRO_TRACK_GAP}] R0 up
 
-# Staging: two columns of two behind the link store, the west column mirrored, both facing
-# the serializer channel between them. Macro m serves links 2m and 2m+1, so links 0 to 3
-# sit in the top row, next to their pins on the north half of the east edge.
-set staging_west [expr {$link_x + $link_width}]
-set staging_east [snap [expr {$staging_west + $staging_width + $STAGING_CHANNEL}] $site_width]
-set staging_top [expr {$core_y1 - $staging_height}]
-put_macro $staging_0 $staging_east $staging_top R0 down
-put_macro $staging_1 $staging_west $staging_top MY down
-set staging_low [expr {[bottom_of $staging_0] - $MACRO_TRACK_GAP - $staging_height}]
-put_macro $staging_2 $staging_east $staging_low R0 down
-put_macro $staging_3 $staging_west $staging_low MY down
-set east_strip [expr {$core_x1 - $staging_east - $staging_width}]
-if {$east_strip < $ROW_MIN_WIDTH || $last_x - $core_x0 < $ROW_MIN_WIDTH} {
-  error "core too narrow for the macro columns: east strip [format %.2f $east_strip] um"
+  # Entry 8 of the link word from the north edge at the bay's west end, mirrored so that its pins
+  # face east into the bay, with at least ROW_MIN_WIDTH of rows west of it.
+  set last_x [snap [expr {$reorder_x0 - $last_width}] $site_width]
+  set last_min [expr {ceil(($core_x0 + $ROW_MIN_WIDTH - 1e-6) / $site_width) * $site_width}]
+  set last_x [expr {max($last_x, $last_min)}]
+  put_macro $link_last $last_x [expr {$core_y1 - $last_height}] MY down
+
+  set east_strip [expr {$core_x1 - $staging_east - $staging_width}]
+  if {$east_strip < $ROW_MIN_WIDTH || $reorder_x0 < $last_x + $last_width} {
+    error "core too narrow for the lanes: east strip [format %.2f $east_strip] um"
+  }
+} elseif {$MACRO_ARRANGEMENT eq "row"} {
+  # Reorder data on the south edge, just west of centre, pins facing west towards the rebuild.
+  # The second macro's pins need a channel of their own in front of them.
+  set reorder_east [snap [expr {$centre - $LINK_STORE_BAY_MIN / 2}] $site_width]
+  set reorder_x1 [expr {$reorder_east - $reorder_width}]
+  set reorder_x0 [snap [expr {$reorder_x1 - $REORDER_CHANNEL - $reorder_width}] $site_width]
+  put_macro $reorder_data_0 $reorder_x0 $core_y0 R0 up
+  put_macro $reorder_data_1 $reorder_x1 $core_y0 R0 up
+
+  # Tag store on top of the first data macro, its pins beside the data macros' address pins.
+  put_macro $reorder_tag $reorder_x0 [expr {[top_of $reorder_data_0] + $MACRO_TRACK_GAP}] R0 up
+
+  # Link store on the north edge east of centre, pins facing west into the multiplier bay
+  # that lies north of the reorder macros.
+  set link_x [expr {$reorder_east + $LINK_STORE_BAY_MIN}]
+  put_macro $link_data $link_x [expr {$core_y1 - $link_height}] R0 down
+
+  # Entry 8 of the link word: on the north edge west of the reorder column, mirrored so that
+  # its pins face east across a channel into the same bay.
+  set last_x [snap [expr {$reorder_x0 - $REORDER_CHANNEL - $last_width}] $site_width]
+  put_macro $link_last $last_x [expr {$core_y1 - $last_height}] MY down
+
+  # Staging: two columns of two behind the link store, the west column mirrored, both facing
+  # the serializer channel between them. Macro m serves links 2m and 2m+1, so links 0 to 3
+  # sit in the top row, next to their pins on the north half of the east edge.
+  set staging_west [expr {$link_x + $link_width}]
+  set staging_east [snap [expr {$staging_west + $staging_width + $STAGING_CHANNEL}] $site_width]
+  set staging_top [expr {$core_y1 - $staging_height}]
+  put_macro $staging_0 $staging_east $staging_top R0 down
+  put_macro $staging_1 $staging_west $staging_top MY down
+  set staging_low [expr {[bottom_of $staging_0] - $MACRO_TRACK_GAP - $staging_height}]
+  put_macro $staging_2 $staging_east $staging_low R0 down
+  put_macro $staging_3 $staging_west $staging_low MY down
+  set east_strip [expr {$core_x1 - $staging_east - $staging_width}]
+  if {$east_strip < $ROW_MIN_WIDTH || $last_x - $core_x0 < $ROW_MIN_WIDTH} {
+    error "core too narrow for the macro columns: east strip [format %.2f $east_strip] um"
+  }
+
+} else {
+  error "unknown macro arrangement $MACRO_ARRANGEMENT"
 }
 
 # SCAN FLOPS
@@ -305,6 +360,20 @@ place_pin_row $scan north [expr {0.05 * $die_x1}] [expr {0.95 * $die_x1}] {M7}
 set placed [expr {[llength $west] + [llength $east] + [llength $apb] + [llength $control] + [llength $load] + [llength $scan]}]
 if {$placed != [llength [$block getBTerms]]} {
   error "$placed of [llength [$block getBTerms]] ports placed"
+}
+
+# A given north edge: every north pin takes its listed layer and place, in the listed order.
+if {$NORTH_PINS ne ""} {
+  source $NORTH_PINS
+  set listed [dict create]
+  foreach {name layer x} $north_pins {
+    place_pin -pin_name $name -layer $layer -location "$x $die_y1" -force_to_die_boundary
+    dict set listed $name 1
+  }
+  set north [concat $apb $control $load $scan]
+  if {[dict size $listed] != [llength $north] || [llength [lmap name $north {expr {[dict exists $listed $name] ? [continue] : $name}}]] > 0} {
+    error "$NORTH_PINS lists [dict size $listed] pins, the north edge has [llength $north]"
+  }
 }
 
 # Within a frame every pin takes the frame's layer and place, the scan ports' too.

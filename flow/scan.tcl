@@ -184,9 +184,9 @@ proc scan_remove_idle_ties {block} {
   }
 }
 
-# Within a frame the scan ports keep the frame's places.
+# Within a frame or a given north edge the scan ports keep their places.
 proc scan_move_port {block name x layer} {
-  if {$::FRAME ne ""} {
+  if {$::FRAME ne "" || $::NORTH_PINS ne ""} {
     return
   }
   set dbu [$block getDbUnitsPerMicron]

@@ -13,6 +13,12 @@ set CORE_MARGIN 4.32
 # Die and pins taken from another layout, for a level that must drop into that layout's place; empty
 # derives them from the netlist.
 set FRAME {}
+# A core of a fixed size in rows and sites, for a level whose slot is given; empty derives it from the netlist.
+set CORE_ROWS {}
+set CORE_SITES {}
+# Macro arrangement: "row" puts the nine macros in one row of columns for the 2:1 outline, "square" in the
+# north and south lanes of the square outline.
+set MACRO_ARRANGEMENT row
 set PLACE_SITE asap7sc7p5t
 set MACRO_ROWS_HALO_X 1.08
 set MACRO_ROWS_HALO_Y 0.81
@@ -34,6 +40,9 @@ set IO_PLACER_H {M4 M6}
 set IO_PLACER_V {M5 M7}
 set PIN_ORDER_WEST flow/pins_west.txt
 set PIN_ORDER_EAST flow/pins_east.txt
+# North pins in a given order, layer and place, for a level that keeps another layout's north edge; empty
+# places them by group.
+set NORTH_PINS {}
 
 # POWER GRID
 set PDN_RAIL_WIDTH 0.018
