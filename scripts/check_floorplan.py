@@ -191,9 +191,13 @@ def check_outline(design, lefs, settings, stage, report):
                  "rows reach beyond the core")
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
+    # The level's settings give the outline: 2:1 with the long side east-west, or square for the derivative.
     ratio = float(settings["CORE_ASPECT_RATIO"])
-    report.check(width > height and abs(height / width - ratio) <= 0.02 * ratio,
-                 f"core {width:.2f} x {height:.2f} um is not {1 / ratio:.0f}:1 with the long side east-west")
+    if ratio == 1.0:
+        report.check(abs(width - height) < 1.0 / dbu, f"core {width:.2f} x {height:.2f} um is not square")
+    else:
+        report.check(width > height and abs(height / width - ratio) <= 0.02 * ratio,
+                     f"core {width:.2f} x {height:.2f} um is not {1 / ratio:.0f}:1 with the long side east-west")
 
     cells = 0.0
     macros = 0.0
