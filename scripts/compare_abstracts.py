@@ -64,6 +64,70 @@ def compare_pins(new, old):
     return 0
 
 
+# PIN ORDER
+# For a layout of another outline: the same pins with the same direction and use, each on the reference's edge,
+# and in the reference's order along every edge (north to south on the west and east edges, west to east on
+# the north and south ones). Supply pins are the layout's own.
+def pin_edges(abstract):
+    size = re.search(r"^  SIZE (\S+) BY (\S+) ;", abstract.header, re.M)
+    if not size:
+        raise Unusable(f"macro {abstract.name} has no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+    edges = {"west": [], "east": [], "north": [], "south": []}
+    kinds = {}
+    for name, body in abstract.pins.items():
+        if re.search(r"^    USE (POWER|GROUND) ;", body, re.M):
+            continue
+        rectangle = re.search(r"RECT +(\S+) (\S+) (\S+) (\S+) ;", body)
+        if not rectangle:
+            raise Unusable(f"pin {name} has no shape")
+        x0, y0, x1, y1 = (float(value) for value in rectangle.groups())
+        if x0 <= 0.001:
+            edges["west"].append((-(y0 + y1), name))
+        elif x1 >= width - 0.001:
+            edges["east"].append((-(y0 + y1), name))
+        elif y1 >= height - 0.001:
+            edges["north"].append((x0 + x1, name))
+        elif y0 <= 0.001:
+            edges["south"].append((x0 + x1, name))
+        else:
+            raise Unusable(f"pin {name} lies on no edge")
+        kinds[name] = re.findall(r"^    (DIRECTION|USE) (\S+) ;", body, re.M)
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}, kinds
+
+
+def compare_pin_order(new, old):
+    new_edges, new_kinds = pin_edges(new)
+    old_edges, old_kinds = pin_edges(old)
+    findings = []
+    if new.name != old.name:
+        findings.append(f"macro {new.name}, the reference has {old.name}")
+    for pin in sorted(set(new_kinds) | set(old_kinds)):
+        if pin not in new_kinds or pin not in old_kinds:
+            findings.append(f"pin {pin} is only in {'the reference' if pin in old_kinds else 'the abstract'}")
+        elif new_kinds[pin] != old_kinds[pin]:
+            findings.append(f"pin {pin} differs in direction or use")
+    for edge in ("west", "north", "east", "south"):
+        if new_edges[edge] == old_edges[edge]:
+            continue
+        for place, (pin, reference) in enumerate(zip(new_edges[edge], old_edges[edge])):
+            if pin != reference:
+                findings.append(f"{edge} edge: pin {pin} at place {place}, the reference has {reference}")
+                break
+        else:
+            findings.append(f"{edge} edge: {len(new_edges[edge])} pins, the reference has {len(old_edges[edge])}")
+    counts = ", ".join(f"{edge} {len(new_edges[edge])}" for edge in ("west", "north", "east", "south"))
+    print(f"abstract: signal pins by edge {counts}; names, directions, edges and order compared, places and "
+          f"obstructions left out as the layout's own")
+    for finding in findings[:40]:
+        print(finding)
+    if findings:
+        print(f"ABSTRACT COMPARISON FAIL: {len(findings)} findings")
+        return 1
+    print("ABSTRACT COMPARISON PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a block's abstract to an earlier one: the same macro header "
                                      "and pins, and obstructions that differ only where the named nets are routed.")
@@ -75,6 +139,8 @@ def main():
     parser.add_argument("--margin", type=float, default=2.0, help="um around each changed wire's box")
     parser.add_argument("--pins-only", action="store_true",
                         help="compare the header and pins alone, for a layout whose obstructions are its own")
+    parser.add_argument("--pin-order", action="store_true",
+                        help="compare the pins' names, edges and order alone, for a layout of another outline")
     arguments = parser.parse_args()
 
     try:
@@ -82,6 +148,8 @@ def main():
         old = Abstract(arguments.reference)
         if arguments.pins_only:
             return compare_pins(new, old)
+        if arguments.pin_order:
+            return compare_pin_order(new, old)
         if not (arguments.def_file and arguments.reference_def and arguments.nets):
             raise Unusable("comparing obstructions needs --def, --reference-def and --nets")
         names = [line.strip() for line in arguments.nets.read_text().splitlines() if line.strip()]
