@@ -149,19 +149,24 @@ gds: build/flow/6_final.odb
 	@test -f build/flow/6_final.gds || { echo "gds: build/flow/6_final.gds was not written" >&2; exit 1; }
 
 # PICTURES
-# The placed layout, release 1.4's final layout, the ECO's, and the speed grade's, with the cells coloured by
-# unit, drawn again on every call.
+# The placed layout, release 1.4's final layout, the ECO's, the speed grade's, and the square derivative's placed
+# and final layouts, with the cells coloured by unit, drawn again on every call.
 PICTURE = python3 flow/picture.py --lef $(LEF)
 
 .PHONY: pictures
 
-pictures: build/flow/2_place.odb build/eco/flow/eco1_final.odb build/1g25/flow/6_final.odb
+pictures: build/flow/2_place.odb build/eco/flow/eco1_final.odb build/1g25/flow/6_final.odb \
+	build/square/flow/2_place.odb build/square/flow/6_final.odb
 	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/flow/2_place.def --title "Placed layout" \
 	--out runs/place.png
 	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/eco/flow/eco1_final.def \
 	--title "Final layout, release 1.4" --out runs/layout.png
 	$(PICTURE) --slices build/1g25/flow/2_place_slices.tsv --def build/1g25/flow/6_final.def \
 	--title "Final layout, speed grade of release 1.5" --out runs/layout_1g25.png
+	$(PICTURE) --slices build/square/flow/2_place_slices.tsv --def build/square/flow/2_place.def \
+	--title "Placed layout, square derivative" --out runs/place_square.png
+	$(PICTURE) --slices build/square/flow/2_place_slices.tsv --def build/square/flow/6_final.def \
+	--title "Final layout, square derivative of release 1.6" --out runs/layout_square.png
 
 # HAND-OFF VIEWS
 # One session of the router a corner extracts that corner's parasitics; the slow corner's session also writes
@@ -222,8 +227,8 @@ HANDOFF_SCRIPTS = scripts/check_handoff.py scripts/handoff_timing.tcl
 
 .PHONY: handoff handoff-level handoff-selftest
 
-# The views of release 1.4, the ECO's, and then those of the speed grade.
-handoff: handoff-level grade-handoff
+# The views of release 1.4, the ECO's, and then those of the speed grade and the square derivative.
+handoff: handoff-level grade-handoff square-handoff
 
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scan-enable-arrival $(HANDOFF_LEF_COMPARE)
 	$(HANDOFF_CHECK)
@@ -499,9 +504,11 @@ ECO_SPARE_CASE = $(SPARE_CASE)/spare_eco_bad_spares.tsv --eco-spares tests/cases
 
 .PHONY: floorplan-selftest
 
-floorplan-selftest: scripts/check_floorplan.py flow/settings.tcl $(wildcard tests/cases/*.def tests/cases/*.tsv)
+floorplan-selftest: scripts/check_floorplan.py flow/settings.tcl $(SQUARE_SETTINGS) $(wildcard tests/cases/*.def tests/cases/*.tsv)
 	@mkdir -p build/checks/floorplan_selftest
 	$(call floorplan_case,floorplan_bad,--stage floorplan,macro u_reorder_data_0 in orientation S)
+	$(call floorplan_case,floorplan_bad,--stage floorplan $(SQUARE_FLOORPLAN_SETTINGS),core 210.49 x 105.30 um is not square)
+	$(call floorplan_case,square_core_bad,--stage floorplan,core 167.40 x 167.40 um is not 2:1)
 	$(call floorplan_case,slices_bad,--stage final --slices tests/cases/slices_bad_slices.tsv \
 	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),lies outside its band)
 	$(call floorplan_case,spares_bad,$(SPARE_CASE)/spares_bad_spares.tsv,is resized to NAND2x2)
@@ -591,19 +598,25 @@ include eco/eco.mk
 # SPEED GRADE
 include grade/grade.mk
 
+# SQUARE DERIVATIVE
+include square/square.mk
+
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place equivalence early check floorplan-selftest threshold-selftest eco-bench eco-nets-selftest \
-	grade-bench grade-place grade-early grade-check
+	grade-bench grade-place grade-early grade-check square-place square-early square-check
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
-# Release 1.3's level first, then the ECO's and the speed grade's, each with the project's own checks.
+# Release 1.3's level first, then the ECO's, the speed grade's and the square derivative's, each with the
+# project's own checks.
 signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check \
-	spare-table-check eco-checks grade-checks $(POWER_VIEWS)
+	spare-table-check eco-checks grade-checks square-checks $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(SQUARE_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) eco-clock-skew
 	$(MAKE) grade-clock-skew
+	$(MAKE) square-clock-skew
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff

@@ -108,28 +108,28 @@ CAUSES_THREADS ?= 4
 CAUSES_DIR ?= $(GRADE_DIR)/causes
 $(eval $(call final_extraction,$(GRADE_SPEF),$(GRADE_FLOW)/6_final))
 
-# name, DEF, parasitics or nothing, corner, check
+# target, DEF, parasitics or nothing, corner, check, functional constraints, constraint files, folder
 define path_causes
-$(CAUSES_DIR)/$(1)/paths.rpt: $(2) $(3) scripts/path_causes.tcl flow/settings.tcl flow/corners.tcl \
-	$(GRADE_SDC_FILES) $(LIBERTY)
+$(8)/paths.rpt: $(2) $(3) scripts/path_causes.tcl flow/settings.tcl flow/corners.tcl $(7) $(LIBERTY)
 	@mkdir -p $$(@D)
 	@echo "path causes, $(1): scripts/path_causes.tcl, log in $$(@D)/causes.log"
 	@HXE_OUT=$$(@D) HXE_DEF=$(2) HXE_SPEF=$(3) HXE_CORNER=$(4) HXE_CHECK=$(5) HXE_PATHS=$$(CAUSES_PATHS) \
-	HXE_SDC=$$(GRADE_SDC_FUNC) HXE_LEF="$$(LEF)" HXE_THREADS=$$(CAUSES_THREADS) HXE_LIB_DIR=build/lib \
+	HXE_SDC=$(6) HXE_LEF="$$(LEF)" HXE_THREADS=$$(CAUSES_THREADS) HXE_LIB_DIR=build/lib \
 	PLATFORM_DIR=$$(PLATFORM_DIR) openroad -no_init -no_splash -exit -threads $$(CAUSES_THREADS) scripts/path_causes.tcl \
 	> $$(@D)/causes.log 2>&1 || { tail -20 $$(@D)/causes.log; rm -f $$@; exit 1; }
 	@! grep -E '$$(CONSTRAINT_FAULTS)' $$(@D)/causes.log || { echo "path causes: a constraint matches nothing" >&2; \
 	rm -f $$@; exit 1; }
 
-.PHONY: grade-causes-$(1)
+.PHONY: $(1)
 
-grade-causes-$(1): $(CAUSES_DIR)/$(1)/paths.rpt scripts/path_causes.py
-	python3 scripts/path_causes.py $$(<D) --check $(5) --target $$(CAUSES_TARGET)
+$(1): $(8)/paths.rpt scripts/path_causes.py
+	python3 scripts/path_causes.py $(8) --check $(5) --target $$(CAUSES_TARGET)
 endef
 
-$(eval $(call path_causes,place,$(GRADE_FLOW)/2_place_unrepaired.def,,slow,setup))
-$(eval $(call path_causes,setup,$(GRADE_FLOW)/6_final.def,$(GRADE_SPEF),slow,setup))
-$(eval $(call path_causes,hold,$(GRADE_FLOW)/6_final.def,$(GRADE_SPEF),fast,hold))
+grade_causes = $(call path_causes,grade-causes-$(1),$(2),$(3),$(4),$(5),$(GRADE_SDC_FUNC),$(GRADE_SDC_FILES),$(CAUSES_DIR)/$(1))
+$(eval $(call grade_causes,place,$(GRADE_FLOW)/2_place_unrepaired.def,,slow,setup))
+$(eval $(call grade_causes,setup,$(GRADE_FLOW)/6_final.def,$(GRADE_SPEF),slow,setup))
+$(eval $(call grade_causes,hold,$(GRADE_FLOW)/6_final.def,$(GRADE_SPEF),fast,hold))
 
 $(GRADE_FLOW)/2_place_unrepaired.def: $(GRADE_FLOW)/2_place.odb
 

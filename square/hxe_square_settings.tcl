@@ -1,0 +1,30 @@
+# FLOORPLAN
+# The square slot of the node ASIC's second floorplan: release 1.3's core area as a square of 620 rows by
+# 3,100 sites (167.4 um), fixed here rather than derived from the derivative's own netlist.
+set CORE_ROWS 620
+set CORE_SITES 3100
+set CORE_ASPECT_RATIO 1.0
+set MACRO_ARRANGEMENT square
+
+# PINS
+# West and east pins by the same order files on the new edges; the north edge keeps release 1.3's order, the
+# scan ports among the load stream and APB pins included.
+set NORTH_PINS square/hxe_square_north.tcl
+
+# PLACEMENT
+set PLACE_SNAPSHOT 1
+
+# SPARE CELLS
+# A grid of four by four over the square core, about 42 um between clusters as in release 1.3's six by three.
+set SPARE_GRID {4 4}
+# Four control tiles lie around the link store's foot and over the reorder column, where the slice bands leave
+# the nearest free two-row site 40.8 to 41.8 um away (run square-trial-1); the derivative holds its spare flops
+# to 45 um of every control tile, as the speed grade does.
+set SPARE_CONTROL_BOUND 45
+
+# CLOCK TREE
+# The balanced tree of BUFx12f, without the sizing pass that widened release 1.3's skew (runs/clock_skew.rst).
+set CTS_BUFFER_SIZES {BUFx12f_ASAP7_75t_L}
+
+# GLOBAL ROUTING
+set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}
