@@ -2,14 +2,16 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the plan and working concrete
-cases through it. Five rounds were held. The first covered ordinary operation, limits and mode changes, and
+cases through it. Six rounds were held. The first covered ordinary operation, limits and mode changes, and
 the timing and area budgets (R1 to R13). The second worked resets and stale state through the plan (S1 to S4).
 The third took the plan for release 1.2, its spare cells and the load restart, through the interface
 specification and the RTL and flow of release 1.1 (E1 to E4). The fourth took the load-complete ECO of
 release 1.4 through the plan, the interface specification and release 1.3's RTL and flow (L1 to L8). The
 fifth took the speed grade of release 1.5 through the plan, the grade's draft limits and the released design's
-documents and scripts (G1 to G8). Each row gives the failing case, its severity, the fix or the reason for
-none, and the test or run that covers it. Bench runs are named as in ``design.json`` (``test=NAME``); the
+documents and scripts (G1 to G8). The sixth took the square derivative of release 1.6 through the plan and
+the released design's documents, scripts and sign-off settings, recomputing the core, the macro widths and the
+pin places (Q1 to Q7). Each row gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Bench runs are named as in ``design.json`` (``test=NAME``); the
 protocol models run under ``make model``.
 
 First round
@@ -371,3 +373,75 @@ Release 1.5 adds the level ``hxe-1g25``, a second implementation of release 1.4'
      - No RTL change and no macro move were needed, since no path failed after repair (grade-trial,
        ``runs/grade_diagnosis.rst``). The abstract comparison in the hand-off of release 1.5 holds the header
        and pins only.
+
+Sixth round: square derivative
+------------------------------
+
+Release 1.6 adds the level ``hxe-square``, release 1.4's function at 1.125 GHz in a square outline of its own
+for the node ASIC's second floorplan, with release 1.3's ports and the order of its pins on each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The derivative was to include the base level's power settings, whose feed points lie on release 1.3's
+       245.6 x 126.9 um die. Of the 720 points of each rail, 240 lie off the 176 um square and none feeds its
+       northern third. Included settings add up, so a second power file cannot replace the first.
+     - serious
+     - The derivative has feed points of its own in ``signoff/hxe_square.power.toml``, written from its final
+       layout by the supply sources script, and does not include the base level's.
+     - The ir check in the derivative's sign-off run, and ``make square-power-sources-check``
+   * - Q2
+     - Scan stitching after placement moves each scan port over its chain's new end. The north edge's order,
+       with the scan ports among the ``ld_data`` and APB pins, then changes and the frozen pin order fails.
+     - serious
+     - The north edge keeps release 1.3's order with the scan ports in their places
+       (``square/hxe_square_north.tcl``). The stitching moves no port when the north pins are given, and the
+       chains are stitched to the ports, as in the speed grade's frame.
+     - Sign-off's frozen check on ports and pin order for ``hxe-square``, and the scan shift simulation
+       (``make square-check-scan``)
+   * - Q3
+     - The first arrangement hung the staging pairs under the link store, at y 27 to 83 um and wholly in the
+       receive half, so every transmit wire would climb past the receive pins. The strip east of the link store
+       had been misjudged, at about 40 um, and 55.6 um with the link store against the reorder column.
+     - serious
+     - The link store stands beside the reorder column, and the multiplier bay lies above that column in front
+       of the link store's pins. The staging pairs hang from the north edge east of the link store with
+       14.05 um of rows east of them, so transmit stays in the north lane.
+     - The first placement trial's congestion map, lane densities and path causes (``runs/square_place.rst``)
+   * - Q4
+     - The specification's outline was 2:1 for every level, and the floorplan check failed a core whose width
+       is not greater than its height, so no square core could pass.
+     - serious
+     - The derivative is a second product for another slot, not a change of the block's outline. The plan
+       states the square outline as the derivative's own target beside the 2:1 of the other three levels, and
+       the floorplan check takes the ratio from the level's settings (``CORE_ASPECT_RATIO``).
+     - The floorplan check on all four levels, and its two bad cases in ``make floorplan-selftest`` (a 2:1
+       core under the square settings and a square core under the 2:1 settings)
+   * - Q5
+     - A core derived from the derivative's own synthesis at 52% fails the 31,200 um2 die goal at 623 rows
+       when that synthesis has 1.4% more cell area than release 1.3's, so the die would follow synthesis.
+     - minor
+     - The core is fixed at release 1.3's area, 620 rows by 3,100 sites (167.4 um a side, die 30,990 um2), and
+       the derivative's synthesis sets the starting utilisation.
+     - Sign-off's die goal, and the floorplan check's utilisation
+   * - Q6
+     - The assumed 40 um bump array fits five bumps across the 176.04 um die with 0.02 um to spare at each
+       side. A core one row smaller gives four.
+     - minor
+     - With the die fixed, the derivative's feed points come from 5 x 5 bumps (13 on VDD, 12 on VSS).
+     - ``make square-power-sources-check``, which requires 25 bumps with feed points
+   * - Q7
+     - Placed by release 1.3's rule, a channel's width west of the reorder column, the 256x32 lands 2.9 um west
+       of the core edge in the first arrangement.
+     - minor
+     - The 256x32 hangs from the north edge at the bay's west end, mirrored to face the bay, with at least
+       14 um of rows west of it (17.2 um).
+     - The floorplan stage, which places the 256x32 at least ``ROW_MIN_WIDTH`` from the core edge and stops
+       if the reorder column then reaches it, and the floorplan check's macro rules

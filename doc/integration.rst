@@ -13,7 +13,7 @@ Hand-off views
 (``scripts/check_handoff.py``; results in ``runs/handoff.rst`` and ``runs/release_1_4.rst``). Its pins, pin
 orders, outline and placement are release 1.3's, and its abstract differs from release 1.3's only in the
 obstructions around the ECO's 14 changed nets. The same target then writes the speed grade's views (see Speed
-grade).
+grade), and ``make square-handoff`` writes the square derivative's (see Square derivative).
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +366,72 @@ part of the grade's synthesised logic and reads as at the ECO level, so every sp
 rules of Spare cells, with ``build/1g25/flow/2_place_spares.tsv`` as the placement's record.
 
 .. include:: spare_clusters_1g25.rst
+
+Square derivative
+-----------------
+
+Release 1.6 adds the square derivative ``hxe-square`` for the node ASIC's second floorplan, which gives the
+block a square slot with the stencil engine still abutted on the west and the link layer on the east. It is
+release 1.4's function, STATUS[3] included, at 1.125 GHz, laid out afresh in a die of 176.04 um a side. The
+notes above hold for the derivative except where this section says otherwise.
+
+``make square-handoff`` writes the derivative's views into ``build/square/handoff/`` from its final layout
+(``build/square/flow/6_final.*``), by the rules of Hand-off views and from the base level's constraints: GDS,
+LEF, Liberty models at SS and FF, the netlist, SPEF and the SDC of both modes. The LEF has the new size. Its
+pins are release 1.3's ports on the same edges and in the same order, but at new places, so the top level
+takes the places from the derivative's LEF. The port names and both pin order files (``flow/pins_west.txt``,
+``flow/pins_east.txt``) are unchanged. The north edge keeps release 1.3's order, scan ports included, with each place scaled to the shorter
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Square derivative
+   * - die
+     - 245.592 x 126.900 um
+     - 176.04 x 176.04 um
+   * - core
+     - 236.952 x 118.26 um
+     - 167.4 x 167.4 um
+   * - west edge, core length and pin pitch
+     - 118 um, 0.25 um
+     - 167 um, 0.36 um
+   * - north edge
+     - 246 um
+     - 176 um, in release 1.3's order
+   * - clock tree
+     - release 1.2's, buffers sized for slew
+     - balanced, every buffer BUFx12f
+   * - feed points of the drop check
+     - ``signoff/hxe.power.toml``
+     - ``signoff/hxe_square.power.toml``, 5 x 5 bumps
+   * - spare clusters
+     - a 6 x 3 grid and the control tiles
+     - a 4 x 4 grid and the control tiles
+   * - hand-off views
+     - ``build/handoff/``
+     - ``build/square/handoff/``
+
+The port budgets, the clocks, the constraints of both modes and the bound on each reset port (888.889 ps) are
+release 1.4's. The derivative's tree is built without the sizing pass of release 1.4's tree, so its insertion
+delay differs, and a top level that balances its clock to the block's clock pins must take it from the
+derivative's Liberty views. Hold at the ports is met with the same margins as above.
+
+The static drop check feeds the derivative's grid from 5 x 5 bumps of the same assumed array (40 um apart in a
+VDD and VSS chessboard, 16 um pads, centred on the die), 13 on VDD and 12 on VSS. Five bumps fit across the
+die with only 0.02 um to spare at each side, so a top level whose bumps are offset from the block's centre,
+spaced otherwise or smaller must measure the block's drop again with its own feed points.
+
+Scan keeps its 17 chains and ports, with the scan ports at the same places in the north edge's order. The
+chains are the derivative's own, so the tester takes each chain's inversions from its final netlist
+(``make square-check-scan``). The derivative carries its own spare clusters, placed by release 1.2's rules.
+STATUS[3] is part of its synthesised logic, so every spare is unused, and a fix keeps the rules of Spare cells
+with ``build/square/flow/2_place_spares.tsv`` as the placement's record. The derivative's clusters, from its
+final layout (``make square-spare-table``):
+
+.. include:: spare_clusters_square.rst
 
 Power
 -----

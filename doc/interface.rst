@@ -628,8 +628,8 @@ Load complete
 ~~~~~~~~~~~~~
 
 STATUS[3] tells software whether the configuration load since the last load restart or core reset has
-finished. The flag belongs to the ECO level, release 1.4, and to the speed grade. Release 1.3's layout reads
-it as zero.
+finished. The flag belongs to the ECO level, release 1.4, to the speed grade and to the square derivative.
+Release 1.3's layout reads it as zero.
 
 The flag is set at the edge that ends the cycle in which the link store writes the load word of address 255,
 which is the edge at which the load address steps from 255 to 0. A word of address 255 that is assembled but
@@ -728,3 +728,12 @@ to:
 
 The bench measured 3, 12 and 5 cycles at both clocks, in release 1.4's run signoff-12 and in the grade's run
 grade-signoff-1.
+
+Square derivative
+-----------------
+
+The square derivative ``hxe-square`` of release 1.6 implements release 1.4's function at 1.125 GHz in a square
+die, for another slot in the node ASIC. Nothing at its ports changes but their places. Its ports, directions
+and edges, the timing budgets, the protocols and the registers are those given above for the ECO level,
+STATUS[3] included, and the pins on each edge keep the same order. The clocks, the 888.889 ps bound on the
+crossings and reset ports, and the latency and throughput bounds in cycles are release 1.4's as well.

@@ -7,7 +7,8 @@ the four backward faces by the site's gauge link, and sends them as 256-bit pack
 links on its east edge. In the other direction it deframes the eight receive links, holds the packets in a
 reorder buffer and returns rebuilt full spinors to the stencil engine on demand. It is one flat block in
 ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and a planned 52,000 placed cells. Release 1.5
-adds a speed grade at 1.25 GHz in the same die (see Speed grade).
+adds a speed grade at 1.25 GHz in the same die (see Speed grade), and release 1.6 a square derivative for
+another slot in the node ASIC (see Square derivative).
 
 What the block shows at its ports and registers is in the interface specification; this plan covers how it
 is built, and derives its sizes and margins. The review of the plan is kept in the design review.
@@ -238,7 +239,8 @@ Outline
 
 The outline is 2:1 with the long side east-west, sized for 52% utilisation from the cell area of the first
 synthesis: core area = (cell area + 6,977 um2) / 0.52, width = sqrt(2 x core area), height = width / 2. The
-floorplan stage computes it from the netlist and prints it; the figures of each run are in ``runs/``.
+floorplan stage computes it from the netlist and prints it; the figures of each run are in ``runs/``. The
+square derivative has an outline of its own (see Square derivative).
 
 Placement of the macros follows the data flow:
 
@@ -425,10 +427,10 @@ outside CI, get tests for their survivors (``runs/mutant_draws.rst``). A test th
 would be fixed by a functional ECO on release 1.2's database with the spare cells; none failed.
 
 Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``, ``signoff/hxe_eco1.toml`` for the
-ECO level and ``signoff/hxe_1g25.toml`` for the speed grade. The project's own scripts cover
-what it does not: a scan shift through every chain, a four-state simulation in which no control output is
-unknown after reset, utilisation, the SLVT share, slice bands, pin sides and orders, and the bench's latency
-and throughput figures.
+ECO level, ``signoff/hxe_1g25.toml`` for the speed grade and ``signoff/hxe_square.toml`` for the square
+derivative. The project's own scripts cover what it does not: a scan shift through every chain, a four-state
+simulation in which no control output is unknown after reset, utilisation, the SLVT share, slice bands, pin
+sides and orders, and the bench's latency and throughput figures.
 
 RTL freeze
 ----------
@@ -674,3 +676,165 @@ The grade's hand-off views are written from its own layout. Its LEF's size, head
 orders equal release 1.3's, and its obstructions are its own, so the abstract comparison for the grade covers
 size, header and pins. The grade met every target at its second attempt and was signed off in
 grade-signoff-1, so no target stays on a pending list.
+
+Square derivative
+-----------------
+
+The node ASIC's second floorplan gives the block a square slot, with the stencil engine still abutted on the
+west and the link layer on the east. Release 1.6 adds the level ``hxe-square`` for that slot: release 1.4's
+function at 1.125 GHz, laid out afresh in a square outline. The square outline is the derivative's own
+target. The 2:1 outline (see Outline) stays the target of ``hxe``, ``hxe-eco1`` and ``hxe-1g25``, and releases
+1.3, 1.4 and 1.5 still build byte for byte.
+
+Every port, the edge of each pin and the order of the pins on each edge stay as in release 1.4, so that both
+neighbours' pin orders still hold. So do the RTL and bench with the load-complete patches, ``core_clk`` at
+888.889 ps, the constraints of both modes, the base level's limits and the nine macros. The die, the core,
+the places of the pins and the layout are the derivative's.
+
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative reads the sources that ``hxe-eco1`` reads, through the design description
+``build/eco/design.json`` at 888.889 ps, and the ECO level's synthesis (``build/eco/synth/hxe.v``) is its
+netlist as well. ``square/square.mk`` runs the base level's stages in ``flow/`` on it into ``build/square``,
+with ``square/hxe_square_settings.tcl`` read after ``flow/settings.tcl`` (``make square-floorplan`` to
+``square-final``, ``square-early``, ``square-check``, ``square-checks``, ``square-handoff``, the path causes
+``square-causes-place``, ``-setup`` and ``-hold``, and ``square-clock-skew``).
+
+``signoff/hxe_square.toml`` includes the locked ``signoff/hxe.limits.toml`` unchanged, the derivative's feed
+points in ``signoff/hxe_square.power.toml`` and the common settings ``signoff/hxe.common.toml``, and names
+``constraints/hxe_func.sdc`` and ``constraints/hxe_shift.sdc`` for the two modes. Its frozen table on release
+1.3's final layout keeps ``ports`` and ``pin_order`` (the edge and order of the pins) and nothing else.
+
+Outline
+~~~~~~~
+
+The core keeps release 1.3's area as a square. Release 1.3's core was sized at 52% of its frozen netlist's
+cells and macros and is 236.952 x 118.26 um (28,021.9 um2). The derivative's is 620 rows of 0.27 um by
+3,100 sites of 0.054 um, 167.4 um a side (28,022.8 um2). With the 4.32 um margin for the ring the die is
+176.04 um a side, 30,990 um2 against the specification's 31,200 um2.
+
+The size is fixed in the derivative's settings (``CORE_ROWS``, ``CORE_SITES``) and not derived from its own
+synthesis, because a square die of 31,200 um2 leaves room for only two more rows. A synthesis 1.4% larger
+than release 1.3's would take a derived core past the goal. The derivative's synthesis sets the starting
+utilisation instead, 51.9% at the floorplan from 7,566.5 um2 of cells and 6,977.2 um2 of macros (run
+square-trial-1).
+
+The floorplan check takes the ratio from the level's settings (``CORE_ASPECT_RATIO``, 0.5 in
+``flow/settings.tcl`` and 1.0 in the derivative's), so it holds the three 2:1 levels to 2:1 and the derivative
+to a square. ``make floorplan-selftest`` in CI runs it on ``tests/cases/floorplan_bad.def`` under the square
+settings and on ``tests/cases/square_core_bad.def`` under the 2:1 settings, and both must fail.
+
+Macros
+~~~~~~
+
+Release 1.3's single row of macros, channels and bays is 171.7 um wide before its two 14 um strips of rows,
+so it does not fit a core of 167.4 um, and two 84 um macros cannot share a column (168 um against 167.4 um).
+The derivative therefore keeps release 1.3's two lanes, transmit across the north and receive across the
+south, and puts the multiplier bay above the reorder column instead of beside it. ``flow/1_floorplan.tcl``
+builds the arrangement from the east edge (``MACRO_ARRANGEMENT`` ``square``), taking the macros and their
+sizes by query. Places are lower-left corners in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 50
+
+   * - Macro
+     - x, y (um)
+     - Orientation
+     - Reason
+   * - staging, links 0 and 1 above links 4 and 5
+     - 149.310, 143.712 and 115.584
+     - R0
+     - hangs from the north edge, pins facing west into the 24.86 um serializer channel, with 14.05 um of
+       rows east of it, since rows narrower than ``ROW_MIN_WIDTH`` (14 um) get no taps
+   * - staging, links 2 and 3 above links 6 and 7
+     - 116.086, 143.712 and 115.584
+     - MY
+     - faces the same channel from the west
+   * - link store, 256x256
+     - 82.836, 87.696
+     - R0
+     - hangs from the north edge against the west staging column, pins facing west into the multiplier bay
+   * - reorder data, 256x128
+     - 29.916 and 63.956, 4.320
+     - R0
+     - on the south edge, pins facing west towards the rebuild, with the 17.28 um channel in front of the
+       east one's pins. The link store's lowest read-data pin is 0.05 um above its foot, level with the
+       reorder macros' tops, so the east one stands 2.16 um (the macro pin keep-out) west of that pin edge.
+   * - reorder tags, 64x28
+     - 29.916, 88.416
+     - R0
+     - on the west data macro, beside the data macros' address pins
+   * - link store entry 8, 256x32
+     - 21.546, 129.696
+     - MY
+     - hangs from the north edge at the bay's west end, pins facing east into the bay, with 17.2 um of rows
+       west of it. Release 1.3's rule, a channel further west, would put it beyond the core's west edge
+       (design review Q7).
+
+The multiplier bay thus lies above the reorder column (x from about 30 to 83 um, y above about 95 um), in
+front of the pins of the link store and the 256x32. The deframers lie in the south-east under the staging
+pairs, and received packets travel west in the band south of the link store, which is about 83 um tall there
+against 34 um in release 1.3. The first placement trial judges the arrangement by its congestion map, the
+lane densities and the worst paths by cause and unit (``runs/square_place.rst``). A macro moves only where a
+run shows the gain.
+
+Pins
+~~~~
+
+The west and east pins follow the same order files (``flow/pins_west.txt``, ``flow/pins_east.txt``) on the new
+176 um edges and keep their halves. Spinor in takes the northern half of the west edge, spinor out and demand
+its southern half, transmit the northern half of the east edge and receive its southern half. The west edge's
+465 pins get 167 um of core edge instead of 118 um, one pin every 0.36 um instead of every 0.25 um.
+
+The north edge keeps release 1.3's order on 176 um instead of 246 um. ``square/hxe_square_north.tcl`` lists
+release 1.3's 186 north pins in order with their layers, each x scaled by 0.716799 (the ratio of the die
+widths) and pushed east where needed, so that neighbours stay a track apart and pins of one layer two tracks
+apart. Seven pins moved. ``make square-north`` writes the file from release 1.3's final layout with
+``square/write_north.tcl``, and ``make square-north-check`` holds it to that layout. Release 1.3 placed each
+scan port over its chain's end. The derivative keeps the scan ports at those places in the order, and the
+scan stitching moves no port when the north pins are given, so the chains are stitched to the ports, as in
+the speed grade's frame (design review Q2). The load stream's pins land over the east part of the link store
+and just east of it (x about 95 to 118 um), a short run from the load unit.
+
+Slices, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The same stage scripts derive the slice bands, the keep-outs and the 17 scan chains (16 on ``core_clk``, one
+on ``apb_clk``) again on the square core. The keep-outs are a 2.16 um soft blockage in front of every macro's
+pin edge and macro halos of 1.08 x 0.81 um. Spare clusters follow release 1.2's rules (see Spare cells). A
+grid of 4 x 4 over the square core puts them about 42 um apart, near the 40 um of release 1.3's 6 x 3 over its
+2:1 core, and each control tile gets a cluster more. The floorplan check holds every control tile to a spare
+flop of its clock within its bound ``SPARE_CONTROL_BOUND``.
+
+Power
+~~~~~
+
+The grid is built by the same scripts (see Power), and the SRAM figures are the specification's. The same
+assumed bump array (40 um apart in a chessboard of VDD and VSS, with 16 um pads centred on the die) gives
+5 x 5 bumps on the 176.04 um die, 13 on VDD and 12 on VSS. Five bumps span 4 x 40 + 16 = 176 um, so 0.02 um
+are left at each side, and a core one row lower would fit only four rows of bumps. The supply sources script
+(``flow/supply_sources.tcl``) writes the feed points from the derivative's final layout into
+``signoff/hxe_square.power.toml``, and ``make square-power-sources-check`` fails when that file is not the
+final layout's or when other than 25 bumps have feed points. The base level's feed points lie on a
+245.6 x 126.9 um die, a third of them off the square die, and included settings add up, so the derivative
+does not include them (design review Q1 and Q6).
+
+Clock
+~~~~~
+
+The tree is built balanced from BUFx12f, without the sizing pass that took release 1.3's skew from 28.4 to
+76.3 ps (see Speed grade). The project's skew report (``make square-clock-skew``) aims at 40 ps or less at
+SS. Hold at FF keeps the 5 ps for the top level and is repaired to 9 ps, as in Hold margin. SLVT stays within
+28% of the cells and goes to failing endpoints only, and the threshold check reports the share by unit.
+
+Hand-off
+~~~~~~~~
+
+``make square-handoff`` writes the derivative's views from its own layout into ``build/square/handoff/``: GDS,
+a LEF of the new size, Liberty models at SS and FF, the netlist, SPEF and SDC. Both pin order files are
+unchanged. The LEF is held to release 1.3's pins on the same edges and in the same order, but not to their
+places. The runs are recorded in ``runs/square_place.rst`` (the first placement trial),
+``runs/square_closure.rst`` (the attempts), ``runs/square_signoff.rst`` (sign-off and further DRC draws) and
+``runs/square_comparison.rst`` (the derivative against release 1.4 in signoff-12).
