@@ -50,3 +50,20 @@ hxe-eco1,setup_slack_ns,0.036841
 hxe-eco1,synth_cells,48375
 hxe-eco1,timed_endpoints,53026
 hxe-eco1,wire_length_um,519794
+hxe-square,bench_cycles,4060
+hxe-square,bench_premul_interval_cycles,3
+hxe-square,bench_rx_hit_latency_cycles,5
+hxe-square,bench_tx_latency_cycles,12
+hxe-square,cell_area_um2,9096.23
+hxe-square,core_area_um2,28022.8
+hxe-square,die_area_um2,30990.1
+hxe-square,excepted_endpoints,356
+hxe-square,exceptions,8
+hxe-square,hold_slack_ns,0.007845
+hxe-square,max_delays_ns,0.888889
+hxe-square,period_ns,0.888889
+hxe-square,power_mw,28.732
+hxe-square,setup_slack_ns,0.039802
+hxe-square,synth_cells,48375
+hxe-square,timed_endpoints,53016
+hxe-square,wire_length_um,464564
