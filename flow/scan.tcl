@@ -452,6 +452,75 @@ proc scan_tree_order {net x y} {
   return [list $order $x $y]
 }
 
+proc scan_port_x {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# Where the scan ports keep given places, each chain is matched to the port pair nearest its two ends, and
+# turned round where that brings its ends closer: the cheapest pairing of chain, ports and direction first,
+# then the next among those left. The chain on apb_clk keeps its ports and may only turn round.
+proc scan_match_ports {block chains core_chains} {
+  set costs {}
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    set first_x [lindex [scan_centre [lindex $flops 0]] 0]
+    set last_x [lindex [scan_centre [lindex $flops end]] 0]
+    set ports $chain
+    if {$chain < $core_chains} {
+      set ports {}
+      for {set index 0} {$index < $core_chains} {incr index} {
+        lappend ports $index
+      }
+    }
+    foreach index $ports {
+      set in_x [scan_port_x $block "scan_in\[$index\]"]
+      set out_x [scan_port_x $block "scan_out\[$index\]"]
+      lappend costs [list [expr {abs($first_x - $in_x) + abs($last_x - $out_x)}] $chain $index 0]
+      lappend costs [list [expr {abs($last_x - $in_x) + abs($first_x - $out_x)}] $chain $index 1]
+    }
+  }
+  set matched [lrepeat [llength $chains] {}]
+  set taken_chain {}
+  set taken_port {}
+  set total 0
+  foreach cost [lsort -integer -index 0 $costs] {
+    lassign $cost distance chain index reversed
+    if {[dict exists $taken_chain $chain] || [dict exists $taken_port $index]} {
+      continue
+    }
+    dict set taken_chain $chain 1
+    dict set taken_port $index 1
+    set flops [lindex $chains $chain]
+    lset matched $index [expr {$reversed ? [lreverse $flops] : $flops}]
+    incr total $distance
+  }
+  puts [format "scan: chains matched to their given ports, %.1f um from chain ends to ports in all" \
+    [expr {double($total) / [$block getDbUnitsPerMicron]}]]
+  return $matched
+}
+
+proc scan_tied_data {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set driver [scan_net_driver $net]
+  return [expr {$driver ne "NULL" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# The kit's setup checks on SI depend on D. The functional timing model keeps the worst of them, while the
+# block's own shift timing of a flop whose D is tied takes only that value's, 5 to 7 ps apart; so a chain that
+# starts at a given port starts on its first flop with a live D.
+proc scan_live_start {chain} {
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    if {![scan_tied_data [lindex $chain $index]]} {
+      return [concat [list [lindex $chain $index]] [lreplace $chain $index $index]]
+    }
+  }
+  return $chain
+}
+
 proc scan_restitch_by_tree {core_chains apb_chains sync_pattern} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -510,6 +579,9 @@ proc scan_restitch_by_tree {core_chains apb_chains sync_pattern} {
   if {$listed != $flops} {
     error "scan: the clock trees reach $listed of $flops scan flops"
   }
+  if {$::NORTH_PINS ne ""} {
+    set chains [scan_match_ports $block $chains $core_chains]
+  }
 
   # New links, a buffer at each scan port
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -517,11 +589,19 @@ proc scan_restitch_by_tree {core_chains apb_chains sync_pattern} {
   set index 0
   set link 0
   foreach chain $chains {
+    if {$::NORTH_PINS ne ""} {
+      set chain [scan_live_start $chain]
+    }
     set chain [scan_fix_chain_end $chain $sync_pattern]
     set first_x [lindex [scan_centre [lindex $chain 0]] 0]
     set last_x [lindex [scan_centre [lindex $chain end]] 0]
     scan_move_port $block "scan_in\[$index\]" $first_x M7
     scan_move_port $block "scan_out\[$index\]" $last_x M7
+    # At given ports the buffers stand under the ports, so that a port sees one buffer and no long wire.
+    if {$::NORTH_PINS ne ""} {
+      set first_x [scan_port_x $block "scan_in\[$index\]"]
+      set last_x [scan_port_x $block "scan_out\[$index\]"]
+    }
 
     set buffer [odb::dbInst_create $block $buffer_master "scan_in_${index}_buffer"]
     [$buffer findITerm A] connect [scan_port_net $block "scan_in\[$index\]"]
