@@ -28,3 +28,11 @@ set CTS_BUFFER_SIZES {BUFx12f_ASAP7_75t_L}
 
 # GLOBAL ROUTING
 set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}
+
+# ECO
+# The ECO stage repaired hold at FF to +9.05 ps on the routed database's parasitics, but the port path from
+# dem_face[2] to the demand register then read +4.8 ps once its changed nets were routed, and +3.4 ps at
+# sign-off, below the 5 ps that the top level keeps (square-trial-3). The derivative keeps 8 ps for the gap
+# between the ECO stage and sign-off, where the other levels keep 4 ps.
+set HOLD_SIGNOFF_ERROR 8
+set HOLD_MARGIN_ECO [expr {$HOLD_MARGIN_TOP + $HOLD_SIGNOFF_ERROR}]
