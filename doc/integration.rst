@@ -417,7 +417,8 @@ edge.
 The port budgets, the clocks, the constraints of both modes and the bound on each reset port (888.889 ps) are
 release 1.4's. The derivative's tree is built without the sizing pass of release 1.4's tree, so its insertion
 delay differs, and a top level that balances its clock to the block's clock pins must take it from the
-derivative's Liberty views. Hold at the ports is met with the same margins as above.
+derivative's Liberty views. Hold at the ports keeps the 5 ps for the top level as above; the derivative's ECO
+stage repairs it to 13 ps, and sign-off read +12.1 ps at FF (square-signoff-4).
 
 The static drop check feeds the derivative's grid from 5 x 5 bumps of the same assumed array (40 um apart in a
 VDD and VSS chessboard, 16 um pads, centred on the die), 13 on VDD and 12 on VSS. Five bumps fit across the

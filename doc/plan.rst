@@ -806,7 +806,9 @@ on ``apb_clk``) again on the square core. The keep-outs are a 2.16 um soft block
 pin edge and macro halos of 1.08 x 0.81 um. Spare clusters follow release 1.2's rules (see Spare cells). A
 grid of 4 x 4 over the square core puts them about 42 um apart, near the 40 um of release 1.3's 6 x 3 over its
 2:1 core, and each control tile gets a cluster more. The floorplan check holds every control tile to a spare
-flop of its clock within its bound ``SPARE_CONTROL_BOUND``.
+flop of its clock within its bound ``SPARE_CONTROL_BOUND``, 45 um in the derivative as in the speed grade:
+four control tiles around the link store's foot and over the reorder column have their nearest free two-row
+site 40.8 to 41.8 um away, because the slice bands fill the rows there (square-trial-1).
 
 Power
 ~~~~~
@@ -826,7 +828,9 @@ Clock
 
 The tree is built balanced from BUFx12f, without the sizing pass that took release 1.3's skew from 28.4 to
 76.3 ps (see Speed grade). The project's skew report (``make square-clock-skew``) aims at 40 ps or less at
-SS. Hold at FF keeps the 5 ps for the top level and is repaired to 9 ps, as in Hold margin. SLVT stays within
+SS. Hold at FF keeps the 5 ps for the top level. The ECO stage repairs it to 13 ps rather than the 9 ps of Hold
+margin, because a port path lost 5.7 ps between the ECO stage's timing and sign-off's in the derivative
+(square-trial-3), so 8 ps stand for that gap instead of 4 ps. SLVT stays within
 28% of the cells and goes to failing endpoints only, and the threshold check reports the share by unit.
 
 Hand-off
@@ -836,5 +840,8 @@ Hand-off
 a LEF of the new size, Liberty models at SS and FF, the netlist, SPEF and SDC. Both pin order files are
 unchanged. The LEF is held to release 1.3's pins on the same edges and in the same order, but not to their
 places. The runs are recorded in ``runs/square_place.rst`` (the first placement trial),
-``runs/square_closure.rst`` (the attempts), ``runs/square_signoff.rst`` (sign-off and further DRC draws) and
-``runs/square_comparison.rst`` (the derivative against release 1.4 in signoff-12).
+``runs/square_signoff.rst`` (sign-off and further DRC draws) and ``runs/square_comparison.rst`` (the
+derivative against release 1.4 in signoff-12). The first trial met every timing target after the base
+level's repair on failing endpoints and the ECO stage, so the arrangement was kept. Its hand-off check then
+failed on two scan ports, whose chains started on flops with a tied D, and the restitched layout needed the
+wider ECO margin above (``runs/square_signoff.rst``).

@@ -4,9 +4,10 @@ Runs
 One row for each run that decided something. Figures are at the slow corner unless a column says
 otherwise; WNS and TNS at placement are estimates without a clock tree. The record of each run is in the file
 named in the last column. ``signoff.csv`` holds the figures of the last recorded sign-off run of each level,
-and the pictures ``place.png``, ``layout.png`` and ``layout_1g25.png`` are drawn by ``make pictures``
-(``flow/picture.py``) from the placed DEF, release 1.4's final DEF, the ECO's (the final DEF of signoff-12,
-sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 79672479...).
+and the pictures ``place.png``, ``layout.png``, ``layout_1g25.png``, ``place_square.png`` and
+``layout_square.png`` are drawn by ``make pictures`` (``flow/picture.py``) from the placed DEF, release 1.4's
+final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the speed grade's final DEF
+(grade-signoff-1's, sha256 79672479...), and the square derivative's placed and final DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -1001,3 +1002,123 @@ sha256 f97f17d2...), and the speed grade's final DEF (grade-signoff-1's, sha256 
      - not run
      - not run
      - ``release_1_5.rst``
+   * - square-trial-1
+     - 3bd3f2d
+     - square derivative, first trial to final layout: placement before repair -283.7 ps, no overflow at placement, 173 tracks over the adjusted capacity at global routing (all with free tracks), flow's final +23.6 ps
+     - +23.6 (flow)
+     - 0
+     - +9.2 (FF, flow)
+     - 0 at placement, 173 at global routing
+     - 0 (router)
+     - 9,096 (53,724 cells)
+     - ``square_place.rst``
+   * - square-signoff-1
+     - 3bd3f2d (the layout of square-trial-1)
+     - signoff run signoff/hxe_square.toml: 29 passed, record failed (no row for hxe-square yet)
+     - +39.8
+     - 0
+     - +7.8 (FF), +19.9 (SS)
+     - not recorded
+     - 0
+     - 9,096, 28.73 mW
+     - ``square_comparison.rst``
+   * - square-signoff-2
+     - 3bd3f2d (the same layout)
+     - signoff run ... --record: SIGNOFF PASS hxe-square (29 passed); skew 23.3 ps at SS (make square-clock-skew)
+     - +39.8
+     - 0
+     - +7.8 (FF), +19.9 (SS)
+     - not recorded
+     - 0
+     - 9,096, 28.73 mW
+     - ``square_comparison.rst``
+   * - square-handoff-1
+     - 3bd3f2d (the same layout)
+     - make square-handoff: HANDOFF CHECK FAIL, 4 faults: the functional model's shift arcs of scan_in[1] and scan_in[16] 5.2 to 7.2 ps more pessimistic than the block's timing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``square_signoff.rst``
+   * - square-trial-2
+     - working tree after 3bd3f2d: chains matched to their ports, port buffers under the ports
+     - square derivative to final layout
+     - +27.9 (flow)
+     - 0
+     - +9.5 (FF, flow)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``square_signoff.rst``
+   * - square-handoff-2
+     - the layout of square-trial-2
+     - make square-handoff: HANDOFF CHECK FAIL, 3 faults, scan_in[15] and scan_in[16] 5.2 to 7.1 ps pessimistic; both chains start on a flop whose D is tied low
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``square_signoff.rst``
+   * - square-trial-3
+     - 7b5676f
+     - square derivative to final layout, chains starting on a flop with a live D
+     - +22.0 (flow)
+     - 0
+     - +4.8 (FF, flow)
+     - 175 tracks at global routing (all with free tracks)
+     - 0 (router)
+     - not recorded
+     - ``square_signoff.rst``
+   * - square-signoff-3
+     - 7b5676f (the layout of square-trial-3)
+     - signoff run ... --record: SIGNOFF PASS hxe-square (29 passed), but hold at FF +3.4 ps on dem_face[2], below the 5 ps kept for the top level; its figures were not committed
+     - +34.6
+     - 0
+     - +3.4 (FF), +17.8 (SS)
+     - not recorded
+     - 0
+     - not recorded
+     - ``square_signoff.rst``
+   * - square-trial-4
+     - 837c61f
+     - square derivative to final layout, the ECO stage's hold margin 13 ps: 432 cells added against 72
+     - +22.0 (flow)
+     - 0
+     - +12.8 (FF, flow)
+     - 175 tracks at global routing (all with free tracks)
+     - 0 (router)
+     - 9,120 (54,126 cells)
+     - ``square_signoff.rst``
+   * - square-signoff-4
+     - 837c61f (the layout of square-trial-4, final DEF sha256 9ed5b29f...)
+     - signoff run ... --record: SIGNOFF PASS hxe-square (29 passed), the project's checks passing (make square-checks), skew 21.9 ps at SS
+     - +34.6
+     - 0
+     - +12.1 (FF), +16.9 (SS)
+     - not recorded
+     - 0
+     - 9,120 (54,126 cells), 28.69 mW
+     - ``square_signoff.rst``
+   * - square-handoff-4
+     - 837c61f (the same layout)
+     - make square-handoff: ABSTRACT COMPARISON PASS (pin order), HANDOFF CHECK PASS, 7,472 arcs within 1.29 ps, scan arcs within 0.74 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``square_signoff.rst``
+   * - square-handoff-3
+     - 7b5676f (the layout of square-trial-3)
+     - make square-handoff: ABSTRACT COMPARISON PASS (pin order), HANDOFF CHECK PASS, scan arcs within 0.73 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``square_signoff.rst``

@@ -54,16 +54,16 @@ hxe-square,bench_cycles,4060
 hxe-square,bench_premul_interval_cycles,3
 hxe-square,bench_rx_hit_latency_cycles,5
 hxe-square,bench_tx_latency_cycles,12
-hxe-square,cell_area_um2,9096.23
+hxe-square,cell_area_um2,9120.1
 hxe-square,core_area_um2,28022.8
 hxe-square,die_area_um2,30990.1
 hxe-square,excepted_endpoints,356
 hxe-square,exceptions,8
-hxe-square,hold_slack_ns,0.007845
+hxe-square,hold_slack_ns,0.012113
 hxe-square,max_delays_ns,0.888889
 hxe-square,period_ns,0.888889
-hxe-square,power_mw,28.732
-hxe-square,setup_slack_ns,0.039802
+hxe-square,power_mw,28.6914
+hxe-square,setup_slack_ns,0.03457
 hxe-square,synth_cells,48375
 hxe-square,timed_endpoints,53016
-hxe-square,wire_length_um,464564
+hxe-square,wire_length_um,463500
