@@ -1122,3 +1122,23 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``square_signoff.rst``
+   * - ci-1.6a
+     - 86a260b
+     - .ci/run on a clean clone with an empty HOME, beside six DRC draws: make test, now with the square derivative's placement, early check and floorplan check, passed in 731 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``square_signoff.rst``
+   * - square-drc-1 to square-drc-12
+     - 837c61f (the layout of square-signoff-4)
+     - signoff run signoff/hxe_square.toml -j 2 --only drc --seed 1 to 12: each passes; with square-signoff-4's draw 235 of 324 squares (73%), 201 of the 248 not mostly under a macro (81%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's
+     - not run
+     - ``square_signoff.rst``

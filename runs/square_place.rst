@@ -150,4 +150,6 @@ No target is missed at placement or after routing, so the first arrangement stay
 has no failing path to gain on. Two things seen here are left as they are and listed. The reorder unit's
 logic lies 30 to 80 um east of its data macros, the finding of release 1.1 seen again, and its worst path
 before repair has 119 ps of wire. The pre-multiply's slice bands fill the reorder channel, in front of the
-east data macro's pins. The derivative was then signed off as built (``runs/square_signoff.rst``).
+east data macro's pins. The derivative was then signed off (``runs/square_signoff.rst``) after two changes that
+the hand-off check and the hold margin asked for, to the scan stitching and the ECO stage, neither of them to
+the arrangement or the placement (square-trial-4 drew the same placement picture, byte for byte).
