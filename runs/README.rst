@@ -1142,3 +1142,33 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - 0 beyond a stock block's
      - not run
      - ``square_signoff.rst``
+   * - signoff-15
+     - c51bc14
+     - make signoff --record, clean checkout, empty build and HOME: SIGNOFF PASS hxe (28 passed), hxe-eco1 (29), hxe-1g25 (29) and hxe-square (29), the project's checks on all four levels, skew 76.3 ps (ECO level), 26.2 ps (grade) and 21.9 ps (derivative) at SS; runs/signoff.csv written again unchanged; the four final DEFs byte for byte those of signoff-14 and square-signoff-4
+     - +34.6 (derivative), +4.1 (grade), +36.8
+     - 0
+     - +12.1 (FF, derivative), +9.2 (FF, grade), +9.1 (FF, ECO)
+     - not recorded
+     - 0
+     - 9,120 (54,126 cells, derivative), 28.69 mW
+     - ``release_1_6.rst``
+   * - handoff-10
+     - c51bc14 (the build of signoff-15)
+     - make handoff: release 1.4's, the grade's and the derivative's views, ABSTRACT COMPARISON PASS and HANDOFF CHECK PASS for each (model arcs within 1.60, 2.33 and 1.29 ps), 756 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_6.rst``
+   * - release-10 to release-13
+     - c51bc14 (the build of signoff-15)
+     - signoff run --release on hxe, hxe-eco1, hxe-1g25 and hxe-square: SIGNOFF PASS on each (29, 30, 30 and 30 passed, record 19 of 19)
+     - as signoff-15
+     - 0
+     - as signoff-15
+     - not recorded
+     - 0
+     - as signoff-15
+     - ``release_1_6.rst``
