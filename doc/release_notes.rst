@@ -10,10 +10,15 @@ the table of runs in ``runs/README.rst``.
 Release 1.6
 -----------
 
-Release 1.6 adds the square derivative ``hxe-square`` for the node ASIC's second
+Release 1.6 is commit c51bc14. It adds the square derivative ``hxe-square`` for the node ASIC's second
 floorplan, which gives the block a square slot with the stencil engine still on the west and the link layer
 on the east: release 1.4's function at 1.125 GHz, laid out afresh in a square die. Releases 1.3, 1.4 and 1.5
-stay as they are.
+stay as they are. From a clean checkout with an empty build folder and an empty HOME, ``make signoff`` gave
+SIGNOFF PASS at all four levels with the project's own checks passing (run signoff-15), ``make handoff``
+passed its checks on the three levels' views (handoff-10), and the release runs of the four configurations
+ended with SIGNOFF PASS (release-10 to release-13, ``runs/release_1_6.rst``). The clean build gave the final
+DEFs of release 1.3, release 1.4 and the speed grade byte for byte, and the derivative's as signed off in
+square-signoff-4.
 
 Closed in release 1.6:
 

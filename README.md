@@ -7,7 +7,7 @@ are filed in a reorder buffer and returned to the stencil engine, rebuilt to ful
 flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and `NUM_CMUL` = 6 complex
 multipliers.
 
-Release 1.6 signs off three levels of one function. `hxe-eco1` (release 1.4) is
+Release 1.6 is commit c51bc14. It signs off three levels of one function. `hxe-eco1` (release 1.4) is
 release 1.3's layout with the load-complete flag, STATUS[3], added as an ECO in the metal layers alone.
 `hxe-1g25` (release 1.5) is a speed grade at 1.25 GHz in release 1.3's die and on its pins. `hxe-square`
 (release 1.6) is release 1.4's function at 1.125 GHz in a square die for the node ASIC's second floorplan.
@@ -46,7 +46,10 @@ macros. Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Closed and open
 
-Release 1.5 gave SIGNOFF PASS at `hxe`, `hxe-eco1` and `hxe-1g25` from a clean checkout (signoff-14). Closed in
+From a clean checkout of c51bc14 with an empty build folder and an empty HOME, `make signoff` gave SIGNOFF PASS
+at all four levels with the project's checks passing (signoff-15), `make handoff` passed (handoff-10), and the
+release runs of the four configurations ended with SIGNOFF PASS (release-10 to release-13,
+`runs/release_1_6.rst`); the clean build gave the final DEFs of releases 1.3 to 1.5 byte for byte. Closed in
 release 1.6, with releases 1.3 to 1.5 unchanged:
 
 - The square derivative `hxe-square` (`square/`, `signoff/hxe_square.toml`): release 1.3's core area as a square,
