@@ -1172,3 +1172,13 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - 0
      - as signoff-15
      - ``release_1_6.rst``
+   * - ci-1.6b
+     - 2896d53
+     - .ci/run on a clean clone with an empty HOME at the release record's commit, nothing else running: make test passed in 705 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_6.rst``

@@ -96,4 +96,5 @@ Lines of signoff-15's report for the derivative:
    SIGNOFF PASS hxe-square: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed at 86a260b, whose build inputs are the release
-commit's: ``make test`` in 731 s (run ci-1.6a), with six DRC draws running beside it.
+commit's: ``make test`` in 731 s (run ci-1.6a), with six DRC draws running beside it, and again at 2896d53,
+the release record's commit, in 705 s with nothing else running (ci-1.6b).
