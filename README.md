@@ -18,7 +18,7 @@ release 1.0 from 1e267b5. What each release changed, with its figures and runs, 
 
 ![Final layout of release 1.4, cells coloured by unit](runs/layout.png)
 
-| Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4) |
+| Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4 at 837c61f, signoff-15 at c51bc14) |
 |---|---|---|---|---|
 | Core clock | 1.125 GHz, 1.25 GHz in hxe-1g25 | 888.889 ps | 800 ps | 888.889 ps |
 | Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps |
@@ -55,18 +55,18 @@ release 1.6, with releases 1.3 to 1.5 unchanged:
 - The square derivative `hxe-square` (`square/`, `signoff/hxe_square.toml`): release 1.3's core area as a square,
   the base constraints and locked limits, release 1.3's ports and pin order on every edge, feed points of its
   own, and a floorplan drawn again from the data flow (`doc/plan.rst`, Square derivative; review rows Q1 to Q7).
-- Its first trial met timing with no overflow, so no macro moved (`runs/square_place.rst`). Its scan chains were
+- Its first trial met timing with no overflow, so no macro moved (square-trial-1, `runs/square_place.rst`). Its scan chains were
   stitched to the given ports and its ECO stage's hold margin widened, so that the hand-off check and the 5 ps
-  of hold for the top level pass (`runs/square_signoff.rst`). Against release 1.4 it has 10.8% less wire, 21.9
-  ps of skew against 76.3 ps and 0.17 mW more power (`runs/square_comparison.rst`).
+  of hold for the top level pass (`runs/square_signoff.rst`). Against release 1.4 (signoff-12) it has 10.8% less
+  wire, 21.9 ps of skew against 76.3 ps and 0.17 mW more power (square-signoff-4, `runs/square_comparison.rst`).
 - SIGNOFF PASS hxe-square on the working build (square-signoff-4) with the project's checks passing, its
   hand-off views checked (square-handoff-4), twelve further DRC draws with no marker beyond a stock block's, and
-  CI with the derivative's placement, early check and floorplan check in 731 s (ci-1.6a).
+  CI with the derivative's placement, early check and floorplan check in 705 s (ci-1.6b at 2896d53).
 
 Open:
 
 - The derivative holds its spare flops to 45 um of the control tiles, not 35 um, has 1,662 hold cells against
-  release 1.4's 1,246, and its reorder logic lies 30 to 80 um east of its data macros (square-trial-1).
+  release 1.4's 1,246 (square-signoff-4), and its reorder logic lies 30 to 80 um east of its data macros (square-trial-1).
   Its DRC draws cover 73% of the die and 81% of the part not under a macro (square-drc-1 to -12).
 - The grade's setup margin is +4.1 ps on the load stream's inputs, its balanced tree costs 1.09 mW, its spare
   bound is 45 um, its DRC draws cover 81% of the die and its multipliers' SLVT shares reach 35.6%.
