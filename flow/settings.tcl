@@ -142,14 +142,12 @@ set MACRO_CLOCK_LEVELS_UP 0
 set SETUP_MARGIN 0
 set HOLD_MARGIN_TOP 5
 set HOLD_ESTIMATE_ERROR 4
-set HOLD_MARGIN [expr {$HOLD_MARGIN_TOP + $HOLD_ESTIMATE_ERROR}]
 # The ECO stage picks the port budgets' reference pin once for both corners and before the parasitics are
 # read, where sign-off picks one for each corner on extracted wires. An input path then reads worse at sign-off
 # by the gap between the two pins' early clock arrivals: at most 1.4 ps at FF and 0.7 ps at SS over every port
 # path of release 1.2 (run porthold-1, runs/hold_margin.rst), and 3.3 ps on one input path of run base0. The
 # ECO keeps 4 ps more.
 set HOLD_SIGNOFF_ERROR 4
-set HOLD_MARGIN_ECO [expr {$HOLD_MARGIN_TOP + $HOLD_SIGNOFF_ERROR}]
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Options that only the router in use takes come from the tools' hook, where the make include names one.
 set HOLD_REPAIR_OPTIONS {}
@@ -187,3 +185,8 @@ set GDS_EMPTY_CELLS {fake.*}
 if {[info exists ::env(HXE_SETTINGS)] && $::env(HXE_SETTINGS) ne ""} {
   source $::env(HXE_SETTINGS)
 }
+
+# HOLD MARGINS
+# Derived after the level's settings, so that a level that changes one of their parts gets the sums too.
+set HOLD_MARGIN [expr {$HOLD_MARGIN_TOP + $HOLD_ESTIMATE_ERROR}]
+set HOLD_MARGIN_ECO [expr {$HOLD_MARGIN_TOP + $HOLD_SIGNOFF_ERROR}]

@@ -35,4 +35,3 @@ set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}
 # sign-off, below the 5 ps that the top level keeps (square-trial-3). The derivative keeps 8 ps for the gap
 # between the ECO stage and sign-off, where the other levels keep 4 ps.
 set HOLD_SIGNOFF_ERROR 8
-set HOLD_MARGIN_ECO [expr {$HOLD_MARGIN_TOP + $HOLD_SIGNOFF_ERROR}]
