@@ -422,11 +422,16 @@ POWER_SOURCES_HEADER = \
 	'\# The supply feed points of the bump array, the power sources of the static drop check.' \
 	'[power]'
 
-build/flow/power_sources.toml: build/flow/6_final.odb flow/supply_sources.tcl flow/settings.tcl
-	@{ printf '%s\n' $(POWER_SOURCES_HEADER); \
-	HXE_OUT=build/flow HXE_STAGE=6_final $(ROUTER) flow/supply_sources.tcl | grep -E '^(#|sources)'; } > $@.new
-	@grep -q '^sources.VDD' $@.new && grep -q '^sources.VSS' $@.new || { echo "power sources: none written" >&2; exit 1; }
-	mv $@.new $@
+# feed points, flow folder, level settings or nothing
+define power_sources
+$(1): $(2)/6_final.odb flow/supply_sources.tcl flow/settings.tcl $(3)
+	@{ printf '%s\n' $$(POWER_SOURCES_HEADER); \
+	HXE_OUT=$(2) HXE_STAGE=6_final HXE_SETTINGS=$(3) $$(ROUTER) flow/supply_sources.tcl | grep -E '^(#|sources)'; } > $$@.new
+	@grep -q '^sources.VDD' $$@.new && grep -q '^sources.VSS' $$@.new || { echo "power sources: none written" >&2; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call power_sources,build/flow/power_sources.toml,build/flow,))
 
 power-sources: build/flow/power_sources.toml
 	cp $< signoff/$(TOP).power.toml

@@ -182,11 +182,7 @@ grade-check-threshold: $(GRADE_FLOW)/6_final.odb
 
 # The grade's power grid is release 1.3's, so its feed points must give signoff/hxe.power.toml, which its
 # configuration includes; its spare table in the integration notes is doc/spare_clusters_1g25.rst.
-$(GRADE_DIR)/power_sources.toml: $(GRADE_FLOW)/6_final.odb flow/supply_sources.tcl flow/settings.tcl
-	@{ printf '%s\n' $(POWER_SOURCES_HEADER); \
-	HXE_OUT=$(GRADE_FLOW) HXE_STAGE=6_final $(ROUTER) flow/supply_sources.tcl | grep -E '^(#|sources)'; } > $@.new
-	@grep -q '^sources.VDD' $@.new && grep -q '^sources.VSS' $@.new || { echo "power sources: none written" >&2; exit 1; }
-	mv $@.new $@
+$(eval $(call power_sources,$(GRADE_DIR)/power_sources.toml,$(GRADE_FLOW),$(GRADE_SETTINGS)))
 
 .PHONY: grade-power-sources-check grade-spare-table grade-spare-table-check
 

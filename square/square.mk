@@ -123,12 +123,7 @@ square-check-threshold: $(SQUARE_FLOW)/6_final.odb
 # five by five bumps.
 SQUARE_BUMPS = 25
 
-$(SQUARE_DIR)/power_sources.toml: $(SQUARE_FLOW)/6_final.odb flow/supply_sources.tcl flow/settings.tcl $(SQUARE_SETTINGS)
-	@{ printf '%s\n' $(POWER_SOURCES_HEADER); \
-	HXE_OUT=$(SQUARE_FLOW) HXE_STAGE=6_final HXE_SETTINGS=$(SQUARE_SETTINGS) $(ROUTER) flow/supply_sources.tcl \
-	| grep -E '^(#|sources)'; } > $@.new
-	@grep -q '^sources.VDD' $@.new && grep -q '^sources.VSS' $@.new || { echo "power sources: none written" >&2; exit 1; }
-	mv $@.new $@
+$(eval $(call power_sources,$(SQUARE_DIR)/power_sources.toml,$(SQUARE_FLOW),$(SQUARE_SETTINGS)))
 
 .PHONY: square-power-sources square-power-sources-check
 
