@@ -1182,3 +1182,14 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``release_1_6.rst``
+   * - rebuild-1.6a
+     - the two commits after 7b65908 (hold margins summed after the level's settings, one feed-point rule)
+     - make gds eco-gds grade-final square-final on the working build: every stage ran again and the four final DEFs are byte for byte those of signoff-15 (afa3aaa9..., f97f17d2..., 79672479..., 9ed5b29f...); the three feed-point checks and the floorplan self-test pass
+     - as signoff-15
+     - 0
+     - as signoff-15
+     - not recorded
+     - 0 (router)
+     - as signoff-15
+     - ``release_1_6.rst``
+
