@@ -1192,4 +1192,14 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - 0 (router)
      - as signoff-15
      - ``release_1_6.rst``
+   * - ci-1.6c
+     - 618e1a0
+     - .ci/run on a clean clone with an empty HOME after the settings and make mends: make test passed in 779 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_6.rst``
 
