@@ -37,6 +37,20 @@ read_sdc -read_dir /opt/signoff $::env(HXE_SDC)
 # An instantiated clock gate stays, also where its enable is constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# INFERRED CLOCK GATES
+# Only where a level asks for them (HXE_GATE_BITS, the fewest bits behind one gate). Synchronizers and reset
+# synchronizers keep their free-running clock, banks behind the RTL's own gates get no second gate, and an
+# enable that is late for the gate keeps its multiplexer.
+if {[info exists ::env(HXE_GATE_BITS)]} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(HXE_GATE_BITS) -not_behind_gates -except {
+    u_core_reset_sync
+    u_apb_reset_sync
+    u_apb_regs.u_core_reset_to_apb
+    u_apb_regs.u_apb_reset_to_core
+    u_apb_regs.u_*_sync
+  }
+}
+
 # BUILD
 synthesize -stages $out/stages
 write_netlist $out/$top.v

@@ -25,3 +25,10 @@ CONSTRAINT_FAULTS = STA-036[0-9]|STA-0471
 BENCH_SIZE_SIMULATOR = $(SIMULATOR) --top hxe_tb --top hxe_tb_size --seed 1 --threads 4 --timescale 1ns/1ps
 bench_size_parameter = -GNUM_CMUL=$(1)
 bench_size_library = $(foreach file,$(1),-v $(file))
+
+# LOCKSTEP SIMULATION
+# Release 1.4's RTL and the power-recovered level's side by side (lp/lockstep.mk); the top is named per run, and
+# the cell models are given as a library.
+LOCKSTEP_SIMULATOR = $(SIMULATOR) --seed 1 --threads 4 --timescale 1ns/1ps
+lockstep_top = --top $(1)
+lockstep_library = $(foreach file,$(1),-v $(file))
