@@ -58,12 +58,12 @@ synth: build/synth/$(TOP).v
 build/synth/inputs.sha256: tools/synth.tcl tools/tools.mk design.json $(RTL) $(SDC_FILES) $(LIBERTY) FORCE
 	$(call record_hash,NUM_CMUL=$(NUM_CMUL))
 
-# folder, RTL, functional constraints, what the log names
+# folder, RTL, functional constraints, what the log names, further settings
 define synthesis
 $(1)/$(TOP).v: $(1)/inputs.sha256
 	rm -rf $(1)/stages
 	@echo "synthesis of $(4), NUM_CMUL=$$(NUM_CMUL), log in $(1)/synth.log"
-	@HXE_SYNTH_OUT=$(1) HXE_TOP=$$(TOP) HXE_NUM_CMUL=$$(NUM_CMUL) HXE_THREADS=$$(SYNTHESIS_THREADS) \
+	@$(5) HXE_SYNTH_OUT=$(1) HXE_TOP=$$(TOP) HXE_NUM_CMUL=$$(NUM_CMUL) HXE_THREADS=$$(SYNTHESIS_THREADS) \
 	HXE_SDC=$(3) HXE_RTL="$(2)" HXE_LIBERTY="$$(LIBERTY)" HXE_LEF="$$(LEF)" \
 	$$(SYNTHESIS) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	@cat $(1)/summary.txt
@@ -605,6 +605,9 @@ include grade/grade.mk
 
 # SQUARE DERIVATIVE
 include square/square.mk
+
+# POWER-RECOVERED LEVEL
+include lp/lp.mk
 
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place equivalence early check floorplan-selftest threshold-selftest eco-bench eco-nets-selftest \

@@ -267,6 +267,7 @@ if {$MACRO_ARRANGEMENT eq "square"} {
 
 # SCAN FLOPS
 scan_swap_flops
+scan_gate_test_enable
 
 # ROWS, HALOS AND TAPS
 # Row pieces narrower than ROW_MIN_WIDTH would get no taps, so they are dropped.

@@ -31,10 +31,70 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
+# CLOCK GATES BESIDE THEIR REGISTERS
+# The placer leaves a clock gate between its enable logic and its registers, a median 13 um from their centre
+# and up to 95 um on release 1.4's placement. A gate moved to that centre drives a shorter branch, so the tree
+# needs to clock it less early. The enable wire grows by the distance moved, which the setup repair below covers.
+if {$CTS_GATES_AT_REGISTERS} {
+  set moved 0
+  set moved_um 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set x_sum 0.0
+    set y_sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set box [[$load getInst] getBBox]
+          set x_sum [expr {$x_sum + [$box xCenter]}]
+          set y_sum [expr {$y_sum + [$box yCenter]}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {round($x_sum / $count - [$box getDX] / 2.0)}]
+    set y [expr {round($y_sum / $count - [$box getDY] / 2.0)}]
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    set moved_um [expr {$moved_um + double($distance) / [$block getDbUnitsPerMicron]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  puts [format "cts: %d clock gates moved to the centre of their registers, %.1f um on average" $moved \
+    [expr {$moved > 0 ? $moved_um / $moved : 0.0}]]
+}
+
 # CLOCK TREES
+# A slew limit on the clock paths, where the level sets one, replaces the libraries' aim at the register pins.
+# The builder aims at about 4/5 of it (42.3 ps for 55 ps), and the limit also split the leaves behind the
+# gates in run tree-3.
+if {$CTS_TREE_SLEW ne ""} {
+  set_max_transition -clock_path $CTS_TREE_SLEW [all_clocks]
+}
+set cluster_options {}
+if {$CTS_CLUSTER_SIZE ne ""} {
+  lappend cluster_options -sink_clustering_size $CTS_CLUSTER_SIZE
+}
+if {$CTS_CLUSTER_DIAMETER ne ""} {
+  lappend cluster_options -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER
+}
 set start [clock seconds]
+if {$CTS_BALANCE_LEVELS} {
+  lappend cluster_options -balance_levels
+}
 clock_tree_synthesis -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS -max_skew $CTS_MAX_SKEW \
-  -balance_levels -sink_clustering_enable
+  -sink_clustering_enable {*}$cluster_options {*}$CTS_TREE_OPTIONS
 puts "cts: clock tree synthesis [expr {[clock seconds] - $start}] s"
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
@@ -165,6 +225,106 @@ dict for {name entries} $macro_pins_by_inst {
   incr index
 }
 
+# CLOCK GATES ON THE REGISTER LEAVES
+# The tree builder gives clock gates leaf buffers of their own, two or three gates each, at the level of the
+# register leaves. Each such gate moves to the nearest register leaf net of its clock whose buffer lies within
+# CTS_LEAF_GATE_REACH, so that its gated registers stay at the same depth, and the buffers left without a load
+# go. At most CTS_LEAF_GATES gates join one leaf net.
+if {$CTS_GATES_ON_LEAVES} {
+  set leaf_nets {}
+  foreach port {core_clk apb_clk} {
+    foreach leaf [register_leaf_nets [[$block findBTerm $port] getNet]] {
+      lassign [[driver_of $leaf] getLocation] x y
+      lappend leaf_nets [list $leaf $x $y $port]
+    }
+  }
+  set joined [dict create]
+  set moved 0
+  set reach [expr {round($CTS_LEAF_GATE_REACH * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![get_property [library_cell $driver] is_buffer]} {
+      continue
+    }
+    set gates_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+        set gates_only 0
+      }
+    }
+    if {!$gates_only} {
+      continue
+    }
+    set root $net
+    while {[driver_of $root] ne "NULL" && [get_property [library_cell [driver_of $root]] is_buffer]} {
+      set root [input_net [driver_of $root]]
+    }
+    if {[driver_of $root] ne "NULL" || [llength [$root getBTerms]] == 0} {
+      continue
+    }
+    set port [[lindex [$root getBTerms] 0] getName]
+    lassign [$inst getLocation] gate_x gate_y
+    set nearest {}
+    foreach entry $leaf_nets {
+      lassign $entry leaf x y leaf_port
+      if {$leaf_port ne $port || ([dict exists $joined [$leaf getName]] && \
+        [dict get $joined [$leaf getName]] >= $CTS_LEAF_GATES)} {
+        continue
+      }
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance > $reach} {
+        continue
+      }
+      if {$nearest eq {} || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq {}} {
+      continue
+    }
+    $clock_pin connect $nearest
+    dict incr joined [$nearest getName]
+    incr moved
+  }
+
+  # buffers without a load, from the leaves up
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^clkbuf_} [$inst getName]]} {
+        continue
+      }
+      set onward [output_net $inst]
+      set loads 0
+      if {$onward ne "NULL"} {
+        foreach iterm [$onward getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$onward getBTerms]]
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$onward ne "NULL"} {
+          odb::dbNet_destroy $onward
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "cts: $moved clock gates moved onto [dict size $joined] register leaf nets, $removed buffers removed"
+}
+
 # SCAN CHAINS ALONG THE TREE
 scan_restitch_by_tree $SCAN_CHAINS_CORE $SCAN_CHAINS_APB $SCAN_SYNC_FIRST_STAGE
 global_connect
@@ -174,52 +334,56 @@ detailed_placement
 # The tree builder takes one size of buffer, and a clock buffer's power lies mostly in its internal power and
 # its input load. Each buffer, from the root down, takes the smallest size that keeps the slew at every pin
 # that it drives within the aim at the slow corner; its input slew is then already known.
-estimate_parasitics -placement
-set resized [dict create]
-set front [list [[$block findBTerm core_clk] getNet] [[$block findBTerm apb_clk] getNet]]
-while {[llength $front] > 0} {
-  set next {}
-  foreach net $front {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {![regexp {^(BUF|ICG)} $master_name]} {
-        continue
-      }
-      set onward [output_net $inst]
-      if {$onward eq "NULL"} {
-        continue
-      }
-      lappend next $onward
-      if {$master_name ni $CTS_BUFFERS} {
-        continue
-      }
-      set loads {}
-      foreach load [$onward getITerms] {
-        if {[$load isInputSignal]} {
-          lappend loads [get_pins [$load getName]]
+# A level whose tree builder takes several sizes lists none here, and its tree keeps the sizes it was
+# balanced with.
+if {[llength $CTS_BUFFER_SIZES] > 0} {
+  estimate_parasitics -placement
+  set resized [dict create]
+  set front [list [[$block findBTerm core_clk] getNet] [[$block findBTerm apb_clk] getNet]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
         }
-      }
-      foreach size $CTS_BUFFER_SIZES {
-        replace_cell [get_cells [$inst getName]] $size
-        set worst 0
-        foreach pin $loads {
-          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^(BUF|ICG)} $master_name]} {
+          continue
         }
-        if {$worst <= $CTS_SIZE_SLEW} {
-          break
+        set onward [output_net $inst]
+        if {$onward eq "NULL"} {
+          continue
         }
+        lappend next $onward
+        if {$master_name ni $CTS_BUFFERS} {
+          continue
+        }
+        set loads {}
+        foreach load [$onward getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [get_pins [$load getName]]
+          }
+        }
+        foreach size $CTS_BUFFER_SIZES {
+          replace_cell [get_cells [$inst getName]] $size
+          set worst 0
+          foreach pin $loads {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+          }
+          if {$worst <= $CTS_SIZE_SLEW} {
+            break
+          }
+        }
+        dict incr resized $size
       }
-      dict incr resized $size
     }
+    set front $next
   }
-  set front $next
+  puts "cts: clock buffers by size: $resized"
+  detailed_placement
 }
-puts "cts: clock buffers by size: $resized"
-detailed_placement
 
 estimate_parasitics -placement
 report_stage "cts before repair"

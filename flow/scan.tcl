@@ -80,6 +80,35 @@ proc scan_swap_flops {} {
   return $swapped
 }
 
+# TEST ENABLE OF INFERRED GATES
+# Synthesis ties the test enable of the gates that it infers low. Each such gate takes the scan enable, so
+# that its bank shifts; the RTL's own gates have it already.
+proc scan_gate_test_enable {} {
+  set block [ord::get_db_block]
+  set scan_enable [scan_port_net $block scan_en]
+  set connected 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [scan_pin_net $inst SE]
+    if {$net eq $scan_enable} {
+      continue
+    }
+    set driver [expr {$net == "NULL" ? "NULL" : [scan_net_driver $net]}]
+    if {$net != "NULL" && ($driver == "NULL" || ![regexp {^TIELO} [[[$driver getInst] getMaster] getName]])} {
+      error "clock gate [$inst getName] has its test enable on [$net getName], neither tied low nor the scan enable"
+    }
+    if {$net != "NULL"} {
+      [$inst findITerm SE] disconnect
+    }
+    scan_connect $inst SE $scan_enable
+    incr connected
+  }
+  puts "scan: $connected clock gates take the scan enable"
+  return $connected
+}
+
 # STITCHING
 # The clock port that reaches a clock pin through buffers, inverters and clock gates.
 proc scan_clock_root {iterm} {

@@ -89,6 +89,8 @@ set SLICE_PATH_DEPTH 5
 set SLICE_PASSES 2
 set SETUP_MARGIN_PLACE 0
 set SLICE_PREFIXES {opnd_ prod_ sum_ pkt_}
+# Rows at the core's south edge that no slice band may take, where a level needs them for spare cells.
+set SLICE_SOUTH_ROWS 0
 # A diagnosis of the placement reads it before timing repair from 2_place_unrepaired.def.
 set PLACE_SNAPSHOT 0
 
@@ -126,10 +128,25 @@ set CTS_BUFFERS {BUFx12f_ASAP7_75t_L}
 # After the tree is built, each buffer takes the smallest of these that keeps the slew at the pins it drives
 # within the aim, at the slow corner on placement estimates. Sign-off limits clock slew to 60 ps at typical,
 # which is about 0.6 times the slow corner's, and extraction adds about a third to the estimate: an aim of
-# 55 ps read 43.1 ps at sign-off (run ctsbuf).
+# 55 ps read 43.1 ps at sign-off (run ctsbuf). An empty list skips the pass.
 set CTS_BUFFER_SIZES {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_SIZE_SLEW 55
 set CTS_MAX_SKEW 30
+# Slew at the register pins that the builder aims at, at the slow corner on placement estimates; empty takes
+# the libraries' aim (37.5 ps).
+set CTS_TREE_SLEW {}
+# Sinks and span (um) of a leaf cluster that the builder fills up to; empty leaves its own choice.
+set CTS_CLUSTER_SIZE {}
+set CTS_CLUSTER_DIAMETER {}
+# 1 moves every clock gate to the centre of its registers before the tree is built.
+set CTS_GATES_AT_REGISTERS 0
+# 1 moves the clock gates that have leaf buffers of their own onto the nearest register leaf nets, at most
+# CTS_LEAF_GATES to a net and within CTS_LEAF_GATE_REACH um (Manhattan) of its buffer, once the tree is built.
+set CTS_GATES_ON_LEAVES 0
+# 0 lets the builder leave the levels of the tree under each clock gate unbalanced.
+set CTS_BALANCE_LEVELS 1
+set CTS_LEAF_GATES 4
+set CTS_LEAF_GATE_REACH 12
 set CTS_WIRE_LAYER M5
 set MACRO_CLOCK_PINS {clk wclk rclk}
 set MACRO_CLOCK_LEVELS_UP 0
@@ -150,6 +167,7 @@ set HOLD_ESTIMATE_ERROR 4
 set HOLD_SIGNOFF_ERROR 4
 set HOLD_DELAY_CELLS {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Options that only the router in use takes come from the tools' hook, where the make include names one.
+set CTS_TREE_OPTIONS {}
 set HOLD_REPAIR_OPTIONS {}
 set SETUP_REPAIR_OPTIONS {}
 if {[info exists ::env(HXE_ROUTER_HOOK)] && $::env(HXE_ROUTER_HOOK) ne ""} {

@@ -257,7 +257,7 @@ proc slice_lean {bits} {
 # A bank with no keys keeps its bit order in the direction that placement leaned to.
 # Each flop then stays FIRM at the nearest free site of its band, with free room beside
 # it for the logic; the bands are written to the record for the floorplan check.
-proc place_slices {prefixes density band_rows pin_depth path_depth record} {
+proc place_slices {prefixes density band_rows pin_depth path_depth record {south_rows 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -341,13 +341,18 @@ proc place_slices {prefixes density band_rows pin_depth path_depth record} {
 
   # Within a pool the placed heights are dealt out in key order, so that equal keys get
   # equal heights; each band holds a bit's share of the pool's span, at least band_rows
-  # rows either side.
+  # rows either side. No band reaches into the south_rows rows at the core's south edge.
   set targets {}
+  set core_bottom [[$block getCoreArea] yMin]
   dict for {pool members} $pools {
     set ordered [lsort -real -index 1 [lsort -integer -index 2 $members]]
     set heights [lsort -integer [lmap member $members {lindex [[lindex $member 0] getLocation] 1}]]
     set distinct [llength [lsort -unique -real [lmap member $members {lindex $member 1}]]]
     set half [expr {max($band_rows * $row_height, ([lindex $heights end] - [lindex $heights 0]) / (2 * $distinct))}]
+    if {$south_rows > 0} {
+      set lowest [expr {$core_bottom + $south_rows * $row_height + $half}]
+      set heights [lmap height $heights {expr {max($height, $lowest)}}]
+    }
     set xs [lsort -integer [lmap member $members {lindex [[lindex $member 0] getLocation] 0}]]
     set slice 0
     set previous ""
