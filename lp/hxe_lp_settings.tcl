@@ -1,0 +1,19 @@
+# FLOORPLAN
+# Release 1.3's die and pins, the same file as the speed grade's, so that the level drops into the same place
+# in the node ASIC.
+set FRAME grade/hxe_1g25_frame.tcl
+
+# PLACEMENT
+# The placement before its timing repair is kept for the diagnosis of the gates' enables.
+set PLACE_SNAPSHOT 1
+
+# SLICES
+# The deframer's and the reorder's packet bands reached the core's south edge in the first placement, where
+# release 1.3's bands left about 17 rows (4.7 um) under the east half, the only free two-row sites below the
+# reorder's tag and valid registers and the link word. Without them the nearest spare flop lay 59 to 73 um
+# from three control tiles there, and with two rows 35.6 um from two more. The bands leave 16 rows.
+set SLICE_SOUTH_ROWS 16
+
+# CLOCK TREE
+# Release 1.4's tree, with the clock gates moved from leaf buffers of their own onto the register leaves.
+set CTS_GATES_ON_LEAVES 1
