@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the plan and working concrete
-cases through it. Six rounds were held. The first covered ordinary operation, limits and mode changes, and
+cases through it. Seven rounds were held. The first covered ordinary operation, limits and mode changes, and
 the timing and area budgets (R1 to R13). The second worked resets and stale state through the plan (S1 to S4).
 The third took the plan for release 1.2, its spare cells and the load restart, through the interface
 specification and the RTL and flow of release 1.1 (E1 to E4). The fourth took the load-complete ECO of
@@ -10,7 +10,9 @@ release 1.4 through the plan, the interface specification and release 1.3's RTL 
 fifth took the speed grade of release 1.5 through the plan, the grade's draft limits and the released design's
 documents and scripts (G1 to G8). The sixth took the square derivative of release 1.6 through the plan and
 the released design's documents, scripts and sign-off settings, recomputing the core, the macro widths and the
-pin places (Q1 to Q7). Each row gives the failing case, its severity, the fix or the reason for none, and the
+pin places (Q1 to Q7). The seventh took the power-recovered level of release 1.7 through the plan, the
+released design's RTL, power record, synthesis script and sign-off settings, recomputing the power budget and
+following each gate's enable through the RTL (P1 to P7). Each row gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it. Bench runs are named as in ``design.json`` (``test=NAME``); the
 protocol models run under ``make model``.
 
@@ -445,3 +447,76 @@ for the node ASIC's second floorplan, with release 1.3's ports and the order of 
        14 um of rows west of it (17.2 um).
      - The floorplan stage, which places the 256x32 at least ``ROW_MIN_WIDTH`` from the core edge and stops
        if the reorder column then reaches it, and the floorplan check's macro rules
+
+Seventh round: power recovery at 1.125 GHz
+------------------------------------------
+
+Release 1.7 adds the level ``hxe-lp``, release 1.4's function at 1.125 GHz in release 1.3's frame, with the
+logic and its clock at 10.73 mW or less on the bench's workload at TT, so that the block draws at most 27.3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The goal asks 1.22 mW of the logic (27.3 less 16.57 mW of macros), but the means first named add up to
+       at most 0.995 mW: five banks with an enable at 0.74 mW, all hold cells at 0.198 mW and all leakage at
+       0.057 mW. Release 1.1's two fixes saved 1.01 mW of an estimated 1.5 mW, and the only operand waste on
+       record lies at the input buses, outside the block.
+     - serious
+     - The analysis of release 1.4's layout lists fixes that add up to 1.22 mW or more before the first
+       layout, counting what gating saves in the free-running leaf nets (booked to the clock tree), the layout
+       buffers and the combinational logic. Threshold swaps and hold cells are not counted as means, and
+       operand isolation is used only where waste is found inside the block. The goal stays.
+     - The analysis record (``runs/lp_analysis.rst``), then sign-off's power check and goal
+   * - P2
+     - Every tree of the project within about 40 ps of skew is a balanced tree of BUFx12f, 0.42 mW above
+       release 1.4's sized tree at this clock (3.38 against 2.96 mW in the square derivative), so an aim of
+       40 ps costs a third of the goal.
+     - serious
+     - The level's tree aims at power: sized at construction, gates beside their registers, fewer and fuller
+       leaves, measured on release 1.4's placement first. Its skew is bounded by sign-off's port-register
+       bound, hold at FF and release 1.4's 76.3 ps, and reported.
+     - The tree trials (``runs/lp_clock_tree.rst``), the project's skew report and the power record's clock
+       part
+   * - P3
+     - Synthesis can infer gates for about 0.18 of the 0.74 mW. ``way_valid`` has one enable per bit (256
+       one-bit banks), the framer's counts load their next-state sums in every cycle, and the framer's word
+       register is a four-way multiplexer with no hold branch.
+     - serious
+     - Those three banks take RTL gates in the level's patch (``lp/hxe_lp_rtl.patch``), one per set or per
+       link. Synthesis infers gates only on banks with an enable in the RTL, of four bits or more.
+     - The lockstep simulation and the power split by unit
+   * - P4
+     - The framer's word register gated on ``load_row`` or words left has no reset of its own. A core reset at
+       words left = 3 holds word 1 where release 1.4 loads word 3, so ``tx_data`` differs until the link's
+       next packet.
+     - serious
+     - A gate opens in every cycle in which the ungated register could change, reset cycles included. The
+       word gate and the count gate also open in reset and in the cycle after it, which a one-cycle reset
+       needs, since the ungated register loads the last word in that cycle.
+     - The lockstep simulation with a core and an APB reset in mid-packet at every word of the framer's row,
+       and its bad case of a gate shut during reset
+   * - P5
+     - 16.57 + 10.75 mW is 27.32 mW, over the locked 27.3 mW.
+     - minor
+     - The logic and clock goal is 10.73 mW, and the locked total stays 27.3 mW.
+     - Sign-off's power goal
+   * - P6
+     - Sign-off's ``rtl``, ``equiv``, ``crossings`` and ``power`` checks read a layout's netlist, and
+       ``--early`` on a netlist runs none of them, so they cannot be tried on a synthesis before layout.
+     - minor
+     - The trial of those checks on inferred gates is made on the first placed layout with ``--only`` and an
+       output folder of its own. Where they do not follow inferred gates, those banks take instantiated gates.
+     - The trial's record (``runs/lp_signoff.rst``)
+   * - P7
+     - The plan counted fewer hold cells from a balanced tree, but the square derivative's balanced tree came
+       with 1,662 hold cells against 1,246, from its wider ECO margin.
+     - minor
+     - No hold-cell saving is counted.
+     - The power record's hold part
