@@ -38,11 +38,13 @@ read_sdc -read_dir /opt/signoff $::env(HXE_SDC)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # INFERRED CLOCK GATES
-# Only where a level asks for them (HXE_GATE_BITS, the fewest bits behind one gate). Synchronizers and reset
-# synchronizers keep their free-running clock, banks behind the RTL's own gates get no second gate, and an
-# enable that is late for the gate keeps its multiplexer.
+# Only where a level asks for them (HXE_GATE_BITS, the fewest bits of one enable that get a gate, and
+# HXE_GATE_MAX_BITS, the most behind one gate). Synchronizers and reset synchronizers keep their free-running
+# clock, banks behind the RTL's own gates get no second gate, and an enable that is late for the gate keeps
+# its multiplexer. Without a bound the gates take six bits at most, so a 32-bit register gets six gates.
 if {[info exists ::env(HXE_GATE_BITS)]} {
-  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(HXE_GATE_BITS) -not_behind_gates -except {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(HXE_GATE_BITS) -max_bits $::env(HXE_GATE_MAX_BITS) \
+    -not_behind_gates -except {
     u_core_reset_sync
     u_apb_reset_sync
     u_apb_regs.u_core_reset_to_apb
