@@ -11,11 +11,12 @@ LP_RTL := $(RTL:%=$(LP_SRC)/%)
 LP_DESIGN = $(LP_DIR)/design.json
 LP_SETTINGS = lp/$(LP_NAME)_settings.tcl
 
-# Synthesis puts a gate on a bank of at least this many bits with one enable. A gate with its clock running
-# draws about 1.07 uW at TT, and a flop behind a shut gate saves about 1.35 uW in its clock pin and its share
-# of a free-running leaf net, so two bits pay for a gate; four keep the gates few enough to place beside
-# their banks.
-LP_GATE_BITS = 4
+# Synthesis puts a gate on a bank of at least LP_GATE_BITS bits with one enable, and up to LP_GATE_MAX_BITS
+# behind one gate. A gate with its clock running costs about 4.4 uW at TT on release 1.3's floorplan, 1.07 uW
+# in the gate and the rest in the free-running leaf that reaches it, against about 1.35 uW for a flop's clock
+# pin, so a bank that is open half the time pays for its gate from about seven bits.
+LP_GATE_BITS = 8
+LP_GATE_MAX_BITS = 64
 
 .PHONY: lp-sources lp-synth
 
@@ -39,9 +40,9 @@ lp-sources: $(LP_DESIGN)
 
 # SYNTHESIS WITH INFERRED GATES
 $(LP_DIR)/synth/inputs.sha256: tools/synth.tcl tools/tools.mk $(LP_RTL) $(SDC_FILES) $(LIBERTY) FORCE
-	$(call record_hash,NUM_CMUL=$(NUM_CMUL) GATE_BITS=$(LP_GATE_BITS))
+	$(call record_hash,NUM_CMUL=$(NUM_CMUL) GATE_BITS=$(LP_GATE_BITS) GATE_MAX_BITS=$(LP_GATE_MAX_BITS))
 
-$(eval $(call synthesis,$(LP_DIR)/synth,$(LP_RTL),$(SDC_FUNC),the power-recovered $(TOP),HXE_GATE_BITS=$(LP_GATE_BITS)))
+$(eval $(call synthesis,$(LP_DIR)/synth,$(LP_RTL),$(SDC_FUNC),the power-recovered $(TOP),HXE_GATE_BITS=$(LP_GATE_BITS) HXE_GATE_MAX_BITS=$(LP_GATE_MAX_BITS)))
 
 lp-synth: $(LP_DIR)/synth/$(TOP).v
 
