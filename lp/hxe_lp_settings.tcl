@@ -15,5 +15,8 @@ set PLACE_SNAPSHOT 1
 set SLICE_SOUTH_ROWS 16
 
 # CLOCK TREE
-# Release 1.4's tree, with the clock gates moved from leaf buffers of their own onto the register leaves.
-set CTS_GATES_ON_LEAVES 1
+# Release 1.4's tree, with the sizing pass aimed at 65 ps at SS on placement estimates. Sign-off holds the
+# register clock pins to 60 ps at TT, and the base's aim of 55 ps read 43.1 ps there (run ctsbuf), so 65 ps
+# should read about 51 ps. The gates stay on leaf buffers of their own: moved onto the register leaves they
+# saved 0.013 mW and put the deframers' buffer registers 79 ps after the mean clock arrival (run lp-2).
+set CTS_SIZE_SLEW 65
