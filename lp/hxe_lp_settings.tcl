@@ -20,3 +20,10 @@ set SLICE_SOUTH_ROWS 16
 # should read about 51 ps. The gates stay on leaf buffers of their own: moved onto the register leaves they
 # saved 0.013 mW and put the deframers' buffer registers 79 ps after the mean clock arrival (run lp-2).
 set CTS_SIZE_SLEW 65
+
+# TIMING REPAIR
+# Sign-off takes the port budgets from the register clock pin nearest the mean arrival, which on this level
+# can sit behind a clock gate, and read the receive inputs 8.1 ps worse at FF than the ECO stage (run lp-3:
+# 1.2 ps left on rx_data against 9.3 ps at the ECO). The ECO keeps 12 ps more for that gap, so the top level
+# keeps its 5 ps.
+set HOLD_SIGNOFF_ERROR 12

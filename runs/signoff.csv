@@ -50,6 +50,23 @@ hxe-eco1,setup_slack_ns,0.036841
 hxe-eco1,synth_cells,48375
 hxe-eco1,timed_endpoints,53026
 hxe-eco1,wire_length_um,519794
+hxe-lp,bench_cycles,4060
+hxe-lp,bench_premul_interval_cycles,3
+hxe-lp,bench_rx_hit_latency_cycles,5
+hxe-lp,bench_tx_latency_cycles,12
+hxe-lp,cell_area_um2,9303.37
+hxe-lp,core_area_um2,28021.9
+hxe-lp,die_area_um2,31165.6
+hxe-lp,excepted_endpoints,356
+hxe-lp,exceptions,8
+hxe-lp,hold_slack_ns,0.006456
+hxe-lp,max_delays_ns,0.888889
+hxe-lp,period_ns,0.888889
+hxe-lp,power_mw,27.6332
+hxe-lp,setup_slack_ns,0.03388
+hxe-lp,synth_cells,49776
+hxe-lp,timed_endpoints,53004
+hxe-lp,wire_length_um,524228
 hxe-square,bench_cycles,4060
 hxe-square,bench_premul_interval_cycles,3
 hxe-square,bench_rx_hit_latency_cycles,5
