@@ -2,7 +2,8 @@ Lockstep of the power-recovered level against release 1.4
 =========================================================
 
 The power-recovered level ``hxe-lp`` adds clock gates to three banks that release 1.4 clocks in every cycle:
-``way_valid`` in the reorder buffer (one gate per set), the framer's counts and slots (one per link) and the
+``way_valid`` in the reorder buffer (one gate per set in run lockstep-1, one per group of eight sets in
+lockstep-2), the framer's counts and slots (one per link) and the
 framer's word register ``pkt_word`` behind ``tx_data`` (one per link). Its function must be release 1.4's at
 every port in every cycle, resets included. We checked that by simulating release 1.4's RTL (the locked RTL
 with the ECO's patch) and the level's RTL (the same with ``lp/hxe_lp_rtl.patch`` on top) side by side on the
@@ -104,6 +105,12 @@ so the positions hold every value of the word count and every row load.
 
 Results
 -------
+
+Run lockstep-2 repeated ``make lp-lockstep lp-lockstep-selftest`` at commit 5b40c3d, on the patch with one
+valid gate and one tag gate per group of eight sets (sha256 4796f227867533eb...), from an empty build folder. All 13
+runs passed with the same cycle and reset counts as below, and both bad cases were caught in the same runs
+with the same first differences, since they change the framer's gates, which the new patch leaves as they
+were. The figures below are those of lockstep-1.
 
 Every run passed, and no output port differed in any compared cycle. Resets are counted at the ports from
 their first low edge, so the reset at the start of each run is included.
