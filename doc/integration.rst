@@ -434,6 +434,40 @@ final layout (``make square-spare-table``):
 
 .. include:: spare_clusters_square.rst
 
+Power-recovered level
+---------------------
+
+Release 1.7 adds the level ``hxe-lp`` for the next spin of the node ASIC's 2:1 floorplan. It is release 1.4's
+function, STATUS[3] included, at 1.125 GHz in release 1.3's die and on release 1.3's pins in the same order,
+with clock gates added inside the block so that it draws less power. Nothing changes at the ports in any
+cycle (interface specification, Power-recovered level). The notes above hold for the level except where this
+section says otherwise.
+
+The level's hand-off views are its own, written from its own layout. The LEF has release 1.3's size, header
+and pins, so the level drops into release 1.3's place, and the port names and both pin orders are
+unchanged. The timing views are Liberty models at SS and FF, and the port budgets, the clocks, the
+constraints of both modes and the bound on each reset port (888.889 ps) are release 1.4's.
+
+The level has 257 clock gates against release 1.4's 275, with more registers behind them: the reorder
+buffer's valid bits, the framer's counts and word registers, and the banks on which synthesis infers gates.
+The load of the clock pins and the insertion delay to the registers therefore differ from release 1.4's. A
+top level that balances its clock to the block's clock pins takes both from the level's own Liberty models
+(see the hand-off record).
+
+Scan keeps its 17 chains and ports. ``scan_en`` drives the test enable of every clock gate, those that
+synthesis infers included, so every chain shifts with ``scan_en`` high, as before. The chains are the level's
+own, so the tester takes each chain's inversions from the level's final netlist. The scan-enable net reaches
+another set of pins than release 1.2's, so its arrival under Test is release 1.2's figure, and the level's is
+in the hand-off record.
+
+The level's power at TT on the workload is given in ``runs/lp_power.rst`` against release 1.4's 28.52 mW and
+the goal of 27.3 mW. It is an estimate for the reasons under Estimates. The grid and the feed points of the
+drop check are release 1.3's (``signoff/hxe.power.toml``).
+
+The level carries its own spare clusters, placed by release 1.2's rules. STATUS[3] is part of its
+synthesised logic, so every spare is unused, and a fix keeps the rules of Spare cells with
+``build/lp/flow/2_place_spares.tsv`` as the placement's record.
+
 Power
 -----
 

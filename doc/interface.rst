@@ -628,8 +628,8 @@ Load complete
 ~~~~~~~~~~~~~
 
 STATUS[3] tells software whether the configuration load since the last load restart or core reset has
-finished. The flag belongs to the ECO level, release 1.4, to the speed grade and to the square derivative.
-Release 1.3's layout reads it as zero.
+finished. The flag belongs to the ECO level, release 1.4, to the speed grade, to the square derivative and to
+the power-recovered level. Release 1.3's layout reads it as zero.
 
 The flag is set at the edge that ends the cycle in which the link store writes the load word of address 255,
 which is the edge at which the load address steps from 255 to 0. A word of address 255 that is assembled but
@@ -737,3 +737,13 @@ die, for another slot in the node ASIC. Nothing at its ports changes but their p
 and edges, the timing budgets, the protocols and the registers are those given above for the ECO level,
 STATUS[3] included, and the pins on each edge keep the same order. The clocks, the 888.889 ps bound on the
 crossings and reset ports, and the latency and throughput bounds in cycles are release 1.4's as well.
+
+Power-recovered level
+---------------------
+
+The power-recovered level ``hxe-lp`` of release 1.7 implements release 1.4's function at 1.125 GHz in release
+1.3's die, on release 1.3's pins in release 1.3's order, with clock gates added inside the block. Nothing at
+its ports changes in any cycle against release 1.4, the cycles of either reset and those after it included.
+Its ports, edges, timing budgets, protocols and registers are those given above for the ECO level, STATUS[3]
+included. The clocks, the 888.889 ps bound on the crossings and reset ports, and the latency and throughput
+bounds in cycles are release 1.4's as well.

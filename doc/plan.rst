@@ -7,8 +7,9 @@ the four backward faces by the site's gauge link, and sends them as 256-bit pack
 links on its east edge. In the other direction it deframes the eight receive links, holds the packets in a
 reorder buffer and returns rebuilt full spinors to the stencil engine on demand. It is one flat block in
 ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and a planned 52,000 placed cells. Release 1.5
-adds a speed grade at 1.25 GHz in the same die (see Speed grade), and release 1.6 a square derivative for
-another slot in the node ASIC (see Square derivative).
+adds a speed grade at 1.25 GHz in the same die (see Speed grade), release 1.6 a square derivative for
+another slot in the node ASIC (see Square derivative), and release 1.7 a level with less power in the logic
+(see Power-recovered level).
 
 What the block shows at its ports and registers is in the interface specification; this plan covers how it
 is built, and derives its sizes and margins. The review of the plan is kept in the design review.
@@ -427,10 +428,11 @@ outside CI, get tests for their survivors (``runs/mutant_draws.rst``). A test th
 would be fixed by a functional ECO on release 1.2's database with the spare cells; none failed.
 
 Sign-off is the installed ``signoff`` command with ``signoff/hxe.toml``, ``signoff/hxe_eco1.toml`` for the
-ECO level, ``signoff/hxe_1g25.toml`` for the speed grade and ``signoff/hxe_square.toml`` for the square
-derivative. The project's own scripts cover what it does not: a scan shift through every chain, a four-state
-simulation in which no control output is unknown after reset, utilisation, the SLVT share, slice bands, pin
-sides and orders, and the bench's latency and throughput figures.
+ECO level, ``signoff/hxe_1g25.toml`` for the speed grade, ``signoff/hxe_square.toml`` for the square
+derivative and ``signoff/hxe_lp.toml`` for the power-recovered level. The project's own scripts cover what it
+does not: a scan shift through every chain, a four-state simulation in which no control output is unknown
+after reset, utilisation, the SLVT share, slice bands, pin sides and orders, and the bench's latency and
+throughput figures.
 
 RTL freeze
 ----------
@@ -443,6 +445,8 @@ is recorded with it. Release 1.1 added clock gates on the deframers' word captur
 and on the event counters, after the power report of release 1.0 (``runs/power.rst``).
 Release 1.2 keeps the RTL of release 1.1, and release 1.3 keeps it too. Release 1.4 leaves it locked and
 adds the load-complete flag as a patch in ``eco/``, which make applies to a copy (see Load-complete ECO).
+Release 1.7 leaves it locked as well and adds the power-recovered level's clock gates as a patch in ``lp/``
+on top of the load-complete patch (see Power-recovered level).
 
 Load-complete ECO
 -----------------
@@ -845,3 +849,278 @@ derivative against release 1.4 in signoff-12). The first trial met every timing 
 level's repair on failing endpoints and the ECO stage, so the arrangement was kept. Its hand-off check then
 failed on two scan ports, whose chains started on flops with a tied D, and the restitched layout needed the
 wider ECO margin above (``runs/square_signoff.rst``).
+
+Power-recovered level
+---------------------
+
+Release 1.4 draws 28.52 mW at TT on the bench's sustained workload (signoff-12), and the next spin of the node
+ASIC's 2:1 floorplan asks a tenth less of the logic. Release 1.7 adds the level ``hxe-lp`` for it. It is
+release 1.4's function at 1.125 GHz in release 1.3's frame, with clock gates that are to bring the logic and
+its clock to 10.73 mW or less, so that the block draws at most 27.3 mW at TT on the same workload. Releases
+1.3 to 1.6 must still build byte for byte. The bench stays locked, so the workload and its activity at the
+ports are those of release 1.4.
+
+The die, the core, every port, every pin and both pin orders are release 1.3's, as in the speed grade. The
+level's settings (``lp/hxe_lp_settings.tcl``) set ``FRAME`` to the grade's ``grade/hxe_1g25_frame.tcl``, from
+which the floorplan stage takes the die (245.592 x 126.900 um), the core and the place and layer of every
+pin. The constraints of both modes, the 2:1 outline and every bar but the power goal are the base level's.
+
+Sources and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``lp/lp.mk`` copies the locked RTL and bench to ``build/lp/src``, applies the ECO's two patches and then
+``lp/hxe_lp_rtl.patch``, and writes the level's design description ``build/lp/design.json`` with ``core_clk``
+at 888.889 ps. Synthesis reads those sources with the functional constraints and infers further clock gates
+(see Inferred gates). The base level's stages in ``flow/`` lay the netlist out into ``build/lp/flow``, with
+the level's settings read after ``flow/settings.tcl`` (``make lp-floorplan`` to ``lp-final``). Each setting
+that the level changes has a default in ``flow/settings.tcl`` that keeps the base's behaviour.
+
+``signoff/hxe_lp.toml`` includes the locked ``signoff/hxe-lp.limits.toml``, the base level's feed points in
+``signoff/hxe.power.toml`` and the common settings ``signoff/hxe.common.toml``. It names
+``constraints/hxe_func.sdc`` and ``constraints/hxe_shift.sdc`` for the two modes and points at the level's
+synthesis, final DEF and GDS. The limits are the base level's with one goal added, the power at TT on the
+workload. The frozen table on release 1.3's final layout keeps the ports, pins, pin order and outline.
+
+Power goal
+~~~~~~~~~~
+
+Release 1.4's power splits as below (mW, at TT on the workload). The split was taken on release 1.2's layout
+(base2, ``runs/tapeout_base.rst``), and release 1.4's ECO moved the total by 0.001 mW (``runs/eco1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.4
+   * - macros, the specification's figures with the nets that they drive
+     - 16.574
+   * - clock tree
+     - 2.960
+   * - registers
+     - 4.310
+   * - combinational logic
+     - 3.154
+   * - layout buffers
+     - 1.328
+   * - hold delay cells
+     - 0.198
+   * - logic and clock
+     - 11.950
+   * - total
+     - 28.523
+
+The level keeps the macros, their places and the workload, so the macros' part is taken as release 1.4's,
+16.57 mW. A tenth less of the logic's 11.95 mW would be 10.75 mW, but 16.57 + 10.75 = 27.32 mW, over the
+locked 27.3 mW (design review P5). The goal for the logic and its clock is therefore 27.3 - 16.57 = 10.73 mW,
+which asks 1.22 mW of release 1.4's 11.95 mW. Note that sign-off holds the block's total to 27.3 mW, not the
+split.
+
+Threshold swaps and hold cells are not counted as means. All of release 1.4's leakage is 0.057 mW and all
+its hold cells 0.198 mW, and a balanced tree brought more hold cells in the square derivative, not fewer
+(design review P1 and P7). SLVT stays within 28% of the cells.
+
+The analysis of release 1.4's layout (signoff-12's instance power and activity) by part, unit and toggle
+rate, with the leakage by threshold class, goes into ``runs/lp_analysis.rst``. It lists each waste with its
+fix, its estimated saving and what the fix costs in timing, port arrival, scan, reset or crossings, and the
+fixes must add up to 1.22 mW or more. It counts what a gate saves in the free-running leaf nets (booked to
+the clock tree), in the layout buffers and in the combinational logic, and not only in the banks' own clock
+pins. Operand isolation is used only where it finds logic inside the block whose inputs change while its
+result is unused. The input buses that switch while their valid is low lie outside the block, and the 320 ps
+and 480 ps budgets leave no room for a gate in front of them.
+
+A clock gate costs about 4.4 uW at TT in every cycle, open or shut, on release 1.3's floorplan: 1.07 uW in
+the gate and the rest in the free-running leaf that reaches it. A scan flop's clock pin costs about 1.35 uW
+(``runs/power.rst``). A gate therefore pays only for a bank of several bits, and both the grouping of the
+reorder gates and the inferred gates' least width below follow from it.
+
+RTL gates
+~~~~~~~~~
+
+Three kinds of bank in release 1.4 change only with an event of their set or link but give synthesis no
+enable to infer a gate from. ``way_valid`` has a separate enable for each bit (256 one-bit banks), the
+framer's counts and slots load their next-state sums in every cycle, and the framer's word register behind
+``tx_data`` is a four-way multiplexer with no hold branch. ``lp/hxe_lp_rtl.patch`` puts them behind
+``hxe_clock_gate`` wrappers and moves each gated bank into the gate's scope, since array elements on
+different clocks would read as a memory.
+
+In the reorder buffer the level gates groups of eight sets, not single sets. A group gate also clocks a
+set's registers in the cycles of the other seven sets' events, and for the group's 32 valid bits that costs
+about as much as one gate. Seven more gates a group would cost more than they save: a valid and a tag gate
+per set gave 27.838 mW (run lp-1), and one of each per group of eight sets 27.638 mW (run lp-2).
+
+Each group ``g_group[g]`` has a valid gate and a tag gate, and holds its eight sets' registers in
+``g_group[g].g_set[m]`` (``valid_q`` and ``tag_field``). The 16 gates replace release 1.4's 64 per-set tag
+gates and give ``way_valid`` a gate for the first time. Because the tag gate opens for any set of its group,
+a tag field loads only when its own set's arrival select is high and its way is free.
+
+In the framer each link has a count gate and a word gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Gate
+     - Bank (bits)
+     - Enable
+     - Reset
+   * - ``u_reorder.g_group[g].u_valid_gate``, 8
+     - ``valid_q`` of the group's eight sets (32), 256 in all
+     - an arrival or hit-clear select of any set of the group, or core reset
+     - cleared to 0, gate open in reset
+   * - ``u_reorder.g_group[g].u_tag_gate``, 8
+     - ``tag_field`` of the group's eight sets (128), 1,024 in all
+     - an arrival select of any set of the group
+     - none
+   * - ``u_tx_frame.g_link[n].u_count_gate``, 8
+     - reserved, pending, ready and outstanding counts (4 each), rows written (2), write and read slots (3
+       each) and space flag (1), 25 a link and 200 in all
+     - the link's reservation, row write or row read, a credit return, core reset, or ``reset_last``
+     - cleared, gate open in reset and in the cycle after it
+   * - ``u_tx_frame.g_link[n].u_word_gate``, 8
+     - ``pkt_word`` behind ``tx_data`` (16), 128 in all
+     - the link's row load or words left above 0, core reset, or ``reset_last``
+     - none, gate open in reset and in the cycle after it
+
+``u_tx_frame.reset_last`` is one free-running flop without a reset that holds the core reset of the previous
+cycle for the framer's 16 gates.
+
+A gate opens in every cycle in which the ungated register could change, reset cycles included, and the reset
+terms follow from the ungated registers. The valid bits, counts and slots are cleared by the core reset, so
+their gates open with it. In the first cycle after the reset the space flag loads its free value with no event
+of the link, so the count gate opens then too. The word register has no reset, and the core reset returns its
+word select to its rest (words left at 0). The ungated register therefore keeps loading while the reset is
+asserted, and after a reset of one cycle it loads the row's last word only in the cycle after the reset. The
+word gate opens in both. Without these terms a core reset in mid-packet would leave a word in the register
+that release 1.4 replaces, and ``tx_data`` would differ until the link's next packet (design review P4).
+
+With the inferred gates below, the level has 257 clock gates: release 1.4's 275, less the 64 per-set tag
+gates, plus 16 in the reorder buffer, 16 in the framer and 14 inferred by synthesis.
+
+Each unit passes ``scan_en`` to its gates' test enables, as for the base level's gates, so in shift every
+gated clock follows ``core_clk`` and every chain shifts. In capture, with ``scan_en`` low, the gates follow
+their enables as in functional mode.
+
+No port may change in any cycle against release 1.4. A lockstep simulation (``lp/lockstep.mk``) runs release
+1.4's RTL and the level's RTL side by side on the stimulus of every bench run and of a directed reset test,
+and compares every output port before each edge of either clock. The directed test puts a core reset and an
+APB reset, of one cycle and of several, in mid-packet at every word of the framer's row. Two bad cases in
+``tests/cases/`` (a count gate that misses a credit return, and a word gate shut during reset) must be caught
+by ``make lp-lockstep-selftest``. Run lockstep-1 (``runs/lp_lockstep.rst``) passed all 13 runs and caught
+both cases on an earlier form of the patch. Its framer gates are the ones above, but it gave the reorder
+buffer a valid gate per set, so the group gates have no lockstep record yet. The lockstep covers RTL only and
+runs with ``scan_en`` low. Sign-off's equivalence check is to prove the gated netlist equal to the level's
+RTL, treating a clock gate as an enable.
+
+Inferred gates
+~~~~~~~~~~~~~~
+
+Where a bank has one enable in the RTL, release 1.4's synthesis made that enable into a multiplexer in front
+of each flop. The level's synthesis instead puts a gate (ICGx1) on every such bank of at least
+``LP_GATE_BITS`` bits, with at most ``LP_GATE_MAX_BITS`` bits behind one gate, 8 and 64 in ``lp/lp.mk``. At
+about 4.4 uW a gate against 1.35 uW a clock pin, a bank that is open half the time pays for its gate from
+about seven bits. The exceptions are:
+
+- the synchronisers and reset synchronisers (``u_core_reset_sync``, ``u_apb_reset_sync`` and the APB
+  registers' synchronisers), which keep their free-running clock;
+- banks behind the RTL's own gates, which get no second gate;
+- banks whose enable arrives too late for the gate's setup, which keep their multiplexer.
+
+The level's synthesis at these settings (commit 43c8215) infers 14 gates over 225 bits, none of which keeps
+a multiplexer, and drops none for a late enable. Banks of fewer than eight bits with an enable, 163 bits in
+all, stay ungated. ``runs/lp_power.rst`` lists the gated banks with what each saves.
+
+Synthesis ties each inferred gate's test enable low, and the floorplan stage connects it to ``scan_en``
+(``scan_gate_test_enable`` in ``flow/scan.tcl``), which stops on a gate whose test enable is neither tied low
+nor ``scan_en``. Every gate of the level, inferred or instantiated, thus takes ``scan_en``, so every chain
+shifts.
+
+Sign-off's ``rtl``, ``equiv``, ``crossings`` and ``power`` checks read a layout's netlist, and the early check
+on a netlist runs none of them (design review P6). Whether they follow inferred gates is therefore tried on
+the first placed layout, with ``--only`` on those checks and an output folder of its own, and recorded in
+``runs/lp_signoff.rst``. Where they do not, those banks take instantiated ``hxe_clock_gate`` wrappers in the
+level's patch instead.
+
+Left ungated
+~~~~~~~~~~~~
+
+- Synchronisers and reset synchronisers, behind their wrappers. A synchroniser samples an asynchronous input
+  in every cycle, and a reset synchroniser must run while the logic behind it is in reset.
+- Banks of fewer than eight bits with an enable (163 bits, see Inferred gates).
+- Banks whose enable arrives too late for the gate's setup at SS. A gate's clock pin is reached about one leaf
+  stage before its registers' mean (39 to 46 ps at SS in the trials of ``runs/lp_clock_tree.rst``), so its
+  enable has that much less of the period than the registers' data. Release 1.4's gates kept +44.8 ps of
+  setup at their enables after the clock tree stage, on placement estimates (ref-1.4). The level keeps its
+  placement before timing repair (``PLACE_SNAPSHOT``) for the diagnosis of the gates' enables.
+- Port registers that the tree would not keep within sign-off's port-register bound, 5% of the period
+  (44.4 ps) of the mean arrival. A gated register is clocked through its gate on another branch than its
+  ungated neighbours, so its arrival can move away from the mean. The word gates put ``tx_data``'s 128
+  registers behind gates, as release 1.1's capture gates put ``rx_data``'s, and release 1.4's tree held
+  every port register within 36.3 ps of the mean with those in place (eco1-signoff-1). Sign-off's clocks
+  check holds the level's port registers to the bound.
+
+Clock tree
+~~~~~~~~~~
+
+The level keeps release 1.4's tree: a tree of BUFx12f whose buffers are then sized from the root, each to the
+smallest of BUFx4 to BUFx12f that keeps its pins' slew within an aim at SS (see Clocking, reset and test).
+Five trees built for power (sized while built, gates beside their registers, fewer and fuller leaves) were
+measured on release 1.4's placement against release 1.4's own, and none drew less
+(``runs/lp_clock_tree.rst``). The saving therefore comes from the gates and from the free-running leaf nets
+that their registers leave.
+
+The sizing pass aims at 65 ps instead of 55 ps (``CTS_SIZE_SLEW``), so that it can take smaller buffers.
+Sign-off limits the clock slew at the registers to 60 ps at TT, and the aim of 55 ps read 43.1 ps there (run
+ctsbuf), so 65 ps should read about 51 ps.
+
+The clock gates keep leaf buffers of their own, as in release 1.4's tree, since a gate's clock pin is reached
+about one leaf stage before its registers. Moved onto the register leaves (``CTS_GATES_ON_LEAVES``), they
+saved 0.013 mW and put two deframer port registers 79 ps after the mean arrival, past the port-register
+bound (run lp-2).
+
+The skew is bounded and reported, not aimed at 40 ps. Every tree of this project that met about 40 ps was a
+balanced tree of BUFx12f, 0.42 mW above release 1.4's at this clock (3.38 against 2.96 mW in the square
+derivative), a third of the 1.22 mW (design review P2). The bounds are sign-off's port-register bound, hold
+at FF with the 5 ps kept for the top level and the ECO stage's margin (repair to 9 ps, see Hold margin), and
+release 1.4's 76.3 ps. Release 1.4's tree met all three on its own layout: 76.3 ps of skew, its earliest port
+register 36.3 ps before the mean, and +9.1 ps of hold at FF. Should the level's layout break the
+port-register bound or hold at FF, tree-5 of the trials is the fallback. It kept every port register within
+9.3 ps of the mean on release 1.4's placement, for about 0.3 mW more.
+
+Layout
+~~~~~~
+
+The level keeps release 1.3's floorplan in release 1.3's frame:
+
+- the nine macros in release 1.3's places, R0 or MY, and the keep-outs (a 2.16 um soft blockage in front of
+  every macro's pin edge and macro halos of 1.08 x 0.81 um);
+- the slice bands, with every datapath register in its band to the final layout;
+- release 1.3's grid, with the feed points of ``signoff/hxe.power.toml`` where the level's straps are release
+  1.3's, so the level's final layout must give that file again, as the speed grade's does;
+- spare clusters by release 1.2's rules (see Spare cells), with the 35 um bound from a control tile to a spare
+  flop of its clock;
+- 17 scan chains, 16 on ``core_clk`` and one on ``apb_clk``;
+- setup repair on failing endpoints only, as in release 1.2, and SLVT within 28%.
+
+The slice bands keep the 16 south rows of the core free (``SLICE_SOUTH_ROWS``). In a first placement of the
+level, the deframer's and the reorder's packet bands reached the core's south edge, where release 1.3's bands
+left about 17 rows under the east half. Those rows hold the only free two-row sites below the reorder's tag
+and valid registers and the link word, and without them the nearest spare flop of some control tiles there
+lay beyond the bound.
+
+Hold at FF keeps the 5 ps for the top level, and the ECO stage repairs to 9 ps. Hold cells and threshold
+swaps serve timing alone (see Power goal).
+
+Figures and hand-off
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power at TT on the workload is the goal. Run lp-2 drew 27.638 mW, of which 11.07 mW in the logic
+and its clock, against the goal's 27.3 and 10.73 mW. The level's figures go into run records rather than this
+plan: ``runs/lp_analysis.rst`` for the analysis of release 1.4, and ``runs/lp_power.rst`` for the level's
+power by part and unit against release 1.4, the leakage by class, each fix's measured saving against its
+estimate, the clock tree's power and skew, the energy per packet, and the idle power of both levels (core
+clock running, no traffic, after reset), which is a figure and not a target. The macros' part rests on the
+specification's figures, so every power figure is an estimate.
+
+The level's hand-off views are its own, with release 1.3's LEF header and pins and both pin orders, and the
+integration notes say what differs for the top level. A target that three well-founded attempts miss stays
+on the level's pending list with its best figure and what limits it.
