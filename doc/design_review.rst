@@ -479,9 +479,10 @@ logic and its clock at 10.73 mW or less on the bench's workload at TT, so that t
        release 1.4's sized tree at this clock (3.38 against 2.96 mW in the square derivative), so an aim of
        40 ps costs a third of the goal.
      - serious
-     - The level's tree aims at power: sized at construction, gates beside their registers, fewer and fuller
-       leaves, measured on release 1.4's placement first. Its skew is bounded by sign-off's port-register
-       bound, hold at FF and release 1.4's 76.3 ps, and reported.
+     - The level's tree aims at power. Trees sized at construction, with the gates beside their registers and
+       fewer, fuller leaves, were measured on release 1.4's placement first and none drew less than release
+       1.4's, so the level keeps that tree with its sizing pass aimed at 65 ps. Its skew is bounded by
+       sign-off's port-register bound, hold at FF and release 1.4's 76.3 ps, and reported.
      - The tree trials (``runs/lp_clock_tree.rst``), the project's skew report and the power record's clock
        part
    * - P3
@@ -489,8 +490,10 @@ logic and its clock at 10.73 mW or less on the bench's workload at TT, so that t
        one-bit banks), the framer's counts load their next-state sums in every cycle, and the framer's word
        register is a four-way multiplexer with no hold branch.
      - serious
-     - Those three banks take RTL gates in the level's patch (``lp/hxe_lp_rtl.patch``), one per set or per
-       link. Synthesis infers gates only on banks with an enable in the RTL, of four bits or more.
+     - Those three banks take RTL gates in the level's patch (``lp/hxe_lp_rtl.patch``), one count and one
+       word gate per link, and in the reorder buffer one valid and one tag gate per group of eight sets, since
+       a gate per set costs more than it saves (27.838 mW in run lp-1 against 27.638 mW in run lp-2).
+       Synthesis infers gates only on banks with an enable in the RTL, of 8 to 64 bits a gate.
      - The lockstep simulation and the power split by unit
    * - P4
      - The framer's word register gated on ``load_row`` or words left has no reset of its own. A core reset at
