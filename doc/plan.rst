@@ -1035,10 +1035,11 @@ nor ``scan_en``. Every gate of the level, inferred or instantiated, thus takes `
 shifts.
 
 Sign-off's ``rtl``, ``equiv``, ``crossings`` and ``power`` checks read a layout's netlist, and the early check
-on a netlist runs none of them (design review P6). Whether they follow inferred gates is therefore tried on
-the first placed layout, with ``--only`` on those checks and an output folder of its own, and recorded in
-``runs/lp_signoff.rst``. Where they do not, those banks take instantiated ``hxe_clock_gate`` wrappers in the
-level's patch instead.
+on a netlist runs none of them (design review P6). The plan was to try whether they follow inferred gates on
+the first placed layout, with ``--only`` on those checks. That trial was not run on a placed layout. They
+were run instead in whole sign-off runs on the final layouts of runs lp-3 and lp-4, with the 14 inferred gates
+in place, and all four passed (``rtl`` 6 of 6 items, ``equiv`` 6 of 6, ``crossings`` 11 of 11, ``power`` 4 of 4,
+``runs/lp_power.rst``), so no bank moved to an instantiated gate.
 
 Left ungated
 ~~~~~~~~~~~~
@@ -1107,14 +1108,17 @@ left about 17 rows under the east half. Those rows hold the only free two-row si
 and valid registers and the link word, and without them the nearest spare flop of some control tiles there
 lay beyond the bound.
 
-Hold at FF keeps the 5 ps for the top level, and the ECO stage repairs to 9 ps. Hold cells and threshold
+Hold at FF keeps the 5 ps for the top level. The ECO stage repairs to 17 ps, 8 ps more than the other
+levels, because sign-off can take the port budgets' reference pin behind a clock gate and read the receive
+inputs 8.1 ps worse than the ECO stage (run lp-3). Hold cells and threshold
 swaps serve timing alone (see Power goal).
 
 Figures and hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power at TT on the workload is the goal. Run lp-2 drew 27.638 mW, of which 11.07 mW in the logic
-and its clock, against the goal's 27.3 and 10.73 mW. The level's figures go into run records rather than this
+Sign-off's power at TT on the workload is the goal. Run lp-4 drew 27.633 mW, of which 11.06 mW in the logic
+and its clock, against the goal's 27.3 and 10.73 mW, so the goal is missed and stands on the level's pending
+list. The level's figures go into run records rather than this
 plan: ``runs/lp_analysis.rst`` for the analysis of release 1.4, and ``runs/lp_power.rst`` for the level's
 power by part and unit against release 1.4, the leakage by class, each fix's measured saving against its
 estimate, the clock tree's power and skew, the energy per packet, and the idle power of both levels (core

@@ -253,3 +253,11 @@ Not run
 
 The project's skew report, the hand-off views and the project's layout checks on lp-4's layout were not run
 in these runs. No fix beyond the four layouts was tried for the remaining 0.33 mW.
+
+Sign-off's checks on inferred gates
+-----------------------------------
+
+The 14 gates that synthesis inferred stand in the final netlists of runs lp-3 and lp-4, and sign-off's
+checks that read a layout's netlist passed on both: ``rtl`` 6 of 6 items, ``equiv`` 6 of 6, ``crossings``
+11 of 11 and ``power`` 4 of 4. No bank was therefore moved to an instantiated gate. The planned trial of these
+checks with ``--only`` on the first placed layout was not run.
