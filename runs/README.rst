@@ -1203,3 +1203,83 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - ``release_1_6.rst``
 
+   * - rebuild-1.7a
+     - be51ca5
+     - make gds, eco-gds, grade-final and square-final from an empty build folder: the four final DEFs byte for byte those of signoff-15 (afa3aaa9..., f97f17d2..., 79672479..., 9ed5b29f...)
+     - as signoff-15
+     - 0
+     - as signoff-15
+     - not recorded
+     - 0 (router)
+     - as signoff-15
+     - ``lp_power.rst``
+   * - rebuild-1.7b
+     - 43c8215
+     - make gds and eco-gds from an empty build folder: release 1.3's and release 1.4's final DEFs byte for byte (afa3aaa9..., f97f17d2...)
+     - as signoff-15
+     - 0
+     - as signoff-15
+     - not recorded
+     - 0 (router)
+     - as signoff-15
+     - ``lp_power.rst``
+   * - ref14
+     - 43c8215
+     - signoff run signoff/hxe_eco1.toml --only power on rebuild-1.7b: 28.524 mW at TT, release 1.4's reference for the level
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as signoff-15
+     - ``lp_power.rst``
+   * - lockstep-2
+     - 5b40c3d
+     - make lp-lockstep lp-lockstep-selftest on the reorder gates per group of eight sets: 13 runs passed, both bad cases caught
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``lp_lockstep.rst``
+   * - lp-1
+     - 81c49af
+     - hxe-lp layout, per-set valid gates, inferred gates from 4 bits: sign-off power, slack and clocks, 27.838 mW
+     - +40.6
+     - 0
+     - +9.1 (FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``lp_power.rst``
+   * - lp-2
+     - 5b40c3d
+     - hxe-lp layout, reorder gates per group of eight sets, inferred gates of 8 to 64 bits: 27.638 mW, port skew 79.0 ps at TT fails
+     - +39.6
+     - 0
+     - +9.1 (FF)
+     - not recorded
+     - 0 (router)
+     - 56,480 cells
+     - ``lp_power.rst``
+   * - lp-3
+     - 43c8215
+     - hxe-lp layout, gates on leaves of their own, tree sized for 65 ps: whole sign-off, 27.621 mW, 1.2 ps of hold left at FF on rx_data
+     - +33.9
+     - 0
+     - +1.2 (FF)
+     - not recorded
+     - 0
+     - 9,250.9 (56,308 cells)
+     - ``lp_power.rst``
+   * - lp-4
+     - f50a20a
+     - hxe-lp layout, ECO keeps 12 ps more hold: whole sign-off with --record, SIGNOFF OPEN, 28 passed, power goal open at 27.633 mW
+     - +33.9
+     - 0
+     - +6.5 (FF)
+     - not recorded
+     - 0
+     - 9,303.4 (57,212 cells)
+     - ``lp_power.rst``

@@ -7,6 +7,11 @@ are filed in a reorder buffer and returned to the stencil engine, rebuilt to ful
 flat block in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with nine SRAM macros and `NUM_CMUL` = 6 complex
 multipliers.
 
+Release 1.7 adds `hxe-lp`, release 1.4's function at 1.125 GHz in release 1.3's frame with clock gates for
+power. It is built and checked, but it is not signed off: its power goal of 27.3 mW at TT is missed at
+27.633 mW (run lp-4), and the goal stands on its pending list (`signoff/pending`, `runs/lp_power.rst`).
+Releases 1.3 to 1.6 stay signed off as below, and release 1.7 is not released yet.
+
 Release 1.6 is commit c51bc14. It signs off three levels of one function. `hxe-eco1` (release 1.4) is
 release 1.3's layout with the load-complete flag, STATUS[3], added as an ECO in the metal layers alone.
 `hxe-1g25` (release 1.5) is a speed grade at 1.25 GHz in release 1.3's die and on its pins. `hxe-square`
@@ -18,33 +23,54 @@ release 1.0 from 1e267b5. What each release changed, with its figures and runs, 
 
 ![Final layout of release 1.4, cells coloured by unit](runs/layout.png)
 
-| Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4 at 837c61f, signoff-15 at c51bc14) |
-|---|---|---|---|---|
-| Core clock | 1.125 GHz, 1.25 GHz in hxe-1g25 | 888.889 ps | 800 ps | 888.889 ps |
-| Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps |
-| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +494 ps (shift) | +4.1 ps (func), +477 ps (shift) | +34.6 ps (func), +559 ps (shift) |
-| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +9.1 ps (FF), +21.0 ps (SS), the FF gain being a new reference pin for port paths, not the layout | +9.2 ps (FF), +27.5 ps (SS) | +12.1 ps (FF), +16.9 ps (SS) |
-| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 | 3 |
-| Transmit latency, idle link | <= 17 cycles | 12 | 12 (9.6 ns) | 12 |
-| Receive hit latency | <= 8 cycles | 5 | 5 (4.0 ns) | 5 |
-| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, the same cells in the same places, 6 spares taken (410 left) | 54,732, of which 352 spare cells (54,380 without, +1.6% against the plan) | 54,126, of which 368 spare cells (53,758 without, +0.4% against the plan) |
-| Cell area | none | 9,116.8 um2 | 9,202.3 um2, of which spares 45.5 um2 | 9,120.1 um2, of which spares 47.6 um2 |
-| Utilisation | 52% at the floorplan | 57.9% final | 52.1% from synthesis in release 1.3's core, 57.1% placed, 57.7% final | 51.9% from synthesis in the fixed square core, 56.8% placed, 57.4% final |
-| SLVT share of cells | <= 28% | 5.6% | 11.3% (the multipliers 20.5% to 35.6% each, `runs/grade_signoff.rst`) | 5.2% (the multipliers 6.9% to 16.4% each) |
-| Static IR drop per rail | <= 3% | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.12% (VSS, 7.82 mV), 0.92% (VDD) | 0.95% (VSS, 6.63 mV), 0.87% (VDD), 5 x 5 bumps of its own |
-| Outline | 2:1, long side east-west (1:1 square in hxe-square) | release 1.3's (236.95 x 118.26 um core, 31,166 um2 die) | release 1.3's die, core and pins (frozen outline, pins and pin order) | 1:1 square, core 167.4 x 167.4 um, die 176.04 x 176.04 um = 30,990 um2 |
-| Signal layers | M1 to M7, power on M8 and M9 | release 1.3's, M8 and M9 frozen | release 1.3's | signals M2 to M7, cell pins M1 |
-| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116), LVS and routing pass | 0 in sign-off's draw and 26 further draws (grade-drc-1 to -26), 81% of the die (89% of it not under a macro), LVS and routing pass | 0 in sign-off's draw and 12 further draws (square-drc-1 to -12), 73% of the die (81% of it not under a macro), LVS and routing pass |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 |
-| Power, workload at TT | none | 28.52 mW, of which clock tree 2.96 mW | 32.43 mW, of which macros 18.44 mW (estimate, the grade's SRAM figures), clock tree 4.05 mW, 197 pJ a packet | 28.69 mW, of which clock tree 3.38 mW |
-| ECO: cells added, removed, resized, moved, nets rerouted | 0; no more than the nets the ECO changed | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO |
+| Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4 at 837c61f, signoff-15 at c51bc14) | hxe-lp, release 1.7, not signed off (lp-4 at f50a20a) |
+|---|---|---|---|---|---|
+| Core clock | 1.125 GHz, 1.25 GHz in hxe-1g25 | 888.889 ps | 800 ps | 888.889 ps | 888.889 ps |
+| Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps | 83.2 ps, sign-off's figure (the project's report not run); port registers 28.7 ps at TT |
+| Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +494 ps (shift) | +4.1 ps (func), +477 ps (shift) | +34.6 ps (func), +559 ps (shift) | +33.9 ps (func), +581 ps (shift) |
+| Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +9.1 ps (FF), +21.0 ps (SS), the FF gain being a new reference pin for port paths, not the layout | +9.2 ps (FF), +27.5 ps (SS) | +12.1 ps (FF), +16.9 ps (SS) | +6.5 ps (FF), +30.3 ps (SS) |
+| Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 | 3 | 3 |
+| Transmit latency, idle link | <= 17 cycles | 12 | 12 (9.6 ns) | 12 | 12 |
+| Receive hit latency | <= 8 cycles | 5 | 5 (4.0 ns) | 5 | 5 |
+| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, the same cells in the same places, 6 spares taken (410 left) | 54,732, of which 352 spare cells (54,380 without, +1.6% against the plan) | 54,126, of which 368 spare cells (53,758 without, +0.4% against the plan) | 57,212 at sign-off, 257 clock gates, 2,833 hold cells |
+| Cell area | none | 9,116.8 um2 | 9,202.3 um2, of which spares 45.5 um2 | 9,120.1 um2, of which spares 47.6 um2 | 9,303.4 um2 |
+| Utilisation | 52% at the floorplan | 57.9% final | 52.1% from synthesis in release 1.3's core, 57.1% placed, 57.7% final | 51.9% from synthesis in the fixed square core, 56.8% placed, 57.4% final | 58.6% final |
+| SLVT share of cells | <= 28% | 5.6% | 11.3% (the multipliers 20.5% to 35.6% each, `runs/grade_signoff.rst`) | 5.2% (the multipliers 6.9% to 16.4% each) | 8.2% at the ECO stage |
+| Static IR drop per rail | <= 3% | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.12% (VSS, 7.82 mV), 0.92% (VDD) | 0.95% (VSS, 6.63 mV), 0.87% (VDD), 5 x 5 bumps of its own | 0.99% (6.92 mV) |
+| Outline | 2:1, long side east-west (1:1 square in hxe-square) | release 1.3's (236.95 x 118.26 um core, 31,166 um2 die) | release 1.3's die, core and pins (frozen outline, pins and pin order) | 1:1 square, core 167.4 x 167.4 um, die 176.04 x 176.04 um = 30,990 um2 | release 1.3's die, core and pins (frozen outline, pins and pin order) |
+| Signal layers | M1 to M7, power on M8 and M9 | release 1.3's, M8 and M9 frozen | release 1.3's | signals M2 to M7, cell pins M1 | release 1.3's |
+| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 placed in the picture's count |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116), LVS and routing pass | 0 in sign-off's draw and 26 further draws (grade-drc-1 to -26), 81% of the die (89% of it not under a macro), LVS and routing pass | 0 in sign-off's draw and 12 further draws (square-drc-1 to -12), 73% of the die (81% of it not under a macro), LVS and routing pass | 0 in sign-off's draw, no further draws; LVS and routing pass |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 100% of mutants and of control mutants |
+| Power, workload at TT | none | 28.52 mW, of which clock tree 2.96 mW | 32.43 mW, of which macros 18.44 mW (estimate, the grade's SRAM figures), clock tree 4.05 mW, 197 pJ a packet | 28.69 mW, of which clock tree 3.38 mW | 27.63 mW against a goal of 27.3 mW (missed), logic and clock 11.06 mW, clock tree 2.81 mW, 183 pJ a packet |
+| ECO: cells added, removed, resized, moved, nets rerouted | 0; no more than the nets the ECO changed | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO | not an ECO |
 
 Figures that rest on the SRAM macros' views, which have typical timing only and power from the
 specification's figures, are estimates: the slack of paths at macro pins, the power and the drop near the
 macros. Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Closed and open
+
+Release 1.7 so far, at f50a20a and after, with releases 1.3 to 1.6 unchanged (the rebuild of their final DEFs
+at be51ca5 gave all four byte for byte, run rebuild-1.7a):
+
+- The level `hxe-lp` (`lp/`, `signoff/hxe_lp.toml`): the RTL gate patch on the load-complete patch, synthesis
+  with inferred gates, the layout stages in release 1.3's frame, and a whole sign-off run, lp-4, that ended
+  SIGNOFF OPEN with 28 checks passed and only the power goal open (`runs/lp_power.rst`).
+- The lockstep simulation against release 1.4 on every bench run and on mid-packet resets at every word of the
+  framer's row, with two bad cases that it catches (lockstep-1 and lockstep-2, `runs/lp_lockstep.rst`), and
+  the clock-tree trials on release 1.4's placement (`runs/lp_clock_tree.rst`).
+
+Open in release 1.7:
+
+- `hxe-lp` is not signed off. Its power is 27.633 mW against at most 27.3 mW (lp-4): the gates saved 0.89 mW of
+  the logic's 11.95 mW, not the 1.22 mW asked, after four layouts (lp-1 to lp-4). Its skew is 83.2 ps at SS
+  against release 1.4's 76.3 ps (sign-off's figure).
+- Not yet done for the level: the analysis record of release 1.4 by bank and toggle rate, the idle power of
+  both levels, the project's layout, scan, reset, threshold and skew checks and the hand-off views on its
+  layout, its place in `make signoff`, `make handoff` and CI, further DRC draws, and the clean release run.
+
+Release 1.6:
 
 From a clean checkout of c51bc14 with an empty build folder and an empty HOME, `make signoff` gave SIGNOFF PASS
 at all four levels with the project's checks passing (signoff-15), `make handoff` passed (handoff-10), and the
@@ -81,6 +107,8 @@ Open:
 make test            # what CI runs (.ci/run): bench, mutants, coverage, synthesis, placement, equivalence and
                      # the early and floorplan checks of the levels, and the bad cases of the own checks
 make gds             # release 1.3's layout in build/flow; make eco-gds, grade-final and square-final the others
+make lp-final        # the power-recovered level's layout in build/lp/flow
+make lp-lockstep     # release 1.4's RTL against the level's on every bench run (lp-lockstep-selftest: bad cases)
 make signoff         # the four levels to GDS with the project's own checks, the sign-off run of each, and
                      # the skew reports of hxe-eco1, hxe-1g25 and hxe-square
 make handoff         # the hand-off views of hxe-eco1, hxe-1g25 and hxe-square, read back and checked
@@ -100,7 +128,7 @@ pins, the derivative's to release 1.3's pins on the same edges and in the same o
 (`scripts/compare_abstracts.py`). What the top level must do with the views is in `doc/integration.rst`.
 
 | View | File in `build/handoff/` (hxe-eco1), `build/1g25/handoff/` (hxe-1g25), `build/square/handoff/` (hxe-square) |
-|---|---|
+|---|---|---|
 | GDS, LEF abstract, netlist | `hxe.gds`, `hxe.lef`, `hxe.v` |
 | Liberty and SPEF, SS and FF | `hxe_ss.lib`, `hxe_ff.lib`, `hxe_ss.spef`, `hxe_ff.spef` |
 | SDC, func and shift, plain | `hxe_func.sdc`, `hxe_shift.sdc` |
@@ -109,13 +137,13 @@ pins, the derivative's to release 1.3's pins on the same edges and in the same o
 ## Tools
 
 Sign-off is the installed `signoff` command, with `signoff/hxe.toml`, `signoff/hxe_eco1.toml`,
-`signoff/hxe_1g25.toml` and `signoff/hxe_square.toml`, and only its SIGNOFF PASS counts as signed off. The
+`signoff/hxe_1g25.toml`, `signoff/hxe_square.toml` and `signoff/hxe_lp.toml`, and only its SIGNOFF PASS counts as signed off. The
 project's own scripts cover what it does not measure: the scan shift through all 17 chains, the four-state
 reset check, the SLVT share, and utilisation, pin sides and orders, macro orientation, routing layers, slice
 bands, spare cells and feed points (`make check-layout`, `check-scan`, `check-reset`, `check-threshold` and
 each level's `*-checks`). Synthesis, layout, four-state simulation and equivalence run on the tools named in
 `tools/README.rst`, with their versions and the step that each runs. Verilator, Yosys, OpenROAD, OpenSTA and
 KLayout are used as installed. The folders: `rtl/`, `macros/`, `tb/`, `tests/` and `model/` for the design and
-its verification, `constraints/`, `flow/`, `eco/`, `grade/` and `square/` for the implementation, `scripts/`
+its verification, `constraints/`, `flow/`, `eco/`, `grade/`, `square/` and `lp/` for the implementation, `scripts/`
 and `signoff/` for the checks, `doc/` for the plan, interface specification, design review, integration and
 release notes, `runs/` for the run records and `tools/` for all that names the tools.
