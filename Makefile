@@ -156,7 +156,7 @@ PICTURE = python3 flow/picture.py --lef $(LEF)
 .PHONY: pictures
 
 pictures: build/flow/2_place.odb build/eco/flow/eco1_final.odb build/1g25/flow/6_final.odb \
-	build/square/flow/2_place.odb build/square/flow/6_final.odb
+	build/square/flow/2_place.odb build/square/flow/6_final.odb build/lp/flow/6_final.odb
 	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/flow/2_place.def --title "Placed layout" \
 	--out runs/place.png
 	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/eco/flow/eco1_final.def \
@@ -167,6 +167,8 @@ pictures: build/flow/2_place.odb build/eco/flow/eco1_final.odb build/1g25/flow/6
 	--title "Placed layout, square derivative" --out runs/place_square.png
 	$(PICTURE) --slices build/square/flow/2_place_slices.tsv --def build/square/flow/6_final.def \
 	--title "Final layout, square derivative of release 1.6" --out runs/layout_square.png
+	$(PICTURE) --slices build/lp/flow/2_place_slices.tsv --def build/lp/flow/6_final.def \
+	--title "Final layout, power-recovered level of release 1.7" --out runs/layout_lp.png
 
 # HAND-OFF VIEWS
 # One session of the router a corner extracts that corner's parasitics; the slow corner's session also writes
