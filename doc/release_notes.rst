@@ -7,6 +7,40 @@ macros' views, which have typical timing only and power from the specification's
 the slack of paths at macro pins, the power and the drop near the macros. Run records are in ``runs/``, with
 the table of runs in ``runs/README.rst``.
 
+Release 1.7
+-----------
+
+Release 1.7 adds the power-recovered level ``hxe-lp``: release 1.4's function at 1.125 GHz in release 1.3's
+frame (die, core, ports, pins and pin order frozen), with clock gates on the banks that release 1.4 clocks in
+every cycle, for a goal of 27.3 mW at TT on the bench's workload. Releases 1.3 to 1.6 stay as they are, and a
+rebuild from an empty build folder gave their four final DEFs byte for byte (rebuild-1.7a). Release 1.7 is
+not released yet, and its level is not signed off: its power goal is missed.
+
+Done so far:
+
+- The level's limits, locked, in ``signoff/hxe-lp.limits.toml``, and its configuration ``signoff/hxe_lp.toml``
+  with a frozen table on release 1.3's final layout.
+- The RTL gate patch on the load-complete patch (``lp/hxe_lp_rtl.patch``): one valid gate and one tag gate per
+  group of eight reorder sets in place of release 1.4's 64 tag gates, and a count gate and a word gate per
+  framer link, each open in every cycle in which its ungated register could change, reset cycles included.
+  Synthesis infers 14 more gates on banks of 8 to 64 bits. Every gate takes ``scan_en`` on its test enable.
+- The lockstep simulation of release 1.4's RTL against the level's on the stimulus of every bench run and on
+  core and APB resets in mid-packet at every word of the framer's row, with two bad cases that it catches
+  (lockstep-1, lockstep-2, ``runs/lp_lockstep.rst``), and the clock-tree trials on release 1.4's placement
+  (``runs/lp_clock_tree.rst``).
+- Four layouts in release 1.3's frame (lp-1 to lp-4). In lp-4, sign-off passed 28 checks, including ``rtl``,
+  ``equiv``, ``crossings`` and ``power`` on the inferred gates, and left the power goal open (``runs/lp_power.rst``).
+
+Open in release 1.7:
+
+- The power goal. Run lp-4 draws 27.633 mW against at most 27.3 mW: the logic and its clock 11.06 mW against
+  10.73 mW, 0.89 mW less than release 1.4 where 1.22 mW was asked. It is on the level's pending list.
+- The skew, 83.2 ps at SS (sign-off's figure) against release 1.4's 76.3 ps. The project's skew report was not
+  run on the level.
+- The analysis record of release 1.4 by bank and toggle rate, the idle power of both levels, the project's
+  layout, scan, reset and threshold checks and the hand-off views on the level's layout, its place in
+  ``make signoff``, ``make handoff`` and CI, further DRC draws and the clean release run.
+
 Release 1.6
 -----------
 
