@@ -76,3 +76,6 @@ lp-route: $(LP_FLOW)/4_route.odb
 lp-final: $(LP_FLOW)/6_final.odb
 
 $(LP_FLOW)/2_place_unrepaired.def: $(LP_FLOW)/2_place.odb
+
+# BENCH, CHECKS AND HAND-OFF
+include lp/lp_checks.mk
