@@ -33,3 +33,58 @@ lp-clock-skew: $(LP_SPEF)
 	$(MAKE) clock-skew SKEW_STAGE=$(LP_FLOW)/6_final SKEW_SPEF=$(LP_SPEF) SKEW_DIR=$(LP_DIR)/skew \
 	SKEW_SIGNOFF=$(LP_SKEW_SIGNOFF) SKEW_PLACE=$(LP_FLOW)/2_place.odb SKEW_SDC=$(SDC_FUNC) \
 	SKEW_SDC_FILES="$(SDC_FILES)" SKEW_SETTINGS=$(LP_SETTINGS)
+
+# OWN CHECKS ON THE LEVEL
+# The floorplan check on the ECO stage's output and the final layout, with the level's slice bands and spare
+# cells, the scan shift through every chain of the final netlist, which holds the gates' test enables, the
+# reset check on the gated RTL and its synthesis, and the SLVT share by unit. The level's frame is the speed
+# grade's file, held by grade-frame-check. Its planned size is release 1.3's.
+LP_CHECKS = $(LP_DIR)/checks
+LP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(LP_FLOORPLAN_SETTINGS) --stage final \
+	--slices $(LP_FLOW)/2_place_slices.tsv --spares $(LP_FLOW)/2_place_spares.tsv --cells $(PLANNED_CELLS) \
+	--platform $(PLATFORM_DIR)
+
+.PHONY: lp-checks lp-check-layout lp-check-scan lp-check-reset lp-check-threshold lp-gds
+
+lp-gds: $(LP_FLOW)/6_final.odb
+	@test -f $(LP_FLOW)/6_final.gds || { echo "lp-gds: $(LP_FLOW)/6_final.gds was not written" >&2; exit 1; }
+
+lp-check-layout: $(LP_FLOW)/5_eco.odb $(LP_FLOW)/6_final.odb
+	$(LP_FLOORPLAN_CHECK) $(LP_FLOW)/5_eco.def
+	$(LP_FLOORPLAN_CHECK) $(LP_FLOW)/6_final.def --spare-table $(LP_FLOW)/6_final_spares.rst
+
+$(LP_CHECKS)/6_final.v: $(LP_FLOW)/6_final.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	HXE_DATABASE=$< HXE_VERILOG=$@ $(ROUTER) scripts/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+lp-check-scan: $(LP_CHECKS)/6_final.v $(CELL_LIBERTY)
+	python3 scripts/scan_shift.py $< --liberty $(CELL_LIBERTY) --models $(MACRO_MODELS) \
+	--work $(LP_CHECKS)/scan --jobs 4
+
+lp-check-reset: tests/reset_check_tb.sv $(LP_DIR)/synth/$(TOP).v $(CELL_MODELS)
+	$(call reset_check,lp_rtl,$(LP_RTL))
+	$(call reset_check,lp_synth,$(LP_DIR)/synth/$(TOP).v)
+
+lp-check-threshold: $(LP_FLOW)/6_final.odb
+	python3 scripts/check_threshold.py $(LP_FLOW)/6_final.def --platform $(PLATFORM_DIR)
+
+# FEED POINTS AND SPARE TABLE
+# The level's straps are release 1.3's, so its feed points must give signoff/hxe.power.toml, which its
+# configuration includes. Its spare table is doc/spare_clusters_lp.rst, written by the floorplan check.
+$(eval $(call power_sources,$(LP_DIR)/power_sources.toml,$(LP_FLOW),$(LP_SETTINGS)))
+
+.PHONY: lp-power-sources-check lp-spare-table lp-spare-table-check
+
+lp-power-sources-check: $(LP_DIR)/power_sources.toml
+	@cmp -s $< signoff/$(TOP).power.toml || { echo "the level's feed points are not signoff/$(TOP).power.toml" >&2; exit 1; }
+	@echo "lp-power-sources-check: the level's feed points are those of signoff/$(TOP).power.toml"
+
+lp-spare-table: lp-check-layout
+	cp $(LP_FLOW)/6_final_spares.rst doc/spare_clusters_lp.rst
+
+lp-spare-table-check: lp-check-layout
+	@cmp -s $(LP_FLOW)/6_final_spares.rst doc/spare_clusters_lp.rst || \
+	{ echo "doc/spare_clusters_lp.rst is not the level's layout's: make lp-spare-table" >&2; exit 1; }
+
+lp-checks: lp-gds grade-frame-check lp-check-layout lp-check-scan lp-check-reset lp-check-threshold \
+	lp-power-sources-check lp-spare-table-check
