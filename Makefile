@@ -229,8 +229,9 @@ HANDOFF_SCRIPTS = scripts/check_handoff.py scripts/handoff_timing.tcl
 
 .PHONY: handoff handoff-level handoff-selftest
 
-# The views of release 1.4, the ECO's, and then those of the speed grade and the square derivative.
-handoff: handoff-level grade-handoff square-handoff
+# The views of release 1.4, the ECO's, and then those of the speed grade, the square derivative and the
+# power-recovered level.
+handoff: handoff-level grade-handoff square-handoff lp-handoff
 
 handoff-level: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS) scan-enable-arrival $(HANDOFF_LEF_COMPARE)
 	$(HANDOFF_CHECK)

@@ -88,3 +88,30 @@ lp-spare-table-check: lp-check-layout
 
 lp-checks: lp-gds grade-frame-check lp-check-layout lp-check-scan lp-check-reset lp-check-threshold \
 	lp-power-sources-check lp-spare-table-check
+
+# HAND-OFF OF THE LEVEL
+# The level's views come from its own final layout by the same rules and the base constraints. Its abstract
+# must have release 1.3's header and pins; its obstructions are its own. lp-handoff-selftest moves a pin in a
+# copy of the abstract and passes only if the comparison fails.
+LP_HANDOFF_DIR = $(LP_DIR)/handoff
+LP_HANDOFF = $(MAKE) handoff-level HANDOFF_FROM=$(LP_FLOW) HANDOFF_STAGE=6_final HANDOFF_DIR=$(LP_HANDOFF_DIR) \
+	HANDOFF_LEF_COMPARE=lp-lef-compare
+COMPARE_LP_ABSTRACT = python3 scripts/compare_abstracts.py --reference $(BASE_HANDOFF_DIR)/$(TOP).lef --pins-only
+
+.PHONY: lp-handoff lp-lef-compare lp-handoff-selftest
+
+lp-handoff:
+	$(LP_HANDOFF)
+	$(MAKE) lp-handoff-selftest
+
+lp-lef-compare: $(LP_HANDOFF_DIR)/$(TOP).lef $(BASE_HANDOFF_DIR)/$(TOP).lef scripts/compare_abstracts.py
+	$(COMPARE_LP_ABSTRACT) $(LP_HANDOFF_DIR)/$(TOP).lef
+
+lp-handoff-selftest: $(LP_HANDOFF_DIR)/$(TOP).lef $(BASE_HANDOFF_DIR)/$(TOP).lef scripts/compare_abstracts.py \
+	tests/cases/make_abstract_bad.py
+	@mkdir -p $(LP_HANDOFF_DIR)/selftest
+	python3 tests/cases/make_abstract_bad.py $(LP_HANDOFF_DIR)/$(TOP).lef $(LP_HANDOFF_DIR)/selftest/bad.lef
+	@$(COMPARE_LP_ABSTRACT) $(LP_HANDOFF_DIR)/selftest/bad.lef > $(LP_HANDOFF_DIR)/selftest/abstract.log; \
+	status=$$?; cat $(LP_HANDOFF_DIR)/selftest/abstract.log; test $$status -eq 1 && \
+	grep -q '^pin ld_ready differs' $(LP_HANDOFF_DIR)/selftest/abstract.log || \
+	{ echo "lp-handoff-selftest: the comparison passed a bad abstract" >&2; exit 1; }
