@@ -617,17 +617,19 @@ test: bench synth floorplan place equivalence early check floorplan-selftest thr
 	grade-bench grade-place grade-early grade-check square-place square-early square-check
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
-# Release 1.3's level first, then the ECO's, the speed grade's and the square derivative's, each with the
-# project's own checks.
+# The five levels: release 1.3's first, then the ECO's, the speed grade's, the square derivative's and the
+# power-recovered level's, each with the project's own checks.
 signoff: gds equivalence-final check check-layout check-scan check-reset check-threshold power-sources-check \
-	spare-table-check eco-checks grade-checks square-checks $(POWER_VIEWS)
+	spare-table-check eco-checks grade-checks square-checks lp-checks $(POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	signoff run signoff/$(SQUARE_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) eco-clock-skew
 	$(MAKE) grade-clock-skew
 	$(MAKE) square-clock-skew
+	$(MAKE) lp-clock-skew
 
 clean:
 	rm -rf build/synth build/flow build/equivalence build/signoff
