@@ -35,11 +35,14 @@ Open in release 1.7:
 
 - The power goal. Run lp-4 draws 27.633 mW against at most 27.3 mW: the logic and its clock 11.06 mW against
   10.73 mW, 0.89 mW less than release 1.4 where 1.22 mW was asked. It is on the level's pending list.
-- The skew, 83.2 ps at SS (sign-off's figure) against release 1.4's 76.3 ps. The project's skew report was not
-  run on the level.
-- The analysis record of release 1.4 by bank and toggle rate, the idle power of both levels, the project's
-  layout, scan, reset and threshold checks and the hand-off views on the level's layout, its place in
-  ``make signoff``, ``make handoff`` and CI, further DRC draws and the clean release run.
+- The skew, 83.2 ps at SS in sign-off (lp-4) and 83.3 ps in the project's report on lp-3's layout, against
+  release 1.4's 76.3 ps.
+- On a rebuild of lp-3's layout, the floorplan check of the level's final layout fails on 55,860 placed cells, 4.3% above the plan's 53,540
+  against its 2% bar, so ``make signoff`` stops at the level's checks. Its other checks pass (scan shift
+  through 17 chains, reset, SLVT share 8.4%, frame, feed points), as do its hand-off views
+  (``make lp-handoff``).
+- The analysis record of release 1.4 by bank and toggle rate, the idle power of both levels, further DRC
+  draws and the clean release run.
 
 Release 1.6
 -----------

@@ -244,15 +244,15 @@ Clock tree, hold cells and leakage
      - 79.0 pJ
      - 73.1 pJ
 
-The skew is sign-off's figure. The project's skew report was not run on the level. The SLVT leakage grew with
+The skew is sign-off's figure. The project's skew report gave 83.3 ps on a rebuild of lp-3's layout. The SLVT leakage grew with
 the clock gates, which repair sized to SLVT ICG cells, and with the cells that timing repair took to SLVT (8.2% of the
 cells against 5.6%). The idle power of both levels is in ``runs/lp_idle_power.rst`` where that run exists.
 
 Not run
 -------
 
-The project's skew report, the hand-off views and the project's layout checks on lp-4's layout were not run
-in these runs. No fix beyond the four layouts was tried for the remaining 0.33 mW.
+The project's skew report, the hand-off views and the project's layout checks were run on a rebuild of lp-3's
+layout, not on lp-4's. No fix beyond the four layouts was tried for the remaining 0.33 mW.
 
 Sign-off's checks on inferred gates
 -----------------------------------

@@ -26,7 +26,7 @@ release 1.0 from 1e267b5. What each release changed, with its figures and runs, 
 | Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4 at 837c61f, signoff-15 at c51bc14) | hxe-lp, release 1.7, not signed off (lp-4 at f50a20a) |
 |---|---|---|---|---|---|
 | Core clock | 1.125 GHz, 1.25 GHz in hxe-1g25 | 888.889 ps | 800 ps | 888.889 ps | 888.889 ps |
-| Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps | 83.2 ps, sign-off's figure (the project's report not run); port registers 28.7 ps at TT |
+| Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps | 83.2 ps in sign-off (lp-4), 83.3 ps in the project's report on lp-3's layout; port registers 28.7 ps at TT |
 | Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +494 ps (shift) | +4.1 ps (func), +477 ps (shift) | +34.6 ps (func), +559 ps (shift) | +33.9 ps (func), +581 ps (shift) |
 | Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +9.1 ps (FF), +21.0 ps (SS), the FF gain being a new reference pin for port paths, not the layout | +9.2 ps (FF), +27.5 ps (SS) | +12.1 ps (FF), +16.9 ps (SS) | +6.5 ps (FF), +30.3 ps (SS) |
 | Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 | 3 | 3 |
@@ -66,9 +66,14 @@ Open in release 1.7:
 - `hxe-lp` is not signed off. Its power is 27.633 mW against at most 27.3 mW (lp-4): the gates saved 0.89 mW of
   the logic's 11.95 mW, not the 1.22 mW asked, after four layouts (lp-1 to lp-4). Its skew is 83.2 ps at SS
   against release 1.4's 76.3 ps (sign-off's figure).
+- The project's checks on a rebuild of lp-3's layout (lp-4 differs only in its ECO's hold margin): scan shift through 17 chains, the reset check, the SLVT share (8.4%),
+  the frame and the feed points pass, and the skew report gives 83.3 ps at SS; the floorplan check fails on
+  55,860 placed cells, 4.3% above the plan's 53,540 against its 2% bar (more hold cells from the ECO's wider
+  margin, and the gates), so `make signoff` stops at the level's checks. `make lp-handoff` passes (abstract
+  against release 1.3's header and pins, 941 pins; 7,472 model arcs within 3.98 ps). CI runs the level's
+  synthesis, placement, early and floorplan checks and the short lockstep runs.
 - Not yet done for the level: the analysis record of release 1.4 by bank and toggle rate, the idle power of
-  both levels, the project's layout, scan, reset, threshold and skew checks and the hand-off views on its
-  layout, its place in `make signoff`, `make handoff` and CI, further DRC draws, and the clean release run.
+  both levels, further DRC draws, and the clean release run.
 
 Release 1.6:
 
