@@ -1283,3 +1283,13 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - 0
      - 9,303.4 (57,212 cells)
      - ``lp_power.rst``
+   * - ci-1.7a
+     - 92bab92
+     - .ci/run on a clean clone with an empty HOME, with the level's synthesis, placement, early and floorplan checks and short lockstep runs added, two other builds running beside it: make test passed in 682 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``lp_power.rst``

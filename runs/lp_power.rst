@@ -261,3 +261,10 @@ The 14 gates that synthesis inferred stand in the final netlists of runs lp-3 an
 checks that read a layout's netlist passed on both: ``rtl`` 6 of 6 items, ``equiv`` 6 of 6, ``crossings``
 11 of 11 and ``power`` 4 of 4. No bank was therefore moved to an instantiated gate. The planned trial of these
 checks with ``--only`` on the first placed layout was not run.
+
+Continuous integration
+----------------------
+
+Run ci-1.7a ran ``.ci/run`` on a clean clone of 92bab92 with an empty HOME and an empty build folder, with
+the level's synthesis, placement, early and floorplan checks, the short lockstep runs and their bad cases
+added to ``make test``, while two other builds ran beside it: ``ci: make test passed in 682 s``.

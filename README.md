@@ -71,7 +71,8 @@ Open in release 1.7:
   55,860 placed cells, 4.3% above the plan's 53,540 against its 2% bar (more hold cells from the ECO's wider
   margin, and the gates), so `make signoff` stops at the level's checks. `make lp-handoff` passes (abstract
   against release 1.3's header and pins, 941 pins; 7,472 model arcs within 3.98 ps). CI runs the level's
-  synthesis, placement, early and floorplan checks and the short lockstep runs.
+  synthesis, placement, early and floorplan checks and the short lockstep runs, and passed in 682 s from a
+  clean clone (ci-1.7a at 92bab92).
 - Not yet done for the level: the analysis record of release 1.4 by bank and toggle rate, the idle power of
   both levels, further DRC draws, and the clean release run.
 
