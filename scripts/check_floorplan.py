@@ -323,8 +323,9 @@ def check_layers(design, settings, report):
 
 # PLACED CELLS
 # The plan's size of placed cells, spare cells left out; a count more than the tolerance above it is a miss, which
-# stands open while signoff/pending lists it under the key placed-cells. A listed row that nothing fails is a fault too.
-def check_cell_count(design, lefs, spares, planned, tolerance, root, report):
+# stands open while signoff/pending lists it under the level's key (placed-cells by default). A listed row that
+# nothing fails is a fault too.
+def check_cell_count(design, lefs, spares, planned, tolerance, root, report, key="placed-cells"):
     cells = sum(1 for name, component in design["components"].items()
                 if not FILL.match(component["master"]) and not lefs[component["master"]]["class"].startswith("BLOCK")
                 and name not in spares)
@@ -332,12 +333,12 @@ def check_cell_count(design, lefs, spares, planned, tolerance, root, report):
     print(f"cells: {cells} placed without spares, {above:+.1f}% against the plan's {planned}")
     pending = root / "signoff" / "pending"
     rows = pending.read_text().splitlines() if pending.exists() else []
-    listed = any(row.split()[:1] == ["placed-cells"] for row in rows)
+    listed = any(row.split()[:1] == [key] for row in rows)
     if above <= tolerance:
-        report.check(not listed, f"placed-cells is listed in {pending.relative_to(root)}, but the count meets the plan")
+        report.check(not listed, f"{key} is listed in {pending.relative_to(root)}, but the count meets the plan")
         return
     if listed:
-        print(f"cells: open, listed as placed-cells in {pending.relative_to(root)}")
+        print(f"cells: open, listed as {key} in {pending.relative_to(root)}")
         return
     report.check(False, f"{cells} placed cells, {above:.1f}% above the plan's {planned}")
 
@@ -888,6 +889,7 @@ def main():
     parser.add_argument("--spare-table", help="writes the spare clusters as a reStructuredText table after a pass")
     parser.add_argument("--cells", type=int, help="the plan's size of placed cells, needed at the final stage")
     parser.add_argument("--cells-tolerance", type=float, default=2.0, help="percent above the plan that passes")
+    parser.add_argument("--cells-key", default="placed-cells", help="the key of the level's row in signoff/pending")
     parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
                         help="the flow's settings, and a level's own read after them")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
@@ -927,7 +929,8 @@ def main():
         if arguments.stage == "final":
             if arguments.cells is None:
                 raise ValueError("the final stage needs the plan's size of placed cells (--cells)")
-            check_cell_count(design, lefs, spares, arguments.cells, arguments.cells_tolerance, root, report)
+            check_cell_count(design, lefs, spares, arguments.cells, arguments.cells_tolerance, root, report,
+                             arguments.cells_key)
     except (Unreadable, OSError, KeyError, ValueError, TypeError) as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
         return 2
