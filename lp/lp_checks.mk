@@ -42,7 +42,7 @@ lp-clock-skew: $(LP_SPEF)
 LP_CHECKS = $(LP_DIR)/checks
 LP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(LP_FLOORPLAN_SETTINGS) --stage final \
 	--slices $(LP_FLOW)/2_place_slices.tsv --spares $(LP_FLOW)/2_place_spares.tsv --cells $(PLANNED_CELLS) \
-	--platform $(PLATFORM_DIR)
+	--cells-key placed-cells-lp --platform $(PLATFORM_DIR)
 
 .PHONY: lp-checks lp-check-layout lp-check-scan lp-check-reset lp-check-threshold lp-gds
 
