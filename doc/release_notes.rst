@@ -37,9 +37,10 @@ Open in release 1.7:
   10.73 mW, 0.89 mW less than release 1.4 where 1.22 mW was asked. It is on the level's pending list.
 - The skew, 83.2 ps at SS in sign-off (lp-4) and 83.3 ps in the project's report on lp-3's layout, against
   release 1.4's 76.3 ps.
-- On a rebuild of lp-3's layout, the floorplan check of the level's final layout fails on 55,860 placed cells, 4.3% above the plan's 53,540
-  against its 2% bar, so ``make signoff`` stops at the level's checks. Its other checks pass (scan shift
-  through 17 chains, reset, SLVT share 8.4%, frame, feed points), as do its hand-off views
+- The level's placed-cell count, 56,764 without spares in lp-4, 6.0% above the plan's 53,540 against the
+  floorplan check's 2%, from 2,833 hold cells against release 1.4's 1,246 and the gates' logic. It stands open
+  as ``placed-cells-lp``. The level's other checks pass on lp-4's layout (scan shift through 17 chains, reset,
+  SLVT share 8.2%, frame, spare clusters, feed points), and its hand-off views on lp-3's
   (``make lp-handoff``).
 - The analysis record of release 1.4 by bank and toggle rate, the idle power of both levels, further DRC
   draws and the clean release run.

@@ -32,14 +32,14 @@ release 1.0 from 1e267b5. What each release changed, with its figures and runs, 
 | Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 | 3 | 3 |
 | Transmit latency, idle link | <= 17 cycles | 12 | 12 (9.6 ns) | 12 | 12 |
 | Receive hit latency | <= 8 cycles | 5 | 5 (4.0 ns) | 5 | 5 |
-| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, the same cells in the same places, 6 spares taken (410 left) | 54,732, of which 352 spare cells (54,380 without, +1.6% against the plan) | 54,126, of which 368 spare cells (53,758 without, +0.4% against the plan) | 57,212 at sign-off, 257 clock gates, 2,833 hold cells |
+| Placed cells | about 52,000 (plan: 53,540 without spares) | 54,573, the same cells in the same places, 6 spares taken (410 left) | 54,732, of which 352 spare cells (54,380 without, +1.6% against the plan) | 54,126, of which 368 spare cells (53,758 without, +0.4% against the plan) | 57,212 at sign-off, of which 448 spare cells (56,764 without, +6.0% against the plan, open), 257 clock gates, 2,833 hold cells |
 | Cell area | none | 9,116.8 um2 | 9,202.3 um2, of which spares 45.5 um2 | 9,120.1 um2, of which spares 47.6 um2 | 9,303.4 um2 |
 | Utilisation | 52% at the floorplan | 57.9% final | 52.1% from synthesis in release 1.3's core, 57.1% placed, 57.7% final | 51.9% from synthesis in the fixed square core, 56.8% placed, 57.4% final | 58.6% final |
-| SLVT share of cells | <= 28% | 5.6% | 11.3% (the multipliers 20.5% to 35.6% each, `runs/grade_signoff.rst`) | 5.2% (the multipliers 6.9% to 16.4% each) | 8.2% at the ECO stage |
+| SLVT share of cells | <= 28% | 5.6% | 11.3% (the multipliers 20.5% to 35.6% each, `runs/grade_signoff.rst`) | 5.2% (the multipliers 6.9% to 16.4% each) | 8.2% |
 | Static IR drop per rail | <= 3% | 1.00% (VSS, 7.01 mV), 0.81% (VDD) | 1.12% (VSS, 7.82 mV), 0.92% (VDD) | 0.95% (VSS, 6.63 mV), 0.87% (VDD), 5 x 5 bumps of its own | 0.99% (6.92 mV) |
 | Outline | 2:1, long side east-west (1:1 square in hxe-square) | release 1.3's (236.95 x 118.26 um core, 31,166 um2 die) | release 1.3's die, core and pins (frozen outline, pins and pin order) | 1:1 square, core 167.4 x 167.4 um, die 176.04 x 176.04 um = 30,990 um2 | release 1.3's die, core and pins (frozen outline, pins and pin order) |
 | Signal layers | M1 to M7, power on M8 and M9 | release 1.3's, M8 and M9 frozen | release 1.3's | signals M2 to M7, cell pins M1 | release 1.3's |
-| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 placed in the picture's count |
+| Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116), LVS and routing pass | 0 in sign-off's draw and 26 further draws (grade-drc-1 to -26), 81% of the die (89% of it not under a macro), LVS and routing pass | 0 in sign-off's draw and 12 further draws (square-drc-1 to -12), 73% of the die (81% of it not under a macro), LVS and routing pass | 0 in sign-off's draw, no further draws; LVS and routing pass |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 100% of mutants and of control mutants |
 | Power, workload at TT | none | 28.52 mW, of which clock tree 2.96 mW | 32.43 mW, of which macros 18.44 mW (estimate, the grade's SRAM figures), clock tree 4.05 mW, 197 pJ a packet | 28.69 mW, of which clock tree 3.38 mW | 27.63 mW against a goal of 27.3 mW (missed), logic and clock 11.06 mW, clock tree 2.81 mW, 183 pJ a packet |
@@ -66,13 +66,13 @@ Open in release 1.7:
 - `hxe-lp` is not signed off. Its power is 27.633 mW against at most 27.3 mW (lp-4): the gates saved 0.89 mW of
   the logic's 11.95 mW, not the 1.22 mW asked, after four layouts (lp-1 to lp-4). Its skew is 83.2 ps at SS
   against release 1.4's 76.3 ps (sign-off's figure).
-- The project's checks on a rebuild of lp-3's layout (lp-4 differs only in its ECO's hold margin): scan shift through 17 chains, the reset check, the SLVT share (8.4%),
-  the frame and the feed points pass, and the skew report gives 83.3 ps at SS; the floorplan check fails on
-  55,860 placed cells, 4.3% above the plan's 53,540 against its 2% bar (more hold cells from the ECO's wider
-  margin, and the gates), so `make signoff` stops at the level's checks. `make lp-handoff` passes (abstract
-  against release 1.3's header and pins, 941 pins; 7,472 model arcs within 3.98 ps). CI runs the level's
-  synthesis, placement, early and floorplan checks and the short lockstep runs, and passed in 682 s from a
-  clean clone (ci-1.7a at 92bab92).
+- The project's checks on lp-4's layout (`make lp-checks`): scan shift through 17 chains, the reset check, the
+  SLVT share (8.2%), the frame, spare clusters and feed points pass. The placed-cell count, 56,764 without
+  spares, is 6.0% above the plan's 53,540 against the floorplan check's 2% (2,833 hold cells against 1,246,
+  and the gates' logic), and stands open as `placed-cells-lp` in `signoff/pending`. `make lp-handoff` passed on
+  lp-3's layout (abstract against release 1.3's header and pins, 941 pins; 7,472 model arcs within 3.98 ps).
+  CI runs the level's synthesis, placement, early and floorplan checks and the short lockstep runs, and passed
+  in 682 s from a clean clone (ci-1.7a at 92bab92).
 - Not yet done for the level: the analysis record of release 1.4 by bank and toggle rate, the idle power of
   both levels, further DRC draws, and the clean release run.
 
