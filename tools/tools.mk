@@ -32,3 +32,10 @@ bench_size_library = $(foreach file,$(1),-v $(file))
 LOCKSTEP_SIMULATOR = $(SIMULATOR) --seed 1 --threads 4 --timescale 1ns/1ps
 lockstep_top = --top $(1)
 lockstep_library = $(foreach file,$(1),-v $(file))
+
+# IDLE POWER
+# A final netlist runs from X under tests/idle_power_tb.sv (lp/idle.mk), with the cell models without their
+# timing and given as a library. The dump of $dumpvars names escaped instances without their backslash, which
+# is how OpenROAD's read_vcd finds them.
+IDLE_SIMULATOR = $(SIMULATOR) --top idle_power_tb --seed 1 --threads 4 -nospecify
+idle_library = $(foreach file,$(1),-v $(file))
