@@ -79,3 +79,6 @@ $(LP_FLOW)/2_place_unrepaired.def: $(LP_FLOW)/2_place.odb
 
 # BENCH, CHECKS AND HAND-OFF
 include lp/lp_checks.mk
+
+# IDLE POWER OF RELEASE 1.4 AND THE LEVEL
+include lp/idle.mk
