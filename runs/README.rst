@@ -1293,3 +1293,13 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``lp_power.rst``
+   * - idle-1
+     - a288daf
+     - make idle-power on the final layouts of release 1.4 and hxe-lp at rest: 4.078 against 2.848 mW without macros, 97.97% and 98.37% of pins annotated; the self-test's bad dump fails at 0%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``lp_idle_power.rst``

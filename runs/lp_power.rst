@@ -246,7 +246,7 @@ Clock tree, hold cells and leakage
 
 The skew is sign-off's figure. The project's skew report gave 83.3 ps on a rebuild of lp-3's layout. The SLVT leakage grew with
 the clock gates, which repair sized to SLVT ICG cells, and with the cells that timing repair took to SLVT (8.2% of the
-cells against 5.6%). The idle power of both levels is in ``runs/lp_idle_power.rst`` where that run exists.
+cells against 5.6%). The idle power of both levels is in ``runs/lp_idle_power.rst`` (run idle-1).
 
 Not run
 -------
