@@ -615,7 +615,7 @@ include lp/lp.mk
 # CONTINUOUS INTEGRATION
 test: bench synth floorplan place equivalence early check floorplan-selftest threshold-selftest eco-bench eco-nets-selftest \
 	grade-bench grade-place grade-early grade-check square-place square-early square-check lp-synth lp-place lp-early \
-	lp-check lp-lockstep-short lp-lockstep-selftest
+	lp-check lp-lockstep-short lp-lockstep-selftest lp-analysis-selftest
 
 # SIGNOFF_ARGS passes options to the sign-off run, such as --record once a change has moved the figures.
 # The five levels: release 1.3's first, then the ECO's, the speed grade's, the square derivative's and the

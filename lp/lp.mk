@@ -82,3 +82,6 @@ include lp/lp_checks.mk
 
 # IDLE POWER OF RELEASE 1.4 AND THE LEVEL
 include lp/idle.mk
+
+# POWER ANALYSIS
+include lp/analysis.mk
