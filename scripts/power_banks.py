@@ -659,9 +659,9 @@ def analyse(name, figures, power, activity, cells, macro_figures, inputs, compon
                  else "logic"] += 1
     rows = [(bank, entry[0], entry[1] / entry[0], entry[2] / entry[0], 1e3 * entry[3], 1e3 * entry[4],
              ", ".join(f"{source} {count}" for source, count in entry[5].most_common()))
-            for bank, entry in sorted(held.items(), key=lambda item: -item[1][4])[:15]]
-    table("GATED FLOPS BY POWER DRAWN FROM D (the first 15; open: share of cycles; D changes a bit a cycle that are "
-          "not loaded; mW)", ["register", "bits", "open", "D changes", "flops", "from D", "D from"], rows,
+            for bank, entry in sorted(held.items(), key=lambda item: -item[1][3])]
+    table("FLOPS BEHIND GATES (open: share of cycles; D changes a bit a cycle that are not loaded; mW, and the part "
+          "that the clock pin does not draw)", ["register", "bits", "open", "D changes", "flops", "data", "D from"], rows,
           ["s", "d", ".4f", ".4f", ".4f", ".4f", "s"])
 
     # LAYOUT BUFFERS
