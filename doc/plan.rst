@@ -928,6 +928,13 @@ pins. Operand isolation is used only where it finds logic inside the block whose
 result is unused. The input buses that switch while their valid is low lie outside the block, and the 320 ps
 and 480 ps budgets leave no room for a gate in front of them.
 
+The record was written after the level's layouts had been built, on signoff-16's run of release 1.4. It
+estimates the five fixes that the level built at 1.254 mW, against the 0.894 mW that the level measured. The
+units' flops and gates came within 0.02 mW of their estimates. The free-running tree saved 0.25 mW against
+0.46 mW estimated, since the level's tree kept its leaves and its upper levels grew, and the logic, layout
+buffers and hold cells that the estimate leaves out cost 0.12 mW. It found operand waste inside the block only
+at the deframers' assembly registers, where isolation would cost what it saves.
+
 A clock gate costs about 4.4 uW at TT in every cycle, open or shut, on release 1.3's floorplan: 1.07 uW in
 the gate and the rest in the free-running leaf that reaches it. A scan flop's clock pin costs about 1.35 uW
 (``runs/power.rst``). A gate therefore pays only for a bank of several bits, and both the grouping of the
