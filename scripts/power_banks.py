@@ -485,9 +485,9 @@ def analyse(name, figures, power, activity, cells, macro_figures, inputs, compon
     strays = sorted(tree - set(sinks))
     if strays:
         raise InputError(f"{len(strays)} clock tree cells are reached from no clock port, first {strays[0]}")
-    flops = {component for component in reached if REGISTER.match(netlist.master(component))}
+    flops = sorted(component for component in reached if REGISTER.match(netlist.master(component)))
     lost = sorted(component for component in kind if REGISTER.match(components[component][0]) and
-                  component not in flops)
+                  component not in reached)
     if lost:
         raise InputError(f"{len(lost)} registers are on no clock tree, first {lost[0]}")
 
@@ -657,12 +657,14 @@ def analyse(name, figures, power, activity, cells, macro_figures, inputs, compon
         driver = netlist.driver.get(net, ("PIN", "?"))
         entry[5]["port" if driver[0] == "PIN" else "register" if REGISTER.match(netlist.master(driver[0]))
                  else "logic"] += 1
-    rows = [(bank, entry[0], entry[1] / entry[0], entry[2] / entry[0], 1e3 * entry[3], 1e3 * entry[4],
-             ", ".join(f"{source} {count}" for source, count in entry[5].most_common()))
-            for bank, entry in sorted(held.items(), key=lambda item: -item[1][3])]
+    rows = []
+    for bank, entry in sorted(held.items(), key=lambda item: -item[1][3]):
+        sources = sorted(entry[5].items(), key=lambda item: (-item[1], item[0]))
+        rows.append((bank, entry[0], entry[1] / entry[0], entry[2] / entry[0], 1e3 * entry[3], 1e3 * entry[4],
+                     ", ".join(f"{source} {count}" for source, count in sources)))
     table("FLOPS BEHIND GATES (open: share of cycles; D changes a bit a cycle that are not loaded; mW, and the part "
-          "that the clock pin does not draw)", ["register", "bits", "open", "D changes", "flops", "data", "D from"], rows,
-          ["s", "d", ".4f", ".4f", ".4f", ".4f", "s"])
+          "that the clock pin does not draw)", ["register", "bits", "open", "D changes", "flops", "data", "D from"],
+          rows, ["s", "d", ".4f", ".4f", ".4f", ".4f", "s"])
 
     # LAYOUT BUFFERS
     def source_of(component):
@@ -836,7 +838,9 @@ def analyse(name, figures, power, activity, cells, macro_figures, inputs, compon
           ["registers", "clock", "bits", "gates", "open", "clock now", "gated", "flops", "gates", "leaves", "logic",
            "saved"], inferred, ["s", "s", "d", "d", ".4f", ".4f", ".4f", ".4f", ".4f", ".4f", ".4f", ".4f"])
     print(f"Bits with an enable in banks under {GATE_BITS} bits: {narrow}; no hold select found for: " +
-          (", ".join(f"{bank} ({count})" for bank, count in unresolved.most_common()) or "none"))
+          (", ".join(f"{bank} ({count})" for bank, count in sorted(unresolved.items(),
+                                                                   key=lambda item: (-item[1], item[0])))
+           or "none"))
     print()
     if not inferred:
         raise InputError("no bank with one enable was found")
