@@ -259,8 +259,9 @@ buffers and the gates' enable logic are not estimated, and neither is any change
 Waste and fixes
 ---------------
 
-Each waste with its fix, the estimate (analysis-1, mW) and what the fix costs. Fixes 1 to 5 are the ones the
-level built.
+Each waste with its fix, the estimate (analysis-1, mW) and what the fix costs. For fixes 1 to 9 "now" is the
+clock power of the flops that the fix gates, in their clock pins, leaves and gates, and for the others the
+power of the waste itself. Fixes 1 to 5 are the ones the level built.
 
 .. list-table::
    :header-rows: 1
