@@ -1294,7 +1294,7 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - ``lp_power.rst``
    * - idle-1
-     - a288daf
+     - f8daf04
      - make idle-power on the final layouts of release 1.4 and hxe-lp at rest: 4.078 against 2.848 mW without macros, 97.97% and 98.37% of pins annotated; the self-test's bad dump fails at 0%
      - not run
      - not run
@@ -1304,7 +1304,7 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - ``lp_idle_power.rst``
    * - analysis-1
-     - 9419a92
+     - 81c8d3f
      - make lp-analysis on signoff-16's release 1.4 run (final DEF f97f17d2..., 28.524 mW): power by part, unit, clock level, bank and toggle rate, and the fixes that the level built estimated at 1.254 mW against the 1.22 mW asked
      - not run
      - not run
@@ -1314,7 +1314,7 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - ``lp_analysis.rst``
    * - analysis-2
-     - 9419a92
+     - 81c8d3f
      - make lp-analysis-level on signoff-16's hxe-lp run (final DEF f1f22d1f..., 27.633 mW, as lp-4): the fixes measured at 0.894 mW, the free-running tree 0.246 mW lower against 0.457 mW estimated
      - not run
      - not run

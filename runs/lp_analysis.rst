@@ -25,10 +25,10 @@ Runs
        and 28.524 mW, the figure of ref14. The level's run ``hxe-lp`` read the final DEF with sha256
        f1f22d1f... and gave SIGNOFF OPEN with the power goal open at 27.633 mW, the figures of lp-4.
    * - analysis-1
-     - 9419a92
+     - 81c8d3f
      - ``make lp-analysis LP_ANALYSIS_BUILD=...`` on signoff-16's ``hxe-eco1`` run and release 1.4's final DEF
    * - analysis-2
-     - 9419a92
+     - 81c8d3f
      - ``make lp-analysis-level LP_ANALYSIS_BUILD=...`` on signoff-16's ``hxe-lp`` run and the level's final
        DEF, the same tables without the estimates
 

@@ -5,7 +5,7 @@ At rest, with the core clock running and no traffic after reset, the block draws
 clocks and its leakage. The level ``hxe-lp`` gates the banks that release 1.4 clocks in every cycle, so its
 idle power shows what the gates keep off the clock when nothing moves. The figure is not a target.
 
-Run idle-1 ran ``make idle-power`` and ``make idle-power-selftest`` at a288daf on the final layouts of a clean
+Run idle-1 ran ``make idle-power`` and ``make idle-power-selftest`` at f8daf04 on the final layouts of a clean
 release build of 3e61f62, with ``IDLE_ECO_FLOW`` and ``IDLE_LP_FLOW`` pointing at that build's
 ``eco/flow`` and ``lp/flow`` folders:
 
