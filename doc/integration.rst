@@ -457,8 +457,9 @@ top level that balances its clock to the block's clock pins takes both from the 
 Scan keeps its 17 chains and ports. ``scan_en`` drives the test enable of every clock gate, those that
 synthesis infers included, so every chain shifts with ``scan_en`` high, as before. The chains are the level's
 own, so the tester takes each chain's inversions from the level's final netlist. The scan-enable net reaches
-another set of pins than release 1.2's, so its arrival under Test is release 1.2's figure, and the level's is
-in the hand-off record.
+another set of pins than release 1.2's, so its arrival under Test is release 1.2's figure. The level's latest
+arrival is 1,010.4 ps at SS against release 1.4's 785.9 ps, still within one shift cycle of 10 ns (run
+handoff-11), so the tester keeps one shift cycle after ``scan_en`` changes.
 
 The level's power at TT on the workload is given in ``runs/lp_power.rst`` against release 1.4's 28.52 mW and
 the goal of 27.3 mW. It is an estimate for the reasons under Estimates. The grid and the feed points of the

@@ -172,9 +172,10 @@ level (lp-4).
 Each fix against its estimate
 -----------------------------
 
-The estimates are those of the analysis (``runs/lp_analysis.rst``). The measured saving of a fix is the
-change of its unit's registers and clock-tree cells, and the shared tree's part is the change of the clock
-buffers that belong to no unit.
+The measured saving of a fix is the change of its unit's registers and clock-tree cells, and the shared
+tree's part is the change of the clock buffers that belong to no unit. The analysis record
+(``runs/lp_analysis.rst``, analysis-1) sets its estimate beside each row: 1.254 mW for the built fixes, of
+which 0.457 mW in the shared tree, where 0.236 mW was measured.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +208,9 @@ it, and the links that carry most of the workload's traffic (the framer's banks,
 buffer registers behind release 1.4's 120 word gates) are open most of the time. The combinational logic,
 the layout buffers and the hold cells grew by 0.09 mW together. What is left on the free-running clock is
 mainly the pre-multiplier's schedule (84 flops), the framer's word counters and phases, and the deframers'
-word counts (about 370 flops). Grouping the deframers' word gates by three was estimated to add about 0.4 mW
-in opening, since those links are close to full use, and was not built.
+word counts (about 370 flops). Grouping the deframers' word gates by three was judged at the time to add
+about 0.4 mW in opening, since those links are close to full use, and was not built. The analysis record
+gives it a net saving of 0.081 mW at the cost of 1,888 hold multiplexers, which it does not count on.
 
 Clock tree, hold cells and leakage
 ----------------------------------
@@ -244,15 +246,16 @@ Clock tree, hold cells and leakage
      - 79.0 pJ
      - 73.1 pJ
 
-The skew is sign-off's figure. The project's skew report gave 83.3 ps on a rebuild of lp-3's layout. The SLVT leakage grew with
+The skew is sign-off's figure. The project's skew report gives 83.1 ps as built and 83.2 ps at sign-off's arrivals on lp-4's layout (signoff-16). The SLVT leakage grew with
 the clock gates, which repair sized to SLVT ICG cells, and with the cells that timing repair took to SLVT (8.2% of the
 cells against 5.6%). The idle power of both levels is in ``runs/lp_idle_power.rst`` (run idle-1).
 
 Not run
 -------
 
-The project's skew report, the hand-off views and the project's layout checks were run on a rebuild of lp-3's
-layout, not on lp-4's. No fix beyond the four layouts was tried for the remaining 0.33 mW.
+The project's skew report, the hand-off views and the project's layout checks ran on lp-4's layout in the
+clean release build (signoff-16 and handoff-11, ``runs/release_1_7.rst``), whose final DEF gives lp-4's
+sign-off figures. No fix beyond the four layouts was tried for the remaining 0.33 mW.
 
 Sign-off's checks on inferred gates
 -----------------------------------

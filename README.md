@@ -9,15 +9,19 @@ multipliers.
 
 Release 1.7 adds `hxe-lp`, release 1.4's function at 1.125 GHz in release 1.3's frame with clock gates for
 power. It is built and checked, but it is not signed off: its power goal of 27.3 mW at TT is missed at
-27.633 mW (run lp-4), and the goal stands on its pending list (`signoff/pending`, `runs/lp_power.rst`).
-Releases 1.3 to 1.6 stay signed off as below, and release 1.7 is not released yet.
+27.633 mW (runs lp-4 and signoff-16), and the goal stands on its pending list (`signoff/pending`,
+`runs/lp_power.rst`). Release 1.7 is commit 3e61f62, on which the clean release run was made
+(`runs/release_1_7.rst`); the commits after it add run records and the scripts of the analysis, the idle
+power and the DRC draws, and change no RTL, constraint, layout script, setting or sign-off configuration.
+Releases 1.3 to 1.6 stay signed off at release 1.7, with the same final layouts.
 
 Release 1.6 is commit c51bc14. It signs off three levels of one function. `hxe-eco1` (release 1.4) is
 release 1.3's layout with the load-complete flag, STATUS[3], added as an ECO in the metal layers alone.
 `hxe-1g25` (release 1.5) is a speed grade at 1.25 GHz in release 1.3's die and on its pins. `hxe-square`
 (release 1.6) is release 1.4's function at 1.125 GHz in a square die for the node ASIC's second floorplan.
 Release 1.3's layout, on which the ECO is made, is built and signed off too, as `hxe`. An earlier release is
-rebuilt from its commit, checked out with an empty build folder, by `make signoff`: release 1.5 from 384d5b2,
+rebuilt from its commit, checked out with an empty build folder, by `make signoff`: release 1.6 from c51bc14,
+release 1.5 from 384d5b2,
 release 1.4 from 4761a44, release 1.3 from eca76fa, release 1.2 from 6a889ad, release 1.1 from b1396fa and
 release 1.0 from 1e267b5. What each release changed, with its figures and runs, is in `doc/release_notes.rst`.
 
@@ -26,7 +30,7 @@ release 1.0 from 1e267b5. What each release changed, with its figures and runs, 
 | Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4 at 837c61f, signoff-15 at c51bc14) | hxe-lp, release 1.7, not signed off (lp-4 at f50a20a) |
 |---|---|---|---|---|---|
 | Core clock | 1.125 GHz, 1.25 GHz in hxe-1g25 | 888.889 ps | 800 ps | 888.889 ps | 888.889 ps |
-| Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps | 83.2 ps in sign-off (lp-4), 83.3 ps in the project's report on lp-3's layout; port registers 28.7 ps at TT |
+| Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps | 83.2 ps (lp-4, and the project's report in signoff-16); port registers 28.7 ps at TT |
 | Setup, func and shift, SS, routed, 5% OCV, 27 ps uncertainty | >= 0 | +36.8 ps (func), +494 ps (shift) | +4.1 ps (func), +477 ps (shift) | +34.6 ps (func), +559 ps (shift) | +33.9 ps (func), +581 ps (shift) |
 | Hold, func and shift, SS and FF, routed, 10 ps uncertainty | >= 0 | +9.1 ps (FF), +21.0 ps (SS), the FF gain being a new reference pin for port paths, not the layout | +9.2 ps (FF), +27.5 ps (SS) | +12.1 ps (FF), +16.9 ps (SS) | +6.5 ps (FF), +30.3 ps (SS) |
 | Pre-multiply interval, burst of backward spinors | 18/K = 3 cycles at K = 6 | 3 | 3 | 3 | 3 |
@@ -115,9 +119,11 @@ make test            # what CI runs (.ci/run): bench, mutants, coverage, synthes
 make gds             # release 1.3's layout in build/flow; make eco-gds, grade-final and square-final the others
 make lp-final        # the power-recovered level's layout in build/lp/flow
 make lp-lockstep     # release 1.4's RTL against the level's on every bench run (lp-lockstep-selftest: bad cases)
-make signoff         # the four levels to GDS with the project's own checks, the sign-off run of each, and
-                     # the skew reports of hxe-eco1, hxe-1g25 and hxe-square
-make handoff         # the hand-off views of hxe-eco1, hxe-1g25 and hxe-square, read back and checked
+make signoff         # the five levels to GDS with the project's own checks, the sign-off run of each, and
+                     # the skew reports of hxe-eco1, hxe-1g25, hxe-square and hxe-lp
+make handoff         # the hand-off views of hxe-eco1, hxe-1g25, hxe-square and hxe-lp, read back and checked
+make lp-analysis     # release 1.4's power by part, unit, bank and toggle rate, with each gate's estimate
+make idle-power      # the idle power of release 1.4 and hxe-lp on their final layouts
 make pictures        # runs/*.png from the placed and final layouts
 make model           # the two Murphi models (needs Debian's rumur), outside CI
 ```
@@ -129,12 +135,12 @@ one, and no database, netlist or GDS is committed.
 
 `make handoff` writes each level's views from its final layout and reads them back as a top-level flow would
 (`scripts/check_handoff.py`): the LEF against the pin orders, the GDS against the LEF, and each Liberty arc
-against the block's own timing. The abstracts of `hxe-eco1` and `hxe-1g25` are held to release 1.3's header and
+against the block's own timing. The abstracts of `hxe-eco1`, `hxe-1g25` and `hxe-lp` are held to release 1.3's header and
 pins, the derivative's to release 1.3's pins on the same edges and in the same order
 (`scripts/compare_abstracts.py`). What the top level must do with the views is in `doc/integration.rst`.
 
-| View | File in `build/handoff/` (hxe-eco1), `build/1g25/handoff/` (hxe-1g25), `build/square/handoff/` (hxe-square) |
-|---|---|---|
+| View | File in `build/handoff/` (hxe-eco1), `build/1g25/handoff/` (hxe-1g25), `build/square/handoff/` (hxe-square), `build/lp/handoff/` (hxe-lp) |
+|---|---|
 | GDS, LEF abstract, netlist | `hxe.gds`, `hxe.lef`, `hxe.v` |
 | Liberty and SPEF, SS and FF | `hxe_ss.lib`, `hxe_ff.lib`, `hxe_ss.spef`, `hxe_ff.spef` |
 | SDC, func and shift, plain | `hxe_func.sdc`, `hxe_shift.sdc` |
