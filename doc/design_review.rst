@@ -517,7 +517,8 @@ logic and its clock at 10.73 mW or less on the bench's workload at TT, so that t
      - The trial of those checks on inferred gates is made on the first placed layout with ``--only`` and an
        output folder of its own. Where they do not follow inferred gates, those banks take instantiated gates.
      - The four checks passed with the 14 inferred gates in the whole sign-off runs lp-3 and lp-4 on final
-       layouts (``runs/lp_power.rst``); the trial on a placed layout was not run
+       layouts (``runs/lp_power.rst``); on lp-4's placement, run after the layouts (trial-place-1), ``rtl``,
+       ``equiv`` and ``crossings`` passed and ``power`` cannot run without routed wires
    * - P7
      - The plan counted fewer hold cells from a balanced tree, but the square derivative's balanced tree came
        with 1,662 hold cells against 1,246, from its wider ECO margin.

@@ -1043,9 +1043,10 @@ shifts.
 
 Sign-off's ``rtl``, ``equiv``, ``crossings`` and ``power`` checks read a layout's netlist, and the early check
 on a netlist runs none of them (design review P6). The plan was to try whether they follow inferred gates on
-the first placed layout, with ``--only`` on those checks. That trial was not run on a placed layout. They
-were run instead in whole sign-off runs on the final layouts of runs lp-3 and lp-4, with the 14 inferred gates
-in place, and all four passed (``rtl`` 6 of 6 items, ``equiv`` 6 of 6, ``crossings`` 11 of 11, ``power`` 4 of 4,
+the first placed layout, with ``--only`` on those checks. The trial was run only after the layouts, on lp-4's
+placement (run trial-place-1): ``rtl``, ``equiv`` and ``crossings`` passed, and ``power`` cannot run before
+routing, since it extracts the routed wires. All four ran in whole sign-off runs on the final layouts of runs
+lp-3 and lp-4, with the 14 inferred gates in place, and all four passed (``rtl`` 6 of 6 items, ``equiv`` 6 of 6, ``crossings`` 11 of 11, ``power`` 4 of 4,
 ``runs/lp_power.rst``), so no bank moved to an instantiated gate.
 
 Left ungated

@@ -1323,3 +1323,13 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``lp_analysis.rst``
+   * - trial-place-1
+     - 3e61f62
+     - sign-off's rtl, equiv, crossings and power checks on lp-4's placement with the 14 inferred gates: the first three pass, power cannot run before routing (no routed net to extract)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``lp_power.rst``

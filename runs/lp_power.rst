@@ -262,8 +262,21 @@ Sign-off's checks on inferred gates
 
 The 14 gates that synthesis inferred stand in the final netlists of runs lp-3 and lp-4, and sign-off's
 checks that read a layout's netlist passed on both: ``rtl`` 6 of 6 items, ``equiv`` 6 of 6, ``crossings``
-11 of 11 and ``power`` 4 of 4. No bank was therefore moved to an instantiated gate. The planned trial of these
-checks with ``--only`` on the first placed layout was not run.
+11 of 11 and ``power`` 4 of 4. No bank was therefore moved to an instantiated gate.
+
+The trial on a placed layout was run afterwards, on lp-4's placement (``build/lp/flow/2_place.def``, the
+configuration's ``stage`` set to ``2_place``), as run trial-place-1 at commit 3e61f62::
+
+   signoff run signoff/hxe_lp.toml -D stage=2_place --only rtl,equiv,crossings,power -j 3 --out build/lp/signoff/trial-place
+
+``rtl`` (6 of 6 items), ``equiv`` (6 of 6) and ``crossings`` (11 of 11) passed on the placed netlist with the
+14 inferred gates. ``power`` could not run there, since it extracts the routed wires and a placed layout has
+none::
+
+   ERROR power        0 of 1 items passed, 284 s
+           error run: extraction found no routed net
+
+So the power check can follow the gates only on a routed layout, where it passed in lp-3, lp-4 and signoff-16.
 
 Continuous integration
 ----------------------
