@@ -1333,3 +1333,13 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``lp_power.rst``
+   * - lp-drc-1 to lp-drc-12
+     - 3e61f62 (the layout of lp-4 and signoff-16)
+     - signoff run signoff/hxe_lp.toml -j 2 --only drc --seed 1 to 12: each passes; with signoff-16's draw 227 of 325 squares (70%), 204 of the 258 not mostly under a macro (79%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 beyond a stock block's
+     - not run
+     - ``lp_power.rst``

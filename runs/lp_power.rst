@@ -257,6 +257,58 @@ The project's skew report, the hand-off views and the project's layout checks ra
 clean release build (signoff-16 and handoff-11, ``runs/release_1_7.rst``), whose final DEF gives lp-4's
 sign-off figures. No fix beyond the four layouts was tried for the remaining 0.33 mW.
 
+DRC draws
+---------
+
+Sign-off's ``drc`` check runs the deck on 65 of the die's 325 windows a run. We drew further windows on the
+level's final layout (final DEF sha256 f1f22d1f..., signoff-16's and lp-4's) as release 1.2's record did
+(``runs/drc_coverage.rst``), each seed run alone with its own output folder, two cores a run and two or
+three at once beside the release build (runs lp-drc-1 to lp-drc-12, 1,338 to 1,999 s each):
+
+.. code-block:: text
+
+   signoff run signoff/hxe_lp.toml -j 2 --only drc --seed N --out build/lp/signoff/drc-N
+
+``scripts/drc_coverage.py`` counted the squares, with signoff-16's own draw of the level first:
+
+.. code-block:: text
+
+   run                      windows   new  so far  judged   stock  drc
+   hxe-lp                        65    65      65       0   82944  pass
+   drc-1                         65    38     103       0   84303  pass
+   drc-2                         65    29     132       0   81050  pass
+   drc-3                         65    21     153       0   82028  pass
+   drc-4                         65    15     168       0   79596  pass
+   drc-5                         65    16     184       0   75692  pass
+   drc-6                         65     7     191       0   80334  pass
+   drc-7                         65     5     196       0   79201  pass
+   drc-8                         65     5     201       0   80728  pass
+   drc-9                         65     7     208       0   75772  pass
+   drc-10                        65     2     210       0   81995  pass
+   drc-11                        65     7     217       0   76059  pass
+   drc-12                        65    10     227       0   75392  pass
+
+   north row first: # drawn, . not drawn, M drawn and m not drawn, both mostly under a macro
+    12 .#############MmM###.#..#
+    11 .###m#########mMmM##M#...
+    10 ####m.########mMmM##M###.
+     9 ####M##M######mmmm##M#...
+     8 ###.##Mm#.m#..mmmM##M#.##
+     7 ######Mm##m.##mMmM##m##..
+     6 ######Mm##m.##mmm########
+     5 .#####mm##m###mMm#######.
+     4 ..####mm##M###mMm########
+     3 #####.mm#.m#...##########
+     2 .#####mM.#m....#########.
+     1 ######Mm..m....#########.
+     0 #.#....m#.m##..#######.##
+
+   squares of 9.82 x 9.76 um: 227 of 325 drawn (70%), 204 of the 258 not mostly under a macro (79%)
+
+No run found a marker beyond those that stock blocks also give. The 13 runs covered 227 of the 325 squares
+(70%) and 204 of the 258 squares not mostly under a macro (79%). The squares not drawn that are not under a
+macro lie mostly in the south middle of the die and along its east edge.
+
 Sign-off's checks on inferred gates
 -----------------------------------
 

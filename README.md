@@ -44,7 +44,7 @@ release 1.0 from 1e267b5. What each release changed, with its figures and runs, 
 | Outline | 2:1, long side east-west (1:1 square in hxe-square) | release 1.3's (236.95 x 118.26 um core, 31,166 um2 die) | release 1.3's die, core and pins (frozen outline, pins and pin order) | 1:1 square, core 167.4 x 167.4 um, die 176.04 x 176.04 um = 30,990 um2 | release 1.3's die, core and pins (frozen outline, pins and pin order) |
 | Signal layers | M1 to M7, power on M8 and M9 | release 1.3's, M8 and M9 frozen | release 1.3's | signals M2 to M7, cell pins M1 | release 1.3's |
 | Slice bands | every datapath register in its band to the final layout | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 | 7,249 of 7,249 |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116), LVS and routing pass | 0 in sign-off's draw and 26 further draws (grade-drc-1 to -26), 81% of the die (89% of it not under a macro), LVS and routing pass | 0 in sign-off's draw and 12 further draws (square-drc-1 to -12), 73% of the die (81% of it not under a macro), LVS and routing pass | 0 in sign-off's draw, no further draws; LVS and routing pass |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five draws chosen to hold every changed wire (eco1-drc-30 to -116), LVS and routing pass | 0 in sign-off's draw and 26 further draws (grade-drc-1 to -26), 81% of the die (89% of it not under a macro), LVS and routing pass | 0 in sign-off's draw and 12 further draws (square-drc-1 to -12), 73% of the die (81% of it not under a macro), LVS and routing pass | 0 in sign-off's draw and 12 further draws (lp-drc-1 to -12), 70% of the die (79% of it not under a macro), LVS and routing pass |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 100% of mutants and of control mutants |
 | Power, workload at TT | none | 28.52 mW, of which clock tree 2.96 mW | 32.43 mW, of which macros 18.44 mW (estimate, the grade's SRAM figures), clock tree 4.05 mW, 197 pJ a packet | 28.69 mW, of which clock tree 3.38 mW | 27.63 mW against a goal of 27.3 mW (missed), logic and clock 11.06 mW, clock tree 2.81 mW, 183 pJ a packet |
 | ECO: cells added, removed, resized, moved, nets rerouted | 0; no more than the nets the ECO changed | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO | not an ECO |
