@@ -10,13 +10,19 @@ the table of runs in ``runs/README.rst``.
 Release 1.7
 -----------
 
-Release 1.7 adds the power-recovered level ``hxe-lp``: release 1.4's function at 1.125 GHz in release 1.3's
-frame (die, core, ports, pins and pin order frozen), with clock gates on the banks that release 1.4 clocks in
-every cycle, for a goal of 27.3 mW at TT on the bench's workload. Releases 1.3 to 1.6 stay as they are, and a
-rebuild from an empty build folder gave their four final DEFs byte for byte (rebuild-1.7a). Release 1.7 is
-not released yet, and its level is not signed off: its power goal is missed.
+Release 1.7 is commit 3e61f62. It adds the power-recovered level ``hxe-lp``: release 1.4's function at
+1.125 GHz in release 1.3's frame (die, core, ports, pins and pin order frozen), with clock gates on the banks
+that release 1.4 clocks in every cycle, for a goal of 27.3 mW at TT on the bench's workload. Releases 1.3 to
+1.6 stay as they are. From a clean checkout with an empty build folder and an empty HOME, ``make signoff``
+gave SIGNOFF PASS at the four earlier levels and SIGNOFF OPEN at the new one, with the project's checks
+passing and the level's placed-cell count open (run signoff-16); ``make handoff`` passed on the four levels'
+views (handoff-11), and the release runs gave SIGNOFF PASS for the four earlier configurations and SIGNOFF FAIL for the level on its open power goal (release-14 to release-18, ``runs/release_1_7.rst``). The clean build
+gave the final DEFs of releases 1.3 to 1.6 byte for byte, and the level's with lp-4's sign-off figures. The
+level is not signed off: its power goal is missed. Later commits add run records and the scripts of the
+analysis, the idle power and the DRC draws, and change no RTL, constraint, layout script, setting or sign-off
+configuration.
 
-Done so far:
+Closed in release 1.7:
 
 - The level's limits, locked, in ``signoff/hxe-lp.limits.toml``, and its configuration ``signoff/hxe_lp.toml``
   with a frozen table on release 1.3's final layout.
@@ -24,26 +30,34 @@ Done so far:
   group of eight reorder sets in place of release 1.4's 64 tag gates, and a count gate and a word gate per
   framer link, each open in every cycle in which its ungated register could change, reset cycles included.
   Synthesis infers 14 more gates on banks of 8 to 64 bits. Every gate takes ``scan_en`` on its test enable.
+  Sign-off's ``rtl``, ``equiv`` and ``crossings`` checks follow the inferred gates on the placed layout
+  (trial-place-1), and all four netlist checks with ``power`` on the final layouts (lp-3, lp-4, signoff-16).
 - The lockstep simulation of release 1.4's RTL against the level's on the stimulus of every bench run and on
   core and APB resets in mid-packet at every word of the framer's row, with two bad cases that it catches
   (lockstep-1, lockstep-2, ``runs/lp_lockstep.rst``), and the clock-tree trials on release 1.4's placement
   (``runs/lp_clock_tree.rst``).
-- Four layouts in release 1.3's frame (lp-1 to lp-4). In lp-4, sign-off passed 28 checks, including ``rtl``,
-  ``equiv``, ``crossings`` and ``power`` on the inferred gates, and left the power goal open (``runs/lp_power.rst``).
+- Four layouts in release 1.3's frame (lp-1 to lp-4, ``runs/lp_power.rst``). The level's checks pass on
+  lp-4's layout (scan shift through 17 chains, reset, SLVT share 8.2%, frame, slices, spare clusters, feed
+  points), its hand-off views pass their checks (ABSTRACT COMPARISON PASS against release 1.3's header and
+  941 pins, 7,472 model arcs within 4.09 ps of the router, handoff-11), and twelve further DRC draws with no marker beyond a stock block's cover 70% of the die and 79% of the part not under a macro (lp-drc-1 to -12).
+- The analysis record of release 1.4 by part, unit, clock level, bank and toggle rate, with each waste's fix,
+  estimate and cost (analysis-1 and analysis-2, ``runs/lp_analysis.rst``). It was written after the
+  layouts. The five built fixes are estimated at 1.254 mW and measured at 0.894 mW, the difference being the
+  shared tree (0.457 mW estimated, 0.236 mW measured).
+- The idle power of both levels at rest after reset, 4.078 mW against 2.848 mW without the macros (idle-1,
+  ``runs/lp_idle_power.rst``), from the project's own run of the power analysis with 98% of pins annotated.
+- ``make signoff`` and ``make handoff`` with the fifth level, ``runs/signoff.csv`` with its figures, and CI
+  with its synthesis, placement, early and floorplan checks and the short lockstep runs (ci-1.7c: ``make test`` passed in 1,076 s from a clean clone with an empty HOME).
 
 Open in release 1.7:
 
-- The power goal. Run lp-4 draws 27.633 mW against at most 27.3 mW: the logic and its clock 11.06 mW against
-  10.73 mW, 0.89 mW less than release 1.4 where 1.22 mW was asked. It is on the level's pending list.
-- The skew, 83.2 ps at SS in sign-off (lp-4) and 83.3 ps in the project's report on lp-3's layout, against
-  release 1.4's 76.3 ps.
-- The level's placed-cell count, 56,764 without spares in lp-4, 6.0% above the plan's 53,540 against the
-  floorplan check's 2%, from 2,833 hold cells against release 1.4's 1,246 and the gates' logic. It stands open
-  as ``placed-cells-lp``. The level's other checks pass on lp-4's layout (scan shift through 17 chains, reset,
-  SLVT share 8.2%, frame, spare clusters, feed points), and its hand-off views on lp-3's
-  (``make lp-handoff``).
-- The analysis record of release 1.4 by bank and toggle rate, the idle power of both levels, further DRC
-  draws and the clean release run.
+- The power goal. The level draws 27.633 mW against at most 27.3 mW (lp-4, signoff-16): the logic and its
+  clock 11.06 mW against 10.73 mW, 0.89 mW less than release 1.4 where 1.22 mW was asked. It is on the
+  level's pending list, and the level is not signed off.
+- The skew, 83.2 ps at SS (lp-4, and the project's report in signoff-16), against release 1.4's 76.3 ps.
+- The level's placed-cell count, 56,764 without spares, 6.0% above the plan's 53,540 against the floorplan
+  check's 2%, from 2,833 hold cells against release 1.4's 1,246 and the gates' logic. It stands open as
+  ``placed-cells-lp``.
 
 Release 1.6
 -----------

@@ -1343,3 +1343,53 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - 0 beyond a stock block's
      - not run
      - ``lp_power.rst``
+   * - signoff-16
+     - 3e61f62
+     - make signoff --record, clean checkout, empty build and HOME: SIGNOFF PASS hxe (27 passed, lock not applicable before the locked files were beside the checkout), hxe-eco1 (29), hxe-1g25 (29) and hxe-square (29), SIGNOFF OPEN hxe-lp (28 passed, power goal open at 27.633 mW), the project's checks on all five levels with placed-cells-lp open, skew 76.3, 26.2, 21.9 and 83.2 ps at SS; runs/signoff.csv written again unchanged; the four earlier final DEFs byte for byte those of signoff-15
+     - +33.9 (level), +34.6 (derivative), +4.1 (grade), +36.8
+     - 0
+     - +6.5 (FF, level), +12.1 (FF, derivative), +9.2 (FF, grade), +9.1 (FF, ECO)
+     - not recorded
+     - 0
+     - 9,303 (57,212 cells, level), 27.633 mW
+     - ``release_1_7.rst``
+   * - handoff-11
+     - 3e61f62 (the build of signoff-16)
+     - make handoff: release 1.4's, the grade's, the derivative's and the level's views, ABSTRACT COMPARISON PASS and HANDOFF CHECK PASS for each (model arcs within 1.60, 2.33, 1.29 and 4.09 ps), each comparison's bad case failing, 21 minutes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_7.rst``
+   * - release-14 to release-18
+     - 3e61f62 (the build of signoff-16)
+     - signoff run --release on hxe, hxe-eco1, hxe-1g25, hxe-square and hxe-lp: SIGNOFF PASS on the first four (29, 30, 30 and 30 passed, record 19 of 19), SIGNOFF FAIL hxe-lp (29 passed, goals failed on power_mw 27.633)
+     - as signoff-16
+     - 0
+     - as signoff-16
+     - not recorded
+     - 0
+     - as signoff-16
+     - ``release_1_7.rst``
+   * - ci-1.7b
+     - 24408e8
+     - .ci/run on a clean clone with an empty HOME while the release runs went on at 12 cores beside it: make test passed in 1,350 s, over the 20 minutes that CI allows on a shared machine
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_7.rst``
+   * - ci-1.7c
+     - 641bf26
+     - .ci/run on a clean clone with an empty HOME, nothing else running: make test passed in 1,076 s; the four early checks take 142 to 171 s each and the mutants 185 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_7.rst``

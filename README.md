@@ -55,30 +55,37 @@ macros. Run records are in `runs/`, with the table of runs in `runs/README.rst`.
 
 ## Closed and open
 
-Release 1.7 so far, at f50a20a and after, with releases 1.3 to 1.6 unchanged (the rebuild of their final DEFs
-at be51ca5 gave all four byte for byte, run rebuild-1.7a):
+Release 1.7, commit 3e61f62: from a clean checkout with an empty build folder and an empty HOME, `make signoff`
+gave SIGNOFF PASS at the four earlier levels and SIGNOFF OPEN at `hxe-lp` with the project's checks passing
+and its placed-cell count open (signoff-16), `make handoff` passed on the four levels' views (handoff-11), and
+the release runs gave SIGNOFF PASS for the four earlier configurations and SIGNOFF FAIL for the level on its open power goal (release-14 to release-18, `runs/release_1_7.rst`). The final DEFs of releases 1.3 to 1.6 came
+out byte for byte. Closed in release 1.7, with releases 1.3 to 1.6 unchanged:
 
 - The level `hxe-lp` (`lp/`, `signoff/hxe_lp.toml`): the RTL gate patch on the load-complete patch, synthesis
-  with inferred gates, the layout stages in release 1.3's frame, and a whole sign-off run, lp-4, that ended
-  SIGNOFF OPEN with 28 checks passed and only the power goal open (`runs/lp_power.rst`).
+  with inferred gates, the layout stages in release 1.3's frame, four layouts (lp-1 to lp-4) and the sign-off
+  of lp-4's layout in signoff-16, SIGNOFF OPEN with 28 checks passed and only the power goal open
+  (`runs/lp_power.rst`). Sign-off's netlist checks follow the inferred gates on the placed layout
+  (trial-place-1) and on the final ones.
 - The lockstep simulation against release 1.4 on every bench run and on mid-packet resets at every word of the
   framer's row, with two bad cases that it catches (lockstep-1 and lockstep-2, `runs/lp_lockstep.rst`), and
   the clock-tree trials on release 1.4's placement (`runs/lp_clock_tree.rst`).
+- The level's own checks on its final layout (scan shift through 17 chains, reset, SLVT 8.2%, frame, slices,
+  spare clusters, feed points), its hand-off views (941 pins as release 1.3's, 7,472 model arcs within 4.09 ps,
+  handoff-11), and twelve further DRC draws, 70% of the die with sign-off's own (lp-drc-1 to -12).
+- The analysis of release 1.4 by part, unit, clock level, bank and toggle rate, written after the layouts:
+  the built fixes estimated at 1.254 mW and measured at 0.894 mW (analysis-1 and -2, `runs/lp_analysis.rst`),
+  and the idle power of both levels, 4.078 against 2.848 mW without the macros (idle-1,
+  `runs/lp_idle_power.rst`).
+- CI with the level's synthesis, placement, early and floorplan checks and the short lockstep runs (ci-1.7c: `make test` passed in 1,076 s from a clean clone with an empty HOME).
 
 Open in release 1.7:
 
-- `hxe-lp` is not signed off. Its power is 27.633 mW against at most 27.3 mW (lp-4): the gates saved 0.89 mW of
-  the logic's 11.95 mW, not the 1.22 mW asked, after four layouts (lp-1 to lp-4). Its skew is 83.2 ps at SS
-  against release 1.4's 76.3 ps (sign-off's figure).
-- The project's checks on lp-4's layout (`make lp-checks`): scan shift through 17 chains, the reset check, the
-  SLVT share (8.2%), the frame, spare clusters and feed points pass. The placed-cell count, 56,764 without
-  spares, is 6.0% above the plan's 53,540 against the floorplan check's 2% (2,833 hold cells against 1,246,
-  and the gates' logic), and stands open as `placed-cells-lp` in `signoff/pending`. `make lp-handoff` passed on
-  lp-3's layout (abstract against release 1.3's header and pins, 941 pins; 7,472 model arcs within 3.98 ps).
-  CI runs the level's synthesis, placement, early and floorplan checks and the short lockstep runs, and passed
-  in 682 s from a clean clone (ci-1.7a at 92bab92).
-- Not yet done for the level: the analysis record of release 1.4 by bank and toggle rate, the idle power of
-  both levels, further DRC draws, and the clean release run.
+- `hxe-lp` is not signed off. Its power is 27.633 mW against at most 27.3 mW (lp-4, signoff-16): the gates
+  saved 0.89 mW of the logic's 11.95 mW, not the 1.22 mW asked, after four layouts. Its skew is 83.2 ps at SS
+  against release 1.4's 76.3 ps.
+- The level's placed-cell count, 56,764 without spares, is 6.0% above the plan's 53,540 against the
+  floorplan check's 2% (2,833 hold cells against 1,246, and the gates' logic), and stands open as
+  `placed-cells-lp` in `signoff/pending`.
 
 Release 1.6:
 
