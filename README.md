@@ -21,13 +21,12 @@ release 1.3's layout with the load-complete flag, STATUS[3], added as an ECO in 
 (release 1.6) is release 1.4's function at 1.125 GHz in a square die for the node ASIC's second floorplan.
 Release 1.3's layout, on which the ECO is made, is built and signed off too, as `hxe`. An earlier release is
 rebuilt from its commit, checked out with an empty build folder, by `make signoff`: release 1.6 from c51bc14,
-release 1.5 from 384d5b2,
-release 1.4 from 4761a44, release 1.3 from eca76fa, release 1.2 from 6a889ad, release 1.1 from b1396fa and
+release 1.5 from 384d5b2, release 1.4 from 4761a44, release 1.3 from eca76fa, release 1.2 from 6a889ad, release 1.1 from b1396fa and
 release 1.0 from 1e267b5. What each release changed, with its figures and runs, is in `doc/release_notes.rst`.
 
 ![Final layout of release 1.4, cells coloured by unit](runs/layout.png)
 
-| Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4 at 837c61f, signoff-15 at c51bc14) | hxe-lp, release 1.7, not signed off (lp-4 at f50a20a) |
+| Target | Limit | hxe-eco1, release 1.4 (signoff-12 at c4eb256) | hxe-1g25, release 1.5, 800 ps (grade-signoff-1 at c2996d1, signoff-14 at 384d5b2) | hxe-square, release 1.6 (square-signoff-4 at 837c61f, signoff-15 at c51bc14) | hxe-lp, release 1.7, not signed off (lp-4 at f50a20a, signoff-16 at 3e61f62) |
 |---|---|---|---|---|---|
 | Core clock | 1.125 GHz, 1.25 GHz in hxe-1g25 | 888.889 ps | 800 ps | 888.889 ps | 888.889 ps |
 | Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 76.3 ps | 26.2 ps | 21.9 ps | 83.2 ps (lp-4, and the project's report in signoff-16); port registers 28.7 ps at TT |
