@@ -120,7 +120,7 @@ Open:
 ## Building and testing
 
 ```
-make test            # what CI runs (.ci/run): bench, mutants, coverage, synthesis, placement, equivalence and
+make -j3 test        # what CI runs (.ci/run): bench, mutants, coverage, synthesis, placement, equivalence and
                      # the early and floorplan checks of the levels, and the bad cases of the own checks
 make gds             # release 1.3's layout in build/flow; make eco-gds, grade-final and square-final the others
 make lp-final        # the power-recovered level's layout in build/lp/flow
@@ -134,7 +134,7 @@ make pictures        # runs/*.png from the placed and final layouts
 make model           # the two Murphi models (needs Debian's rumur), outside CI
 ```
 
-`.ci/run` installs what it needs and calls `make test`. Build outputs go to `build/`, a folder or a link to
+`.ci/run` installs what it needs and calls `make -j3 test`. Build outputs go to `build/`, a folder or a link to
 one, and no database, netlist or GDS is committed.
 
 ## Hand-off
