@@ -47,7 +47,7 @@ Closed in release 1.7:
 - The idle power of both levels at rest after reset, 4.078 mW against 2.848 mW without the macros (idle-1,
   ``runs/lp_idle_power.rst``), from the project's own run of the power analysis with 98% of pins annotated.
 - ``make signoff`` and ``make handoff`` with the fifth level, ``runs/signoff.csv`` with its figures, and CI
-  with its synthesis, placement, early and floorplan checks and the short lockstep runs (ci-1.7c: ``make test`` passed in 1,076 s from a clean clone with an empty HOME).
+  with its synthesis, placement, early and floorplan checks and the short lockstep runs (ci-1.7d: ``make -j3 test`` passed in 385 s from a clean clone with an empty HOME).
 
 Open in release 1.7:
 

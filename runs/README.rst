@@ -1393,3 +1393,13 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``release_1_7.rst``
+   * - ci-1.7d
+     - b9b95ca
+     - .ci/run with make -j3 test on a clean clone with an empty HOME, nothing else running: passed in 385 s, the same targets and verdicts as ci-1.7c
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_7.rst``

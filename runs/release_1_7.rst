@@ -115,5 +115,6 @@ Continuous integration
 
 ``.ci/run`` on a clean clone with an empty HOME passed in 1,350 s while the release runs went on beside it
 (ci-1.7b at 24408e8), and in 1,076 s with nothing else running (ci-1.7c at 641bf26), against 682 s for
-ci-1.7a at 92bab92. The four early checks take 142 to 171 s each and the mutants 185 s. The run stays under
-20 minutes, with less margin than in release 1.6.
+ci-1.7a at 92bab92. The four early checks take 142 to 171 s each, most of it in two one-thread timing runs,
+and the mutants 185 s. ``.ci/run`` therefore runs ``make -j3 test``, which ran the same targets with the same
+verdicts and passed in 385 s on a clean clone with nothing else running (ci-1.7d at b9b95ca).

@@ -75,7 +75,7 @@ out byte for byte. Closed in release 1.7, with releases 1.3 to 1.6 unchanged:
   the built fixes estimated at 1.254 mW and measured at 0.894 mW (analysis-1 and -2, `runs/lp_analysis.rst`),
   and the idle power of both levels, 4.078 against 2.848 mW without the macros (idle-1,
   `runs/lp_idle_power.rst`).
-- CI with the level's synthesis, placement, early and floorplan checks and the short lockstep runs (ci-1.7c: `make test` passed in 1,076 s from a clean clone with an empty HOME).
+- CI with the level's synthesis, placement, early and floorplan checks and the short lockstep runs (ci-1.7d: `make -j3 test` passed in 385 s from a clean clone with an empty HOME).
 
 Open in release 1.7:
 
