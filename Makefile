@@ -551,6 +551,7 @@ include tools/reset_check.mk
 
 CHECK_STAGE ?= 6_final
 MACRO_MODELS := $(wildcard macros/*.sv)
+AT_REST_TB := tests/hxe_at_rest.sv
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 CELL_MODELS := $(foreach vt,R L SL,$(CELL_GROUPS:%=build/checks/cells/%_$(vt).v))
 
@@ -578,12 +579,12 @@ check-scan: build/checks/$(CHECK_STAGE).v $(CELL_LIBERTY)
 # design name, files
 define reset_check
 	@mkdir -p build/checks/reset
-	@$(RESET_CHECK) tests/reset_check_tb.sv $(2) $(MACRO_MODELS) $(call reset_check_library,$(CELL_MODELS)) \
+	@$(RESET_CHECK) tests/reset_check_tb.sv $(AT_REST_TB) $(2) $(MACRO_MODELS) $(call reset_check_library,$(CELL_MODELS)) \
 	> build/checks/reset/$(1).log 2>&1; status=$$?; echo "reset check, $(1):"; tail -4 build/checks/reset/$(1).log; \
 	test $$status -eq 0 && grep -q '^RESET CHECK PASS' build/checks/reset/$(1).log
 endef
 
-check-reset: tests/reset_check_tb.sv build/synth/$(TOP).v $(CELL_MODELS)
+check-reset: tests/reset_check_tb.sv $(AT_REST_TB) build/synth/$(TOP).v $(CELL_MODELS)
 	$(call reset_check,rtl,$(RTL))
 	$(call reset_check,synth,build/synth/$(TOP).v)
 

@@ -107,7 +107,7 @@ eco-check-layout: $(ECO_FLOW)/eco1_final.odb
 eco-check-scan:
 	$(MAKE) check-scan CHECK_STAGE=eco1_final
 
-eco-check-reset: tests/reset_check_tb.sv $(ECO_DIR)/synth/$(TOP).v $(CELL_MODELS)
+eco-check-reset: tests/reset_check_tb.sv $(AT_REST_TB) $(ECO_DIR)/synth/$(TOP).v $(CELL_MODELS)
 	$(call reset_check,eco_rtl,$(ECO_RTL))
 	$(call reset_check,eco_synth,$(ECO_DIR)/synth/$(TOP).v)
 

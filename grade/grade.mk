@@ -173,7 +173,7 @@ grade-check-scan: $(GRADE_CHECKS)/6_final.v $(CELL_LIBERTY)
 	python3 scripts/scan_shift.py $< --liberty $(CELL_LIBERTY) --models $(MACRO_MODELS) \
 	--work $(GRADE_CHECKS)/scan --jobs 4
 
-grade-check-reset: tests/reset_check_tb.sv $(GRADE_DIR)/synth/$(TOP).v $(CELL_MODELS)
+grade-check-reset: tests/reset_check_tb.sv $(AT_REST_TB) $(GRADE_DIR)/synth/$(TOP).v $(CELL_MODELS)
 	$(call reset_check,grade_rtl,$(GRADE_RTL))
 	$(call reset_check,grade_synth,$(GRADE_DIR)/synth/$(TOP).v)
 

@@ -9,18 +9,18 @@ IDLE_LP_FLOW ?= $(LP_FLOW)
 IDLE_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,$(CELL_GROUPS),\
 	$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) $(POWER_VIEWS)
 IDLE_OPENROAD = openroad -no_init -no_splash -exit -threads 4
-IDLE_SCOPE = idle_power_tb/dut
+IDLE_SCOPE = idle_power_tb/rest/dut
 
 .PHONY: idle-power idle-power-selftest
 
 # ACTIVITY AND POWER OF ONE LEVEL
 # level, folder of the final layout, its stage name
 define idle_level
-$(IDLE_DIR)/$(1).vcd: tests/idle_power_tb.sv $(2)/$(3).odb $(MACRO_MODELS) $(CELL_MODELS)
+$(IDLE_DIR)/$(1).vcd: tests/idle_power_tb.sv $(AT_REST_TB) $(2)/$(3).odb $(MACRO_MODELS) $(CELL_MODELS)
 	@mkdir -p $$(@D)
 	@echo "idle power, $(1): simulation of $(2)/$(3).v, log in $(IDLE_DIR)/$(1).log"
 	@rm -f $$@
-	@$$(IDLE_SIMULATOR) tests/idle_power_tb.sv $(2)/$(3).v $$(MACRO_MODELS) $$(call idle_library,$$(CELL_MODELS)) \
+	@$$(IDLE_SIMULATOR) tests/idle_power_tb.sv $$(AT_REST_TB) $(2)/$(3).v $$(MACRO_MODELS) $$(call idle_library,$$(CELL_MODELS)) \
 	+idle_start_ns=$$(IDLE_START_NS) +idle_cycles=$$(IDLE_CYCLES) +vcd=$$@ > $(IDLE_DIR)/$(1).log 2>&1 || \
 	{ tail -20 $(IDLE_DIR)/$(1).log; rm -f $$@; exit 1; }
 	@grep -q '^IDLE PASS' $(IDLE_DIR)/$(1).log || { tail -20 $(IDLE_DIR)/$(1).log; rm -f $$@; exit 1; }

@@ -61,7 +61,7 @@ lp-check-scan: $(LP_CHECKS)/6_final.v $(CELL_LIBERTY)
 	python3 scripts/scan_shift.py $< --liberty $(CELL_LIBERTY) --models $(MACRO_MODELS) \
 	--work $(LP_CHECKS)/scan --jobs 4
 
-lp-check-reset: tests/reset_check_tb.sv $(LP_DIR)/synth/$(TOP).v $(CELL_MODELS)
+lp-check-reset: tests/reset_check_tb.sv $(AT_REST_TB) $(LP_DIR)/synth/$(TOP).v $(CELL_MODELS)
 	$(call reset_check,lp_rtl,$(LP_RTL))
 	$(call reset_check,lp_synth,$(LP_DIR)/synth/$(TOP).v)
 

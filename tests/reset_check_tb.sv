@@ -25,39 +25,20 @@ module reset_check_tb;
   logic         apb_pslverr;
 
   // DESIGN
-  // Every input but the clocks and resets is held at 0.
-  hxe dut (
+  hxe_at_rest rest (
     .core_clk     (core_clk),
     .apb_clk      (apb_clk),
     .core_rst_n   (core_rst_n),
     .apb_rst_n    (apb_rst_n),
-    .scan_en      (1'b0),
-    .scan_in      ('0),
     .scan_out     (scan_out),
-    .sp_in_valid  (1'b0),
     .sp_in_ready  (sp_in_ready),
-    .sp_in_data   ('0),
     .sp_out_valid (sp_out_valid),
-    .sp_out_ready (1'b0),
     .sp_out_data  (sp_out_data),
-    .dem_valid    (1'b0),
     .dem_ready    (dem_ready),
-    .dem_face     ('0),
-    .dem_site     ('0),
     .tx_valid     (tx_valid),
     .tx_data      (tx_data),
-    .tx_credit    ('0),
-    .rx_valid     ('0),
-    .rx_data      ('0),
     .rx_credit    (rx_credit),
-    .ld_valid     (1'b0),
     .ld_ready     (ld_ready),
-    .ld_data      ('0),
-    .apb_psel     (1'b0),
-    .apb_penable  (1'b0),
-    .apb_pwrite   (1'b0),
-    .apb_paddr    ('0),
-    .apb_pwdata   ('0),
     .apb_prdata   (apb_prdata),
     .apb_pready   (apb_pready),
     .apb_pslverr  (apb_pslverr)
