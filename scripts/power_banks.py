@@ -113,28 +113,6 @@ def read_activity(path):
     return activity
 
 
-def read_power(path):
-    """Cell and internal, switching, leakage and total power in W of every instance."""
-    power = {}
-    with open(path) as lines:
-        if next(lines, "").rstrip("\n").split("\t") != power_split.HEADER:
-            raise InputError(f"{path}: the first line is not the header {' '.join(power_split.HEADER)}")
-        for number, line in enumerate(lines, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(power_split.HEADER):
-                raise InputError(f"{path}:{number}: {len(fields)} fields, not {len(power_split.HEADER)}")
-            try:
-                values = [float(field) for field in fields[2:]]
-            except ValueError:
-                raise InputError(f"{path}:{number}: a power field is not a number") from None
-            if fields[0] in power:
-                raise InputError(f"{path}:{number}: {fields[0]} is listed twice")
-            power[fields[0]] = (fields[1], *values)
-    if not power:
-        raise InputError(f"{path}: no instances")
-    return power
-
-
 def read_power_script(path):
     """The activity file and the Liberty files that sign-off's power script read, relative ones from its folder."""
     text = Path(path).read_text()
@@ -384,7 +362,7 @@ def main():
 
     try:
         name, figures, digest = read_report(Path(arguments.run) / "report.json", arguments.def_file)
-        power = read_power(Path(arguments.run) / "power" / "instances.tsv")
+        power = power_split.read_instances(Path(arguments.run) / "power" / "instances.tsv")
         activity_file, libraries = read_power_script(Path(arguments.run) / "power" / "power.tcl")
         activity = read_activity(activity_file)
         cells = read_functions(libraries)

@@ -27,7 +27,8 @@ UNIT_COLUMNS = [names[0].removeprefix("u_") for _, names, _ in picture.UNITS] + 
 
 
 def read_instances(path):
-    """Cell and total power in W of every instance of the power report, by the name without escapes."""
+    """Cell and internal, switching, leakage and total power in W of every instance of the power report, by the
+    name without escapes."""
     power = {}
     with open(path) as lines:
         if next(lines, "").rstrip("\n").split("\t") != HEADER:
@@ -39,9 +40,9 @@ def read_instances(path):
             if fields[0] in power:
                 raise ValueError(f"{path}:{number}: {fields[0]} is listed twice")
             try:
-                power[fields[0]] = (fields[1], float(fields[5]))
+                power[fields[0]] = (fields[1], *[float(field) for field in fields[2:]])
             except ValueError:
-                raise ValueError(f"{path}:{number}: total power {fields[5]!r} is not a number") from None
+                raise ValueError(f"{path}:{number}: a power field is not a number") from None
     if not power:
         raise ValueError(f"{path}: no instances")
     return power
@@ -122,10 +123,10 @@ def main():
         master = components[name][0]
         part = part_of(master, cell_kind, name in on_clock)
         column = UNIT_COLUMNS[unit[name]] if name in unit else "none"
-        watts = power[name.replace("\\", "")][1]
+        watts = power[name.replace("\\", "")][4]
         table[part, column] += 1e3 * watts + (macro_figures[master] if part == MACROS else 0.0)
         cells[part] += 1
-    physical = 1e3 * sum(power[name][1] for name, escaped in plain.items() if escaped not in kind)
+    physical = 1e3 * sum(power[name][4] for name, escaped in plain.items() if escaped not in kind)
     if physical:
         print(f"power_split: fill, decap and tap cells draw {physical:.4f} mW")
         return 1
