@@ -19,8 +19,9 @@ passing and the level's placed-cell count open (run signoff-16); ``make handoff`
 views (handoff-11), and the release runs gave SIGNOFF PASS for the four earlier configurations and SIGNOFF FAIL for the level on its open power goal (release-14 to release-18, ``runs/release_1_7.rst``). The clean build
 gave the final DEFs of releases 1.3 to 1.6 byte for byte, and the level's with lp-4's sign-off figures. The
 level is not signed off: its power goal is missed. Later commits add run records and the scripts of the
-analysis, the idle power and the DRC draws, and change no RTL, constraint, layout script, setting or sign-off
-configuration.
+analysis, the idle power and the DRC draws, and change no RTL, constraint, layout script or setting. Of the
+sign-off inputs only the pending power row's reason was reworded, and the reset check's testbench now shares a
+module with the idle power run.
 
 Closed in release 1.7:
 

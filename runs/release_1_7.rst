@@ -6,8 +6,10 @@ clean release run was made at commit 3e61f62: from a clean checkout with an empt
 HOME we ran the steps of a release one after the other (runs signoff-16, handoff-11, release-14 to
 release-18). The commits after 3e61f62 add the analysis record, the idle power, the trial of sign-off's netlist
 checks on the level's placed layout, the level's DRC draws, these records and their scripts and make
-targets. They change no RTL, constraint, layout script, setting or
-sign-off configuration, so the layouts and sign-off figures below are those of the release.
+targets. They change no RTL, constraint, layout script or setting. Of the sign-off inputs only the reason of
+the pending power row was reworded to the analysis's figures, and the reset check's testbench takes the block
+at rest from a module shared with the idle power run; the reset check passes again on it. The layouts and
+sign-off figures below are therefore those of the release.
 
 .. code-block:: text
 

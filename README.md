@@ -12,7 +12,9 @@ power. It is built and checked, but it is not signed off: its power goal of 27.3
 27.633 mW (runs lp-4 and signoff-16), and the goal stands on its pending list (`signoff/pending`,
 `runs/lp_power.rst`). Release 1.7 is commit 3e61f62, on which the clean release run was made
 (`runs/release_1_7.rst`); the commits after it add run records and the scripts of the analysis, the idle
-power and the DRC draws, and change no RTL, constraint, layout script, setting or sign-off configuration.
+power and the DRC draws, and change no RTL, constraint, layout script or setting. Of the sign-off inputs only
+the pending power row's reason was reworded, and the reset check's testbench now shares a module with the idle
+power run.
 Releases 1.3 to 1.6 stay signed off at release 1.7, with the same final layouts.
 
 Release 1.6 is commit c51bc14. It signs off three levels of one function. `hxe-eco1` (release 1.4) is
