@@ -1403,3 +1403,13 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``release_1_7.rst``
+   * - ci-1.7e
+     - 2ebeaf2
+     - .ci/run (make -j3 test) on a clean clone with an empty HOME after the shared testbench module and power reader: passed in 340 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_7.rst``
