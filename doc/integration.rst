@@ -93,14 +93,14 @@ Stencil engine (west, abutted)
 
 Link layer (east)
    It is reset with the core, and the far ends of all eight links with it. After the reset it holds zero
-   receive credits and counts ``rx_credit`` pulses from the first cycle after ``core_rst_n`` rises; each
-   deframer gives two credits when its own reset has ended. It sends a receive word only while it holds a
-   credit of that link. On the transmit side it takes every packet that the block starts (a transmit link has
-   no ready), holds up to the link's CREDIT_LIMIT packets, and pulses ``tx_credit`` as each packet leaves that
-   buffer; it must not pass the far end's receive credits on as ``tx_credit``, since their first two after a
-   reset would arrive with nothing outstanding. We assume a
-   link-layer delay of at most 4 cycles each way, which lets R = 2 packets of receive buffering cover the
-   credit loop at full link rate; a longer delay lowers the rate of a single link in bursts only. The
+   receive credits and counts one credit for each cycle in which an ``rx_credit`` bit is high, from the first
+   cycle after ``core_rst_n`` rises; each deframer gives two credits when its own reset has ended. It sends a
+   receive word only while it holds a credit of that link. On the transmit side it takes every packet that the
+   block starts (a transmit link has no ready), holds up to the link's CREDIT_LIMIT packets, and raises
+   ``tx_credit`` for one cycle as each packet leaves that buffer; it must not pass the far end's receive
+   credits on as ``tx_credit``, since their first two after a reset would arrive with nothing outstanding. We
+   assume a link-layer delay of at most 4 cycles each way, which lets R = 2 packets of receive buffering cover
+   the credit loop at full link rate; a longer delay lowers the rate of a single link in bursts only. The
    CREDIT_LIMIT fields must not exceed the packets that the link layer can hold for a link.
 
 Load source (north)

@@ -99,7 +99,7 @@ registers and the address.
      - in
      - 8
      - east
-     - bit n: a one-cycle pulse returns one packet credit of transmit link n
+     - bit n: credits of transmit link n; each cycle in which bit n is high carries one packet credit
    * - ``rx_valid``
      - in
      - 8
@@ -114,7 +114,8 @@ registers and the address.
      - out
      - 8
      - east
-     - bit n: a one-cycle pulse gives the link layer one packet credit of receive link n
+     - bit n: credits of receive link n to the link layer; each cycle in which bit n is high carries one
+       packet credit
    * - ``ld_valid``, ``ld_ready``
      - in, out
      - 1
@@ -134,7 +135,7 @@ registers and the address.
      - in
      - 12
      - north
-     - byte address; bits [1:0] are ignored
+     - byte address
    * - ``apb_pwdata``, ``apb_prdata``
      - in, out
      - 32
@@ -368,27 +369,30 @@ At K = 6 a packet therefore follows the one before it by 3 cycles when the two g
 memories (faces 1, 3, 5, 7 in turn, for example), and by 4 cycles when they go to the same one. At K = 3
 packets are 6 cycles apart in either case. The four backward links together send one packet every 4
 cycles, so at K = 6 the rate of 3 cycles holds for bursts that the eight staging slots of each link absorb,
-and a longer stream settles at the rate of the links.
+and a longer stream settles at the rate of the links. A forward-face packet waits until every row before it
+has been written, so forward packets are 5 cycles apart at either K.
 
 The transmit latency from the handshake of the last beat of a spinor (cycle 0) to the first word of its
 packet on ``tx_data`` is at most 17 cycles when the pipeline and the link are idle and the link holds a
-credit. The design gives 12 cycles at K = 6 and 14 at K = 3, counted from the handshake edge to the edge at
-which ``tx_valid`` is first seen high. A packet's first word follows its last staging row by 3 cycles, or by
-4 when the other link of its staging memory holds the read cycle: a running link owns one read cycle in
-four, and an idle link starts in a cycle that its partner does not own.
+credit. The design gives 12 cycles at K = 6 and 14 at K = 3 for backward faces, and 10 for forward faces,
+counted from the handshake edge to the edge at which ``tx_valid`` is first seen high. A packet's first word
+follows its last staging row by 3 cycles, or by 4 when the other link of its staging memory holds the read
+cycle: a running link owns one read cycle in four, and an idle link starts in a cycle that its partner does
+not own.
 
-``tx_data`` is not reset and keeps its last word while ``tx_valid`` is low. TX_PACKETS counts in the cycle of
-word 0.
+``tx_data`` is not reset. It keeps its last word while ``tx_valid`` is low, except that a core reset may
+change it until the core has left the reset. TX_PACKETS counts in the cycle of word 0.
 
 Credits
 ~~~~~~~
 
 Each transmit link keeps a count of outstanding packets: one more when a packet is committed to the link
-(its row 0 is read from staging, two cycles before its first word), one fewer for each ``tx_credit`` pulse.
-A packet starts only while the count is below the link's field of CREDIT_LIMIT. ``tx_credit`` is registered
-first, so a credit in cycle c can let a packet start in cycle c+2. A new limit applies to starts from the
-cycle after it arrives in the core and does not change the count, so lowering a limit below the count stops
-the link until enough credits return, and a limit of 0 stops it. A credit that arrives with nothing
+(its row 0 is read from staging, two cycles before its first word), one fewer for each cycle in which its
+``tx_credit`` bit is high. A packet is committed only while the count is below the link's field of
+CREDIT_LIMIT. ``tx_credit`` is registered first, so a credit in cycle c can let a packet be committed in cycle
+c+2, and its first word comes in cycle c+4. A new limit applies to commits from the cycle after it arrives in
+the core and does not change the count, so lowering a limit below the count stops the link until enough
+credits return, and a limit of 0 stops it. A credit that arrives with nothing
 outstanding is ignored. A core reset clears the counts, since the link layer is reset with the core.
 
 Link store
@@ -415,10 +419,10 @@ Normal operation
 
 The packet sent on the neighbour's transmit link n xor 1 arrives on receive link n. The link layer sends a
 word only while it holds a credit of that link. Each deframer holds two packets: the one being assembled and
-one finished. It gives two credits on ``rx_credit`` after its reset has ended and one more each time a
-packet moves into the reorder buffer, so the link layer holds zero credits after a core reset until the
-deframer can take words. A word is taken in each cycle in which ``rx_valid[n]`` is high; 16 words make a
-packet.
+one finished. It gives two credits on ``rx_credit``, in two consecutive cycles, after its reset has ended
+and one more each time a packet moves into the reorder buffer, so the link layer holds zero credits after a
+core reset until the deframer can take words. A word is taken in each cycle in which ``rx_valid[n]`` is
+high; 16 words make a packet.
 
 A finished packet is filed under local face n, in set ``{n, fs[2:0]}`` (fs from the packet's site field and
 mu = n[2:1]), with tag ``{parity, fs[5:3]}``. A packet whose face field is not n xor 1 is filed all the same
@@ -433,9 +437,11 @@ demand that misses waits, and is looked up again after every arrival into its se
 granted in the cycle of its own compare. Demands are answered in the order they are accepted. A demand starts
 its lookup only when there is room for its answer in the two-entry answer buffer, and keeps that room through
 misses and retries, so a stalled ``sp_out`` never loses an answer. MISSES counts demands whose first lookup
-missed. Up to four demands wait in the demand queue behind the one being looked up; one demand at a time is
-looked up, the next in the cycle after the compare of the one before, and a demand behind a waiting miss is
-looked up only when it reaches the head. ``sp_out_data`` is not reset and is undefined while
+missed. Up to four demands wait in the demand queue behind the one being looked up. With ``sp_out`` stalled
+the block takes seven demands in all (two answered, one at the head waiting for answer room and four behind
+it), or five when the head is a miss (the miss and four behind it). One demand at a time is looked up, the
+next in the cycle after the compare of the one before, and a demand behind a waiting miss is looked up only
+when it reaches the head. ``sp_out_data`` is not reset and is undefined while
 ``sp_out_valid`` is low.
 
 The reserved bits [254:236] of a received packet are not stored; the reorder buffer keeps the error flag in
@@ -472,8 +478,9 @@ Software writes the sweep parity only between sweeps. When a new value arrives i
 stops taking beat 0 of a new spinor and ``dem_ready`` goes low; beat 1 of a spinor already begun is still
 taken. The value is applied once the transmit pipeline is empty (input queue, projection, multipliers and
 framing up to the last staging row) and no demand is outstanding, and both ports reopen in the same cycle,
-four cycles after the last staging row was written. STATUS reads back the applied value and whether a change
-waits.
+four cycles after the last staging row was written. A demand is outstanding until beat 1 of its answer has
+been taken. A copy whose parity equals the applied one changes nothing. STATUS reads back the applied value
+and whether a change waits.
 
 Registers
 ---------
@@ -661,17 +668,19 @@ Core reset alone
    low and words on ``rx_data`` are ignored. It clears the datapath, queues, buffers, the reorder buffer's
    valid flags, the credit counts and the counters, and leaves the APB registers as they are. The core is
    then not configured until the APB side's copy arrives, which it sends when it sees the core leave reset.
-   The deframers give their initial credits once their own reset has ended.
+   The deframers give their initial credits once their own reset has ended. The link store keeps its words.
 
 APB reset alone
    The APB registers return to their reset values. The core sees the APB domain in reset through a
-   synchroniser and clears its configured flag within three ``core_clk`` cycles, so the west ports and the
-   load stream close. It keeps its other applied values, and traffic in flight continues. After the reset a
-   copy with cfg_valid = 0 is sent, and the ports stay closed until software has written the registers again
-   and set cfg_valid.
+   synchroniser and clears its configured flag at the third ``core_clk`` edge after its retimed reset (the
+   second ``apb_clk`` edge after ``apb_rst_n`` falls), and the west ports and the load stream close one edge
+   later. It keeps its other applied values, and traffic in flight continues. After the reset a copy with
+   cfg_valid = 0 is sent, and the ports stay closed until software has written the registers again and set
+   cfg_valid. A configuration or LOAD_CTRL write whose ``apb_pready`` has risen takes effect even if
+   an APB reset then cuts its access cycle, with ``core_clk`` at 400 MHz or faster.
 
-A read of a core register that is pending when either domain enters reset ends at once with a read value of
-zero.
+A read of a core register that is still waiting when the APB side sees a reset of either domain ends with a
+read value of zero; one whose value has already crossed ends with that value.
 
 The core side of the handshakes is held in reset for 24 ``core_clk`` cycles after the core reset ends, which
 is longer than an ``apb_clk`` period. A core reset of a few cycles is therefore always seen by the APB side,
