@@ -519,6 +519,10 @@ floorplan-selftest: scripts/check_floorplan.py flow/settings.tcl $(SQUARE_SETTIN
 	$(call floorplan_case,square_core_bad,--stage floorplan,core 167.40 x 167.40 um is not 2:1)
 	$(call floorplan_case,slices_bad,--stage final --slices tests/cases/slices_bad_slices.tsv \
 	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),lies outside its band)
+	$(call floorplan_case,slices_unbanded_bad,--stage final --slices tests/cases/slices_bad_slices.tsv \
+	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),link_word.*has no slice band)
+	$(call floorplan_case,slices_unbanded_bad,--stage final --slices tests/cases/slices_bad_slices.tsv \
+	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),sp_out_data.*has no slice band)
 	$(call floorplan_case,spares_bad,$(SPARE_CASE)/spares_bad_spares.tsv,is resized to NAND2x2)
 	$(call floorplan_case,spare_record_bad,$(SPARE_CASE)/spare_record_bad_spares.tsv,but eco_nand_7 of its cell)
 	$(call floorplan_case,spare_tie_bad,$(SPARE_CASE)/spare_tie_bad_spares.tsv,is also driven by u_apb_regs.fix_inv)

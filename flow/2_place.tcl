@@ -36,7 +36,7 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $PLACE_DE
 puts "place: global placement [expr {[clock seconds] - $start}] s"
 
 # DATAPATH SLICES
-place_slices $SLICE_PREFIXES $SLICE_DENSITY $SLICE_BAND_ROWS $SLICE_PIN_DEPTH $SLICE_PATH_DEPTH \
+place_slices $SLICE_BANKS $SLICE_DENSITY $SLICE_BAND_ROWS $SLICE_PIN_DEPTH $SLICE_PATH_DEPTH \
   $out/2_place_slices.tsv $SLICE_SOUTH_ROWS
 
 # LOGIC AROUND THE SLICES

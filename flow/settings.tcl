@@ -88,7 +88,17 @@ set SLICE_PIN_DEPTH 3
 set SLICE_PATH_DEPTH 5
 set SLICE_PASSES 2
 set SETUP_MARGIN_PLACE 0
-set SLICE_PREFIXES {opnd_ prod_ sum_ pkt_}
+# Datapath register banks between the west and east ports, each a regular expression on the bank's name (the
+# register's name without its bit indices). Operands, products, sums and packets go by their prefixes; the
+# input queue's entries, the projection's sums and scale, the prefetched link words and the rebuilt spinor's
+# two beats by their names in the RTL.
+set SLICE_BANKS {
+  {(^|[./])(opnd|prod|sum|pkt)_[A-Za-z0-9_]*$}
+  {^u_tx_in\.g_entry\[[0-9]+\]\.beat[01]$}
+  {^u_project\.hs_(data|scale)$}
+  {^u_link_fetch\.g_word\[[0-9]+\]\.link_word$}
+  {^u_rx_rebuild\.(sp_out_data|beat_upper)$}
+}
 # Rows at the core's south edge that no slice band may take, where a level needs them for spare cells.
 set SLICE_SOUTH_ROWS 0
 # A diagnosis of the placement reads it before timing repair from 2_place_unrepaired.def.

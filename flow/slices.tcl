@@ -1,13 +1,21 @@
-proc slice_name_parts {name prefixes} {
-  set alternatives [join [lmap prefix $prefixes {string map {_ {}} $prefix}] |]
-  if {![regexp "^(.*?)((?:$alternatives)_\[A-Za-z0-9_\]*?)((?:\\\\?\\\[\[0-9\]+\\\\?\\\])+)\[^\\\[\]*\$" $name -> path base indices]} {
+# A register's bank, its name without the bit indices, and the indices; empty unless the
+# bank, with the escapes of its name taken out, matches one of the patterns.
+proc slice_name_parts {name patterns} {
+  if {![regexp {^(.*?)((?:\\?\[[0-9]+\\?\])+)[^\[\]]*$} $name -> bank indices]} {
     return {}
   }
-  if {$path ne "" && ![regexp {[./]$} $path]} {
+  set plain [string map {\\ {}} $bank]
+  set selected 0
+  foreach pattern $patterns {
+    if {[regexp -- $pattern $plain]} {
+      set selected 1
+      break
+    }
+  }
+  if {!$selected} {
     return {}
   }
-  set numbers [regexp -all -inline {[0-9]+} $indices]
-  return [list "$path$base" $numbers]
+  return [list $bank [regexp -all -inline {[0-9]+} $indices]]
 }
 
 # Free stretches of each row, as {x_start x_end} lists, outside fixed cells and blockages.
@@ -257,7 +265,7 @@ proc slice_lean {bits} {
 # A bank with no keys keeps its bit order in the direction that placement leaned to.
 # Each flop then stays FIRM at the nearest free site of its band, with free room beside
 # it for the logic; the bands are written to the record for the floorplan check.
-proc place_slices {prefixes density band_rows pin_depth path_depth record {south_rows 0}} {
+proc place_slices {patterns density band_rows pin_depth path_depth record {south_rows 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -268,7 +276,7 @@ proc place_slices {prefixes density band_rows pin_depth path_depth record {south
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set parts [slice_name_parts [$inst getName] $prefixes]
+    set parts [slice_name_parts [$inst getName] $patterns]
     if {$parts eq {}} {
       continue
     }

@@ -42,7 +42,7 @@ def read_settings(paths):
     path = paths[0]
     for name in ("CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
                  "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "CORE_MARGIN", "MACRO_CELLS", "PDN_LAYERS", "SCAN_CHAINS_CORE", "SCAN_CHAINS_APB",
-                 "SCAN_SYNC_FIRST_STAGE", "SLICE_PREFIXES", "UTILIZATION_GROWTH",
+                 "SCAN_SYNC_FIRST_STAGE", "SLICE_BANKS", "UTILIZATION_GROWTH",
                  "PIN_ORDER_WEST", "PIN_ORDER_EAST", "MACRO_PIN_KEEPOUT", "SPARE_CONTROL_UNITS", "SPARE_CONTROL_TILE",
                  "SPARE_CONTROL_REGISTERS", "SPARE_CONTROL_BOUND"):
         if name not in settings:
@@ -479,12 +479,21 @@ def check_chains(design, lefs, settings, by_pin, drivers, loads, report):
     return positions
 
 
+# Bank patterns of the settings, a Tcl list of regular expressions
+def slice_patterns(value):
+    items = re.findall(r"\{([^{}]*)\}|([^\s{}]+)", value)
+    if not items or re.sub(r"\{[^{}]*\}|[^\s{}]+", "", value).strip():
+        raise Unreadable(f"SLICE_BANKS is not a list of patterns: {value!r}")
+    return [re.compile(braced or bare) for braced, bare in items]
+
+
 # SLICE BANDS
 # The placement records each datapath register's band beside its DEF. Every register of a
-# bank must be listed, lie inside its band, and the slices of a bank must run in order.
+# bank that the settings select must be listed, lie inside its band, and the slices of a bank
+# must run in order. A pattern that selects no register names a bank that is gone.
 def check_slices(design, lefs, settings, record, report):
-    prefixes = "|".join(prefix.rstrip("_") for prefix in settings["SLICE_PREFIXES"].split())
-    pattern = re.compile(r"^(.*?)((?:" + prefixes + r")_[A-Za-z0-9_]*?)((?:\[\d+\])+)[^\[]*$")
+    patterns = slice_patterns(settings["SLICE_BANKS"])
+    register = re.compile(r"^(.*?)((?:\[\d+\])+)[^\[\]]*$")
     if not record.exists():
         raise Unreadable(f"no slice record {record}")
     bands = {}
@@ -494,12 +503,15 @@ def check_slices(design, lefs, settings, record, report):
     dbu = design["dbu"]
     inside = 0
     heights = {}
+    selected = {pattern.pattern: 0 for pattern in patterns}
     for name, component in design["components"].items():
         if not component["master"].startswith(("SDF", "DFF")):
             continue
-        match = pattern.match(name.replace("\\", ""))
-        if not match or (match.group(1) and match.group(1)[-1] not in "./"):
+        match = register.match(name.replace("\\", ""))
+        selecting = [pattern for pattern in patterns if match and pattern.search(match.group(1))]
+        if not selecting:
             continue
+        selected[selecting[0].pattern] += 1
         if not report.check(name in bands, f"register {name} has no slice band"):
             continue
         bank, slice_number, x0, y0, x1, y1 = bands[name]
@@ -512,8 +524,9 @@ def check_slices(design, lefs, settings, record, report):
         items.sort()
         report.check(all(first[1] <= second[1] for first, second in zip(items, items[1:])),
                      f"slices of {bank} are not in order")
-    print(f"slices: {inside} registers of {len(heights)} banks inside their bands")
-    report.check(inside > 0, "no datapath register found")
+    print(f"slices: {inside} of {sum(selected.values())} registers of {len(heights)} banks inside their bands")
+    for pattern, count in selected.items():
+        report.check(count > 0, f"slice pattern {pattern} selects no register")
     return {tuple(round(value * dbu) for value in band[2:]) for band in bands.values()}
 
 
