@@ -295,10 +295,37 @@ ports sit against the edge. West and east pin orders are hand-off files, in bit 
 Slices
 ~~~~~~
 
-The datapath registers between the west and east ports (operands ``opnd_*``, products ``prod_*``, sums
-``sum_*`` and packet registers ``pkt_*``) are placed by the slice script in bit slices, in the order of the
-pins that they serve, before the rest of the logic is placed around them. They keep their slice bands
-through final placement, which the floorplan check confirms.
+Every datapath register between the west and east ports is placed by the slice script in a bit slice of
+its bank, in the order of the pins that it serves, before the rest of the logic is placed around it. The
+banks, 9,641 registers in 232 banks at K = 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Banks
+     - Registers
+   * - ``u_tx_in``
+     - the input queue's two entries, ``beat0`` and ``beat1`` of each
+     - 856
+   * - ``u_project``
+     - the halved sums ``hs_data`` and the scale ``hs_scale``
+     - 224
+   * - ``u_link_fetch``
+     - the three prefetched link words ``link_word``
+     - 864
+   * - ``u_premul``, ``u_tx_frame``, ``u_rx_deframe``, ``u_reorder``
+     - operands ``opnd_*``, products ``prod_*``, sums ``sum_*`` and packet registers ``pkt_*``
+     - 7,249
+   * - ``u_rx_rebuild``
+     - the rebuilt spinor's beats, ``sp_out_data`` and ``beat_upper``
+     - 448
+
+``SLICE_BANKS`` in the flow's settings selects them by bank name, and the floorplan check reads the same
+list, so a bank that the placement leaves out has no band and fails the check. The reorder buffer's tags and
+valid flags, the demand queue, the counters and the load stream's beat registers hold control state or data
+from the north edge, and have no band. Every slice register keeps its band through final placement, which the
+floorplan check confirms.
 
 Spare cells
 ~~~~~~~~~~~
@@ -315,10 +342,11 @@ clusters of 16 cells, all LVT, so that a fix's cells are fast without being size
 The clusters are placed after the slice registers have their bands and before the scan chains are
 stitched. A coarse grid of 6 x 3 points over the core gives each region a cluster. Control logic takes more
 of them, because that is where fixes are most often needed: the core is cut into 20 um tiles, and a tile with
-16 or more registers of one clock in the APB registers, the link fetch and load, the reorder unit or the
-framing is a control tile, which takes a cluster at its registers' centre unless a spare flop of that clock
-lies within 12 um. Each cluster goes on the nearest pair of free rows within 40 um, outside the slice bands,
-the macros and their pin keep-outs, and a cluster within 8 um of another of its clock is dropped.
+16 or more control registers of one clock in the APB registers, the link fetch and load, the reorder unit or
+the framing is a control tile, which takes a cluster at its registers' centre unless a spare flop of that
+clock lies within 12 um. The slice registers of these units are datapath, not control, and do not count.
+Each cluster goes on the nearest pair of free rows within 40 um, outside the slice bands, the macros and their
+pin keep-outs, and a cluster within 8 um of another of its clock is dropped.
 
 A spare flop is an ordinary scan flop of the clock that its region uses: its clock pin is on the port's
 clock net, so the tree builder gives it a leaf, and the scan stitching puts it on a chain, so a flop taken

@@ -118,8 +118,10 @@ set SPARE_CONTROL_TILE 20
 set SPARE_CONTROL_REGISTERS 16
 set SPARE_CONTROL_DISTANCE 12
 # Farthest that a control tile's registers may lie from a spare flop of their clock, held by the floorplan check.
-# Tiles among the macros and slice bands have their nearest free two-row site 31 to 35 um away.
-set SPARE_CONTROL_BOUND 35
+# The input queue's slice bands fill the rows of the north-west quarter, so the APB and core control tiles at the
+# north edge west of the link store (tile 3,5) have their nearest spare flops 47.6 and 48.2 um away, and 49.5 um
+# once the ECO has taken one; every other control tile has one within 35.5 um (run slices-3).
+set SPARE_CONTROL_BOUND 50
 set SPARE_SPACING 8
 set SPARE_SEARCH 40
 # A grid cluster's flops take the clock of most scan flops within this distance.

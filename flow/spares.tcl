@@ -129,7 +129,15 @@ proc spare_insert {slice_record record} {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set scan_enable [scan_port_net $block scan_en]
 
-  # Scan flops with their clock, and the registers of the control units
+  # Scan flops with their clock, and the registers of the control units. The datapath registers of the slice
+  # bands are no control registers, whatever their unit.
+  set sliced [dict create]
+  set handle [open $slice_record]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    dict set sliced [lindex [split $line "\t"] 0] 1
+  }
+  close $handle
   set flops {}
   set control {}
   set pattern "^([join $SPARE_CONTROL_UNITS |])\\."
@@ -140,7 +148,7 @@ proc spare_insert {slice_record record} {
     lassign [scan_centre $inst] x y
     set clock [scan_clock_root [$inst findITerm CLK]]
     lappend flops [list $inst $clock $x $y]
-    if {[regexp $pattern [$inst getName]]} {
+    if {[regexp $pattern [$inst getName]] && ![dict exists $sliced [$inst getName]]} {
       lappend control [list $x $y $clock]
     }
   }

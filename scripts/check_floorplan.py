@@ -527,7 +527,7 @@ def check_slices(design, lefs, settings, record, report):
     print(f"slices: {inside} of {sum(selected.values())} registers of {len(heights)} banks inside their bands")
     for pattern, count in selected.items():
         report.check(count > 0, f"slice pattern {pattern} selects no register")
-    return {tuple(round(value * dbu) for value in band[2:]) for band in bands.values()}
+    return {tuple(round(value * dbu) for value in band[2:]) for band in bands.values()}, set(bands)
 
 
 # SPARE CELLS
@@ -809,9 +809,10 @@ def same_net(first, second):
 
 
 # Every control tile (SPARE_CONTROL_TILE squares from the core's corner holding SPARE_CONTROL_REGISTERS or more
-# control registers of one clock) has a spare flop of that clock near its registers' centroid. A flop that the
-# ECO took no longer counts.
-def check_spare_control(design, lefs, settings, core, spares, taken, by_pin, drivers, report):
+# control registers of one clock) has a spare flop of that clock near its registers' centroid. The datapath
+# registers of the slice bands are no control registers, whatever their unit. A flop that the ECO took no longer
+# counts.
+def check_spare_control(design, lefs, settings, core, spares, taken, slice_registers, by_pin, drivers, report):
     dbu = design["dbu"]
     tile = float(settings["SPARE_CONTROL_TILE"]) * dbu
     bound = float(settings["SPARE_CONTROL_BOUND"])
@@ -822,7 +823,7 @@ def check_spare_control(design, lefs, settings, core, spares, taken, by_pin, dri
         if not component["master"].startswith("SDF") or component["x"] is None:
             continue
         spare = name in spares and spares[name]["role"] == "flop"
-        if name in taken or (not spare and (name in spares or not control.match(name))):
+        if name in taken or (not spare and (name in spares or name in slice_registers or not control.match(name))):
             continue
         box = box_of(component, lefs, dbu)
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
@@ -931,14 +932,15 @@ def main():
             by_pin = pin_index(design)
             drivers, loads = net_ends(design, lefs)
             positions = check_chains(design, lefs, settings, by_pin, drivers, loads, report)
-            bands = check_slices(design, lefs, settings, record, report)
+            bands, slice_registers = check_slices(design, lefs, settings, record, report)
             spares = read_spares(Path(arguments.spares) if arguments.spares else
                                  Path(arguments.def_file).with_name("2_place_spares.tsv"), lefs)
             eco = read_eco_spares(Path(arguments.eco_spares)) if arguments.eco_spares else None
             if eco is not None:
                 check_eco_record(lefs, spares, eco, report)
             check_spares(design, lefs, settings, spares, eco, bands, by_pin, drivers, loads, positions, report)
-            check_spare_control(design, lefs, settings, core, spares, eco or {}, by_pin, drivers, report)
+            check_spare_control(design, lefs, settings, core, spares, eco or {}, slice_registers, by_pin, drivers,
+                                report)
         if arguments.stage == "final":
             if arguments.cells is None:
                 raise ValueError("the final stage needs the plan's size of placed cells (--cells)")
