@@ -523,11 +523,13 @@ floorplan-selftest: scripts/check_floorplan.py flow/settings.tcl $(SQUARE_SETTIN
 	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),link_word.*has no slice band)
 	$(call floorplan_case,slices_unbanded_bad,--stage final --slices tests/cases/slices_bad_slices.tsv \
 	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),sp_out_data.*has no slice band)
+	$(call floorplan_case,slices_bad,--stage final --slices tests/cases/slices_extra_bad_slices.tsv \
+	--spares tests/cases/spares_bad_spares.tsv --cells $(PLANNED_CELLS),slice record lists u_apb_regs.ctrl.*no selected register)
 	$(call floorplan_case,spares_bad,$(SPARE_CASE)/spares_bad_spares.tsv,is resized to NAND2x2)
 	$(call floorplan_case,spare_record_bad,$(SPARE_CASE)/spare_record_bad_spares.tsv,but eco_nand_7 of its cell)
 	$(call floorplan_case,spare_tie_bad,$(SPARE_CASE)/spare_tie_bad_spares.tsv,is also driven by u_apb_regs.fix_inv)
 	$(call floorplan_case,spare_scan_enable_bad,$(SPARE_CASE)/spare_scan_enable_bad_spares.tsv,through an odd number of inverters)
-	$(call floorplan_case,spare_control_bad,$(SPARE_CASE)/spare_control_bad_spares.tsv,has no spare flop of its clock within 35 um)
+	$(call floorplan_case,spare_control_bad,$(SPARE_CASE)/spare_control_bad_spares.tsv,has no spare flop of its clock within 50 um)
 	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_omitted.tsv,spare spare_00_nand_0 is taken in the layout but missing from the ECO record)
 	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_unused.tsv,ECO record names spare spare_00_nor_0)
 	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_unused.tsv,spare spare_00_nand_0 has pin A on addr_n)

@@ -525,3 +525,85 @@ logic and its clock at 10.73 mW or less on the bench's workload at TT, so that t
      - minor
      - No hold-cell saving is counted.
      - The power record's hold part
+
+Eighth round: slice bands for every datapath register
+-----------------------------------------------------
+
+Release 1.8 puts every datapath register between the west and east ports into a slice band, where earlier
+releases banded only the registers named ``opnd_*``, ``prod_*``, ``sum_*`` and ``pkt_*``. The bands of the
+input queue, the link words and the rebuilt spinor took the free rows that the spare clusters of the control
+tiles had used, so the spare rules changed with them. The review worked the change through release 1.3's new
+layout and the old one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the base level's spare bound at 50 um, the bad case ``spare_control_bad`` (its APB tile's nearest
+       spare flop 43.9 um away) passes the spare check, so the floorplan self-test and CI fail.
+     - serious
+     - The bad case's spare flop moves to 63.9 um, and the self-test looks for the 50 um finding.
+     - ``make floorplan-selftest``
+   * - S2
+     - The new bands cover 85% of release 1.3's core against 78%, so the clusters fall from 26 (416 cells) to
+       15 (240 cells), and the APB and core control tiles at the north edge have their nearest spare flops at
+       47.6 and 48.2 um against 20.3 and 21.1 um before. Registers outside the control units, such as the
+       projection's header, lie up to 80 um from a spare flop.
+     - serious
+     - None in this release. The bound is raised to what the layout gives and the loss is listed. A band that
+       spans only its own bank's columns, rather than those of every bank that shares its pin bus, would free
+       rows for clusters, but it changes every band of every level and was not tried.
+     - The floorplan check's figures per level (``runs/slice_bands.rst``)
+   * - S3
+     - At the north-edge tiles the spare flops lie at 48.2 um (taken by the ECO), 49.5 um and then 54.1 um, so
+       a second fix there that takes the 49.5 um flop fails the 50 um bound, and both APB spare flops of the
+       block are in one cluster.
+     - minor
+     - None; listed with S2.
+     - The floorplan check
+   * - S4
+     - The change alters the flow from which release 1.3's layout, the ECO's starting point, is built, so the
+       ECO takes other clusters than the comment in ``signoff/hxe_eco1.toml`` names.
+     - serious
+     - Every level gets a new layout, as the change requires, and the ECO is made again on release 1.3's new
+       layout by the same script. The comment names the clusters that it takes now.
+     - The ECO level's sign-off, its frozen goals and its spare record
+   * - S5
+     - The power-recovered level takes the base level's 50 um bound without needing it (worst 35.5 um).
+     - minor
+     - The level sets a bound of its own.
+     - The level's floorplan check
+   * - S6
+     - The plan's section Spare cells still gives release 1.2's clusters, bound and band cover.
+     - minor
+     - The section gives release 1.8's figures.
+     - This review
+   * - S7
+     - The projection's header registers ``hs_face``, ``hs_site`` and ``hs_parity`` (12 registers) carry the
+       packet's face, site and parity between banded banks but have no band, and ``hs_parity`` has no bit
+       index, so no pattern could select it.
+     - minor
+     - The projection's pattern takes the header, and a register without indices is a bank of one bit.
+     - The floorplan check's count, 9,653 registers
+   * - S8
+     - The prefix pattern also selects ten control registers of the pre-multiplier: ``opnd_row``,
+       ``prod_row``, ``sum_row`` and the two ``pkt_tail_link`` banks, which drive clock-gate enables and a
+       compare.
+     - minor
+     - None. They have had bands since release 1.0, and a band costs a control register nothing; the plan
+       names them. The one-bit stage valids, which the one-bit banks of S7 would have added, are left out.
+     - The plan's section Slices
+   * - S9
+     - The floorplan check never flags a record line that no pattern selects, and the spare rules dropped
+       every register of the record from the control tiles, so a record that listed the APB registers would
+       remove their tile from the check.
+     - minor
+     - The check fails on a record line that no pattern selects, and the spare placement and the check take
+       the slice registers from the patterns, not from the record.
+     - The bad case ``slices_extra_bad_slices.tsv`` in ``make floorplan-selftest``

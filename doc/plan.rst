@@ -297,7 +297,7 @@ Slices
 
 Every datapath register between the west and east ports is placed by the slice script in a bit slice of
 its bank, in the order of the pins that it serves, before the rest of the logic is placed around it. The
-banks, 9,641 registers in 232 banks at K = 6:
+banks, 9,653 registers in 235 banks at K = 6:
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +309,9 @@ banks, 9,641 registers in 232 banks at K = 6:
      - the input queue's two entries, ``beat0`` and ``beat1`` of each
      - 856
    * - ``u_project``
-     - the halved sums ``hs_data`` and the scale ``hs_scale``
-     - 224
+     - the halved sums ``hs_data``, the scale ``hs_scale`` and the header ``hs_face``, ``hs_site`` and
+       ``hs_parity``
+     - 236
    * - ``u_link_fetch``
      - the three prefetched link words ``link_word``
      - 864
@@ -322,7 +323,11 @@ banks, 9,641 registers in 232 banks at K = 6:
      - 448
 
 ``SLICE_BANKS`` in the flow's settings selects them by bank name, and the floorplan check reads the same
-list, so a bank that the placement leaves out has no band and fails the check. The reorder buffer's tags and
+list, so a bank that the placement leaves out has no band and fails the check, as does a band for a register
+that no bank selects. A register without bit indices (``hs_parity``) is a bank of one bit. The prefixes also
+take ten control registers of the pre-multiplier, the row selects ``opnd_row``, ``prod_row`` and ``sum_row``
+and the two ``pkt_tail_link`` banks, which keep the bands that they have had since release 1.0; the one-bit
+stage valids ``opnd_valid``, ``prod_valid`` and ``sum_valid`` are left out. The reorder buffer's tags and
 valid flags, the demand queue, the counters and the load stream's beat registers hold control state or data
 from the north edge, and have no band. Every slice register keeps its band through final placement, which the
 floorplan check confirms.

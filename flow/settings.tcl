@@ -89,13 +89,13 @@ set SLICE_PATH_DEPTH 5
 set SLICE_PASSES 2
 set SETUP_MARGIN_PLACE 0
 # Datapath register banks between the west and east ports, each a regular expression on the bank's name (the
-# register's name without its bit indices). Operands, products, sums and packets go by their prefixes; the
-# input queue's entries, the projection's sums and scale, the prefetched link words and the rebuilt spinor's
-# two beats by their names in the RTL.
+# register's name without its bit indices). Operands, products, sums and packets go by their prefixes, less
+# the one-bit stage valids of the pre-multiplier; the input queue's entries, the projection's half-spinor,
+# scale and header, the prefetched link words and the rebuilt spinor's two beats by their names in the RTL.
 set SLICE_BANKS {
-  {(^|[./])(opnd|prod|sum|pkt)_[A-Za-z0-9_]*$}
+  {(^|[./])(opnd|prod|sum|pkt)_(?!valid$)[A-Za-z0-9_]*$}
   {^u_tx_in\.g_entry\[[0-9]+\]\.beat[01]$}
-  {^u_project\.hs_(data|scale)$}
+  {^u_project\.hs_(data|scale|face|site|parity)$}
   {^u_link_fetch\.g_word\[[0-9]+\]\.link_word$}
   {^u_rx_rebuild\.(sp_out_data|beat_upper)$}
 }
@@ -118,9 +118,9 @@ set SPARE_CONTROL_TILE 20
 set SPARE_CONTROL_REGISTERS 16
 set SPARE_CONTROL_DISTANCE 12
 # Farthest that a control tile's registers may lie from a spare flop of their clock, held by the floorplan check.
-# The input queue's slice bands fill the rows of the north-west quarter, so the APB and core control tiles at the
-# north edge west of the link store (tile 3,5) have their nearest spare flops 47.6 and 48.2 um away, and 49.5 um
-# once the ECO has taken one; every other control tile has one within 35.5 um (run slices-3).
+# The input queue's slice bands fill the rows of the north-west quarter, so release 1.3's APB control tile at the
+# north edge west of the link store (tile 3,5) has its nearest spare flop 48.1 um away, before and after the ECO
+# (run slices-4).
 set SPARE_CONTROL_BOUND 50
 set SPARE_SPACING 8
 set SPARE_SEARCH 40

@@ -1,8 +1,12 @@
 # A register's bank, its name without the bit indices, and the indices; empty unless the
-# bank, with the escapes of its name taken out, matches one of the patterns.
+# bank, with the escapes of its name taken out, matches one of the patterns. A register
+# without indices is bit 0 of a bank of its own.
 proc slice_name_parts {name patterns} {
   if {![regexp {^(.*?)((?:\\?\[[0-9]+\\?\])+)[^\[\]]*$} $name -> bank indices]} {
-    return {}
+    if {![regexp {^([^$\[\]]+)(?:\$[^\[\]]*)?$} $name -> bank]} {
+      return {}
+    }
+    set indices {[0]}
   }
   set plain [string map {\\ {}} $bank]
   set selected 0

@@ -120,7 +120,7 @@ proc spare_local_clock {flops x y radius} {
 proc spare_insert {slice_record record} {
   global SPARE_GRID SPARE_LOWER_ROW SPARE_UPPER_ROW SPARE_TIE SPARE_CONTROL_UNITS SPARE_CONTROL_TILE \
     SPARE_CONTROL_REGISTERS SPARE_CONTROL_DISTANCE SPARE_SPACING SPARE_SEARCH \
-    SPARE_CLOCK_RADIUS
+    SPARE_CLOCK_RADIUS SLICE_BANKS
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -129,15 +129,8 @@ proc spare_insert {slice_record record} {
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set scan_enable [scan_port_net $block scan_en]
 
-  # Scan flops with their clock, and the registers of the control units. The datapath registers of the slice
-  # bands are no control registers, whatever their unit.
-  set sliced [dict create]
-  set handle [open $slice_record]
-  gets $handle
-  while {[gets $handle line] >= 0} {
-    dict set sliced [lindex [split $line "\t"] 0] 1
-  }
-  close $handle
+  # Scan flops with their clock, and the registers of the control units. The datapath registers that the slice
+  # banks select are no control registers, whatever their unit.
   set flops {}
   set control {}
   set pattern "^([join $SPARE_CONTROL_UNITS |])\\."
@@ -148,7 +141,7 @@ proc spare_insert {slice_record record} {
     lassign [scan_centre $inst] x y
     set clock [scan_clock_root [$inst findITerm CLK]]
     lappend flops [list $inst $clock $x $y]
-    if {[regexp $pattern [$inst getName]] && ![dict exists $sliced [$inst getName]]} {
+    if {[regexp $pattern [$inst getName]] && [slice_name_parts [$inst getName] $SLICE_BANKS] eq {}} {
       lappend control [list $x $y $clock]
     }
   }

@@ -72,7 +72,7 @@ $(eval $(call grade_stage,1_floorplan,))
 $(eval $(call grade_stage,2_place,1_floorplan))
 $(eval $(call grade_stage,3_cts,2_place))
 $(eval $(call grade_stage,4_route,3_cts))
-$(eval $(call grade_stage,5_eco,4_route,$(GRADE_FLOW)/4_route.spef))
+$(eval $(call grade_stage,5_eco,4_route,$(GRADE_FLOW)/4_route.spef grade/hxe_1g25_eco_gates.tcl))
 $(eval $(call grade_stage,6_final,5_eco))
 $(eval $(call extraction,$(GRADE_FLOW)/4_route.spef,$(GRADE_FLOW)/4_route,stamp))
 

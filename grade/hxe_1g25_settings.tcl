@@ -22,3 +22,9 @@ set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}
 # free two-row site of four control tiles lies 35.1 to 42.5 um away (release 1.3: up to 33.7 um); the grade
 # holds its spare flops to 45 um of every control tile.
 set SPARE_CONTROL_BOUND 45
+
+# ECO
+# In one layout the load stream's beat gates 0 and 1 came out of sizing as ICGx8DC at RVT, whose 110 ps of setup
+# left their enable from ld_valid 5.6 ps short at SS (run slices-3). The ECO stage gives every gate with a late
+# enable an SLVT ICGx4, as release 1.5's placement repair had given the same gates.
+set ECO_EDITS {grade/hxe_1g25_eco_gates.tcl}

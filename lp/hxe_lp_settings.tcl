@@ -14,6 +14,11 @@ set PLACE_SNAPSHOT 1
 # from three control tiles there, and with two rows 35.6 um from two more. The bands leave 16 rows.
 set SLICE_SOUTH_ROWS 16
 
+# SPARE CELLS
+# The level's worst control tile has a spare flop 35.6 um away (tile 8,2, run slices-4), so it keeps a bound of
+# its own rather than release 1.3's 50 um.
+set SPARE_CONTROL_BOUND 36
+
 # CLOCK TREE
 # Release 1.4's tree, with the sizing pass aimed at 65 ps at SS on placement estimates. Sign-off holds the
 # register clock pins to 60 ps at TT, and the base's aim of 55 ps read 43.1 ps there (run ctsbuf), so 65 ps

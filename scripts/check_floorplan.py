@@ -487,13 +487,21 @@ def slice_patterns(value):
     return [re.compile(braced or bare) for braced, bare in items]
 
 
+# A register's bank, its name without the escapes and the bit indices; a register without indices is a bank
+# of its own.
+def slice_bank(name):
+    plain = name.replace("\\", "")
+    match = re.match(r"^(.*?)((?:\[\d+\])+)[^\[\]]*$", plain) or re.match(r"^([^$\[\]]+)(?:\$[^\[\]]*)?$", plain)
+    return match.group(1) if match else None
+
+
 # SLICE BANDS
 # The placement records each datapath register's band beside its DEF. Every register of a
 # bank that the settings select must be listed, lie inside its band, and the slices of a bank
-# must run in order. A pattern that selects no register names a bank that is gone.
+# must run in order, and the record lists no other register. A pattern that selects no
+# register names a bank that is gone. Returns the bands and the selected registers.
 def check_slices(design, lefs, settings, record, report):
     patterns = slice_patterns(settings["SLICE_BANKS"])
-    register = re.compile(r"^(.*?)((?:\[\d+\])+)[^\[\]]*$")
     if not record.exists():
         raise Unreadable(f"no slice record {record}")
     bands = {}
@@ -504,14 +512,16 @@ def check_slices(design, lefs, settings, record, report):
     inside = 0
     heights = {}
     selected = {pattern.pattern: 0 for pattern in patterns}
+    registers = set()
     for name, component in design["components"].items():
         if not component["master"].startswith(("SDF", "DFF")):
             continue
-        match = register.match(name.replace("\\", ""))
-        selecting = [pattern for pattern in patterns if match and pattern.search(match.group(1))]
+        bank = slice_bank(name)
+        selecting = [pattern for pattern in patterns if bank is not None and pattern.search(bank)]
         if not selecting:
             continue
         selected[selecting[0].pattern] += 1
+        registers.add(name)
         if not report.check(name in bands, f"register {name} has no slice band"):
             continue
         bank, slice_number, x0, y0, x1, y1 = bands[name]
@@ -527,7 +537,9 @@ def check_slices(design, lefs, settings, record, report):
     print(f"slices: {inside} of {sum(selected.values())} registers of {len(heights)} banks inside their bands")
     for pattern, count in selected.items():
         report.check(count > 0, f"slice pattern {pattern} selects no register")
-    return {tuple(round(value * dbu) for value in band[2:]) for band in bands.values()}, set(bands)
+    for name in sorted(set(bands) - registers):
+        report.check(False, f"slice record lists {name}, which is no selected register of the layout")
+    return {tuple(round(value * dbu) for value in band[2:]) for band in bands.values()}, registers
 
 
 # SPARE CELLS

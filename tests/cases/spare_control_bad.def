@@ -1,4 +1,4 @@
-# Sixteen APB registers in one control tile with no apb_clk spare flop within 30 um, only a core_clk one: the floorplan check at placement must fail.
+# Sixteen APB registers in one control tile with no apb_clk spare flop within 50 um, only a core_clk one: the floorplan check at placement must fail.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -26,8 +26,8 @@ COMPONENTS 20 ;
     - u_apb_regs.ctrl\[15\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 16500 7000 ) N ;
     - spare_00_tie TIELOx1_ASAP7_75t_L + FIXED ( 14000 12000 ) N ;
     - spare_00_flop_0 SDFHx1_ASAP7_75t_L + FIXED ( 14162 12000 ) N ;
-    - spare_01_tie TIELOx1_ASAP7_75t_L + FIXED ( 55000 6000 ) N ;
-    - spare_01_flop_0 SDFHx1_ASAP7_75t_L + FIXED ( 55162 6000 ) N ;
+    - spare_01_tie TIELOx1_ASAP7_75t_L + FIXED ( 75000 6000 ) N ;
+    - spare_01_flop_0 SDFHx1_ASAP7_75t_L + FIXED ( 75162 6000 ) N ;
 END COMPONENTS
 PINS 4 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
