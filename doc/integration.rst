@@ -74,11 +74,15 @@ lists one port bit a line, north to south, and the LEF places the pins in that o
 alternating between M4 and M6 along their edge. A neighbour places its port registers in the same order, so that the abutted wires run
 straight across the boundary without crossing.
 
-``flow/slices.tcl`` places every datapath register (operand, product, sum, packet) in a bit slice of its
+``flow/slices.tcl`` places every datapath register between the west and east ports in a bit slice of its
 bank, in pin order, and records each register's band in ``2_place_slices.tsv`` beside the placed DEF. The
+banks are the input queue, the projection's half-spinor, scale and header, the prefetched link words, the
+operands, products, sums and packet registers, and the rebuilt spinor, 9,653 registers in 235 banks (the
+plan's section Slices). The
 block's layout is final, so the top level does not run it on ``hxe``. It is handed over so that a top level
 that rebuilds the block, or places a neighbour's registers against the same pin order, can run the same
-slicing: source it after a first global placement and call ``place_slices`` with the register prefixes, then
+slicing: source it after a first global placement and call ``place_slices`` with the bank patterns of
+``SLICE_BANKS`` (``flow/settings.tcl``), then
 ``refine_slices`` after each incremental placement, as ``flow/2_place.tcl`` does. The slice registers are
 placed FIRM, so later legalisation moves the logic around them; ``make check-layout`` shows that every one
 stays inside its band in the final layout.
@@ -207,7 +211,7 @@ from 976.7 ps (release 1.1) to 785.9 ps.
 Spare cells
 -----------
 
-The layout carries 26 clusters of spare cells for fixes in the metal layers alone, placed as the plan
+The layout carries 15 clusters of spare cells for fixes in the metal layers alone, placed as the plan
 describes (Spare cells). Their instances are named ``spare_NN_KIND_I`` and each cluster's tie-low cell
 ``spare_NN_tie`` drives the net ``spare_NN_low``. The placement's record (``build/flow/2_place_spares.tsv``)
 lists every spare with its cluster, cell and place, and the floorplan check takes the spares, their clusters
@@ -257,20 +261,20 @@ the placement, the clock tree and M8 and M9 are release 1.3's.
 
    * - Spare
      - Use
-   * - ``spare_21_flop_0``
+   * - ``spare_13_flop_0``
      - the flag's register (QN is the inverted flag), on ``core_clk`` and on its scan chain as before
-   * - ``spare_21_nor_0``
+   * - ``spare_13_nor_0``
      - load address equal to 255, from the address incrementer's carry and address bit 7
-   * - ``spare_21_nand_0``
+   * - ``spare_13_nand_0``
      - not (link store load write and address 255)
-   * - ``spare_21_aoi_0``
+   * - ``spare_13_aoi_0``
      - the flag's next state: cleared by a restart or core reset, else set or held
-   * - ``spare_14_inv_0``
+   * - ``spare_09_inv_0``
      - the inverse of release 1.3's next state of ``read_data[3]``
-   * - ``spare_14_oai_0``
+   * - ``spare_09_oai_0``
      - the next state of ``read_data[3]`` with the flag in the STATUS read
 
-Cluster 21 keeps twelve of its 16 cells and cluster 14 fourteen, and every other cluster is unused. The table
+Cluster 13 keeps twelve of its 16 cells and cluster 9 fourteen, and every other cluster is unused. The table
 below is the spare table of the ECO level, written by the floorplan check from the ECO's record.
 
 .. include:: spare_clusters_eco1.rst
