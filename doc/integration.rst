@@ -119,7 +119,8 @@ Load source (north)
 
 Software
    It writes CTRL, FACE_EN and CREDIT_LIMIT and then sets cfg_valid, after power-up and after every APB
-   reset. It changes the sweep parity only between sweeps.
+   reset. It changes the sweep parity only between sweeps, lets the next sweep start once STATUS shows the
+   new parity waiting or applied, and gives successive sweeps opposite parities.
 
 Clocks and resets
 -----------------

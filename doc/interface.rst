@@ -327,7 +327,7 @@ Scale
    infinity of the same sign. Infinity and NaN pass with their bits unchanged.
 
 Pre-multiply
-   On backward faces each spin j becomes ``out_j[r] = sum over c of U[r][c] * h_j[c]``. The 18 real products
+   On backward faces each spin j becomes ``out_j[r] = sum over c of U[r][c] * h_j[c]``. The 12 real products
    of a row and spin are exact, the six-term sums are exact, and each sum is rounded once to Q1.15: divided
    by 2^15 with round-half-even and saturated to [-32768, 32767]. Forward faces pass unchanged. Scale, face,
    site and parity pass unchanged.
@@ -345,16 +345,17 @@ Normal operation
 
 The stencil engine sends a spinor as two beats on ``sp_in``. When beat 0 is accepted, the header's face and
 site are read and the applied sweep parity is stamped on the spinor. If the face is enabled, the spinor is
-projected for that face. A backward-face half-spinor is then pre-multiplied by the link at ``{mu, fs}``,
-which the link fetch reads from the link store as soon as beat 0 is accepted. The packet is written to the
-staging memory of its link and sent as 16 words once its link holds a credit.
+projected for that face. A backward-face half-spinor is then pre-multiplied by the link at ``{mu, fs}``, which
+the link fetch reads from the link store as soon as beat 0 is accepted. Only spinors of enabled backward faces
+fetch a link. The packet is written to the staging memory of its link and sent as 16 words once its link holds
+a credit.
 
 ``sp_in_ready`` is low while the core is in reset, while no configuration with ``cfg_valid`` set is applied,
 while a parity change waits, and while the input queue (two spinors) is full.
 
-A spinor whose face is disabled when its beat 0 is accepted is taken in full, dropped, and counted in
-DROPPED. A face enable applies to spinors whose beat 0 is accepted after the new value has arrived in the
-core.
+A spinor whose face is disabled when its beat 0 is accepted is taken in full, dropped, and counted in DROPPED.
+A dropped spinor counts from the handshake of its beat 0. A face enable applies to spinors whose beat 0 is
+accepted after the new value has arrived in the core.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -474,21 +475,23 @@ k+1 only after it has sent all of sweep k, and demands a halo of sweep k+1 only 
 Full sweeps of 64 sites a face are not supported. Under these rules no set is ever asked to hold more than
 four packets of one sweep, and the exchange cannot deadlock.
 
-Software writes the sweep parity only between sweeps. When a new value arrives in the core, ``sp_in_ready``
-stops taking beat 0 of a new spinor and ``dem_ready`` goes low; beat 1 of a spinor already begun is still
-taken. The value is applied once the transmit pipeline is empty (input queue, projection, multipliers and
-framing up to the last staging row) and no demand is outstanding, and both ports reopen in the same cycle,
-four cycles after the last staging row was written. A demand is outstanding until beat 1 of its answer has
-been taken. A copy whose parity equals the applied one changes nothing. STATUS reads back the applied value
-and whether a change waits.
+Software writes the sweep parity only between sweeps. Software lets the next sweep start once STATUS shows the
+new parity waiting or applied, and successive sweeps carry opposite parities. When a new value arrives in the
+core, ``sp_in_ready`` stops taking beat 0 of a new spinor and ``dem_ready`` goes low; beat 1 of a spinor
+already begun is still taken. The value is applied once the transmit pipeline is empty (input queue,
+projection, multipliers and framing up to the last staging row) and no demand is outstanding, and both ports
+reopen in the same cycle, four cycles after the last staging row was written. A demand is outstanding until
+beat 1 of its answer has been taken. A copy whose parity equals the applied one changes nothing. STATUS reads
+back the applied value and whether a change waits.
 
 Registers
 ---------
 
-The APB registers are on ``apb_clk``. Reads and writes of APB-domain registers end without wait states.
-Reads of core-domain registers, writes that arrive while a configuration copy is in flight and a load restart
-written while the one before it is in flight end with wait states. An unmapped address ends with
-``apb_pslverr`` high and ``apb_prdata`` zero, and changes nothing.
+The APB registers are on ``apb_clk``. Reads and writes of APB-domain registers end without wait states. A
+transfer that starts within two ``apb_clk`` cycles of the end of an APB reset may end with up to two wait
+states. Reads of core-domain registers, configuration writes that arrive while a configuration copy is in
+flight and a load restart written while the one before it is in flight end with wait states. An unmapped
+address ends with ``apb_pslverr`` high and ``apb_prdata`` zero, and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +525,7 @@ written while the one before it is in flight end with wait states. An unmapped a
    * - 0x010
      - STATUS
      - [0] configured, [1] parity change waits, [2] applied parity, [3] load complete, [10:8] load beat,
-       [23:16] load address
+       the next beat to be taken (0 while a word waits for its write), [23:16] load address
      - RO, core
      - 0 at core reset
    * - 0x040 + 4n
@@ -659,7 +662,8 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset, and each reset is held for at least four
-cycles of its own clock.
+cycles of its own clock. Each reset acts from the third edge of its clock after its port falls and ends at
+the third edge after the port rises.
 
 Core reset alone
    The core reset is a link reset: the link layer and the far ends of all eight links are reset with it,
