@@ -100,7 +100,9 @@ $(1)/$(2).odb: $(1)/$(2).sha256
 endef
 
 # stage, previous stage, other inputs
-stage = $(call layout_stage,build/flow,$(1),$(2),build/synth/$(TOP).v $(SDC_FILES),$(3),FLOW_ENV)
+# Release 1.3's die and pins, which the levels in its place keep (FRAME in flow/settings.tcl).
+RELEASE_FRAME = grade/hxe_1g25_frame.tcl
+stage = $(call layout_stage,build/flow,$(1),$(2),build/synth/$(TOP).v $(SDC_FILES) $(RELEASE_FRAME),$(3),FLOW_ENV)
 
 $(eval $(call stage,1_floorplan,))
 $(eval $(call stage,2_place,1_floorplan))
@@ -529,7 +531,7 @@ floorplan-selftest: scripts/check_floorplan.py flow/settings.tcl $(SQUARE_SETTIN
 	$(call floorplan_case,spare_record_bad,$(SPARE_CASE)/spare_record_bad_spares.tsv,but eco_nand_7 of its cell)
 	$(call floorplan_case,spare_tie_bad,$(SPARE_CASE)/spare_tie_bad_spares.tsv,is also driven by u_apb_regs.fix_inv)
 	$(call floorplan_case,spare_scan_enable_bad,$(SPARE_CASE)/spare_scan_enable_bad_spares.tsv,through an odd number of inverters)
-	$(call floorplan_case,spare_control_bad,$(SPARE_CASE)/spare_control_bad_spares.tsv,has no spare flop of its clock within 50 um)
+	$(call floorplan_case,spare_control_bad,$(SPARE_CASE)/spare_control_bad_spares.tsv,has no spare flop of its clock within 35 um)
 	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_omitted.tsv,spare spare_00_nand_0 is taken in the layout but missing from the ECO record)
 	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_unused.tsv,ECO record names spare spare_00_nor_0)
 	$(call floorplan_case,spare_eco_bad,$(ECO_SPARE_CASE)/spare_eco_bad_unused.tsv,spare spare_00_nand_0 has pin A on addr_n)

@@ -37,7 +37,7 @@ puts "place: global placement [expr {[clock seconds] - $start}] s"
 
 # DATAPATH SLICES
 place_slices $SLICE_BANKS $SLICE_DENSITY $SLICE_BAND_ROWS $SLICE_PIN_DEPTH $SLICE_PATH_DEPTH \
-  $out/2_place_slices.tsv $SLICE_SOUTH_ROWS
+  $out/2_place_slices.tsv $SLICE_SOUTH_ROWS $SLICE_NORTH_ROWS
 
 # LOGIC AROUND THE SLICES
 # The logic is placed around the slices, the flops then move along their bands to the

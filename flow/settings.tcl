@@ -11,8 +11,9 @@ set UTILIZATION_GROWTH 8
 set MACRO_AREA_UM2 6977
 set CORE_MARGIN 4.32
 # Die and pins taken from another layout, for a level that must drop into that layout's place; empty
-# derives them from the netlist.
-set FRAME {}
+# derives them from the netlist. Every level on release 1.3's die keeps its die and pins, the scan ports
+# included, so that each drops into the same place in the node ASIC's floorplan.
+set FRAME grade/hxe_1g25_frame.tcl
 # A core of a fixed size in rows and sites, for a level whose slot is given; empty derives it from the netlist.
 set CORE_ROWS {}
 set CORE_SITES {}
@@ -101,6 +102,9 @@ set SLICE_BANKS {
 }
 # Rows at the core's south edge that no slice band may take, where a level needs them for spare cells.
 set SLICE_SOUTH_ROWS 0
+# The same at the north edge. The APB and load control tiles lie against it, under the input queue's bands, and
+# their spare clusters need free two-row sites there.
+set SLICE_NORTH_ROWS 16
 # A diagnosis of the placement reads it before timing repair from 2_place_unrepaired.def.
 set PLACE_SNAPSHOT 0
 
@@ -118,10 +122,7 @@ set SPARE_CONTROL_TILE 20
 set SPARE_CONTROL_REGISTERS 16
 set SPARE_CONTROL_DISTANCE 12
 # Farthest that a control tile's registers may lie from a spare flop of their clock, held by the floorplan check.
-# The input queue's slice bands fill the rows of the north-west quarter, so release 1.3's APB control tile at the
-# north edge west of the link store (tile 3,5) has its nearest spare flop 48.1 um away, before and after the ECO
-# (run slices-4).
-set SPARE_CONTROL_BOUND 50
+set SPARE_CONTROL_BOUND 35
 set SPARE_SPACING 8
 set SPARE_SEARCH 40
 # A grid cluster's flops take the clock of most scan flops within this distance.

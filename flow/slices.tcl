@@ -269,7 +269,7 @@ proc slice_lean {bits} {
 # A bank with no keys keeps its bit order in the direction that placement leaned to.
 # Each flop then stays FIRM at the nearest free site of its band, with free room beside
 # it for the logic; the bands are written to the record for the floorplan check.
-proc place_slices {patterns density band_rows pin_depth path_depth record {south_rows 0}} {
+proc place_slices {patterns density band_rows pin_depth path_depth record {south_rows 0} {north_rows 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -353,9 +353,12 @@ proc place_slices {patterns density band_rows pin_depth path_depth record {south
 
   # Within a pool the placed heights are dealt out in key order, so that equal keys get
   # equal heights; each band holds a bit's share of the pool's span, at least band_rows
-  # rows either side. No band reaches into the south_rows rows at the core's south edge.
+  # rows either side. No band reaches into the south_rows rows at the core's south edge, nor into the
+  # north_rows rows at its north edge: there a pool's heights are pressed below that edge in proportion, so
+  # that its bands keep their spacing and do not pile up on one row.
   set targets {}
   set core_bottom [[$block getCoreArea] yMin]
+  set core_top [[$block getCoreArea] yMax]
   dict for {pool members} $pools {
     set ordered [lsort -real -index 1 [lsort -integer -index 2 $members]]
     set heights [lsort -integer [lmap member $members {lindex [[lindex $member 0] getLocation] 1}]]
@@ -364,6 +367,18 @@ proc place_slices {patterns density band_rows pin_depth path_depth record {south
     if {$south_rows > 0} {
       set lowest [expr {$core_bottom + $south_rows * $row_height + $half}]
       set heights [lmap height $heights {expr {max($height, $lowest)}}]
+    }
+    if {$north_rows > 0} {
+      set highest [expr {$core_top - $north_rows * $row_height - $half}]
+      set low [lindex $heights 0]
+      set high [lindex $heights end]
+      if {$high > $highest} {
+        if {$low < $highest} {
+          set heights [lmap height $heights {expr {round($low + ($height - $low) * ($highest - $low) / double($high - $low))}}]
+        } else {
+          set heights [lmap height $heights {expr {round($height - ($high - $highest))}}]
+        }
+      }
     }
     set xs [lsort -integer [lmap member $members {lindex [[lindex $member 0] getLocation] 0}]]
     set slice 0

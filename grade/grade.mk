@@ -13,7 +13,7 @@ GRADE_PERIOD_NS = 0.8
 GRADE_SDC_FUNC = constraints/$(GRADE_NAME)_func.sdc
 GRADE_SDC_FILES = constraints/hxe_common.sdc $(GRADE_SDC_FUNC) constraints/$(GRADE_NAME)_shift.sdc
 GRADE_SETTINGS = grade/$(GRADE_NAME)_settings.tcl
-GRADE_FRAME = grade/$(GRADE_NAME)_frame.tcl
+GRADE_FRAME = $(RELEASE_FRAME)
 
 .PHONY: grade-sources grade-synth grade-frame grade-frame-check grade-bench grade-early grade-check
 
@@ -45,8 +45,9 @@ $(eval $(call synthesis,$(GRADE_DIR)/synth,$(GRADE_RTL),$(GRADE_SDC_FUNC),the $(
 grade-synth: $(GRADE_DIR)/synth/$(TOP).v
 
 # FRAME
-# The die and the pins of release 1.3's final layout, which the grade keeps. The file is committed, so that the
-# grade builds without release 1.3's layout; grade-frame-check fails when that layout gives another.
+# The die and the pins of release 1.3's final layout, which every level in its place keeps, release 1.3's own
+# layout included (FRAME in flow/settings.tcl). The file is committed, so that the grade builds without that
+# layout; grade-frame-check fails when the layout gives another.
 $(GRADE_DIR)/frame.tcl: build/flow/6_final.odb grade/write_frame.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	HXE_DEF=build/flow/6_final.def HXE_FRAME=$@ HXE_OUT=$(GRADE_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -1,6 +1,6 @@
 # FLOORPLAN
-# Release 1.3's die and pins, so that the grade drops into the same place in the node ASIC.
-set FRAME grade/hxe_1g25_frame.tcl
+# Release 1.3's die and pins, so that the grade drops into the same place in the node ASIC: FRAME in
+# flow/settings.tcl.
 
 # CLOCK TREE
 # The tree builder balances a tree of BUFx12f alone. Sizing its buffers down by slew alone gave the lightly
@@ -16,6 +16,11 @@ set PLACE_SNAPSHOT 1
 # The scan enable's leaf nets run up to 80 um, and repair on the global routes sized one driver for a slew
 # that the detailed routes then took 16% over its limit of 320 ps at SS; a fifth of the limit is kept in hand.
 set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}
+
+# SLICES
+# The bands leave no rows free at the north edge: the grade's control tiles there have a spare flop within its
+# bound without them (run slices-4).
+set SLICE_NORTH_ROWS 0
 
 # SPARE CELLS
 # The grade's slice bands fill the reorder channel and the rows beside the staging macros, where the nearest

@@ -1,7 +1,6 @@
 # FLOORPLAN
-# Release 1.3's die and pins, the same file as the speed grade's, so that the level drops into the same place
-# in the node ASIC.
-set FRAME grade/hxe_1g25_frame.tcl
+# Release 1.3's die and pins, so that the level drops into the same place in the node ASIC: FRAME in
+# flow/settings.tcl.
 
 # PLACEMENT
 # The placement before its timing repair is kept for the diagnosis of the gates' enables.
@@ -11,12 +10,15 @@ set PLACE_SNAPSHOT 1
 # The deframer's and the reorder's packet bands reached the core's south edge in the first placement, where
 # release 1.3's bands left about 17 rows (4.7 um) under the east half, the only free two-row sites below the
 # reorder's tag and valid registers and the link word. Without them the nearest spare flop lay 59 to 73 um
-# from three control tiles there, and with two rows 35.6 um from two more. The bands leave 16 rows.
+# from three control tiles there, and with two rows 35.6 um from two more. The bands leave 16 rows. At the
+# north edge they leave none: the level's control tiles there have a spare flop within its bound without them
+# (run slices-4).
 set SLICE_SOUTH_ROWS 16
+set SLICE_NORTH_ROWS 0
 
 # SPARE CELLS
 # The level's worst control tile has a spare flop 35.6 um away (tile 8,2, run slices-4), so it keeps a bound of
-# its own rather than release 1.3's 50 um.
+# its own rather than release 1.3's 35 um.
 set SPARE_CONTROL_BOUND 36
 
 # CLOCK TREE

@@ -32,7 +32,7 @@ figure = "cells_moved"
 max = 0
 
 # The edit changes 14 nets: 5 new ones, and 9 that gained or lost a pin (7 signal nets and the tie nets of
-# clusters 13 and 9). No other net may be rerouted.
+# clusters 11 and 12). No other net may be rerouted.
 [[goal]]
 figure = "nets_rerouted"
 max = 14

@@ -8,19 +8,24 @@ set MACRO_ARRANGEMENT square
 
 # PINS
 # West and east pins by the same order files on the new edges; the north edge keeps release 1.3's order, the
-# scan ports among the load stream and APB pins included.
+# scan ports among the load stream and APB pins included. The square die takes no frame.
+set FRAME {}
 set NORTH_PINS square/hxe_square_north.tcl
 
 # PLACEMENT
 set PLACE_SNAPSHOT 1
 
+# SLICES
+# The bands leave no rows free at the north edge: the derivative's control tiles have a spare flop within its
+# bound without them (run slices-4).
+set SLICE_NORTH_ROWS 0
+
 # SPARE CELLS
 # A grid of four by four over the square core, about 42 um between clusters as in release 1.3's six by three.
 set SPARE_GRID {4 4}
-# Four control tiles lie around the link store's foot and over the reorder column, where the slice bands leave
-# the nearest free two-row site 40.8 to 41.8 um away (run square-trial-1); the derivative holds its spare flops
-# to 45 um of every control tile, as the speed grade does.
-set SPARE_CONTROL_BOUND 45
+# The derivative holds its spare flops to release 1.3's 35 um of every control tile; its worst is 33.9 um
+# (run slices-4).
+set SPARE_CONTROL_BOUND 35
 
 # CLOCK TREE
 # The balanced tree of BUFx12f, without the sizing pass that widened release 1.3's skew (runs/clock_skew.rst).
