@@ -548,7 +548,8 @@ layout and the old one.
      - With the base level's spare bound at 50 um, the bad case ``spare_control_bad`` (its APB tile's nearest
        spare flop 43.9 um away) passes the spare check, so the floorplan self-test and CI fail.
      - serious
-     - The bad case's spare flop moves to 63.9 um, and the self-test looks for the 50 um finding.
+     - The bad case's spare flop moves to 63.9 um. With the bound at 35 um again (S2) the self-test looks for
+       the 35 um finding.
      - ``make floorplan-selftest``
    * - S2
      - The new bands cover 85% of release 1.3's core against 78%, so the clusters fall from 26 (416 cells) to
@@ -556,16 +557,18 @@ layout and the old one.
        47.6 and 48.2 um against 20.3 and 21.1 um before. Registers outside the control units, such as the
        projection's header, lie up to 80 um from a spare flop.
      - serious
-     - None in this release. The bound is raised to what the layout gives and the loss is listed. A band that
-       spans only its own bank's columns, rather than those of every bank that shares its pin bus, would free
-       rows for clusters, but it changes every band of every level and was not tried.
+     - The bands leave the 16 rows at the core's north edge free (``SLICE_NORTH_ROWS``), where the APB and
+       load tiles lie. Release 1.3's layout then has 19 clusters (304 cells), its worst control tile is
+       33.6 um from a spare flop, and its bound is 35 um again (slices-7). A band that spans only its own
+       bank's columns, rather than those of every bank that shares its pin bus, would free more rows, but it
+       changes every band of every level and was not tried.
      - The floorplan check's figures per level (``runs/slice_bands.rst``)
    * - S3
      - At the north-edge tiles the spare flops lie at 48.2 um (taken by the ECO), 49.5 um and then 54.1 um, so
        a second fix there that takes the 49.5 um flop fails the 50 um bound, and both APB spare flops of the
        block are in one cluster.
      - minor
-     - None; listed with S2.
+     - The free north rows of S2 give the north-edge tiles clusters of their own.
      - The floorplan check
    * - S4
      - The change alters the flow from which release 1.3's layout, the ECO's starting point, is built, so the
@@ -575,9 +578,10 @@ layout and the old one.
        layout by the same script. The comment names the clusters that it takes now.
      - The ECO level's sign-off, its frozen goals and its spare record
    * - S5
-     - The power-recovered level takes the base level's 50 um bound without needing it (worst 35.5 um).
+     - The power-recovered level's worst control tile is 35.6 um from a spare flop, over the base level's
+       35 um, and its layout does not take the free north rows.
      - minor
-     - The level sets a bound of its own.
+     - The level sets a bound of its own, 36 um, and keeps its layout of slices-4.
      - The level's floorplan check
    * - S6
      - The plan's section Spare cells still gives release 1.2's clusters, bound and band cover.
@@ -607,3 +611,12 @@ layout and the old one.
      - The check fails on a record line that no pattern selects, and the spare placement and the check take
        the slice registers from the patterns, not from the record.
      - The bad case ``slices_extra_bad_slices.tsv`` in ``make floorplan-selftest``
+   * - S10
+     - Release 1.3's new layout moves its 34 scan ports, which the flow places over the chains' ends. The speed
+       grade, the power-recovered level and the ECO level keep release 1.3's pins, so their frozen pin checks
+       against the new layout, ``make grade-frame-check`` and the hand-off's comparison with release 1.3's
+       abstract fail, and a top level would have to route its scan wires again.
+     - serious
+     - Release 1.3's layout takes release 1.3's frame (``FRAME`` in ``flow/settings.tcl``), as the speed grade
+       and the power-recovered level do, so the scan ports keep their places and the chains run to them.
+     - ``make grade-frame-check``, the frozen goals of ``hxe-1g25`` and ``hxe-lp``, and ``make handoff``

@@ -82,7 +82,7 @@ plan's section Slices). The
 block's layout is final, so the top level does not run it on ``hxe``. It is handed over so that a top level
 that rebuilds the block, or places a neighbour's registers against the same pin order, can run the same
 slicing: source it after a first global placement and call ``place_slices`` with the bank patterns of
-``SLICE_BANKS`` (``flow/settings.tcl``), then
+``SLICE_BANKS`` and the free rows of ``SLICE_SOUTH_ROWS`` and ``SLICE_NORTH_ROWS`` (``flow/settings.tcl``), then
 ``refine_slices`` after each incremental placement, as ``flow/2_place.tcl`` does. The slice registers are
 placed FIRM, so later legalisation moves the logic around them; ``make check-layout`` shows that every one
 stays inside its band in the final layout.
@@ -212,7 +212,7 @@ from 976.7 ps (release 1.1) to 785.9 ps.
 Spare cells
 -----------
 
-The layout carries 15 clusters of spare cells for fixes in the metal layers alone, placed as the plan
+The layout carries 19 clusters of spare cells for fixes in the metal layers alone, placed as the plan
 describes (Spare cells). Their instances are named ``spare_NN_KIND_I`` and each cluster's tie-low cell
 ``spare_NN_tie`` drives the net ``spare_NN_low``. The placement's record (``build/flow/2_place_spares.tsv``)
 lists every spare with its cluster, cell and place, and the floorplan check takes the spares, their clusters
@@ -262,20 +262,20 @@ the placement, the clock tree and M8 and M9 are release 1.3's.
 
    * - Spare
      - Use
-   * - ``spare_13_flop_0``
+   * - ``spare_11_flop_0``
      - the flag's register (QN is the inverted flag), on ``core_clk`` and on its scan chain as before
-   * - ``spare_13_nor_0``
+   * - ``spare_11_nor_0``
      - load address equal to 255, from the address incrementer's carry and address bit 7
-   * - ``spare_13_nand_0``
+   * - ``spare_11_nand_0``
      - not (link store load write and address 255)
-   * - ``spare_13_aoi_0``
+   * - ``spare_11_aoi_0``
      - the flag's next state: cleared by a restart or core reset, else set or held
-   * - ``spare_09_inv_0``
+   * - ``spare_12_inv_0``
      - the inverse of release 1.3's next state of ``read_data[3]``
-   * - ``spare_09_oai_0``
+   * - ``spare_12_oai_0``
      - the next state of ``read_data[3]`` with the flag in the STATUS read
 
-Cluster 13 keeps twelve of its 16 cells and cluster 9 fourteen, and every other cluster is unused. The table
+Cluster 11 keeps twelve of its 16 cells and cluster 12 fourteen, and every other cluster is unused. The table
 below is the spare table of the ECO level, written by the floorplan check from the ECO's record.
 
 .. include:: spare_clusters_eco1.rst
@@ -365,8 +365,8 @@ tester takes each chain's inversions from the grade's final netlist (``make grad
 
 The grade carries its own spare clusters, placed by release 1.2's rules and listed in the table below. Its
 slice bands fill the reorder channel and the rows beside the staging macros, where the nearest free two-row
-site of four control tiles lies 35.1 to 42.5 um away, so the floorplan check holds every control tile to a
-spare flop of its clock within 45 um instead of 35 um. The worst is 42.5 um (grade-signoff-1). STATUS[3] is
+site of some control tiles lies more than 35 um away, so the floorplan check holds every control tile to a
+spare flop of its clock within 45 um instead of 35 um. The worst is 39.6 um (slices-4). STATUS[3] is
 part of the grade's synthesised logic and reads as at the ECO level, so every spare is unused. A fix keeps the
 rules of Spare cells, with ``build/1g25/flow/2_place_spares.tsv`` as the placement's record.
 

@@ -104,8 +104,8 @@ own and left out of the comparison with the estimate and with this size.
      - 94
      - constant pins, one tie cell a macro and value at the macros
    * - spare cells
-     - 416
-     - 26 clusters for metal-only fixes, from release 1.2 on; not part of the 53,540
+     - 304
+     - 19 clusters for metal-only fixes (release 1.8); not part of the 53,540
 
 Clocks and modes
 ----------------
@@ -292,6 +292,11 @@ about 130 um has over 4,000 tracks, so the pins take about one track in nine and
 limit; the crowding is in the logic behind it, which is why the input and output registers of the west
 ports sit against the edge. West and east pin orders are hand-off files, in bit order.
 
+Release 1.3 placed each scan port over its chain's end. Its die and every pin, the scan ports included, are
+kept in the committed frame ``grade/hxe_1g25_frame.tcl``, which ``FRAME`` in ``flow/settings.tcl`` gives to
+every level in release 1.3's place, this one included, so that a new layout keeps the pins that the top level
+routes to. The floorplan stage takes the die, the core and the place and layer of every pin from it.
+
 Slices
 ~~~~~~
 
@@ -332,6 +337,11 @@ valid flags, the demand queue, the counters and the load stream's beat registers
 from the north edge, and have no band. Every slice register keeps its band through final placement, which the
 floorplan check confirms.
 
+The bands leave the 16 rows at the core's north edge free (``SLICE_NORTH_ROWS``). The APB and load control
+tiles lie against that edge under the input queue's bands, and with the bands up to the edge their nearest
+spare flop lay 50 to 66 um away (runs slices-5 and slices-6). A pool whose bands would reach into those rows
+has its heights pressed below them in proportion, so that its bands keep their order and spacing.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -360,12 +370,14 @@ flops near the APB registers take ``apb_clk``, all others ``core_clk``. Every sp
 status, so that no stage moves it. Logic spares and tie cells are also kept from sizing and removal, but the
 flops are not, since the tree builder will not connect a clock to a flop that may not be touched.
 
-The budget is about 1% of the placed cells and at most 1% of the cell area. Release 1.2 has 26 clusters, 416
-cells and 53.8 um2, 0.59% of the cell area (run signoff-10); the outline is not derived again. The slice
-bands cover about 78% of the core, so clusters stand at their edges and the control tiles inside them are
-served from there: the floorplan check holds every control tile to a spare flop of its clock within 35 um of
-its registers' centre (the worst is 33.7 um), and fails on a spare that a later stage moved, resized or
-removed. The integration notes list the clusters.
+The budget is about 1% of the placed cells and at most 1% of the cell area. The slice bands, which hold every
+datapath register between the ports, cover about four fifths of the core and leave few free pairs of rows, so
+release 1.8 has 19 clusters, 304 cells and 39.3 um2, 0.56% of the placed cells and 0.43% of the cell area
+(run slices-7); the outline is not derived again. Clusters stand at the bands' edges and in the free north
+rows, and the control tiles inside the bands are served from there: the floorplan check holds every control
+tile to a spare flop of its clock within ``SPARE_CONTROL_BOUND`` of its registers' centre, 35 um here (the
+worst is 33.6 um), and fails on a spare that a later stage moved, resized or removed. The integration notes
+list the clusters.
 
 Power
 ~~~~~
@@ -560,11 +572,12 @@ Floorplan
 ~~~~~~~~~
 
 The floorplan stage would derive the outline from the grade's netlist, which grows with synthesis at 800 ps,
-and release 1.3's die lies only 34 um2 under the specification's 31,200 um2. The grade's settings
-(``grade/hxe_1g25_settings.tcl``) therefore set ``FRAME`` to ``grade/hxe_1g25_frame.tcl``, from which
-``flow/1_floorplan.tcl`` takes the die, the core and the place and layer of every pin. The frame is written
-from release 1.3's final layout by ``make grade-frame`` and held to it by ``make grade-frame-check``. The grade
-starts above 52% utilisation by its netlist's growth, and the outline is not derived again.
+and release 1.3's die lies only 34 um2 under the specification's 31,200 um2. The grade therefore keeps
+``FRAME`` of ``flow/settings.tcl``, release 1.3's frame ``grade/hxe_1g25_frame.tcl`` (see Pins), from which
+``flow/1_floorplan.tcl`` takes the die, the core and the place and layer of every pin. The frame was written
+from release 1.3's final layout by ``make grade-frame``, and ``make grade-frame-check`` holds the base level's
+final layout to it. The grade starts above 52% utilisation by its netlist's growth, and the outline is not
+derived again.
 
 Synthesis at 800 ps gave 49,291 cells against 48,821 at 888.889 ps, and 0.4% more area (7,626.8 against
 7,593.2 um2), which the frame holds at 52.1% (grade-trial). The grade keeps the plan's size of 53,540 placed
@@ -701,10 +714,10 @@ multipliers at 31% of the cells and 71% of the SLVT cells, each multiplier's own
 35.6%, the projection at 22.7%, and every other unit under 9% (grade-signoff-1).
 
 Hold at FF keeps the 5 ps for the top level and is repaired to 9 ps as in Hold margin. The grade is a
-tape-out base as well, with 22 spare clusters by release 1.2's rules, held by the floorplan check. Its slice
+tape-out base as well, with 15 spare clusters by release 1.2's rules, held by the floorplan check. Its slice
 bands fill the reorder channel and the rows beside the staging macros, where the nearest free two-row site of
-four control tiles lies 35.1 to 42.5 um away, so the check holds every control tile to a spare flop of its
-clock within 45 um instead of 35 um (``grade/hxe_1g25_settings.tcl``). The worst is 42.5 um (grade-signoff-1).
+some control tiles lies more than 35 um away, so the check holds every control tile to a spare flop of its
+clock within 45 um instead of 35 um (``grade/hxe_1g25_settings.tcl``). The worst is 39.6 um (slices-4).
 
 Hand-off
 ~~~~~~~~
@@ -843,9 +856,8 @@ on ``apb_clk``) again on the square core. The keep-outs are a 2.16 um soft block
 pin edge and macro halos of 1.08 x 0.81 um. Spare clusters follow release 1.2's rules (see Spare cells). A
 grid of 4 x 4 over the square core puts them about 42 um apart, near the 40 um of release 1.3's 6 x 3 over its
 2:1 core, and each control tile gets a cluster more. The floorplan check holds every control tile to a spare
-flop of its clock within its bound ``SPARE_CONTROL_BOUND``, 45 um in the derivative as in the speed grade:
-four control tiles around the link store's foot and over the reorder column have their nearest free two-row
-site 40.8 to 41.8 um away, because the slice bands fill the rows there (square-trial-1).
+flop of its clock within its bound ``SPARE_CONTROL_BOUND``, release 1.3's 35 um; the worst is 33.9 um
+(slices-4).
 
 Power
 ~~~~~
@@ -894,7 +906,7 @@ its clock to 10.73 mW or less, so that the block draws at most 27.3 mW at TT on 
 ports are those of release 1.4.
 
 The die, the core, every port, every pin and both pin orders are release 1.3's, as in the speed grade. The
-level's settings (``lp/hxe_lp_settings.tcl``) set ``FRAME`` to the grade's ``grade/hxe_1g25_frame.tcl``, from
+level keeps ``FRAME`` of ``flow/settings.tcl``, release 1.3's frame ``grade/hxe_1g25_frame.tcl``, from
 which the floorplan stage takes the die (245.592 x 126.900 um), the core and the place and layer of every
 pin. The constraints of both modes, the 2:1 outline and every bar but the power goal are the base level's.
 
@@ -1138,8 +1150,8 @@ The level keeps release 1.3's floorplan in release 1.3's frame:
 - the slice bands, with every datapath register in its band to the final layout;
 - release 1.3's grid, with the feed points of ``signoff/hxe.power.toml`` where the level's straps are release
   1.3's, so the level's final layout must give that file again, as the speed grade's does;
-- spare clusters by release 1.2's rules (see Spare cells), with the 35 um bound from a control tile to a spare
-  flop of its clock;
+- spare clusters by release 1.2's rules (see Spare cells), with a bound of its own of 36 um from a control tile
+  to a spare flop of its clock (the worst is 35.6 um, slices-4);
 - 17 scan chains, 16 on ``core_clk`` and one on ``apb_clk``;
 - setup repair on failing endpoints only, as in release 1.2, and SLVT within 28%.
 

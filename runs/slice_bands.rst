@@ -107,11 +107,80 @@ working build and in a clean clone).
 The ECO took six spares from clusters 13 and 9 and changed 14 nets, 14 of them routed again, as before. In
 this layout no clock gate of the grade missed its enable, so the grade's gate swap changed nothing.
 
+slices-5: release 1.3's pins
+----------------------------
+
+slices-4's layout of release 1.3 placed its 34 scan ports over its new chains' ends, so they left release 1.3's
+places: ``make grade-frame-check`` failed, and with it the frozen pin goals of the grade and the power level,
+whose frames keep release 1.3's pins, and the ECO level's hand-off comparison. With ``FRAME`` in
+``flow/settings.tcl`` release 1.3's layout takes release 1.3's frame as those levels do, and its scan ports keep
+their places; no other pin moved. The layout met timing at the flow's own figures (setup +26.8 ps, hold +22.9
+and +8.5 ps), but came out with 1,905 hold cells against 1,250 and failed the floorplan check:
+
+.. code-block:: text
+
+   FAIL control tile 2,5 of apb_clk at 59.3 120.1 um has no spare flop of its clock within 50 um (nearest 65.7 um)
+   FAIL control tile 3,5 of apb_clk at 72.5 120.7 um has no spare flop of its clock within 50 um (nearest 52.5 um)
+   FAIL control tile 3,5 of core_clk at 71.6 117.6 um has no spare flop of its clock within 50 um (nearest 50.3 um)
+   FAIL 54699 placed cells, 2.2% above the plan's 53540
+
+The three tiles are the APB and load registers against the north edge, under the input queue's bands; in
+slices-4 the first of them was 48.1 um from a spare flop, inside the 50 um bound by 1.9 um.
+
+slices-6: the scan rules at every given port
+--------------------------------------------
+
+The chains of a frame's level, as of a given north edge, matched to their ports, started on a live flop and
+with their port buffers under the ports. Release 1.3's layout: setup +27.2 ps, 1,880 hold cells, 54,546 cells
+(+1.9%), and the same three spare findings, the worst at 65.7 um. The grade: setup +12.1 ps, 54,738 cells,
+2.2% above the plan. The change was not kept.
+
+slices-7: free rows at the north edge
+-------------------------------------
+
+The bands leave the 16 rows at the core's north edge free (``SLICE_NORTH_ROWS``), as the power level's bands
+leave 16 at the south edge; a pool whose bands would reach into them has its heights pressed below them in
+proportion, since pressing them onto one height left no free site for the projection's bands. Release 1.3's
+layout, in two builds side by side, with and without the scan rules of slices-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup, flow (ps)
+     - Hold SS, FF, flow (ps)
+     - Cells without spares
+     - Spare clusters, cells
+     - Worst control tile to spare flop
+   * - with the scan rules
+     - +31.6
+     - +26.5, +9.5
+     - 53,932 (+0.7%)
+     - 19, 304
+     - 33.7 um
+   * - without them (kept)
+     - +27.5
+     - +21.4, +9.3
+     - 54,042 (+0.9%)
+     - 19, 304
+     - 33.6 um
+
+Both pass the floorplan check, at release 1.3's bound of 35 um, which the base level takes again. The build
+without the scan rules is kept: it changes no other level, so the grade, the derivative and the power level
+keep slices-4's layouts byte for byte (final DEFs 9fac21f6, f212c0be and a80ab210), and their settings keep the
+north rows in the bands. Release 1.3's final DEF is 0afd9f35, and the ECO, made again on it by the same script,
+takes six spares from clusters 11 and 12 and changes 14 nets (setup +22.9 ps, hold +21.4 and +9.3 ps at the
+flow's own timing). The derivative's bound is release 1.3's 35 um again, which its worst tile, 33.9 um, meets.
+
 What is lost and what was not run
 ---------------------------------
 
-- The spare clusters fall from 416 to 240 cells in release 1.3's layout, 0.44% of the placed cells against
-  the plan's budget of about 1%, and the north-edge control tile is 48.1 um from a spare flop. A band that
-  spans only its own bank's columns would free rows, but it changes every band and was not tried.
+- The spare clusters hold 304 cells in release 1.3's layout, 0.56% of the placed cells against the plan's
+  budget of about 1%, and 240 to 336 in the other levels. A band that spans only its own bank's columns would
+  free rows, but it changes every band and was not tried.
+- The grade's control tiles keep a bound of 45 um (worst 39.6 um) and the power level's 36 um (worst
+  35.6 um); the free north rows were not tried on them.
+- The scan rules at given ports (slices-6) stay with the derivative alone, so the chains of the other levels
+  can still start on a flop whose D is tied.
 - The figures above are the flow's own timing; the sign-off runs of these layouts are in
   ``runs/release_1_8.rst``.
