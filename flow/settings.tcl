@@ -142,7 +142,10 @@ set CTS_BUFFERS {BUFx12f_ASAP7_75t_L}
 # within the aim, at the slow corner on placement estimates. Sign-off limits clock slew to 60 ps at typical,
 # which is about 0.6 times the slow corner's, and extraction adds about a third to the estimate: an aim of
 # 55 ps read 43.1 ps at sign-off (run ctsbuf). An empty list skips the pass.
-set CTS_BUFFER_SIZES {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree keeps the builder's BUFx12f. Sizing down took release 1.3's skew from 28.4 to 76.3 ps
+# (runs/clock_skew.rst), and on release 1.8's layout it left the load stream's port registers, behind their
+# beat gates, up to 68 ps after the mean arrival at SS, over sign-off's 44.4 ps (run signoff-17).
+set CTS_BUFFER_SIZES {BUFx12f_ASAP7_75t_L}
 set CTS_SIZE_SLEW 55
 set CTS_MAX_SKEW 30
 # Slew at the register pins that the builder aims at, at the slow corner on placement estimates; empty takes

@@ -26,6 +26,7 @@ set SPARE_CONTROL_BOUND 36
 # register clock pins to 60 ps at TT, and the base's aim of 55 ps read 43.1 ps there (run ctsbuf), so 65 ps
 # should read about 51 ps. The gates stay on leaf buffers of their own: moved onto the register leaves they
 # saved 0.013 mW and put the deframers' buffer registers 79 ps after the mean clock arrival (run lp-2).
+set CTS_BUFFER_SIZES {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set CTS_SIZE_SLEW 65
 
 # TIMING REPAIR
