@@ -4,10 +4,9 @@ Runs
 One row for each run that decided something. Figures are at the slow corner unless a column says
 otherwise; WNS and TNS at placement are estimates without a clock tree. The record of each run is in the file
 named in the last column. ``signoff.csv`` holds the figures of the last recorded sign-off run of each level,
-and the pictures ``place.png``, ``layout.png``, ``layout_1g25.png``, ``place_square.png`` and
-``layout_square.png`` are drawn by ``make pictures`` (``flow/picture.py``) from the placed DEF, release 1.4's
-final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the speed grade's final DEF
-(grade-signoff-1's, sha256 79672479...), and the square derivative's placed and final DEFs.
+and the pictures ``place.png``, ``layout.png``, ``layout_1g25.png``, ``place_square.png``, ``layout_square.png``
+and ``layout_lp.png`` are drawn by ``make pictures`` (``flow/picture.py``) from release 1.8's placed and final
+DEFs, those of signoff-18.
 
 .. list-table::
    :header-rows: 1
@@ -1413,3 +1412,133 @@ final DEF, the ECO's (the final DEF of signoff-12, sha256 f97f17d2...), the spee
      - not run
      - not run
      - ``release_1_7.rst``
+   * - slices-1
+     - d1356cb (check) on release 1.7's layouts built at ada0485
+     - floorplan check knowing every datapath bank: FLOORPLAN CHECK FAIL on all five levels, 7,249 of 9,641 registers of 221 banks in their bands, 2,392 without
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as release 1.7
+     - ``slice_bands.rst``
+   * - slices-2
+     - d1356cb
+     - final layouts of all five levels with 9,641 registers of 232 banks in bands; the spare check fails on every level (control tiles of slice registers, nearest spare flop 45.8 to 72.3 um)
+     - met at the flow's timing
+     - 0
+     - met at the flow's timing
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``slice_bands.rst``
+   * - slices-3
+     - f502228
+     - control tiles of control registers only: the grade, the derivative and the power level pass their spare bounds, release 1.3's at 50 um; the grade misses setup by 2.4 ps at the flow's timing (late ICGx8DC gates of the load stream)
+     - -2.4 (grade)
+     - not recorded
+     - met
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``slice_bands.rst``
+   * - slices-4
+     - 4ffa9f5
+     - final layouts of release 1.8 for hxe-1g25, hxe-square and hxe-lp (kept), 9,653 registers of 235 banks in bands; release 1.3's layout moved its scan ports
+     - +29.0 (hxe), +13.5 (grade), +27.9 (derivative), +20.0 (level), flow's timing
+     - 0
+     - +9.3, +8.9, +9.3, +16.7 (FF, flow's timing)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``slice_bands.rst``
+   * - slices-5
+     - working tree of 9ecde58, frame alone
+     - release 1.3's layout in release 1.3's frame: FLOORPLAN CHECK FAIL, APB and load tiles 50.3 to 65.7 um from a spare flop, 54,699 cells (+2.2%), 1,905 hold cells
+     - +26.8 (flow)
+     - 0
+     - +8.5 (FF, flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``slice_bands.rst``
+   * - slices-6
+     - working tree, frame and scan rules at given ports
+     - the same three spare findings (65.7 um) at release 1.3, and the grade at 54,738 cells (+2.2%); not kept
+     - +27.2 (hxe), +12.1 (grade), flow
+     - 0
+     - +8.6, +9.1 (FF, flow)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``slice_bands.rst``
+   * - slices-7
+     - 0e2fc13
+     - 16 free rows at the north edge: FLOORPLAN CHECK PASS, 19 clusters, worst tile 33.6 um (bound 35 um), 54,042 cells (+0.9%); with the scan rules of slices-6 in a second build 53,932 cells and 33.7 um
+     - +27.5 (flow)
+     - 0
+     - +9.3 (FF, flow)
+     - 0
+     - 0 (router)
+     - 9,121 (54,346 cells)
+     - ``slice_bands.rst``
+   * - signoff-17
+     - 9ecde58
+     - make signoff --record, clean checkout, empty build and HOME: the project's checks pass on all five levels, then SIGNOFF FAIL hxe, clocks: port skew 67.8 ps at SS against 44.4 ps (the load stream's beat registers behind their gates); the other levels' sign-offs did not run
+     - +43.3
+     - 0
+     - +8.1 (FF)
+     - not recorded
+     - 0
+     - 9,121
+     - ``slice_bands.rst``
+   * - slices-8
+     - aa6a293
+     - release 1.3's layout with the builder's BUFx12f tree (434 buffers): FLOORPLAN CHECK PASS, 54,180 cells (+1.2%), 1,692 hold cells; sign-off's clocks check alone passes 16 of 16
+     - +34.0 (flow)
+     - 0
+     - +7.5 (FF, flow)
+     - 0
+     - 0 (router)
+     - 9,165 (54,484 cells)
+     - ``slice_bands.rst``
+   * - signoff-18
+     - aa6a293
+     - make signoff --record, clean checkout, empty build and HOME, locked files beside it: SIGNOFF PASS hxe (28 passed), hxe-eco1, hxe-1g25 and hxe-square (29 each), SIGNOFF OPEN hxe-lp (28 passed, power 27.494 mW against 27.3 mW); the project's checks pass on all five levels with placed-cells-lp open; skew 27.1, 24.7, 26.8 and 61.3 ps at SS; runs/signoff.csv written with the new figures
+     - +48.0 (hxe), +45.2 (ECO), +22.0 (grade), +46.1 (derivative), +31.0 (level)
+     - 0
+     - +9.1, +9.1, +7.3, +9.6, +16.2 (FF)
+     - not recorded
+     - 0
+     - 9,165 (hxe, 54,484 cells), 29.21 mW
+     - ``release_1_8.rst``
+   * - handoff-12
+     - aa6a293 (the working build, the same final DEFs as signoff-18)
+     - make handoff: ABSTRACT COMPARISON PASS and HANDOFF CHECK PASS for hxe-eco1, hxe-1g25, hxe-square and hxe-lp, model arcs within 1.20, 2.81, 1.54 and 1.37 ps of the router, scan enable latest 825.7, 751.6, 561.1 and 914.9 ps at SS
+     - as signoff-18
+     - 0
+     - as signoff-18
+     - not recorded
+     - not run
+     - as signoff-18
+     - ``release_1_8.rst``
+   * - eco1-drc-1.8
+     - aa6a293 (the working build)
+     - signoff run signoff/hxe_eco1.toml -j 2 --only drc --seed 30, 19, 120, 27 and 116: each passes; with signoff-18's draw 185 of 325 squares, 19 of the 20 squares of the ECO's changed wires (DRC COVERAGE FAIL on square 13,12)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - ``release_1_8.rst``
+   * - ci-1.8a
+     - 9ecde58
+     - .ci/run (make -j3 test) on a clean clone with an empty HOME: passed in 375 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``release_1_8.rst``

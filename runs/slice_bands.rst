@@ -172,6 +172,33 @@ north rows in the bands. Release 1.3's final DEF is 0afd9f35, and the ECO, made 
 takes six spares from clusters 11 and 12 and changes 14 nets (setup +22.9 ps, hold +21.4 and +9.3 ps at the
 flow's own timing). The derivative's bound is release 1.3's 35 um again, which its worst tile, 33.9 um, meets.
 
+signoff-17: the load stream's port registers
+--------------------------------------------
+
+The clean build of slices-7's commit gave the same five final DEFs, and its ``make signoff`` stopped at release
+1.3's level:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 800 s
+           fail port_skew/func/SS/core_clk: 0.067822 ns (at most 0.044444), u_link_load.g_beat[1].g_full.beat_data[3]$_DFF_P_/CLK at 0.3499, mean 0.2821; 128 of 1721 port registers over
+   SIGNOFF FAIL hxe (not signed off): 27 passed; failed: clocks
+
+The load stream's 288 beat registers sit behind their five beat gates in a column from the north edge down to
+the link store, and reached their clocks at 292.5 to 349.9 ps against a mean of 282.1 ps at SS. The tree's
+sizing pass gives lightly loaded buffers smaller sizes, 10 to 20 ps slower each, which is what took release
+1.3's skew from 28.4 to 76.3 ps (``runs/clock_skew.rst``), and here it fell on the gated branches of port
+registers. The other four levels' sign-offs did not run.
+
+slices-8: the balanced tree
+---------------------------
+
+Release 1.3's layout keeps the builder's BUFx12f, as the grade and the derivative do. Its placement and spares
+are slices-7's; its tree has 434 BUFx12f, and the flow's own timing gives setup +34.0 ps and hold +25.8 and
++7.5 ps, with 1,692 hold cells against 1,551 and 54,180 cells without spares (+1.2%). Sign-off's ``clocks``
+check alone on this layout passed (16 of 16 items). The power-recovered level keeps its sized tree, whose
+power its goal rests on, and its layout.
+
 What is lost and what was not run
 ---------------------------------
 
