@@ -159,18 +159,18 @@ PICTURE = python3 flow/picture.py --lef $(LEF)
 
 pictures: build/flow/2_place.odb build/eco/flow/eco1_final.odb build/1g25/flow/6_final.odb \
 	build/square/flow/2_place.odb build/square/flow/6_final.odb build/lp/flow/6_final.odb
-	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/flow/2_place.def --title "Placed layout" \
+	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/flow/2_place.def --title "Placed layout of hxe, release 1.8" \
 	--out runs/place.png
 	$(PICTURE) --slices build/flow/2_place_slices.tsv --def build/eco/flow/eco1_final.def \
-	--title "Final layout, release 1.4" --out runs/layout.png
+	--title "Final layout of hxe-eco1, release 1.8" --out runs/layout.png
 	$(PICTURE) --slices build/1g25/flow/2_place_slices.tsv --def build/1g25/flow/6_final.def \
-	--title "Final layout, speed grade of release 1.5" --out runs/layout_1g25.png
+	--title "Final layout of hxe-1g25, release 1.8" --out runs/layout_1g25.png
 	$(PICTURE) --slices build/square/flow/2_place_slices.tsv --def build/square/flow/2_place.def \
-	--title "Placed layout, square derivative" --out runs/place_square.png
+	--title "Placed layout of hxe-square, release 1.8" --out runs/place_square.png
 	$(PICTURE) --slices build/square/flow/2_place_slices.tsv --def build/square/flow/6_final.def \
-	--title "Final layout, square derivative of release 1.6" --out runs/layout_square.png
+	--title "Final layout of hxe-square, release 1.8" --out runs/layout_square.png
 	$(PICTURE) --slices build/lp/flow/2_place_slices.tsv --def build/lp/flow/6_final.def \
-	--title "Final layout, power-recovered level of release 1.7" --out runs/layout_lp.png
+	--title "Final layout of hxe-lp, release 1.8" --out runs/layout_lp.png
 
 # HAND-OFF VIEWS
 # One session of the router a corner extracts that corner's parasitics; the slow corner's session also writes

@@ -56,15 +56,15 @@ They time the reset ports as ordinary inputs (see Clocks and resets for the boun
 
 Each clock pin of a model carries the clock's least period, the least high and low pulse widths and the
 earliest and latest insertion delay of the block's tree. The insertion delay has no derates. The pulse widths
-count no clock reconvergence pessimism, so they ask up to 24 ps more than the block's own checks
-(``core_clk`` at SS, run handoff-6). There is no model of the shift mode. Its scan ports run to and from the
-same flops as in the functional mode, so the top level times shift with the functional models and the shift
-SDC, and ``scan_en``, which both files hold constant, has no arc.
+count no clock reconvergence pessimism, so they ask more than the block's own checks, up to 24 ps for
+``core_clk`` at SS on release 1.2's layout (run handoff-6). There is no model of the shift mode. Its scan
+ports run to and from the same flops as in the functional mode, so the top level times shift with the
+functional models and the shift SDC, and ``scan_en``, which both files hold constant, has no arc.
 
 The hand-off SDC needs no helper. Its port budgets keep ``-reference_pin`` with the register clock pin nearest
-the mean clock arrival, since that arrival is 268 ps at SS and 154 ps at FF (release 1.2, run handoff-6) and
-no single number serves both corners; the two arrivals are given in a comment above each clock's first
-budget. Every exception is written with its reason.
+the mean clock arrival, since that arrival differs between the corners (268 ps at SS and 154 ps at FF on
+release 1.2's layout, run handoff-6) and no single number serves both; the two arrivals are given in a comment
+above each clock's first budget. Every exception is written with its reason.
 
 Pin orders and slices
 ~~~~~~~~~~~~~~~~~~~~~
@@ -162,14 +162,14 @@ Hold at the ports
 -----------------
 
 Every input and output budget allows a minimum delay of 0 from the mean clock arrival, so an input may change
-as early as that arrival. The block meets hold at every port at both corners with the specification's 10 ps
-of uncertainty and a further margin: its repair aims at 9 ps, before extraction and again on the extracted
+as early as that arrival. The block meets hold at every port at both corners with the specification's 10 ps of
+uncertainty and a further margin: its repair aims at 9 ps, before extraction and again on the extracted
 layout, so that at least 5 ps are left at sign-off for the top level's flat timing, which reads hold inside a
-block a few ps worse than the block alone. Sign-off's timer reads input paths up to 1.4 ps worse at FF than
-the router's session of the ECO stage (run porthold-1; 3.3 ps on the layout of run base0), which the other
-4 ps cover. The worst hold slack at sign-off is +8.2 ps, at FF (run signoff-10).
-The top level should keep the same 10 ps of uncertainty at the block's ports and at least 5 ps of hold margin of its own, and must not
-count on the block's margin for skew between its tree and the block's clock pins.
+block a few ps worse than the block alone. On release 1.2's layout sign-off's timer read input paths up to
+1.4 ps worse at FF than the router's session of the ECO stage (run porthold-1; 3.3 ps on the layout of run
+base0), which the other 4 ps cover. The worst hold slack at sign-off is +9.1 ps, at FF (run signoff-18). The
+top level should keep the same 10 ps of uncertainty at the block's ports and at least 5 ps of hold margin of
+its own, and must not count on the block's margin for skew between its tree and the block's clock pins.
 
 Test
 ----
@@ -186,28 +186,30 @@ chain holds the flops of a few neighbouring subtrees and its ports sit on the no
      - Flops each
      - Inversions
    * - 0 to 15, ``core_clk``
-     - 775 or 776 (12,414 in all, 50 spare flops among them)
+     - 775 (12,400 in all, 34 spare flops among them)
      - per chain, from the scan-shift check
    * - 16, ``apb_clk``
-     - 102 (2 spare flops)
+     - 102 (4 spare flops)
      - 102
 
 The ASAP7 scan flop has only an inverted output, so each flop of a chain inverts the data that it passes on,
 and repair can add inverter pairs or single inverters between flops. The tester must take each chain's count
 of inversions from the final netlist: the scan-shift check in ``make signoff`` (``make check-scan``) traces
-every chain, prints its flops and inversions, and shifts a pattern through it.
+every chain, prints its flops and inversions, and shifts a pattern through it. The figures above are those
+of release 1.3's layout and the ECO's (run slices-8).
 
 Both modes hold ``scan_en`` constant, so neither times its change between shift and capture.
 ``make scan-enable-arrival`` times it at SS on the final layout with the extracted parasitics, in the shift
 mode with ``scan_en`` set free and driven as the constraints give, and finds the scan-enable pins by tracing
-the net from the port. On the layout of release 1.2 (run handoff-6) a change at the shift clock's edge
-reaches all 12,791 pins (12,516 flops, the spare flops among them, and 275 clock gates) within 785.9 ps.
-Every pin then meets setup at the next edge with at least 9.35 ns to spare, so the tester must allow one
-shift cycle of 10 ns after changing ``scan_en``. The same change reaches the earliest pin 189.8 ps after the
-edge and misses that flop's hold check at the same edge by 143.8 ps, so ``scan_en`` must not change at a
-shift edge. Changing it at the falling edge of the shift clocks leaves more than 4 ns either way. FF was not
-measured. Above its first level the enable tree has eight buffers a buffer, which took the latest arrival
-from 976.7 ps (release 1.1) to 785.9 ps.
+the net from the port. On the layout of release 1.2 (run handoff-6) a change at the shift clock's edge reached
+all 12,791 pins (12,516 flops, the spare flops among them, and 275 clock gates) within 785.9 ps. Every pin
+then met setup at the next edge with at least 9.35 ns to spare, so the tester must allow one shift cycle of
+10 ns after changing ``scan_en``. The same change reached the earliest pin 189.8 ps after the edge and missed
+that flop's hold check at the same edge by 143.8 ps, so ``scan_en`` must not change at a shift edge. Changing
+it at the falling edge of the shift clocks leaves more than 4 ns either way. FF was not measured. Above its
+first level the enable tree has eight buffers a buffer, which took the latest arrival from 976.7 ps (release
+1.1) to 785.9 ps. The release 1.8 layout has 12,777 such pins (12,502 flops and 275 clock gates, run
+slices-8), and the arrivals above are release 1.2's.
 
 Spare cells
 -----------
@@ -284,9 +286,10 @@ Speed grade
 -----------
 
 Release 1.5 adds the speed grade ``hxe-1g25`` for the node ASIC's faster bin. It is release 1.4's function,
-STATUS[3] included, with ``core_clk`` at 1.25 GHz (800 ps), laid out afresh in release 1.3's die and on release
-1.3's pins, so it takes the same place in the top level's floorplan. It was signed off in run grade-signoff-1
-(``runs/grade_signoff.rst``). The notes above hold for the grade except where this section says otherwise.
+STATUS[3] included, with ``core_clk`` at 1.25 GHz (800 ps), laid out afresh in release 1.3's die and on
+release 1.3's pins, so it takes the same place in the top level's floorplan. Its first layout was signed off
+in run grade-signoff-1 (``runs/grade_signoff.rst``), and release 1.8 lays it out again (run slices-4). The
+notes above hold for the grade except where this section says otherwise.
 
 ``make handoff`` writes the grade's views into ``build/1g25/handoff/`` from the grade's final layout
 (``build/1g25/flow/6_final.*``), by the rules of Hand-off views and from the grade's own constraints:
@@ -313,37 +316,28 @@ grade's abstract comparison with release 1.3's holds the header and pins only.
    * - bound on the crossings and on each reset port
      - 888.889 ps
      - 800 ps
-   * - mean ``core_clk`` arrival at SS
-     - 266.2 ps
-     - 237.1 ps
-   * - port registers from the mean arrival at SS, and sign-off's bound
-     - 36.3 ps, 44.4 ps
-     - 12.0 ps, 40 ps
-   * - worst hold at FF
-     - +9.1 ps
-     - +9.2 ps
-   * - power at TT on the workload, and the macros' part
-     - 28.52 mW, 16.57 mW
-     - 32.43 mW, 18.44 mW
-   * - static drop, VDD and VSS
-     - 0.81%, 1.00%
-     - 0.92%, 1.12%
+   * - sign-off's bound on the port registers from the mean arrival at SS
+     - 44.4 ps
+     - 40 ps
+   * - clock tree
+     - 434 buffers, all BUFx12f
+     - 440 buffers, all BUFx12f
    * - spare clusters, and the bound from a control tile to a spare flop of its clock
-     - 26, 35 um
-     - 22, 45 um
+     - 19, 35 um
+     - 15, 45 um
    * - scan chains
      - 17
      - 17
 
-The grade's figures are those of grade-signoff-1. Release 1.4's are those of signoff-12 and eco1-signoff-1,
-except the mean arrival, which run skew-1 measured on release 1.2's layout, whose clock tree releases 1.3 and
-1.4 keep.
+Release 1.4's tree and spares are those of run slices-8, the grade's those of run slices-4. At sign-off
+release 1.4's ``core_clk`` arrives at 242.7 ps on average at SS, its port registers lie within 13.8 ps of that
+mean, the worst hold is +9.1 ps at FF, the power at TT on the workload is 29.22 mW (16.57 mW in the macros),
+and the static drop is 0.82% on VDD and 1.01% on VSS (run signoff-18).
 
-The grade's tree keeps every buffer at the tree builder's size, BUFx12f, and the core clock arrives about
-29 ps earlier at SS than in release 1.4. The port budgets still count from the mean arrival at the port
+Both trees keep every buffer at the tree builder's size, BUFx12f, but each is built for its own placement and
+period, so the insertion delays differ. The port budgets still count from the mean arrival at the port
 registers, so a top level that balances its clock to the block's clock pins must take the insertion delay from
-the grade's Liberty views, not from release 1.4's. The port registers lie well inside sign-off's 5% of the
-period around that mean.
+the grade's Liberty views, not from release 1.4's.
 
 The crossings and the route from each reset port to its synchroniser are bounded to one core period. A top
 level that reads the grade's models must therefore keep each reset port within 800 ps of the D pin of its
@@ -357,11 +351,12 @@ top level keeps the same margins of its own.
 
 The grade's grid and supply feed points are release 1.3's (``signoff/hxe.power.toml``). Its power rises with
 the clock. The macros' part is the specification's SRAM figures scaled by 1.25 / 1.125, and it is an estimate
-as before (see Estimates). The worst rail, VSS, takes a little more than a third of the 3%.
+as before (see Estimates).
 
-Scan keeps its 17 chains and ports: 16 chains on ``core_clk`` of 775 or 776 flops (12,409 in all, 42 spare
-flops among them) and one on ``apb_clk`` of 100 flops (2 spare flops). The chains are the grade's own, so the
-tester takes each chain's inversions from the grade's final netlist (``make grade-check-scan``).
+Scan keeps its 17 chains and ports: 16 chains on ``core_clk`` of 774 or 775 flops (12,393 in all, 26 spare
+flops among them) and one on ``apb_clk`` of 102 flops (4 spare flops, run slices-4). The chains are the
+grade's own, so the tester takes each chain's inversions from the grade's final netlist
+(``make grade-check-scan``).
 
 The grade carries its own spare clusters, placed by release 1.2's rules and listed in the table below. Its
 slice bands fill the reorder channel and the rows beside the staging macros, where the nearest free two-row
@@ -406,9 +401,9 @@ edge.
    * - north edge
      - 246 um
      - 176 um, in release 1.3's order
-   * - clock tree
-     - release 1.2's, buffers sized for slew
-     - balanced, every buffer BUFx12f
+   * - clock tree (slices-8, slices-4)
+     - balanced, 434 buffers, all BUFx12f
+     - balanced, 402 buffers, all BUFx12f
    * - feed points of the drop check
      - ``signoff/hxe.power.toml``
      - ``signoff/hxe_square.power.toml``, 5 x 5 bumps
@@ -420,10 +415,10 @@ edge.
      - ``build/square/handoff/``
 
 The port budgets, the clocks, the constraints of both modes and the bound on each reset port (888.889 ps) are
-release 1.4's. The derivative's tree is built without the sizing pass of release 1.4's tree, so its insertion
-delay differs, and a top level that balances its clock to the block's clock pins must take it from the
-derivative's Liberty views. Hold at the ports keeps the 5 ps for the top level as above; the derivative's ECO
-stage repairs it to 13 ps, and sign-off read +12.1 ps at FF (square-signoff-4).
+release 1.4's. The derivative's tree is built for its own floorplan, so its insertion delay differs, and a
+top level that balances its clock to the block's clock pins must take it from the derivative's Liberty views.
+Hold at the ports keeps the 5 ps for the top level as above; the derivative's ECO stage repairs it to 13 ps,
+and on its first layout sign-off read +12.1 ps at FF (square-signoff-4).
 
 The static drop check feeds the derivative's grid from 5 x 5 bumps of the same assumed array (40 um apart in a
 VDD and VSS chessboard, 16 um pads, centred on the die), 13 on VDD and 12 on VSS. Five bumps fit across the
@@ -453,22 +448,24 @@ and pins, so the level drops into release 1.3's place, and the port names and bo
 unchanged. The timing views are Liberty models at SS and FF, and the port budgets, the clocks, the
 constraints of both modes and the bound on each reset port (888.889 ps) are release 1.4's.
 
-The level has 257 clock gates against release 1.4's 275, with more registers behind them: the reorder
-buffer's valid bits, the framer's counts and word registers, and the banks on which synthesis infers gates.
-The load of the clock pins and the insertion delay to the registers therefore differ from release 1.4's. A
-top level that balances its clock to the block's clock pins takes both from the level's own Liberty models
-(see the hand-off record).
+The level has 257 clock gates against release 1.4's 275, with more registers behind them: the reorder buffer's
+valid bits, the framer's counts and word registers, and the banks on which synthesis infers gates. Its tree
+also keeps the sizing pass, which gives each buffer the smallest size that meets the slew aim (496 buffers,
+run slices-4), where release 1.4's keeps the builder's BUFx12f. The load of the clock pins and the insertion
+delay to the registers therefore differ from release 1.4's. A top level that balances its clock to the block's
+clock pins takes both from the level's own Liberty models (see the hand-off record).
 
 Scan keeps its 17 chains and ports. ``scan_en`` drives the test enable of every clock gate, those that
 synthesis infers included, so every chain shifts with ``scan_en`` high, as before. The chains are the level's
 own, so the tester takes each chain's inversions from the level's final netlist. The scan-enable net reaches
-another set of pins than release 1.2's, so its arrival under Test is release 1.2's figure. The level's latest
-arrival is 1,010.4 ps at SS against release 1.4's 785.9 ps, still within one shift cycle of 10 ns (run
-handoff-11), so the tester keeps one shift cycle after ``scan_en`` changes.
+another set of pins than release 1.2's (12,757 in release 1.8, 12,500 flops and 257 clock gates, run
+slices-4), so its arrival under Test is release 1.2's figure. On the level's release 1.7 layout the latest
+arrival was 1,010.4 ps at SS, still within one shift cycle of 10 ns (run handoff-11), so the tester keeps one
+shift cycle after ``scan_en`` changes.
 
-The level's power at TT on the workload is given in ``runs/lp_power.rst`` against release 1.4's 28.52 mW and
-the goal of 27.3 mW. It is an estimate for the reasons under Estimates. The grid and the feed points of the
-drop check are release 1.3's (``signoff/hxe.power.toml``).
+The level's power goal is 27.3 mW at TT on the workload, and ``runs/lp_power.rst`` gives the power of its
+release 1.7 layout against it. Every power figure is an estimate for the reasons under Estimates. The grid and
+the feed points of the drop check are release 1.3's (``signoff/hxe.power.toml``).
 
 The level carries its own spare clusters, placed by release 1.2's rules. STATUS[3] is part of its
 synthesised logic, so every spare is unused, and a fix keeps the rules of Spare cells with
@@ -477,14 +474,14 @@ synthesised logic, so every spare is unused, and a fix keeps the rules of Spare 
 Power
 -----
 
-The block's supplies are VDD and VSS. They reach the top level on the M9 straps, which run the full height
-of the core, and on the M8 and M9 ring in the die margin. The static drop check assumes bumps 40 um apart in a
+The block's supplies are VDD and VSS. They reach the top level on the M9 straps, which run the full height of
+the core, and on the M8 and M9 ring in the die margin. The static drop check assumes bumps 40 um apart in a
 VDD and VSS chessboard with 16 um pads, centred on the die, each feeding the M9 straps of its rail under its
-pad; the feed points are listed in ``signoff/hxe.power.toml``. On that array the worst rail drops 1.00% of
-the supply, 7.01 mV on VSS, and VDD 0.81% (run signoff-10), against the specification's 3% per rail. The block
+pad; the feed points are listed in ``signoff/hxe.power.toml``. On that array the worst rail drops 1.01% of the
+supply, 7.06 mV on VSS, and VDD 0.82% (run signoff-18), against the specification's 3% per rail. The block
 therefore takes about a third of the 3% and leaves the rest to the top level's grid and bumps, whose drop on
-the way to these points adds to the block's. A top level with a coarser bump pitch, smaller pads or bumps
-that miss the M9 straps must measure the block's drop again with its own feed points.
+the way to these points adds to the block's. A top level with a coarser bump pitch, smaller pads or bumps that
+miss the M9 straps must measure the block's drop again with its own feed points.
 
 Estimates
 ---------

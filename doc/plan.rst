@@ -373,7 +373,7 @@ flops are not, since the tree builder will not connect a clock to a flop that ma
 The budget is about 1% of the placed cells and at most 1% of the cell area. The slice bands, which hold every
 datapath register between the ports, cover about four fifths of the core and leave few free pairs of rows, so
 release 1.8 has 19 clusters, 304 cells and 39.3 um2, 0.56% of the placed cells and 0.43% of the cell area
-(run slices-7); the outline is not derived again. Clusters stand at the bands' edges and in the free north
+(run slices-8); the outline is not derived again. Clusters stand at the bands' edges and in the free north
 rows, and the control tiles inside the bands are served from there: the floorplan check holds every control
 tile to a spare flop of its clock within ``SPARE_CONTROL_BOUND`` of its registers' centre, 35 um here (the
 worst is 33.6 um), and fails on a spare that a later stage moved, resized or removed. The integration notes
@@ -411,12 +411,17 @@ Every register bank with a common enable is clocked through an ``hxe_clock_gate`
 test enable is ``scan_en``. The SRAMs are clocked from the register tree, not from a macro tree of their
 own, so that their clock arrives with that of the registers that they talk to.
 
-The tree builder takes one buffer size, BUFx12f. Once the tree is built, each of its buffers is sized down,
-from the root, to the smallest of BUFx4 to BUFx12f that keeps the slew at the pins it drives within 55 ps at
-SS on the placement's estimates. Sign-off limits the clock slew to 60 ps at the typical corner. In release
-1.2 the tree came out as 146 BUFx4, 329 BUFx6f, 41 BUFx8, 19 BUFx10 and 25 BUFx12f, its power fell from 3.56
-to 2.96 mW, and the worst clock slew at sign-off was 43.1 ps (run ctsbuf). The skew rose from 30 to 76 ps and
-the registers at the ports lie within 36 ps of the mean arrival, inside sign-off's 5% of the period.
+The tree builder takes one buffer size, BUFx12f, and the base level keeps it. Sign-off limits the clock slew
+to 60 ps at the typical corner. Release 1.2 added a sizing pass, which sizes each buffer down from the root to
+the smallest of BUFx4 to BUFx12f that keeps the slew at the pins it drives within 55 ps at SS on the
+placement's estimates. Its tree came out as 146 BUFx4, 329 BUFx6f, 41 BUFx8, 19 BUFx10 and 25 BUFx12f, its
+power fell from 3.56 to 2.96 mW, and the worst clock slew at sign-off was 43.1 ps (run ctsbuf). The skew rose
+from 30 to 76 ps, and the registers at the ports lay within 36 ps of the mean arrival, inside sign-off's 5% of
+the period. On release 1.8's layout the pass left the load stream's port registers, behind their beat gates,
+up to 68 ps after the mean arrival at SS, over the 44.4 ps bound (run signoff-17). The base level therefore
+keeps the builder's tree, 434 BUFx12f (run slices-8), as the speed grade and the square derivative do, and
+only the power-recovered level sizes its tree (``CTS_BUFFER_SIZES``). The base level's port registers now lie
+within 12.3 ps of the mean arrival at SS (run signoff-18).
 
 Both resets are synchronous, each retimed into its own domain by ``hxe_reset_sync``. A reset of one domain
 alone is specified in the interface specification: a core reset is a link reset, and an APB reset leaves the
@@ -516,9 +521,9 @@ of the load address with 255 is a tree of seven gates over the address registers
 and hold take three more, and the STATUS read three. That is more NOR functions than one cluster holds. The
 edit first looks for the functions that release 1.3's netlist already computes, by evaluating the Liberty
 functions of the gates near the registers: the address incrementer's carry into bit 7, the load unit's clear
-and the read multiplexer's decode of STATUS all exist as nets, so the flag takes five gates from the clusters
-nearest the load unit (21) and the read multiplexer (14), and no buffer for hold (``runs/eco1.rst``). The
-spare flop keeps its clock, scan enable and place on its chain.
+and the read multiplexer's decode of STATUS all exist as nets, so the flag takes five gates and its flop, all
+from clusters 11 and 12, and no buffer for hold (``runs/eco1.rst``, and ``runs/slice_bands.rst`` for release
+1.8's layout). The spare flop keeps its clock, scan enable and place on its chain.
 
 A detailed route of the whole block after the edit would move neighbouring nets and the core clock's trunks
 over the link store, on which release 1.3's hold at FF and the port registers' clock offsets rest (design
@@ -531,8 +536,8 @@ Speed grade
 The node ASIC's faster bin runs its torus links at 20 Gb/s, a word clock of 1.25 GHz. Release 1.5 adds a
 second implementation of release 1.4's function for it, the level ``hxe-1g25``, with ``core_clk`` at 800 ps.
 The neighbours do not change, so the block absorbs the whole speed-up, its port paths included. Release 1.3's
-layout and its ECO must still build byte for byte, so a script that the grade shares with them changes only
-where their outputs stay the same.
+layout and its ECO had to build byte for byte up to release 1.7, so a script that the grade shares with them
+changed only where their outputs stayed the same.
 
 What stays from releases 1.3 and 1.4:
 
@@ -582,7 +587,7 @@ derived again.
 Synthesis at 800 ps gave 49,291 cells against 48,821 at 888.889 ps, and 0.4% more area (7,626.8 against
 7,593.2 um2), which the frame holds at 52.1% (grade-trial). The grade keeps the plan's size of 53,540 placed
 cells without spares (see Planned size), and the floorplan check holds its layout to at most 2% above it. The
-grade has 54,380, 1.6% above (grade-signoff-1), where release 1.3 has 54,157, 1.2% above (signoff-11).
+grade has 54,575, 1.9% above (slices-4), where release 1.3 has 54,180, 1.2% above (slices-8).
 
 Power
 ~~~~~
@@ -623,35 +628,37 @@ harder.
      - 16.5
      - 18.37
 
-The macros' part of the block's power thus rises from 16.5 mW to about 18.4 mW. Release 1.4 drew 28.52 mW at
-TT on the workload (signoff-12), and its worst rail dropped 1.002% (eco1-signoff-1). The grade draws 32.43 mW
-at TT on the workload at 1.25 GHz, 18.44 mW of it in the macros, and its worst rail, VSS, drops 1.12%
-(grade-signoff-1).
+The macros' part of the block's power thus rises from 16.5 mW to about 18.4 mW. On the levels' earlier
+layouts, release 1.4 drew 28.52 mW at TT on the workload (signoff-12), and its worst rail dropped 1.002%
+(eco1-signoff-1). The grade drew 32.43 mW at TT on the workload at 1.25 GHz, 18.44 mW of it in the macros, and
+its worst rail, VSS, dropped 1.12% (grade-signoff-1). Release 1.8's layout of release 1.4 draws 29.22 mW, and
+its worst rail, VSS, drops 1.01% (signoff-18).
 
 The workload of 800 spinors each way takes 4,864 ns at 1.25 GHz against release 1.3's 5,289 ns, so the
-energy rises less than the power. The block uses 197 pJ a packet against 189 pJ, and the logic and its
-clock alone, the block less the macros' figures, 85.1 pJ against 79.0 pJ (13.99 against 11.95 mW). Of the
-logic's 2.04 mW more, 1.09 mW is the clock tree (4.05 against 2.96 mW), whose buffers all keep the builder's
-size in the grade (see Closing timing).
+energy rises less than the power. On those layouts the block used 197 pJ a packet against 189 pJ, and the
+logic and its clock alone, the block less the macros' figures, 85.1 pJ against 79.0 pJ (13.99 against
+11.95 mW). Of the logic's 2.04 mW more, 1.09 mW was the clock tree (4.05 against 2.96 mW), since the grade's
+buffers all kept the builder's size and release 1.4's were sized (see Closing timing).
 
 Closing timing
 ~~~~~~~~~~~~~~
 
-Release 1.4 met 888.889 ps with 36.8 ps of setup slack at SS (signoff-12). The period is 88.9 ps shorter, so
-the same layout would miss by about 52 ps, and every path within 88.9 ps of the worst fails. The worst paths
-of release 1.0 (signoff-7) were the multipliers' partial-product and adder trees, the spinor-in ready logic
-behind its input port's hold delay cells, and the tag macro's access, compare and way select, which had 164 ps
-of slack and would keep about 75 ps at 800 ps. We read the failing paths of a first trial at 800 ps
-before choosing a means, and took the means cheapest first, each only where a failing path asked for it:
+Release 1.4's earlier layout met 888.889 ps with 36.8 ps of setup slack at SS (signoff-12). The period is
+88.9 ps shorter, so the same layout would miss by about 52 ps, and every path within 88.9 ps of the worst
+fails. The worst paths of release 1.0 (signoff-7) were the multipliers' partial-product and adder trees, the
+spinor-in ready logic behind its input port's hold delay cells, and the tag macro's access, compare and way
+select, which had 164 ps of slack and would keep about 75 ps at 800 ps. We read the failing paths of a first
+trial at 800 ps before choosing a means, and took the means cheapest first, each only where a failing path
+asked for it:
 
 - Synthesis at the grade's period, with its functional constraints.
-- The clock tree with its skew removed at its cause. Release 1.4 keeps release 1.2's tree, which the builder
-  balanced to 28.4 ps and the sizing pass, sizing each buffer for slew alone, took to 76.3 ps (skew-1,
+- The clock tree with its skew removed at its cause. Release 1.4 then kept release 1.2's tree, which the
+  builder balanced to 28.4 ps and the sizing pass, sizing each buffer for slew alone, took to 76.3 ps (skew-1,
   ``runs/clock_skew.rst``). We aim at 40 ps or less at SS in the project's skew report. A balanced tree also
   needs fewer hold cells, which mostly serve late-clocked registers, those at the ports among them. Sign-off
-  holds the port registers within 5% of the period of the mean arrival, 40 ps at 800 ps, and release 1.4's lay
-  36.3 ps from it (eco1-signoff-1).
-- SLVT on failing endpoints only, within 28%. Release 1.4 has 5.6% (signoff-12). Setup repair's sizing and
+  holds the port registers within 5% of the period of the mean arrival, 40 ps at 800 ps, and release 1.4's
+  lay 36.3 ps from it on that layout (eco1-signoff-1).
+- SLVT on failing endpoints only, within 28%. Release 1.4 has 5.5% (slices-8). Setup repair's sizing and
   threshold swaps act on failing endpoints only, as in release 1.2. The six multipliers fail alike and hold
   about a third of the cells, so a swap of their trees alone could pass the share. The threshold check therefore
   reports the share by unit, and counts the SLVT cells that synthesis chose with the rest.
@@ -690,7 +697,7 @@ that repair, and its layout is the one that was signed off.
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure, earlier layouts
      - Release 1.4
      - Grade (grade-signoff-1)
    * - setup at SS, worst
@@ -705,13 +712,13 @@ that repair, and its layout is the one that was signed off.
    * - port registers from the mean arrival at SS
      - 36.3 ps of 44.4 ps
      - 12.0 ps of 40 ps
-   * - cells in the final layout, SLVT share
-     - 54,573, 5.6%
-     - 54,732, 11.3%
 
-Release 1.4's figures are those of signoff-12 and eco1-signoff-1. The threshold check by unit finds the six
-multipliers at 31% of the cells and 71% of the SLVT cells, each multiplier's own share between 20.5% and
-35.6%, the projection at 22.7%, and every other unit under 9% (grade-signoff-1).
+Release 1.4's figures are those of signoff-12 and eco1-signoff-1. On release 1.8's layout release 1.4 has
++45.2 ps of setup at SS, +9.1 ps of hold at FF and its port registers within 13.8 ps of the mean arrival
+(signoff-18). In release 1.8 release 1.4's final layout has 54,484 cells at 5.5% SLVT (slices-8) and the
+grade's 54,815 at 14.0% (slices-4). The threshold check by unit finds the grade's six multipliers at 31% of
+the cells and 72% of the SLVT cells, each multiplier's own share between 24.2% and 41.1%, the projection at
+24.9%, and every other unit under 10% (slices-4).
 
 Hold at FF keeps the 5 ps for the top level and is repaired to 9 ps as in Hold margin. The grade is a
 tape-out base as well, with 15 spare clusters by release 1.2's rules, held by the floorplan check. Its slice
@@ -724,8 +731,9 @@ Hand-off
 
 The grade's hand-off views are written from its own layout. Its LEF's size, header and pins and both pin
 orders equal release 1.3's, and its obstructions are its own, so the abstract comparison for the grade covers
-size, header and pins. The grade met every target at its second attempt and was signed off in
-grade-signoff-1, so no target stays on a pending list.
+size, header and pins. The grade's first layout met every target at its second attempt and was signed off in
+grade-signoff-1, and no target of the grade stands on a pending list. Release 1.8's layout of the grade is
+that of slices-4.
 
 Square derivative
 -----------------
@@ -734,7 +742,7 @@ The node ASIC's second floorplan gives the block a square slot, with the stencil
 west and the link layer on the east. Release 1.6 adds the level ``hxe-square`` for that slot: release 1.4's
 function at 1.125 GHz, laid out afresh in a square outline. The square outline is the derivative's own
 target. The 2:1 outline (see Outline) stays the target of ``hxe``, ``hxe-eco1`` and ``hxe-1g25``, and releases
-1.3, 1.4 and 1.5 still build byte for byte.
+1.3, 1.4 and 1.5 built byte for byte up to release 1.7.
 
 Every port, the edge of each pin and the order of the pins on each edge stay as in release 1.4, so that both
 neighbours' pin orders still hold. So do the RTL and bench with the load-complete patches, ``core_clk`` at
@@ -875,12 +883,12 @@ does not include them (design review Q1 and Q6).
 Clock
 ~~~~~
 
-The tree is built balanced from BUFx12f, without the sizing pass that took release 1.3's skew from 28.4 to
-76.3 ps (see Speed grade). The project's skew report (``make square-clock-skew``) aims at 40 ps or less at
-SS. Hold at FF keeps the 5 ps for the top level. The ECO stage repairs it to 13 ps rather than the 9 ps of Hold
-margin, because a port path lost 5.7 ps between the ECO stage's timing and sign-off's in the derivative
-(square-trial-3), so 8 ps stand for that gap instead of 4 ps. SLVT stays within
-28% of the cells and goes to failing endpoints only, and the threshold check reports the share by unit.
+The tree is built balanced from BUFx12f, without the sizing pass that took release 1.2's tree from 28.4 to
+76.3 ps of skew (see Speed grade). The project's skew report (``make square-clock-skew``) aims at 40 ps or
+less at SS. Hold at FF keeps the 5 ps for the top level. The ECO stage repairs it to 13 ps rather than the
+9 ps of Hold margin, because a port path lost 5.7 ps between the ECO stage's timing and sign-off's in the
+derivative (square-trial-3), so 8 ps stand for that gap instead of 4 ps. SLVT stays within 28% of the cells
+and goes to failing endpoints only, and the threshold check reports the share by unit.
 
 Hand-off
 ~~~~~~~~
@@ -898,12 +906,12 @@ wider ECO margin above (``runs/square_signoff.rst``).
 Power-recovered level
 ---------------------
 
-Release 1.4 draws 28.52 mW at TT on the bench's sustained workload (signoff-12), and the next spin of the node
-ASIC's 2:1 floorplan asks a tenth less of the logic. Release 1.7 adds the level ``hxe-lp`` for it. It is
-release 1.4's function at 1.125 GHz in release 1.3's frame, with clock gates that are to bring the logic and
-its clock to 10.73 mW or less, so that the block draws at most 27.3 mW at TT on the same workload. Releases
-1.3 to 1.6 must still build byte for byte. The bench stays locked, so the workload and its activity at the
-ports are those of release 1.4.
+Release 1.4's earlier layout drew 28.52 mW at TT on the bench's sustained workload (signoff-12), and the next
+spin of the node ASIC's 2:1 floorplan asks a tenth less of the logic. Release 1.7 adds the level ``hxe-lp``
+for it. It is release 1.4's function at 1.125 GHz in release 1.3's frame, with clock gates that are to bring
+the logic and its clock to 10.73 mW or less, so that the block draws at most 27.3 mW at TT on the same
+workload. Releases 1.3 to 1.6 had to build byte for byte up to release 1.7. The bench stays locked, so the
+workload and its activity at the ports are those of release 1.4.
 
 The die, the core, every port, every pin and both pin orders are release 1.3's, as in the speed grade. The
 level keeps ``FRAME`` of ``flow/settings.tcl``, release 1.3's frame ``grade/hxe_1g25_frame.tcl``, from
@@ -958,11 +966,12 @@ The level keeps the macros, their places and the workload, so the macros' part i
 16.57 mW. A tenth less of the logic's 11.95 mW would be 10.75 mW, but 16.57 + 10.75 = 27.32 mW, over the
 locked 27.3 mW (design review P5). The goal for the logic and its clock is therefore 27.3 - 16.57 = 10.73 mW,
 which asks 1.22 mW of release 1.4's 11.95 mW. Note that sign-off holds the block's total to 27.3 mW, not the
-split.
+split. The goal rests on that layout. Release 1.8's layout of release 1.4 draws 29.22 mW, 16.57 mW of it in
+the macros (signoff-18).
 
-Threshold swaps and hold cells are not counted as means. All of release 1.4's leakage is 0.057 mW and all
-its hold cells 0.198 mW, and a balanced tree brought more hold cells in the square derivative, not fewer
-(design review P1 and P7). SLVT stays within 28% of the cells.
+Threshold swaps and hold cells are not counted as means. On that layout all of release 1.4's leakage was
+0.057 mW and all its hold cells 0.198 mW, and a balanced tree brought more hold cells in the square
+derivative, not fewer (design review P1 and P7). SLVT stays within 28% of the cells.
 
 The analysis of release 1.4's layout (signoff-12's instance power and activity) by part, unit and toggle
 rate, with the leakage by threshold class, goes into ``runs/lp_analysis.rst``. It lists each waste with its
@@ -1108,17 +1117,18 @@ Left ungated
 - Port registers that the tree would not keep within sign-off's port-register bound, 5% of the period
   (44.4 ps) of the mean arrival. A gated register is clocked through its gate on another branch than its
   ungated neighbours, so its arrival can move away from the mean. The word gates put ``tx_data``'s 128
-  registers behind gates, as release 1.1's capture gates put ``rx_data``'s, and release 1.4's tree held
-  every port register within 36.3 ps of the mean with those in place (eco1-signoff-1). Sign-off's clocks
-  check holds the level's port registers to the bound.
+  registers behind gates, as release 1.1's capture gates put ``rx_data``'s, and release 1.4's sized tree held
+  every port register within 36.3 ps of the mean with those in place on its earlier layout (eco1-signoff-1).
+  Sign-off's clocks check holds the level's port registers to the bound.
 
 Clock tree
 ~~~~~~~~~~
 
-The level keeps release 1.4's tree: a tree of BUFx12f whose buffers are then sized from the root, each to the
-smallest of BUFx4 to BUFx12f that keeps its pins' slew within an aim at SS (see Clocking, reset and test).
-Five trees built for power (sized while built, gates beside their registers, fewer and fuller leaves) were
-measured on release 1.4's placement against release 1.4's own, and none drew less
+The level keeps the sized tree that release 1.4 had up to release 1.7 (``CTS_BUFFER_SIZES`` in its settings):
+a tree of BUFx12f whose buffers are then sized from the root, each to the smallest of BUFx4 to BUFx12f that
+keeps its pins' slew within an aim at SS (see Clocking, reset and test). In release 1.8 it has 496 buffers
+(slices-4). Five trees built for power (sized while built, gates beside their registers, fewer and fuller
+leaves) were measured on release 1.4's placement against release 1.4's own, and none drew less
 (``runs/lp_clock_tree.rst``). The saving therefore comes from the gates and from the free-running leaf nets
 that their registers leave.
 
@@ -1132,13 +1142,14 @@ saved 0.013 mW and put two deframer port registers 79 ps after the mean arrival,
 bound (run lp-2).
 
 The skew is bounded and reported, not aimed at 40 ps. Every tree of this project that met about 40 ps was a
-balanced tree of BUFx12f, 0.42 mW above release 1.4's at this clock (3.38 against 2.96 mW in the square
-derivative), a third of the 1.22 mW (design review P2). The bounds are sign-off's port-register bound, hold
-at FF with the 5 ps kept for the top level and the ECO stage's margin (repair to 9 ps, see Hold margin), and
-release 1.4's 76.3 ps. Release 1.4's tree met all three on its own layout: 76.3 ps of skew, its earliest port
-register 36.3 ps before the mean, and +9.1 ps of hold at FF. Should the level's layout break the
-port-register bound or hold at FF, tree-5 of the trials is the fallback. It kept every port register within
-9.3 ps of the mean on release 1.4's placement, for about 0.3 mW more.
+balanced tree of BUFx12f, 0.42 mW above release 1.4's sized tree at this clock (3.38 against 2.96 mW in the
+square derivative, on the earlier layouts), a third of the 1.22 mW (design review P2). The bounds are
+sign-off's port-register bound, hold at FF with the 5 ps kept for the top level and the ECO stage's margin
+(repair to 9 ps, see Hold margin), and 76.3 ps, the skew of release 1.4's sized tree (skew-1). That tree met
+all three on release 1.4's earlier layout: 76.3 ps of skew, its earliest port register 36.3 ps before the
+mean, and +9.1 ps of hold at FF. Should the level's layout break the port-register bound or hold at FF, tree-5
+of the trials is the fallback. It kept every port register within 9.3 ps of the mean on release 1.4's
+placement, for about 0.3 mW more.
 
 Layout
 ~~~~~~
@@ -1169,9 +1180,9 @@ swaps serve timing alone (see Power goal).
 Figures and hand-off
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power at TT on the workload is the goal. Run lp-4 drew 27.633 mW, of which 11.06 mW in the logic
-and its clock, against the goal's 27.3 and 10.73 mW, so the goal is missed and stands on the level's pending
-list. The level's figures go into run records rather than this
+Sign-off's power at TT on the workload is the goal. On the level's release 1.7 layout, run lp-4 drew
+27.633 mW, of which 11.06 mW in the logic and its clock, against the goal's 27.3 and 10.73 mW, so the goal was
+missed, and it stands on the level's pending list. The level's figures go into run records rather than this
 plan: ``runs/lp_analysis.rst`` for the analysis of release 1.4, and ``runs/lp_power.rst`` for the level's
 power by part and unit against release 1.4, the leakage by class, each fix's measured saving against its
 estimate, the clock tree's power and skew, the energy per packet, and the idle power of both levels (core

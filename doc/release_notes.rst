@@ -7,6 +7,55 @@ macros' views, which have typical timing only and power from the specification's
 the slack of paths at macro pins, the power and the drop near the macros. Run records are in ``runs/``, with
 the table of runs in ``runs/README.rst``.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit aa6a293. It puts every datapath register between the west and east ports in a slice
+band, as the specification's targets ask: the input queue, the projection's half-spinor, scale and header,
+the prefetched link words and the rebuilt spinor join the operands, products, sums and packet registers,
+9,653 registers in 235 banks against 7,249 in 221. Every level is laid out again: ``hxe`` (release 1.3's
+function), ``hxe-eco1`` (the load-complete flag as an ECO in the metal layers alone on that layout), the
+speed grade ``hxe-1g25``, the square derivative ``hxe-square`` and the power-recovered level ``hxe-lp``. The
+RTL, the bench and the constraints are release 1.7's. From a clean checkout with an empty build folder and an empty HOME,
+``make signoff`` gave SIGNOFF PASS at ``hxe``, ``hxe-eco1``, ``hxe-1g25`` and ``hxe-square`` and SIGNOFF OPEN at
+``hxe-lp``, with the project's checks passing on all five levels (run signoff-18, ``runs/release_1_8.rst``);
+``make handoff`` passed on the four levels' views (handoff-12). The commits after aa6a293 add records,
+documents and the pending rows' reasons, and change no RTL, constraint, layout script or setting.
+
+Closed in release 1.8:
+
+- Slice bands for every datapath register. ``SLICE_BANKS`` in ``flow/settings.tcl`` selects the banks by
+  name for the placement and the floorplan check alike, and the check fails on a bank that has no band and on
+  a band that no bank selects. On release 1.7's layouts it failed with 7,249 of 9,641 registers in their
+  bands (slices-1); on release 1.8's it passes with 9,653 of 9,653 at every level (slices-4, slices-8).
+- Spare cells with the wider bands. A control tile counts only the control units' registers that are not
+  slice registers, and release 1.3's bands leave the 16 rows at the core's north edge free for the APB and
+  load tiles: 19 clusters of 304 cells, every control tile within 33.6 um of a spare flop of its clock under
+  release 1.3's 35 um bound. The derivative's bound is 35 um again (worst 33.9 um). The grade keeps 45 um
+  (worst 39.6 um), and the power level a bound of 36 um of its own (worst 35.6 um).
+- Release 1.3's layout takes release 1.3's frame, as the grade and the power level do, so every level in its
+  place keeps its die, pins and pin order, the 34 scan ports included, and the ECO level's abstract is release
+  1.3's (``make grade-frame-check``, the frozen goals, handoff-12).
+- Release 1.3's layout keeps the tree builder's BUFx12f. The sizing pass had left the load stream's port
+  registers 68 ps after the mean clock arrival at SS on the new layout (signoff-17), and it was the cause of
+  release 1.3's 76.3 ps of skew, open since release 1.5.
+- The ECO made again on the new layout by the same script: six spares from clusters 11 and 12, 14 nets changed
+  and 14 rerouted.
+- The interface specification: 21 corrections and additions on resets, credits, latency, registers, sweeps
+  and the link store, in the documents alone.
+
+Open in release 1.8:
+
+- The power goal of ``hxe-lp``: 27.494 mW against at most 27.3 mW (signoff-18). Its sized tree has 61.3 ps of
+  skew at SS. The level is not signed off.
+- The level's placed-cell count, 55,677 without spares, 4.0% above the plan's 53,540 (``placed-cells-lp``).
+- Spare cells below the budget of about 1% (0.44% to 0.62% of the placed cells), and the grade's and the
+  power level's own bounds of 45 and 36 um.
+- DRC: the ECO's changed wires lie in 20 squares, of which sign-off's draw and five further draws hold 19
+  (eco1-drc-30, -19, -120, -27, -116); the further draws of the grade, the derivative and the power level
+  were not repeated on their new layouts.
+- The release runs (``signoff run ... --release``) were not made.
+
 Release 1.7
 -----------
 
