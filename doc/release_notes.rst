@@ -51,8 +51,8 @@ Open in release 1.8:
 - The level's placed-cell count, 55,677 without spares, 4.0% above the plan's 53,540 (``placed-cells-lp``).
 - Spare cells below the budget of about 1% (0.44% to 0.62% of the placed cells), and the grade's and the
   power level's own bounds of 45 and 36 um.
-- DRC: the ECO's changed wires lie in 20 squares, of which sign-off's draw and five further draws hold 19
-  (eco1-drc-30, -19, -120, -27, -116); the further draws of the grade, the derivative and the power level
+- DRC: the ECO's changed wires lie in 20 squares, of which sign-off's draw and eight further draws hold 19
+  (eco1-drc-30, -19, -120, -27, -116, -1, -2, -3); the further draws of the grade, the derivative and the power level
   were not repeated on their new layouts.
 - The release runs (``signoff run ... --release``) were not made.
 

@@ -1524,7 +1524,7 @@ DEFs, those of signoff-18.
      - ``release_1_8.rst``
    * - eco1-drc-1.8
      - aa6a293 (the working build)
-     - signoff run signoff/hxe_eco1.toml -j 2 --only drc --seed 30, 19, 120, 27 and 116: each passes; with signoff-18's draw 185 of 325 squares, 19 of the 20 squares of the ECO's changed wires (DRC COVERAGE FAIL on square 13,12)
+     - signoff run signoff/hxe_eco1.toml --only drc --seed 30, 19, 120, 27, 116, 1, 2 and 3: each passes; with signoff-18's draw 207 of 325 squares, 19 of the 20 squares of the ECO's changed wires (DRC COVERAGE FAIL on square 13,12)
      - not run
      - not run
      - not run

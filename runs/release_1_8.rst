@@ -95,7 +95,9 @@ DRC of the ECO's changed wires
 ------------------------------
 
 The ECO's 14 nets have wires in 20 of the die's 325 squares. Further draws ran on the working build, each with
-its own output folder (``signoff run signoff/hxe_eco1.toml -j 2 --only drc --seed N``); every one passed:
+its own output folder (``signoff run signoff/hxe_eco1.toml -j 2 --only drc --seed N``, seeds 1 to 3 on three
+cores); every one passed. Sign-off draws windows weighted by their wires, and none of the eight drew square
+13,12, which holds one wire of one rerouted net:
 
 .. code-block:: text
 
@@ -106,6 +108,9 @@ its own output folder (``signoff run signoff/hxe_eco1.toml -j 2 --only drc --see
    eco1-drc-120                  65    15     154       0   80613  pass
    eco1-drc-27                   65    14     168       0   82787  pass
    eco1-drc-116                  65    17     185       0   76735  pass
+   eco1-drc-1                    65    12     197       0   82570  pass
+   eco1-drc-2                    65     6     203       0   81023  pass
+   eco1-drc-3                    65     4     207       0   80651  pass
    square 13,12 is drawn by no run; it holds _014294_
    DRC COVERAGE FAIL: 1 of the 20 squares of the named nets not drawn
 

@@ -46,7 +46,7 @@ skew is the project's report in the same run.
 | Signal layers | M1 to M7, power on M8 and M9 | `hxe`'s, M8 and M9 frozen | release 1.3's | signals M2 to M7, cell pins M1 | release 1.3's |
 | Slice bands | every datapath register between the ports in its band to the final layout | 9,653 of 9,653 | 9,653 of 9,653 | 9,653 of 9,653 | 9,653 of 9,653 |
 | Spare cells, worst control tile to a spare flop | project's bound | 19 clusters, 33.6 um (35 um) | 15 clusters, 39.6 um (45 um) | 21 clusters, 33.9 um (35 um) | 17 clusters, 35.6 um (36 um) |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and five further draws chosen for the changed wires (eco1-drc-30, -19, -120, -27 and -116), which hold 19 of their 20 squares, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and eight further draws (eco1-drc-30, -19, -120, -27, -116, -1, -2 and -3), which hold 19 of the 20 squares of the changed wires, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 100% of mutants and of control mutants |
 | Power, workload at TT | none | 29.22 mW, of which clock buffers 3.20 mW | 32.30 mW, of which clock buffers 3.35 mW | 28.94 mW, of which clock buffers 3.06 mW | 27.49 mW against a goal of 27.3 mW (missed), of which clock buffers 2.22 mW |
 | ECO: cells added, removed, resized, moved, nets rerouted | 0; no more than the nets the ECO changed | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO | not an ECO |
