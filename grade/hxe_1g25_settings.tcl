@@ -2,12 +2,6 @@
 # Release 1.3's die and pins, so that the grade drops into the same place in the node ASIC: FRAME in
 # flow/settings.tcl.
 
-# CLOCK TREE
-# The tree builder balances a tree of BUFx12f alone. Sizing its buffers down by slew alone gave the lightly
-# loaded ones BUFx4, 10 to 20 ps slower each, on the deeper branches, and took the skew at SS from 28.4 to
-# 76.3 ps (runs/clock_skew.rst). The grade keeps the balanced tree.
-set CTS_BUFFER_SIZES {BUFx12f_ASAP7_75t_L}
-
 # PLACEMENT
 # The diagnosis of the grade reads the placement before its timing repair.
 set PLACE_SNAPSHOT 1

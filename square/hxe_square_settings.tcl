@@ -23,13 +23,6 @@ set SLICE_NORTH_ROWS 0
 # SPARE CELLS
 # A grid of four by four over the square core, about 42 um between clusters as in release 1.3's six by three.
 set SPARE_GRID {4 4}
-# The derivative holds its spare flops to release 1.3's 35 um of every control tile; its worst is 33.9 um
-# (run slices-4).
-set SPARE_CONTROL_BOUND 35
-
-# CLOCK TREE
-# The balanced tree of BUFx12f, without the sizing pass that widened release 1.3's skew (runs/clock_skew.rst).
-set CTS_BUFFER_SIZES {BUFx12f_ASAP7_75t_L}
 
 # GLOBAL ROUTING
 set ROUTE_REPAIR_DESIGN_OPTIONS {-slew_margin 20 -cap_margin 20}
