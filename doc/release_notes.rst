@@ -20,7 +20,9 @@ RTL, the bench and the constraints are release 1.7's. From a clean checkout with
 ``make signoff`` gave SIGNOFF PASS at ``hxe``, ``hxe-eco1``, ``hxe-1g25`` and ``hxe-square`` and SIGNOFF OPEN at
 ``hxe-lp``, with the project's checks passing on all five levels (run signoff-18, ``runs/release_1_8.rst``);
 ``make handoff`` passed on the four levels' views (handoff-12). The commits after aa6a293 add records,
-documents and the pending rows' reasons, and change no RTL, constraint, layout script or setting.
+documents and the pending rows' reasons, and change no RTL, constraint or layout script. db6713c drops the
+grade's and the derivative's settings that repeated the flow's own (the balanced tree, the 35 um spare bound),
+and both layouts rebuild byte for byte.
 
 Closed in release 1.8:
 

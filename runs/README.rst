@@ -1542,3 +1542,13 @@ DEFs, those of signoff-18.
      - not run
      - not run
      - ``release_1_8.rst``
+   * - rebuild-1.8a
+     - db6713c (the working build)
+     - hxe-1g25 and hxe-square laid out again without their repeated settings: final DEFs 9fac21f6 and f212c0be, those of signoff-18; FLOORPLAN CHECK PASS at 45 and 35 um; floorplan-selftest passes
+     - as signoff-18
+     - 0
+     - as signoff-18
+     - 0
+     - 0 (router)
+     - as signoff-18
+     - ``release_1_8.rst``

@@ -47,6 +47,18 @@ holds. The final DEFs of the clean build and of the working build are the same:
    * - the skew reports (as built, final wires, SS)
      - the ECO level 27.1 ps, the grade 24.7 ps, the derivative 26.8 ps, the power level 61.3 ps
 
+Lines of the ECO level's report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 194 s
+   PASS  frozen       11 of 11 items passed, 240 s
+   PASS  ir           2 of 2 items passed, 639 s
+   PASS  drc          3 of 3 items passed, 688 s
+   PASS  clocks       16 of 16 items passed, 703 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS hxe-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Lines of the power level's report:
 
 .. code-block:: text
@@ -113,6 +125,14 @@ cores); every one passed. Sign-off draws windows weighted by their wires, and no
    eco1-drc-3                    65     4     207       0   80651  pass
    square 13,12 is drawn by no run; it holds _014294_
    DRC COVERAGE FAIL: 1 of the 20 squares of the named nets not drawn
+
+After the release
+-----------------
+
+db6713c drops from the grade's and the derivative's settings the balanced tree and the derivative's 35 um
+spare bound, which the flow's settings give since aa6a293. Both levels were laid out again on the working
+build and gave the same final DEFs (9fac21f6 and f212c0be), and their floorplan checks pass at the same bounds.
+Their sign-offs were not run again.
 
 What was not run
 ----------------

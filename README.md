@@ -15,7 +15,7 @@ with the RTL, bench and constraints of release 1.7. `hxe` is release 1.3's funct
 `hxe-1g25` is a speed grade at 1.25 GHz in release 1.3's die and on its pins, `hxe-square` is release 1.4's
 function in a square die for the node ASIC's second floorplan, and `hxe-lp` is release 1.4's function in
 release 1.3's frame with clock gates for power. Release 1.8 is commit aa6a293, on which the clean release run
-was made (`runs/release_1_8.rst`). `make signoff` gave SIGNOFF PASS at `hxe`, `hxe-eco1`, `hxe-1g25` and `hxe-square`, and SIGNOFF OPEN at `hxe-lp`, whose power goal is still missed (27.494 mW against at most 27.3 mW) and stands on its pending list (`signoff/pending`). The commits after aa6a293 add run records, documents and the pending rows' reasons, and change no RTL, constraint, layout script or setting.
+was made (`runs/release_1_8.rst`). `make signoff` gave SIGNOFF PASS at `hxe`, `hxe-eco1`, `hxe-1g25` and `hxe-square`, and SIGNOFF OPEN at `hxe-lp`, whose power goal is still missed (27.494 mW against at most 27.3 mW) and stands on its pending list (`signoff/pending`). The commits after aa6a293 add run records, documents and the pending rows' reasons, and change no RTL, constraint or layout script; db6713c drops two settings of the grade and the derivative that repeated the flow's own, and both layouts rebuild byte for byte.
 
 An earlier release is rebuilt from its commit, checked out with an empty build folder, by `make signoff`:
 release 1.7 from 3e61f62, release 1.6 from c51bc14, release 1.5 from 384d5b2, release 1.4 from 4761a44,
@@ -27,7 +27,7 @@ What each release changed, with its figures and runs, is in `doc/release_notes.r
 The figures are those of the clean release run signoff-18 at aa6a293 and of the project's checks in it; the
 skew is the project's report in the same run.
 
-| Target | Limit | hxe-eco1 | hxe-1g25, 800 ps | hxe-square | hxe-lp |
+| Target | Limit | hxe-eco1 (signoff-18 at aa6a293) | hxe-1g25, 800 ps (signoff-18 at aa6a293) | hxe-square (signoff-18 at aa6a293) | hxe-lp, not signed off (signoff-18 at aa6a293) |
 |---|---|---|---|---|---|
 | Core clock | 1.125 GHz, 1.25 GHz in hxe-1g25 | 888.889 ps | 800 ps | 888.889 ps | 888.889 ps |
 | Clock skew at SS, project's report | aim 40 ps in hxe-1g25 and hxe-square | 27.1 ps | 24.7 ps | 26.8 ps | 61.3 ps |
@@ -46,7 +46,7 @@ skew is the project's report in the same run.
 | Signal layers | M1 to M7, power on M8 and M9 | `hxe`'s, M8 and M9 frozen | release 1.3's | signals M2 to M7, cell pins M1 | release 1.3's |
 | Slice bands | every datapath register between the ports in its band to the final layout | 9,653 of 9,653 | 9,653 of 9,653 | 9,653 of 9,653 | 9,653 of 9,653 |
 | Spare cells, worst control tile to a spare flop | project's bound | 19 clusters, 33.6 um (35 um) | 15 clusters, 39.6 um (45 um) | 21 clusters, 33.9 um (35 um) | 17 clusters, 35.6 um (36 um) |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and eight further draws (eco1-drc-30, -19, -120, -27, -116, -1, -2 and -3), which hold 19 of the 20 squares of the changed wires, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 in sign-off's draw and eight further draws on the working build of the same layout (eco1-drc-30, -19, -120, -27, -116, -1, -2 and -3), which hold 19 of the 20 squares of the changed wires, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass | 0 in sign-off's draw, LVS and routing pass |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 30 of 30, 20 of 20 | 100%, 99.7%; 100% of mutants and of control mutants |
 | Power, workload at TT | none | 29.22 mW, of which clock buffers 3.20 mW | 32.30 mW, of which clock buffers 3.35 mW | 28.94 mW, of which clock buffers 3.06 mW | 27.49 mW against a goal of 27.3 mW (missed), of which clock buffers 2.22 mW |
 | ECO: cells added, removed, resized, moved, nets rerouted | 0; no more than the nets the ECO changed | 0, 0, 0, 0; 14 of 14 | not an ECO | not an ECO | not an ECO |
@@ -73,7 +73,8 @@ count open (signoff-18). `make handoff` passed on the four levels' views (handof
   order, the 34 scan ports included (`make grade-frame-check`, the frozen goals, handoff-12), and keeps the
   tree builder's BUFx12f: the sizing pass had put the load stream's port registers 68 ps after the mean clock
   arrival (signoff-17), and was the cause of release 1.3's 76.3 ps of skew.
-- The ECO made again on the new layout by the same script, six spares of clusters 11 and 12, 14 nets.
+- The ECO made again on the new layout by the same script, six spares of clusters 11 and 12, 14 nets
+  (signoff-18: cells added, removed, resized and moved 0, nets rerouted 14 of 14).
 - The interface specification's 21 corrections on resets, credits, latency, registers, sweeps and the link store.
 
 Open in release 1.8:
